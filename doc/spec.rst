@@ -1,0 +1,362 @@
+Gedrite-SEC specification
+=========================
+
+Gedrite-SEC is the stage-error feedforward corrector of a variable-shaped-beam mask writer's deflection controller. It predicts the stage position at each shot's release time from the stage sensors and corrects the shot's deflection for it. Shot records and configuration packets enter from the pattern data path on the west, stage sensor words enter on the south on their own clock, and deflection words leave on the east to the DAC interface, in order and at a fixed latency. The block is hardened flat as one level, ``gedrite_sec``, on IHP SG13G2 at 120 MHz.
+
+Ports, packet formats, registers and collisions are given in the Gedrite-SEC interface document. This document gives the units, their pipelines and arithmetic, clocking and resets, memories, floorplan and power grid.
+
+Units
+-----
+
+================  ==========================================================================================  ========
+Unit              Function                                                                                    Clock
+================  ==========================================================================================  ========
+front end         decodes packets, writes shot-path records to the queue, applies control writes, answers reads  clk
+shot queue        512-record FIFO in three two-port macros, prefetch and staging of records, release rule      clk
+field grid        256 subfield records of 256 bits in four single-port macros, one read per shot               clk
+sensor link       captures tagged words and passes them to clk through an 8-entry FIFO with Gray pointers       sns_clk, clk
+fusion            per axis, fixed offset, scale and blend of the interferometer and encoder words              clk
+Kalman engine     position-velocity-acceleration filter per axis, one multiplier per axis, flop register file  clk
+predictor         copies both snapshots at release and extrapolates them to the shot's time (Horner form)      clk
+dispatch          hands released shots to the lanes in round-robin order with their grid record and uv         clk
+corrector lane    one multiplier, 12 coefficient products per shot, bilinear sums, offset and stage correction  clk
+settle            in shot order, deflection jump from the previous shot and the settling quadratic             clk
+output            merges the lanes in order, drives the 110-bit word                                            clk
+================  ==========================================================================================  ========
+
+The lane count ``LANES`` is a package parameter from 3 to 6. A lane takes a shot every 12 cycles, so the block delivers ``LANES`` x 10 Mshot/s. The build sets ``LANES`` to 4 (see Size).
+
+Shot path
+---------
+
+Queue and staging
+~~~~~~~~~~~~~~~~~
+
+Shots, grid writes and path writes enter the shot queue as 96-bit records in stream order. One address spans the three queue macros, which hold record bits 31:0, 63:32 and 95:64. The queue reads records ahead into a staging FIFO of flops. For each staged shot the grid record of its subfield is read and the product of its subfield coordinates is formed. A grid write is applied to the grid at the same access point, in order with the staged shots' grid reads, so that earlier shots read the old word and later ones the new. A path write passes through staging and is applied when it reaches the release point, in the cycle in which it is at the head. The queue moves one record per cycle, and a shot reaches the head of an empty queue at most 16 cycles after it was accepted.
+
+Release rule
+~~~~~~~~~~~~
+
+The timebase ``T`` is a 32-bit free-running count of clk cycles. It is 0 in the cycle that begins at the second rising edge of clk after ``rst_n`` rises, and counts up by one each cycle, wrapping at 2^32. A shot with release time ``R`` at the head of staging is released, which means handed to a lane, in the first cycle in which all of these hold:
+
+- it is due: ``(T - (R - LEAD)) mod 2^32 < 2^31``;
+- the next lane in round-robin order is free (a lane is busy in the 11 cycles after a release to it, so it can take a new shot 12 cycles after the last);
+- no shot was released in the previous cycle;
+- both axes are ready (see Kalman engine).
+
+A shot released in a cycle with ``T != R - LEAD`` is late and counted in LATE_COUNT. A due shot that is held only or partly because an axis is not ready counts one cycle in HOLD_COUNT for each cycle held and sets STATUS bit 0. From the release on nothing stalls a shot, so every word leaves exactly 18 cycles after its release and in release order. Lanes are used in the order 0, 1, ..., LANES-1, 0, and so on, from lane 0 after reset.
+
+The pattern source keeps any LANES + 1 consecutive release times at least 12 cycles apart and two consecutive ones at least 2 apart. Shots that break this rule are released late, never lost.
+
+Each shot copies at its release the shot-path values that it uses (LEAD, STAGE_REF_X, STAGE_REF_Y and the three settling values) and the snapshots of both axes, and uses only its copies from then on.
+
+Lane schedule
+~~~~~~~~~~~~~
+
+Multipliers are two-cycle pipelines: operands registered, one internal stage, result registered. Cycle 0 is the release cycle.
+
+=====================================================  ==================
+Step                                                   Cycle after release
+=====================================================  ==================
+predictor, first Horner products of X and Y            1 and 2
+predictor, second Horner products of X and Y           4 and 5
+stage correction of both axes ready                    9
+lane input registers loaded                            1
+12 products issued, main-field terms first             1 to 12
+main-field sums, offset and stage correction           11
+settle: jump, square, quadratic, clamp                 12 to 17
+shape sums                                             16
+output merge and port register                         18
+=====================================================  ==================
+
+The predictor's two multipliers are shared by all shots. The first issues the X and Y first products in the two cycles after release and the second the second products three cycles later, so two releases two or more cycles apart never meet on a multiplier. The settle unit takes one shot at a time in release order and is pipelined for one shot every two cycles.
+
+Kalman engine
+-------------
+
+Pairing
+~~~~~~~
+
+The core reads at most one sensor word per cycle from the crossing FIFO. An axis's measurement is formed when its interferometer word and its encoder word have both been read within 16 cycles of each other. Each axis holds one waiting word of each channel with the cycle in which it was read. When a word is read:
+
+1. If the axis's other channel holds a waiting word read no more than 16 cycles earlier, the two form a measurement, and both slots are emptied. The measurement's sample time ``t`` is the timebase in the cycle in which the first of the two words was read.
+2. Otherwise the word waits in its channel's slot. A word already waiting there is dropped and counted in DROP_COUNT.
+
+A waiting word that finds no partner within 16 cycles of its read is dropped and counted. The sensor source sends an axis's two words at most 4 ``sns_clk`` periods (12 core cycles) apart, and the crossing adds at most one cycle of jitter between them, so the window of 16 cycles pairs every sample and never pairs words of different samples, which are 40 cycles apart. A word is read by the core 4 to 8 cycles after the rising edge of ``sns_clk`` that took it.
+
+Filter
+~~~~~~
+
+Each axis runs a position-velocity-acceleration filter on the sample period of 40 cycles. Position is in position LSB (0.25 nm), velocity in LSB per sample period and acceleration in LSB per sample period squared, so the transition has the constant entries 1, 1 and 1/2. The engine keeps for each axis:
+
+- the predicted state ``(x, v, a)`` for the next sample, in the formats below;
+- the current covariance ``P``, the prepared predicted covariance ``M``, the prepared updated covariance ``U`` and the prepared gains ``K0, K1, K2``;
+- the snapshot: filtered position, velocity and half acceleration converted to core-cycle units, and the sample time ``t``;
+- the axis mode (idle, warm-up count, running).
+
+The gain and covariance sequence does not depend on the measurements. After each measurement, start or prediction-only step, the background chain computes ``M``, ``K`` and ``U`` from ``P`` on the axis's multiplier. A measurement then only applies the prepared gain:
+
+1. innovation, three products with the prepared gain, state update;
+2. snapshot of the updated state;
+3. state prediction with the constant transition;
+4. ``P`` takes the value of ``U`` in the same cycle as the state write, and the background chain restarts.
+
+Start and warm-up
+~~~~~~~~~~~~~~~~~
+
+An axis is idle after ``rst_n`` and after an outage. Its first measurement starts it: the state is set to position ``z`` with zero velocity and acceleration, ``P`` is set to the diagonal KAL_P0, KAL_P1, KAL_P2 with zero off-diagonal terms, the snapshot is taken and the background chain prepares the first gain. No gain is applied to this measurement. The axis is ready when it has applied WARMUP further measurements since its start and its snapshot age ``(T - t) mod 2^32`` is below 80 cycles. A shot is released only while both axes are ready.
+
+Missed samples and outage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If no measurement of a started axis has been applied when its snapshot age reaches 60, 100 or 140 cycles, the engine performs a prediction-only step: the predicted state advances by the constant transition once more, ``P`` takes the value of ``M``, and the background chain restarts. MISS_COUNT counts these steps. The snapshot and its sample time are not changed, so its age still counts from the last real measurement and the predictor extrapolates from it. At an age of 160 cycles the axis becomes idle, and its next measurement starts it again with a new warm-up.
+
+Budget
+~~~~~~
+
+Cycles are counted from the first word of a measurement at the link port, for words of one axis sent at the source's largest spacing.
+
+=================================================  ======
+Step                                               Cycles
+=================================================  ======
+second word at the port, at most                   12
+capture, crossing and read of the second word      8
+fusion                                             3
+innovation, gain products, state update, snapshot  7
+total for the state                                30
+=================================================  ======
+
+The background chain needs 13 products, of which the four Newton products depend on each other and the others follow the gains, and ends within 30 cycles of its start, so it ends before the axis's next measurement, which comes 40 cycles after the previous one. An assertion in the engine checks both bounds in every simulation: the state write comes no later than 40 cycles after the measurement's first word was read from the crossing, and no measurement finds the chain running in normal traffic.
+
+Arithmetic
+----------
+
+All values are two's-complement integers. ``>>>`` is an arithmetic shift right. ``rnd(y, s)`` is ``(y + 2^(s-1)) >>> s``, rounding half up. ``satN(y)`` clamps ``y`` to the signed N-bit range, and ``clampU(y, lo, hi)`` to an unsigned range. Intermediate results are exact (wide enough never to wrap) unless a sat is named.
+
+Fusion
+~~~~~~
+
+For each axis, with interferometer word ``I`` and encoder word ``E``::
+
+    z = sat32(rnd(WI * (I - OI) + WE * (E - OE), 16))
+
+========  ======  ======  ======  ======
+Axis      WI      OI      WE      OE
+========  ======  ======  ======  ======
+X         49152   0       16388   1024
+Y         45875   0       19661   -2048
+========  ======  ======  ======  ======
+
+The weights and offsets are constants, implemented as canonic-signed-digit constant multipliers that share common subexpressions (Cho and Kim, Design of Bit-Pattern Specialized Adder for Constant Multiplication, section II). The snapshot's conversion constants are built the same way.
+
+State formats
+~~~~~~~~~~~~~
+
+========  =======  ===============================================
+Quantity  Bits     Unit
+========  =======  ===============================================
+x         32       position LSB
+v         24       2^-8 LSB per sample period
+a         24       2^-16 LSB per sample period squared
+P, M, U   32 each  Q16.16 in the state units squared (six entries)
+K0..K2    24 each  Q2.22
+========  =======  ===============================================
+
+Measurement update
+~~~~~~~~~~~~~~~~~~
+
+With the predicted state ``(x, v, a)`` and measurement ``z``::
+
+    e  = sat32(z - x)
+    xf = sat32(x + rnd(K0 * e, 22))
+    vf = sat24(v + rnd(K1 * e, 14))
+    af = sat24(a + rnd(K2 * e, 6))
+
+A start sets ``xf = z``, ``vf = 0``, ``af = 0``. The snapshot is::
+
+    snap_x  = xf
+    snap_vc = sat24(rnd(vf * 26214, 12))   (2^-16 LSB per cycle)
+    snap_ah = sat24(rnd(af * 5243, 12))    (half acceleration, 2^-28 LSB per cycle squared)
+    snap_t  = t
+
+The prediction to the next sample, also used by a prediction-only step on ``(x, v, a)``, is::
+
+    x' = sat32(x + rnd(v * 2^9 + a, 17))
+    v' = sat24(v + rnd(a, 8))
+    a' = a
+
+Background chain
+~~~~~~~~~~~~~~~~
+
+With ``h(y) = (y + 1) >>> 1``, KAL_Q and KAL_R as read at the chain's start, and every named result saturated to 32 bits::
+
+    a00 = p00 + p01 + h(p02)        a01 = p01 + p11 + h(p12)        a02 = p02 + p12 + h(p22)
+    a11 = p11 + p12                 a12 = p12 + p22                 a22 = p22
+    m00 = a00 + a01 + h(a02)        m01 = a01 + a02                 m02 = a02
+    m11 = a11 + a12                 m12 = a12                       m22 = a22 + KAL_Q
+    S   = max(m00 + KAL_R, 128)
+
+``S`` is held as a 32-bit signed value before the ``max``. The reciprocal of ``S`` comes from a seed table and two Newton steps. Let ``n`` be the position of the most significant 1 of ``S`` (7 to 30) and ``d`` the 16-bit mantissa, ``S >> (n-15)`` for ``n >= 15`` and ``S << (15-n)`` otherwise, so that ``d`` lies in [2^15, 2^16). With ``i = d[14:10]``::
+
+    D(i)   = 2^15 + 2^10 * i + 2^9
+    SEED(i)= (2^32 + D(i)) div (2 * D(i))          (17 bits, Q1.16 of 1/(d/2^15))
+    r0     = SEED(i)
+    step:  e  = d * r                                (unsigned)
+           f  = (2^32 - e) >>> 8                     (signed)
+           r' = clampU(rnd(r * f, 23), 0, 2^17 - 1)
+    r1 = step(r0), r2 = step(r1)
+
+The gains and the updated covariance are::
+
+    sh  = n - 6
+    K0  = sat24(rnd(m00 * r2, sh))
+    K1  = sat24(rnd(m01 * r2, sh))
+    K2  = sat24(rnd(m02 * r2, sh))
+    u00 = sat32(m00 - rnd(K0 * m00, 22))     u01 = sat32(m01 - rnd(K0 * m01, 22))
+    u02 = sat32(m02 - rnd(K0 * m02, 22))     u11 = sat32(m11 - rnd(K1 * m01, 22))
+    u12 = sat32(m12 - rnd(K1 * m02, 22))     u22 = sat32(m22 - rnd(K2 * m02, 22))
+
+Of these 13 products (four Newton, three gain, six covariance), the four Newton products depend on each other. Every product fits the engine's 33 x 25 signed multiplier, built as a radix-8 Booth multiplier whose triple multiple 3A is formed by its own pre-adder (Radix-8 Booth Multiplier with Fast Triple-Multiple Adder, section 3).
+
+Predictor
+~~~~~~~~~
+
+For a shot released at timebase ``T`` with its copied LEAD ``L``, for each axis with its copied snapshot::
+
+    tau = (T + L - snap_t) mod 2^32, read as signed, clamped to 0..2047
+    t1  = sat24(snap_vc + rnd(tau * snap_ah, 12))
+    pos = sat32(snap_x + rnd(tau * t1, 16))
+    corr = sat24(STAGE_REF - pos)
+
+For a shot released on time, ``T + L`` equals its release time ``R``. For a late shot it is the time at which its word takes effect, so a late shot is corrected for when it is exposed.
+
+Corrector lane
+~~~~~~~~~~~~~~
+
+With the shot's ``u`` and ``v``, the grid record's coefficients and offsets and the stage corrections::
+
+    uv = sat16(rnd(u * v, 15))
+    main_x  = sat24(offset_x + rnd(a1*u + a2*v + a3*uv, 15) + corr_x)
+    main_y  = sat24(offset_y + rnd(b1*u + b2*v + b3*uv, 15) + corr_y)
+    shape_x = sat20(rnd(c1*u + c2*v + c3*uv, 12))
+    shape_y = sat20(rnd(d1*u + d2*v + d3*uv, 12))
+
+Settle
+~~~~~~
+
+With the previous shot's ``main_x`` and ``main_y`` (0 and 0 for the first shot after ``rst_n``), this shot's settling terms ``s1`` and ``s2`` and its copied settling values::
+
+    J   = max(|main_x - prev_x|, |main_y - prev_y|)
+    Jq  = min(J >> 8, 65535)
+    sq  = (Jq * Jq) >> 16
+    q   = s1 * Jq + s2 * sq
+    settle = min(max(SETTLE_BASE + (q >> 10), SETTLE_MIN), SETTLE_MAX)
+
+Clocks, resets and modes
+------------------------
+
+=============  =====  =========  ===================================================
+Clock (port)   Mode   Period     Notes
+=============  =====  =========  ===================================================
+clk            func   8.333 ns   core, 120 MHz
+sns_clk        func   25 ns      sensor link, asynchronous to clk
+clk, sns_clk   shift  40 ns      scan shift, 25 MHz, both pins from the tester's one source
+=============  =====  =========  ===================================================
+
+Uncertainty is 250 ps for setup and 50 ps for hold in every mode, and timing uses 5% derates, early and late, on cells and nets. The crossings between the clocks are bounded by ``set_max_delay -ignore_clock_latency`` at one clk period with ``set_false_path -hold``.
+
+Sensor crossing
+~~~~~~~~~~~~~~~
+
+Words taken on ``sns_clk`` are written into an 8-entry FIFO of flops. Its write pointer reaches clk through a four-stage synchronizer in Gray code, and its read pointer reaches ``sns_clk`` through a two-stage synchronizer in Gray code. The FIFO storage has no reset. Each side holds a copy of the other side's reset, synchronized by a two-stage synchronizer that also asserts synchronously:
+
+- While the copy of ``sns_rst_n`` in the clk domain is low, the read side does not read and holds its read pointer at 0. The write pointer's synchronizer has two more stages than this copy, so a write pointer that jumps to 0 at a reset reaches the read side only after the copy has blocked reading. An old word is therefore never read as new.
+- While the copy of ``rst_n`` in the ``sns_clk`` domain is low, the write side writes nothing and holds its write pointer at 0.
+
+Resets
+~~~~~~
+
+Each reset asserts asynchronously and is released through a two-stage synchronizer in its own domain.
+
+``rst_n`` alone resets the whole core domain: queue and staging empty, lanes, settle and output idle (``dfl_valid`` low, ``dfl_word`` 0), read port idle, registers to their reset values, counters to 0, both axes idle, timebase to 0, and the crossing FIFO's read side. ``pkt_ready`` is low from the assertion until after the release. Through its copy in the ``sns_clk`` domain it also empties the write side. The grid and queue macros keep their contents, but no queue record survives.
+
+``sns_rst_n`` alone resets the ``sns_clk`` domain and, through its copy, the read side of the FIFO. The core is not reset. Words waiting in the pairing slots find no partner and are dropped and counted, the axes take prediction-only steps, and after 160 cycles without a measurement they become idle and start again with a new warm-up. Shots are held while an axis is not ready.
+
+The minimum lengths, with both clocks running, are:
+
+============  ================================  ================================
+Reset         clk cycles                        sns_clk cycles
+============  ================================  ================================
+rst_n         12                                4
+sns_rst_n     12                                4
+============  ================================  ================================
+
+Four ``sns_clk`` cycles let the copy of ``rst_n`` pass its two-stage synchronizer and clear the write pointer before the core leaves reset, with one cycle of margin for metastability. Twelve clk cycles let the copy of ``sns_rst_n`` pass its synchronizer, block reading and clear the read pointer, and let the read side's synchronizers settle at 0 before it reads again. Both lengths are 100 ns, so one pulse of 100 ns meets both.
+
+Modes
+~~~~~
+
+Modes are ``func`` and ``shift``. Scan is full: every flop is a scan flop, chains stay within one clock (chains 0 to 7 on clk, chain 8 on ``sns_clk``) and are stitched by location after global placement. Clock gates are the kit's ``sg13g2_slgcp_1``, forced on by ``test_mode``. In ``test_mode`` the reset synchronizers are bypassed so that the tester controls the resets directly. No chain ends on a synchronizer's first stage.
+
+Memories
+--------
+
+===========  ======================================  ====================================================
+Memory       Macros                                  Use
+===========  ======================================  ====================================================
+shot queue   3 x RM_IHPSG13_2P_512x32_c2_bm_bist     port A writes, port B reads, one address across three
+field grid   4 x RM_IHPSG13_1P_256x64_c2_bm_bist     word w of every subfield in macro w, read together
+===========  ======================================  ====================================================
+
+The wrappers tie the BIST inputs low, ``A_DLY`` and ``B_DLY`` high and the bit masks high. At the slow corner the clock-to-output time is 6.62 ns for the two-port macro and 5.22 ns for the single-port one. With a 5% derate and 250 ps of uncertainty, a two-port read leaves 8.333 - 6.62 x 1.05 - 0.25 = 1.13 ns of the cycle for the wire, the setup time and clock skew, so every output bit is captured in a flop beside its pin and the macros' clock pins are taken from the tree ahead of the registers. The address side has several nanoseconds to spare. A single-port read leaves 2.6 ns.
+
+Size
+----
+
+The first synthesis with ``LANES`` = 4 counts the cells, and ``LANES`` is then set within 3 to 6 to the value that comes nearest the planned 31,000 cells. The counts are recorded in the run table.
+
+Floorplan
+---------
+
+The die is about twice as wide as tall. At the start, standard cells and macros fill 53% of the core. With about 0.85 mm2 of cells after scan and 0.825 mm2 of macros (3 x 685.49 x 219.77 um and 4 x 784.48 x 118.78 um), the core is (0.85 + 0.825) / 0.53 = 3.16 mm2, which at 2:1 is about 2520 x 1260 um. The outline is fixed at RTL freeze from the measured synthesis area.
+
+::
+
+   north +--------------------------------------------------------------+
+         | Q0            | Q1            | Q2            | output      |
+         | pins face S   |               |               | merge       |
+         |---------------+---------------+---------------+             |
+   west  | front | prefetch, | Kalman | predictor | lanes 0..L-1 | settle | east
+   pkt_  | end   | dispatch  | engine |           | (32 bands)   | output | dfl_word
+   rd_   |       |           |        |           |              | merge  | bit 0 south
+         |---------------------------------------+                |     |
+         | G1 (R0, pins face S) | G3 (R0)        | sensor link,   |     |
+         |   capture channel    |                | fusion         |     |
+         | G0 (MX, pins face N) | G2 (MX)        |                |     |
+   south +---------------------------------------+--sns_, clk, test-----+
+
+The queue macros line the north edge with their pins facing the logic. The grid macros stand as a 2 x 2 block in the south-west, with the pins of both rows facing the one channel that holds the grid capture flops. The datapath runs west to east across the middle in the order of the data flow. The deflection pins on the east edge follow the bit order of the word.
+
+Bit-slice bands
+~~~~~~~~~~~~~~~
+
+The Kalman engine's and the lanes' datapath registers lie in 32 bit-slice bands that run west to east across the middle region, stacked south to north in bit order. Each band is five rows (5 x 3.78 = 18.9 um), so the 32 bands take 605 um of the 720 um between the queue row and the grid block. Bit k of a register of width W up to 32 lies in band k. Bit k of a wider register lies in band floor(k x 32 / W), so the whole word spans the bands in order. The sliced registers are every register of 16 bits or more in the Kalman engine (instance ``u_kalman``) and in the corrector lanes (instances ``u_lane*``). The placement script finds them by query, places each flop in its band inside its unit's column and fixes it before global placement. A check of its own reads the routed database and fails on any sliced flop outside its band or moved from the place the script gave it.
+
+Power grid
+----------
+
+Metal1 carries the cell rails. Horizontal Metal5 straps cross the SRAMs' upright Metal4 supply pins, and vertical TopMetal1 straps are the block's supply pins. TopMetal2 belongs to the chip and is not used. Static IR drop is at most 3% per rail, which is 36 mV at the typical corner's 1.2 V. It is analyzed with feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps, at the pitch that the integration notes give.
+
+Sign-off figures
+----------------
+
+The workload run of the testbench prints these figures.
+
+==============================  ==================================================================================================
+Figure                          Meaning
+==============================  ==================================================================================================
+``FIGURE lanes N``              the lane count of the built design, read from the BUILD register
+``FIGURE shot_rate_mshot_s R``  sustained deflection words per microsecond over a steady window of a whole multiple of 12 cycles
+``FIGURE shot_latency_cycles``  largest number of cycles from a shot's release to its deflection word
+``FIGURE kalman_update_cycles`` largest number of core cycles from the first sensor word of a measurement at the port to the first release whose correction uses the new state, with both axes at the full sample rate and shots released in every cycle the rule allows
+==============================  ==================================================================================================
