@@ -15,9 +15,9 @@ module gs_multiplier #(
   logic signed [A_WIDTH-1:0]  a_q;
   logic signed [B_WIDTH-1:0]  b_q;
   logic signed [P_WIDTH-1:0]  low_partial_q;
-  logic signed [P_WIDTH-1:0]  high_partial_q;
+  logic signed [P_WIDTH-B_LOW-1:0] high_partial_q;
   logic signed [P_WIDTH-1:0]  low_partial;
-  logic signed [P_WIDTH-1:0]  high_partial;
+  logic signed [P_WIDTH-B_LOW-1:0] high_partial;
 
   // operand registers
   always_ff @(posedge clk) begin
@@ -34,7 +34,7 @@ module gs_multiplier #(
   assign b_low        = $signed({1'b0, b_q[B_LOW-1:0]});
   assign b_high       = $signed(b_q[B_WIDTH-1:B_LOW]);
   assign low_partial  = P_WIDTH'(a_q) * P_WIDTH'(b_low);
-  assign high_partial = (P_WIDTH'(a_q) * P_WIDTH'(b_high)) <<< B_LOW;
+  assign high_partial = (P_WIDTH-B_LOW)'(a_q) * (P_WIDTH-B_LOW)'(b_high);
 
   always_ff @(posedge clk) begin
     low_partial_q  <= low_partial;
@@ -43,7 +43,7 @@ module gs_multiplier #(
 
   // result register
   always_ff @(posedge clk) begin
-    product <= low_partial_q + high_partial_q;
+    product <= low_partial_q + (P_WIDTH'(high_partial_q) <<< B_LOW);
   end
 
 endmodule
