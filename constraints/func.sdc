@@ -1,0 +1,17 @@
+set constraints [file dirname [info script]]
+
+set core_period 8.333
+set sensor_period 25.0
+source [file join $constraints clocks.sdc]
+
+# scan is off and the clock gates follow their enables
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join $constraints boundary.sdc]
+source /opt/signoff/sdc.tcl
+source [file join $constraints ports_west.sdc]
+source [file join $constraints ports_east.sdc]
+source [file join $constraints ports_south.sdc]
+source [file join $constraints test.sdc]
+source [file join $constraints crossings.sdc]

@@ -1,0 +1,103 @@
+include = "signoff/gedrite_sec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/gedrite_sec.v"
+def = "build/layout/gedrite_sec.def"
+gds = "build/layout/gedrite_sec.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# neighbouring port buffers 200 um away, and the functional budgets kept while the tester shifts
+[[timing.port]]
+name = ["pkt_*", "rd_*"]
+driver = "sg13g2_buf_4"
+load_ff = 40
+
+[[timing.port]]
+name = ["pkt_*", "rd_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["dfl_*"]
+driver = "sg13g2_buf_4"
+load_ff = 40
+
+[[timing.port]]
+name = ["dfl_*"]
+modes = ["shift"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["sns_*"]
+driver = "sg13g2_buf_4"
+load_ff = 40
+
+[[timing.port]]
+name = ["sns_*"]
+modes = ["shift"]
+input_ns = [0.0, 11.0]
+
+[[timing.port]]
+name = ["clk", "rst_n"]
+driver = "sg13g2_buf_4"
+load_ff = 40
+
+# scan pins at 40% of the shift period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+driver = "sg13g2_buf_4"
+load_ff = 40
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "sns_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets from outside, each released through a two-stage reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor_link.write_gray"]
+stages = 4
+reason = "Gray-coded write pointer that changes one bit per word. It has two stages more than the copy of sns_rst_n, so reading stops before a pointer cleared by a reset arrives."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor_link.read_gray"]
+reason = "Gray-coded read pointer that changes one bit per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.second_stage", "u_sensor_reset_sync.second_stage"]
+reason = "each domain's synchronized reset reaches the other side of the FIFO as data through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sensor_link.fifo_word"]
+reason = "a FIFO word is read only after the write pointer that covers it has passed its synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
