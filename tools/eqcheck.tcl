@@ -1,0 +1,91 @@
+set split [lsearch -exact $argv --]
+lassign [lrange $argv 0 $split-1] netlist synthesized stages work threads budget
+set liberty [lrange $argv 6 $split-1]
+set rtl_files [lrange $argv $split+1 end]
+set tools [file dirname [file normalize [info script]]]
+set netlist [file normalize $netlist]
+set synthesized [file normalize $synthesized]
+set stages [file normalize $stages]
+set rtl_files [lmap file $rtl_files { file normalize $file }]
+
+proc resolve {path} {
+    set path [file normalize $path]
+    while {[file exists $path] && [file type $path] eq "link"} {
+        set path [file normalize [file join [file dirname $path] [file readlink $path]]]
+    }
+    return $path
+}
+
+# The RTL ties scan_out low and the chains drive it, so the port becomes an inner wire in every copy.
+proc copy_without_scan_out {source target} {
+    set input [open $source]
+    set text [read $input]
+    close $input
+    set header_end [string first ");" $text]
+    set header [string range $text 0 $header_end]
+    if {![regsub {,\s*\\?scan_out\s*(?=[,)])|\\?scan_out\s*,\s*} $header {} header]} {
+        error "scan_out is not a port of $source"
+    }
+    set text $header[string range $text $header_end+1 end]
+    if {![regsub {output\s*\[8:0\]\s*\\?scan_out\s*;} $text {wire [8:0] scan_out;} text]} {
+        error "no declaration of scan_out in $source"
+    }
+    set output [open $target w]
+    puts -nonewline $output $text
+    close $output
+}
+
+proc run_job {folder template values} {
+    set input [open $::tools/$template]
+    set job [string map $values [read $input]]
+    close $input
+    set output [open $folder/job.yaml w]
+    puts -nonewline $output $job
+    close $output
+    cd $folder
+    set status 0
+    if {[catch {exec eqcheck --config job.yaml >@ stdout 2>@ stderr} message options]} {
+        set code [dict get $options -errorcode]
+        set status [expr {[lindex $code 0] eq "CHILDSTATUS" ? [lindex $code 2] : 5}]
+        puts stderr "eqcheck in $folder: $message"
+    }
+    return $status
+}
+
+# The checker refuses paths through links and inputs beside its job, so each proof runs in a resolved
+# folder with its inputs one level below.
+set work [resolve $work]
+file delete -force $work
+set values [list @LIBERTY@ '[join $liberty "', '"]' @THREADS@ $threads @BUDGET@ $budget]
+
+# synthesized netlist against the RTL
+set rtl_proof $work/rtl
+file mkdir $rtl_proof/in
+set reference [list gatesyn ref --top gedrite_sec --remove-port scan_out -o $rtl_proof/in/reference.v \
+    --findings $rtl_proof/in/findings.txt]
+foreach lib $liberty { lappend reference --lib $lib }
+exec {*}$reference {*}$rtl_files >@ stdout 2>@ stderr
+copy_without_scan_out $synthesized $rtl_proof/in/netlist.v
+file copy $stages $rtl_proof/in/stages
+
+# an x in the RTL is a free choice for synthesis only where the reference reports one
+set golden_x free
+set findings [open $rtl_proof/in/findings.txt]
+if {[regexp -line {^(x|undriven|full_case|parallel_case)\M} [read $findings]]} {
+    set golden_x dont_care
+}
+close $findings
+set status [run_job $rtl_proof eqcheck.yaml [concat $values [list @GOLDEN_X@ $golden_x]]]
+if {$status != 0} {
+    exit $status
+}
+
+# A later netlist is proved against the synthesized one register by register, which holds where the
+# direct proof against the RTL gives no answer for a netlist of another writer.
+if {[resolve $netlist] ne [resolve $synthesized]} {
+    set netlist_proof $work/netlist
+    file mkdir $netlist_proof/in
+    copy_without_scan_out $synthesized $netlist_proof/in/synthesized.v
+    copy_without_scan_out $netlist $netlist_proof/in/netlist.v
+    exit [run_job $netlist_proof eqcheck_netlist.yaml $values]
+}

@@ -1,0 +1,46 @@
+# the including Makefile keeps its own default goal
+TOOLS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+TOP := gedrite_sec
+THREADS ?= 8
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# slow corner, standard cells first
+SLOW_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# synthesis
+SYNTHESIS := gatesyn
+SYNTH_DIR ?= build/synth
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(SYNTH_SDC) $(RTL_FILES) >$(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/counts.rpt
+
+# equivalence of a netlist with the RTL
+EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
+EQUIVALENCE_DIR ?= build/eqcheck
+EQUIVALENCE_BUDGET_S ?= 3600
+
+.PHONY: eqcheck
+eqcheck: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
+	tclsh tools/eqcheck.tcl $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR) $(THREADS) \
+		$(EQUIVALENCE_BUDGET_S) $(SLOW_LIBERTY) -- $(RTL_FILES)
+
+# simulator and layout tool
+SIMULATOR := poppy
+LAYOUT_TOOL := laypnr
+-include $(dir $(lastword $(MAKEFILE_LIST)))layout.mk
+
+.DEFAULT_GOAL := $(TOOLS_DEFAULT_GOAL)
