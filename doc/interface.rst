@@ -35,7 +35,7 @@ The pins lie on the edges of the floorplan: the packet stream and read port on t
 Packet stream
 -------------
 
-A packet is transferred on a rising edge of clk at which ``pkt_valid`` and ``pkt_ready`` are both high. ``pkt_ready`` comes from a register. It can stay high for up to two cycles after the block has stopped taking packets (a full queue or a read waiting on the read port), and packets accepted in those cycles are kept and processed in order. Packets are processed in stream order. The opcode is ``pkt_data[95:92]``.
+A packet is transferred on a rising edge of clk at which ``pkt_valid`` and ``pkt_ready`` are both high. ``pkt_ready`` comes from a register. While the block is not taking packets (a full queue, or a read waiting on the read port), it still accepts at most two more packets into a skid buffer before ``pkt_ready`` falls, and processes them in order later. Packets are processed in stream order. The opcode is ``pkt_data[95:92]``.
 
 ======  ==============  ===========================================================
 Opcode  Packet          Group
@@ -72,7 +72,7 @@ Each read packet gives exactly one response on the read port, in stream order. `
 Registers
 ---------
 
-Shot-path registers are written by path writes, which travel through the shot queue and take effect when they reach the release point. Every shot copies the values that it uses at its release, so the shots in flight keep theirs. A read of a shot-path register returns the value in effect at the release point when the read is processed. Control registers take effect in the cycle after the write is processed. Addresses not listed read 0 and ignore writes.
+Shot-path registers are written by path writes, which travel through the shot queue and take effect when they reach the release point. Every shot copies the values that it uses at its release, so the shots in flight keep theirs. A read of a shot-path register returns the value in effect at the release point when the read is processed. Control registers take effect in the cycle after the write is processed. Addresses not listed read 0 and ignore writes. A control write to a shot-path, status or unlisted address is ignored, and so is a path write to an address that is not a shot-path register. A write to a register narrower than 32 bits takes the low bits of the data, and a read returns the register zero-extended.
 
 =======  ===============  =====  ======  ====================  ===============================================
 Address  Name             Width  Access  Reset                 Use
@@ -95,7 +95,7 @@ Address  Name             Width  Access  Reset                 Use
 0x23     HOLD_COUNT       16     ro      0                     cycles a due shot was held for the stage state
 0x24     MISS_COUNT       16     ro      0                     prediction-only steps, both axes
 0x25     TIMEBASE         32     ro      0                     timebase when the read is processed
-0x26     QUEUE_LEVEL      10     ro      0                     records in the shot queue
+0x26     QUEUE_LEVEL      10     ro      0                     records held by the queue, staging and decode
 0x27     BUILD            32     ro      0x4753_01nn           0x4753, version 1, LANES in bits 7:0
 =======  ===============  =====  ======  ====================  ===============================================
 
@@ -158,7 +158,7 @@ Tag  Channel
 3    encoder Y
 ===  ======================
 
-``sns_data`` is the channel's position, signed, in position LSB (0.25 nm). The sensor source samples all four channels at one instant every 40 core cycles (3 MHz) and sends the four words of that instant in any order. It guarantees that the two words of one axis are at most 4 ``sns_clk`` periods apart on the link, and that words of one channel are at least 12 ``sns_clk`` periods apart. These phase limits set the pairing window in the specification. Words taken at the first two rising edges of ``sns_clk`` after ``sns_rst_n`` rises, and words taken while the core is in reset, are lost without being counted.
+``sns_data`` is the channel's position, signed, in position LSB (0.25 nm). The sensor source samples all four channels at one instant every 40 core cycles (3 MHz) and sends the four words of that instant in any order. The first word leaves at the first rising edge of ``sns_clk`` after the instant and the other three within the next four edges, so the two words of one axis are at most 4 ``sns_clk`` periods apart on the link, and words of one channel are at least 12 periods apart. These phase limits set the pairing window and the missed-sample ages in the specification. Words taken at the first two rising edges of ``sns_clk`` after ``sns_rst_n`` rises are lost without being counted. So are words taken while the core is in reset and until the copy of ``rst_n`` has reached the sensor side, at most three ``sns_clk`` cycles after ``rst_n`` rises.
 
 Collisions
 ----------
@@ -172,8 +172,8 @@ C1    grid write and a staged shot's grid read of one subfield    stream order: 
 C2    path write and shots in flight                              the write takes effect at the release point; shots released earlier keep the old value
 C3    path write followed by a read of that register              the read returns the value at the release point, which is the old one until the write reaches it
 C4    control write followed by a read of that register           stream order: the read returns the new value
-C5    read packet while a response waits on the read port        the packet waits; ``pkt_ready`` falls within two cycles
-C6    packet while the queue is full                              ``pkt_ready`` falls within two cycles; no packet is lost
+C5    read packet while a response waits on the read port        the packet waits; at most two packets are taken before ``pkt_ready`` falls
+C6    packet while the queue is full                              at most two packets are taken before ``pkt_ready`` falls; no packet is lost
 C7    STATUS bit 0 set and cleared in the same cycle              the set wins
 C8    counter event when the counter is at 0xFFFF                 the counter stays at 0xFFFF
 C9    second word of one channel while its first waits for a partner  the older word is dropped and counted, the newer one waits

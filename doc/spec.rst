@@ -24,7 +24,7 @@ settle            in shot order, deflection jump from the previous shot and the 
 output            merges the lanes in order, drives the 110-bit word                                            clk
 ================  ==========================================================================================  ========
 
-The lane count ``LANES`` is a package parameter from 3 to 6. A lane takes a shot every 12 cycles, so the block delivers ``LANES`` x 10 Mshot/s. The build sets ``LANES`` to 4 (see Size).
+The lane count ``LANES`` is a package parameter from 3 to 6. A lane takes a shot every 12 cycles, so the block delivers ``LANES`` x 10 Mshot/s. The build sets ``LANES`` to 3 (see Size).
 
 Shot path
 ---------
@@ -82,7 +82,7 @@ The core reads at most one sensor word per cycle from the crossing FIFO. An axis
 1. If the axis's other channel holds a waiting word read no more than 16 cycles earlier, the two form a measurement, and both slots are emptied. The measurement's sample time ``t`` is the timebase in the cycle in which the first of the two words was read.
 2. Otherwise the word waits in its channel's slot. A word already waiting there is dropped and counted in DROP_COUNT.
 
-A waiting word that finds no partner within 16 cycles of its read is dropped and counted. The sensor source sends an axis's two words at most 4 ``sns_clk`` periods (12 core cycles) apart, and the crossing adds at most one cycle of jitter between them, so the window of 16 cycles pairs every sample and never pairs words of different samples, which are 40 cycles apart. A word is read by the core 4 to 8 cycles after the rising edge of ``sns_clk`` that took it.
+A waiting word that finds no partner within 16 cycles of its read is dropped and counted. The sensor source sends an axis's two words at most 4 ``sns_clk`` periods (12 core cycles) apart, and the crossing adds at most one cycle of jitter between them, so the window of 16 cycles pairs every sample and never pairs words of different samples, which are 40 cycles apart. A word is read by the core 7 or 8 cycles after the rising edge of ``sns_clk`` that took it: one ``sns_clk`` cycle for the FIFO write and four synchronizer stages for its pointer.
 
 Filter
 ~~~~~~
@@ -99,7 +99,11 @@ The gain and covariance sequence does not depend on the measurements. After each
 1. innovation, three products with the prepared gain, state update;
 2. snapshot of the updated state;
 3. state prediction with the constant transition;
-4. ``P`` takes the value of ``U`` in the same cycle as the state write, and the background chain restarts.
+4. ``P`` takes the value of ``U``, and the background chain restarts.
+
+The snapshot and the predicted state are written in the tenth cycle after the cycle in which the measurement's second word is read, so a release in the eleventh cycle is the first that uses them. ``P`` takes its new value three cycles before the state write. The chain starts in the cycle of the state write and reads KAL_R and KAL_Q then. A start reads KAL_P0 to KAL_P2 in the cycle in which ``P`` is set.
+
+Each axis holds at most one paired measurement that waits for its chain to end. A newer measurement of the axis replaces it, and the two words of the replaced one count as two drops. This happens only when the source breaks its timing rules.
 
 Start and warm-up
 ~~~~~~~~~~~~~~~~~
@@ -109,7 +113,7 @@ An axis is idle after ``rst_n`` and after an outage. Its first measurement start
 Missed samples and outage
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-If no measurement of a started axis has been applied when its snapshot age reaches 60, 100 or 140 cycles, the engine performs a prediction-only step: the predicted state advances by the constant transition once more, ``P`` takes the value of ``M``, and the background chain restarts. MISS_COUNT counts these steps. The snapshot and its sample time are not changed, so its age still counts from the last real measurement and the predictor extrapolates from it. At an age of 160 cycles the axis becomes idle, and its next measurement starts it again with a new warm-up.
+If no measurement of a started axis has been paired by the cycle in which its snapshot age reaches 60, 100 or 140 cycles, the engine performs a prediction-only step (a measurement paired in that very cycle prevents the step): the predicted state advances by the constant transition once more, ``P`` takes the value of ``M``, and the background chain restarts. MISS_COUNT counts these steps. The snapshot and its sample time are not changed, so its age still counts from the last real measurement and the predictor extrapolates from it. At an age of 160 cycles with no measurement paired the axis becomes idle, and its next measurement starts it again with a new warm-up. With the source's timing (interface, Sensor link) the next measurement of an axis is paired at an age of at most 56 cycles, so the first step is never taken in normal traffic.
 
 Budget
 ~~~~~~
@@ -126,7 +130,7 @@ innovation, gain products, state update, snapshot  7
 total for the state                                30
 =================================================  ======
 
-The background chain needs 13 products, of which the four Newton products depend on each other and the others follow the gains, and ends within 30 cycles of its start, so it ends before the axis's next measurement, which comes 40 cycles after the previous one. An assertion in the engine checks both bounds in every simulation: the state write comes no later than 40 cycles after the measurement's first word was read from the crossing, and no measurement finds the chain running in normal traffic.
+The background chain needs 13 products, of which the four Newton products depend on each other and the others follow the gains, and ends within 30 cycles of its start, so it ends before the axis's next measurement, which comes 40 cycles after the previous one. An assertion in the engine checks both bounds in every simulation: a measurement that finds its axis free has its state written no later than 40 cycles after its first word was read from the crossing, and a measurement that arrives 32 or more cycles after the previous one of its axis, with no prediction-only step between them, never finds the chain running.
 
 Arithmetic
 ----------
@@ -314,6 +318,23 @@ Size
 ----
 
 The first synthesis with ``LANES`` = 4 counts the cells, and ``LANES`` is then set within 3 to 6 to the value that comes nearest the planned 31,000 cells. The counts are recorded in the run table.
+
+The first synthesis gave 58,716 cells with ``LANES`` = 4 and 55,578 with ``LANES`` = 3 (runs s1 and s2), so ``LANES`` is 3 and the block delivers 30 Mshot/s. Even three lanes are far above the estimate, so the planned size is corrected to 56,000 cells. The Kalman engine alone takes about 29,000 cells, three times its estimate, because each axis holds four 32-bit covariance banks, the gains, the state and the snapshot in flops beside a 33 x 25 multiplier and its saturating post-processing. Each lane takes about 3,000 cells, the predictor 5,200 and the settle unit 4,500.
+
+=====================================  ===========  ========
+Unit                                   Planned      Measured
+=====================================  ===========  ========
+front end, registers, read port        3,000        2,100
+shot queue control, grid capture, uv   2,000        4,100
+sensor link                            1,000        800
+fusion and Kalman engine               12,000       29,200
+predictor and release                  3,500        5,800
+corrector lanes (3)                    6,000        8,900
+settle and output                      1,500        5,200
+total                                  29,000       55,578
+=====================================  ===========  ========
+
+The unit figures come from the unit syntheses made during run s1 (front end and sensor link from a rougher estimate of another synthesis tool), so they add up only roughly; the total is run s2.
 
 Floorplan
 ---------
