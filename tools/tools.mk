@@ -44,3 +44,19 @@ LAYOUT_TOOL := laypnr
 -include $(dir $(lastword $(MAKEFILE_LIST)))layout.mk
 
 .DEFAULT_GOAL := $(TOOLS_DEFAULT_GOAL)
+
+# four-state reset simulation: no control output may be unknown after both resets
+RESET_X_DIR ?= build/reset_x
+STDCELL_VERILOG := $(KIT)/sg13g2_stdcell/verilog
+SRAM_VERILOG := $(KIT)/sg13g2_sram/verilog
+
+.PHONY: reset-x
+reset-x:
+	mkdir -p $(RESET_X_DIR)
+	$(SIMULATOR) sim $(RTL_FILES) $(STDCELL_VERILOG)/sg13g2_udp.v -v $(STDCELL_VERILOG)/sg13g2_stdcell.v \
+		$(SRAM_VERILOG)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+		$(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+		tests/reset_x/gedrite_sec_reset_x_tb.sv --top gedrite_sec_reset_x_tb > $(RESET_X_DIR)/reset_x.log 2>&1 \
+		|| { tail -20 $(RESET_X_DIR)/reset_x.log; exit 1; }
+	grep -q '^RESET X PASS' $(RESET_X_DIR)/reset_x.log || { tail -20 $(RESET_X_DIR)/reset_x.log; exit 1; }
+	grep '^RESET X' $(RESET_X_DIR)/reset_x.log
