@@ -50,3 +50,12 @@ early: $(LAYOUT_DIR)/5_place.def
 # what CI runs on every landing
 ci:
 	.ci/run
+
+# landing checks: sources, then the flow through placement and its checks
+check: signoff-function model-test reset-x place check-placed eqcheck-placed early layout-checks
+
+check-placed: $(LAYOUT_DIR)/5_place.odb
+	grep -q '^slices:' $(LAYOUT_DIR)/4_slices.log
+
+eqcheck-placed: $(LAYOUT_DIR)/5_place.odb
+	$(MAKE) eqcheck EQUIVALENCE_NETLIST=$(LAYOUT_DIR)/5_place.v

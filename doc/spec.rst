@@ -363,6 +363,46 @@ Bit-slice bands
 
 The Kalman engine's and the lanes' datapath registers lie in 32 bit-slice bands that run west to east across the middle region, stacked south to north in bit order. Each band is five rows (5 x 3.78 = 18.9 um), so the 32 bands take 605 um of the 720 um between the queue row and the grid block. Bit k of a register of width W up to 32 lies in band k. Bit k of a wider register lies in band floor(k x 32 / W), so the whole word spans the bands in order. The sliced registers are every register of 16 bits or more in the Kalman engine (instance ``u_kalman``) and in the corrector lanes (instances ``u_lane*``). The placement script finds them by query, places each flop in its band inside its unit's column and fixes it before global placement. A check of its own reads the routed database and fails on any sliced flop outside its band or moved from the place the script gave it.
 
+The sliced registers of run p3, 170 registers with 4,454 flops, are listed below (the lanes' registers once, for each of the three lanes). The list is the placement script's record of that run.
+
+==============================  ========================================================================================
+Instance                        Registers (width)
+==============================  ========================================================================================
+u_lane[n].u_corrector           accumulator_q (33), coefficient_a2_q (16), coefficient_a3_q (16), coefficient_b1_q (16),
+                                coefficient_b2_q (16), coefficient_b3_q (16), coefficient_c1_q (16),
+                                coefficient_c2_q (16), coefficient_c3_q (16), coefficient_d1_q (16),
+                                coefficient_d2_q (16), coefficient_d3_q (16), main_sum_q (25), main_x_q (24),
+                                main_y_q (24), offset_x_q (24), offset_y_q (24), shape_x_q (20), shape_y_q (20),
+                                u_multiplier.a_q (16), u_multiplier.b_q (16), u_multiplier.high_partial_q (24),
+                                u_multiplier.low_partial_q (32), u_multiplier.product (32), u_q (16), uv_q (16),
+                                v_q (16)
+u_kalman                        measurement_time_x (32), measurement_time_y (32)
+u_kalman.u_axis_x               covariance_00 (32), covariance_01 (32), covariance_02 (32), covariance_11 (32),
+                                covariance_12 (32), covariance_22 (32), event_time (32), gain_0 (24), gain_1 (24),
+                                gain_2 (24), mantissa (16), noise_sum (31), predicted_00 (32), predicted_01 (32),
+                                predicted_02 (32), predicted_11 (32), predicted_12 (32), predicted_22 (32),
+                                snapshot_half_accel (24), snapshot_position (32), snapshot_time (32),
+                                snapshot_velocity (24), state_accel (24), state_position (32), state_velocity (24),
+                                updated_00 (32), updated_01 (32), updated_02 (32), updated_11 (32), updated_12 (32),
+                                updated_22 (32)
+u_kalman.u_axis_x.u_multiplier  carry_row (58), multiplicand (33), multiplier (25), product (58), sum_row (58)
+u_kalman.u_axis_y               covariance_00 (32), covariance_01 (32), covariance_02 (32), covariance_11 (32),
+                                covariance_12 (32), covariance_22 (32), event_time (32), gain_0 (24), gain_1 (24),
+                                gain_2 (24), mantissa (16), noise_sum (31), predicted_00 (32), predicted_01 (32),
+                                predicted_02 (32), predicted_11 (32), predicted_12 (32), predicted_22 (32),
+                                snapshot_half_accel (24), snapshot_position (32), snapshot_time (32),
+                                snapshot_velocity (24), state_accel (24), state_position (32), state_velocity (24),
+                                updated_00 (32), updated_01 (32), updated_02 (32), updated_11 (32), updated_12 (32),
+                                updated_22 (32)
+u_kalman.u_axis_y.u_multiplier  carry_row (58), multiplicand (33), multiplier (25), product (58), sum_row (58)
+u_kalman.u_fusion_x             balance (33), balance_delayed (33), difference (34), position (32)
+u_kalman.u_fusion_x.g_weight_x  weighted (36)
+u_kalman.u_fusion_y             balance (33), balance_delayed (33), difference (34), position (32)
+u_kalman.u_fusion_y.g_weight_y  difference_delayed (34), weighted (40)
+u_kalman.u_pairing_x            encoder_word (32), interferometer_word (32)
+u_kalman.u_pairing_y            encoder_word (32), interferometer_word (32)
+==============================  ========================================================================================
+
 Power grid
 ----------
 
