@@ -1,7 +1,7 @@
 package gedrite_sec_pkg;
 
   // build size
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int SCAN_CHAINS = 9;
 
   // packet opcodes, pkt_data[95:92]

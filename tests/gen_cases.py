@@ -16,6 +16,7 @@ LOW_PS = PERIOD_PS // 2
 SNS_PS = 25000
 SAMPLE_CYCLES = 40
 SAMPLE_PS = SAMPLE_CYCLES * PERIOD_PS
+WORKLOAD_CYCLES = 2700
 
 # the core reads a word 4 to 8 cycles after the edge that took it
 READ_NOMINAL = 6
@@ -32,7 +33,6 @@ HEAD_LATE = 17
 MIN_RESET_PS = 100000
 READ_WINDOW = 6
 EVENT_JITTER = 4
-STAGING_SLACK = 32
 
 MAGIC = 0x47534543
 CHECKS = {"none": 0, "exact": 1, "range": 2, "mask": 3, "timebase": 4, "late": 5, "build": 6}
@@ -280,9 +280,11 @@ class Case:
         self.ready.append((cycle, level))
 
     # sensor link
-    def word(self, edge, tag, data, deliberate=False):
-        # deliberate words break the source's spacing guarantee on purpose
-        self.words.append({"edge": edge, "tag": tag, "data": data & MASK32, "deliberate": deliberate})
+    def word(self, edge, tag, data, deliberate=False, extreme=False):
+        # deliberate words break the source's spacing guarantee on purpose, extreme ones put an axis's
+        # two words 4 periods apart, which the source allows only at its phase limit
+        self.words.append({"edge": edge, "tag": tag, "data": data & MASK32, "deliberate": deliberate,
+                           "extreme": extreme})
 
     def cut_words(self, first_edge, last_edge):
         self.words = [word for word in self.words if not first_edge <= word["edge"] <= last_edge]
@@ -290,7 +292,7 @@ class Case:
     def sample_edge(self, first_edge, k):
         return first_edge + math.floor(k * SAMPLE_PS / SNS_PS + 0.5)
 
-    def samples(self, stage, first_edge, count, offsets=(0, 1, 2, 3), skip=(), drop=()):
+    def samples(self, stage, first_edge, count, offsets=(0, 1, 2, 3), skip=(), drop=(), extreme=False):
         # offsets give each tag's edge within the sample, drop lists (sample, tag) words left out
         last_edge = first_edge
         previous = {}
@@ -310,12 +312,14 @@ class Case:
                     order = (0, 1, 2, 3)
             else:
                 order = offsets(k) if callable(offsets) else offsets
+            if not extreme and (min(order) < 0 or max(order) > 3):
+                raise RuntimeError(f"{self.name}: sample {k} spreads its words over edges {order}")
             previous = {tag: base + order[tag] for tag in range(4)}
             values = stage.words(self.edge_ps(base))
             for tag in range(4):
                 if (k, tag) in drop:
                     continue
-                self.word(base + order[tag], tag, values[tag])
+                self.word(base + order[tag], tag, values[tag], extreme=extreme)
             last_edge = base + max(order)
         return last_edge
 
@@ -528,6 +532,7 @@ class Case:
 
     def check_source(self):
         last = {}
+        normal = {}
         for word in sorted(self.words, key=lambda word: word["edge"]):
             tag = word["tag"]
             if word["status"] != "read" or word["deliberate"]:
@@ -535,6 +540,14 @@ class Case:
             if tag in last and word["edge"] - last[tag] < 12:
                 raise RuntimeError(f"{self.name}: tag {tag} words at edges {last[tag]} and {word['edge']}")
             last[tag] = word["edge"]
+
+            # an axis's two words at most 3 periods apart, samples being at least 13 periods apart
+            if word["extreme"]:
+                continue
+            partner = normal.get(tag ^ 2)
+            if partner is not None and 3 < word["edge"] - partner <= 6:
+                raise RuntimeError(f"{self.name}: axis words at edges {partner} and {word['edge']}")
+            normal[tag] = word["edge"]
         edges = [word["edge"] for word in self.words]
         if len(edges) != len(set(edges)):
             raise RuntimeError(f"{self.name}: two sensor words on one edge")
@@ -696,16 +709,16 @@ class Case:
                         raise RuntimeError(f"{self.name}: read of {name} at cycle {low} races a path write")
                 record["check"] = ("exact", value)
             elif check[0] == "queue_level":
-                empty = self.queue_state(record, low, high)
-                record["check"] = ("exact", 0) if empty else ("none",)
+                floor, ceiling = self.queue_count(record, low, high)
+                record["check"] = ("exact", floor) if floor == ceiling else ("range", floor, ceiling)
 
-    def queue_state(self, read, low, high):
-        # True when every earlier record has surely left the queue, False when one surely has not
+    def queue_count(self, read, low, high):
+        # earlier records that surely and that possibly are still held when the read is processed
         before = [record for record in self.packets[:self.packets.index(read)]
                   if record["kind"] in ("shot", "path", "grid") and record["epoch"] == read["epoch"]]
         number = read["epoch"]
-        surely_gone = True
-        surely_there = False
+        floor = 0
+        ceiling = 0
         for record in before:
             leave = record.get("leave", {})
             if record["kind"] == "shot" and record.get("fate") == "killed":
@@ -713,12 +726,17 @@ class Case:
             late = leave.get("late")
             early = leave.get("early")
             if late is None or self.cycle_of(late, number) + 2 > low:
-                surely_gone = False
+                ceiling += 1
             if early is None or self.cycle_of(early, number) > high + 2:
-                surely_there = True
-        if surely_gone:
+                floor += 1
+        return floor, ceiling
+
+    def queue_state(self, read, low, high):
+        # True when every earlier record has surely left the queue, False when one surely has not
+        floor, ceiling = self.queue_count(read, low, high)
+        if ceiling == 0:
             return True
-        if surely_there:
+        if floor > 0:
             return False
         return None
 
@@ -828,11 +846,12 @@ def case_workload():
     subfields = list(range(16))
     setup_grid(case, case.cursor + 1, subfields)
     first_edge = case.edge_after_cycle(case.epochs[0].zero_cycle + 4) + 4
-    count = 90
+    first_due = 440
+    times = full_rate(WORKLOAD_CYCLES * LANES // 12 + 1)
+    count = (first_due + times[-1] + 200) // SAMPLE_CYCLES
     case.samples(stage, first_edge, count, offsets=[(0, 1, 2, 3), (1, 0, 3, 2), (0, 2, 1, 3), (2, 3, 0, 1)])
 
     # writes between shots: one record in a 2-cycle gap, up to three in a 4-cycle gap
-    times = full_rate(900)
     writes = {}
     for k in range(10, len(times) - 10):
         gap = times[k + 1] - times[k]
@@ -853,10 +872,9 @@ def case_workload():
         if gap >= 4 and case.rng.random() < 0.3:
             writes.setdefault(k, []).append(("grid", (case.rng.choice(subfields), 0, case.random_grid()[0])))
     # a settling limit written right after shots whose jump is clamped
-    for k in (200, 420, 640):
+    for k in (len(times) * 2 // 9, len(times) * 4 // 9, len(times) * 6 // 9):
         writes[k] = [("SETTLE_MAX", 20)]
         writes[k + 1] = [("SETTLE_MAX", 1023)]
-    first_due = 440
     shots = shot_train(case, first_due, times, subfields, writes=path_writes_between(case, writes))
     last_due = first_due + times[-1]
     cycle = final_reads(case, case.cycle_of(last_due) + 40, late=0)
@@ -1073,6 +1091,18 @@ def case_collisions():
     case.read(case.cursor + 1, "WARMUP", ("exact", 6))
     case.read(case.cursor + 1, "KAL_P0", ("exact", model.RESET_REGISTERS["KAL_P0"]))
 
+    # writes that the address makes void: control writes to path, status and unlisted registers, and path
+    # writes to control and unlisted registers
+    case.control_write(case.cursor + 1, "LEAD", 99)
+    case.control_write(case.cursor + 1, "LATE_COUNT", 0x1234)
+    case.control_write(case.cursor + 1, 0x07, 0x55)
+    case.send(case.cursor + 1, model.make_path_write("KAL_Q", 0x0000_0300))
+    case.send(case.cursor + 1, model.make_path_write(0x07, 0x66))
+    case.read(case.cursor + 40, "LEAD", ("path",))
+    case.read(case.cursor + 1, "LATE_COUNT", ("late", 0))
+    case.read(case.cursor + 1, 0x07, ("exact", 0))
+    case.read(case.cursor + 1, "KAL_Q", ("exact", 0x0000_0200))
+
     case.control_write(case.cycle_of(520), "STATUS", 1)
     case.read(case.cursor + 1, "STATUS", ("status",))
 
@@ -1099,8 +1129,10 @@ def case_collisions():
     hold_due = due + 200
     case.read(case.cycle_of(due), "SETTLE_BASE", ("path",))
     case.shot(case.cursor + 1, hold_due, 2)
+    case.read(case.cursor + 1, "QUEUE_LEVEL", ("queue_level",))
     case.path_write(case.cursor + 1, "SETTLE_BASE", 77)
     case.read(case.cursor + 1, "SETTLE_BASE", ("path",))
+    case.read(case.cursor + 1, "QUEUE_LEVEL", ("queue_level",))
     case.read(case.cycle_of(hold_due) + 30, "SETTLE_BASE", ("path",))
 
     # C11: a Kalman register write while both chains run applies to the next chain
@@ -1171,7 +1203,7 @@ def case_backpressure():
     case.shot(case.cycle_of(due), hold_due, 0)
     for k in range(100):
         case.shot(case.cursor, hold_due + 2 + full_rate(600)[k], case.rng.choice(subfields))
-    case.read(case.cursor, "QUEUE_LEVEL", ("range", 101 - STAGING_SLACK, 101))
+    case.read(case.cursor, "QUEUE_LEVEL", ("queue_level",))
     case.read(case.cursor, "STATUS", ("status",))
     times = full_rate(600)
     for k in range(100, 560):
@@ -1197,8 +1229,9 @@ def extreme_records(case):
     ]
 
 
-def kalman_extremes(case, registers, skip, corners):
-    # a core reset, extreme Kalman registers and a stage that jumps between the ends of the position range
+def kalman_extremes(case, registers, skip, corners, wild=True):
+    # a core reset, extreme Kalman registers and a stage that jumps between the ends of the position range,
+    # or for a tame run, jumps that keep the corrections and the deflection inside their formats
     reset_cycle = case.cursor + 40
     case.cut_words(case.edge_after_cycle(reset_cycle - 20), 1 << 30)
     at, release = case.reset("core", reset_cycle)
@@ -1208,24 +1241,24 @@ def kalman_extremes(case, registers, skip, corners):
         case.control_write(cycle, name, value)
     zero = case.epochs[-1].zero_cycle
     edge = case.edge_after_cycle(zero + 10) + 4
-    top = (1 << 31) - 3000
-    wild = Stage(case.rng, x=(top, 0.0, 0.0), y=(-top, 0.0, 0.0), noise=2, origin_ps=case.edge_ps(edge))
+    top = (1 << 31) - 3000 if wild else 300_000
+    stage = Stage(case.rng, x=(top, 0.0, 0.0), y=(-top, 0.0, 0.0), noise=2, origin_ps=case.edge_ps(edge))
     targets = [(4, -top, top), (9, 0, 0), (14, top, -top), (19, -top, top), (24, top, -top)]
     previous = (top, -top)
     for k, x, y in targets:
         at_ps = case.edge_ps(case.sample_edge(edge, k)) - 1
-        wild.step(0, at_ps, x - previous[0])
-        wild.step(1, at_ps, y - previous[1])
+        stage.step(0, at_ps, x - previous[0])
+        stage.step(1, at_ps, y - previous[1])
         previous = (x, y)
     count = 28
-    case.samples(wild, edge, count, skip=skip)
+    case.samples(stage, edge, count, skip=skip)
     leads = (24, 0xFFFF, 300, 24, 2047, 5)
     for k in range(1, count):
         if k in skip:
             continue
         port = case.port_cycle(case.sample_edge(edge, k))
         case.path_write(port - 50, "LEAD", leads[k % len(leads)])
-        case.shot(port - 50, case.T(port) + 45, case.rng.randint(0, 7), case.rng.choice(corners),
+        case.shot(port - 50, case.T(port) + 45, case.rng.randint(0, 7) if wild else 4, case.rng.choice(corners),
                   case.rng.choice(corners))
     case.path_write(case.cursor + 1, "LEAD", 24)
     return case.port_cycle(case.sample_edge(edge, count))
@@ -1273,8 +1306,15 @@ def case_extremes():
     for skip in ({2, 4, 6, 8, 10}, {2, 3, 5, 6, 8, 9}):
         kalman_extremes(case, {"KAL_P0": full, "KAL_P1": full, "KAL_P2": full, "KAL_Q": full,
                                "KAL_R": 0x8000_0000}, skip, corners)
-    last = kalman_extremes(case, {"KAL_P0": full, "KAL_P1": full, "KAL_P2": full, "KAL_Q": 0x8000_0000,
-                                  "KAL_R": 0x8000_0000}, {11, 21}, corners)
+    kalman_extremes(case, {"KAL_P0": full, "KAL_P1": full, "KAL_P2": full, "KAL_Q": 0x8000_0000,
+                           "KAL_R": 0x8000_0000}, {11, 21}, corners)
+
+    # first S at bit 30 with the seed entries that no other run uses, and with the mantissa 45934, one of
+    # the two at which the seed's last bit reaches r2
+    start = model.RESET_REGISTERS
+    first_m00 = start["KAL_P0"] + start["KAL_P1"] + model.half(model.half(start["KAL_P2"]))
+    for mantissa in (41000, 52700, 45934):
+        last = kalman_extremes(case, {"KAL_R": (mantissa << 15) - first_m00}, {6, 7, 16}, corners, wild=False)
     cycle = final_reads(case, last + 60, status=False)
     case.finalize(cycle + 60)
     return case
@@ -1296,7 +1336,7 @@ def case_review():
 
     # R6: a lost word, a repeated word and a stopped encoder channel
     lost = case.sample_edge(first_edge, count)
-    case.samples(stage, lost, 6, drop={(1, 3)})
+    case.samples(stage, lost, 6, drop={(1, 3), (3, 0)})
     repeat = case.sample_edge(lost, 6)
     values = stage.words(case.edge_ps(repeat))
     case.word(repeat, 0, values[0] + 300, deliberate=True)
@@ -1377,7 +1417,7 @@ def case_sample_timing():
     # in runs of eight samples, since a channel cannot move four edges earlier from one sample to the next
     def limits(k):
         return ((0, 1, 4, 5), (4, 5, 0, 1), (0, 5, 4, 1), (4, 1, 0, 5))[k // 9]
-    case.samples(stage, first_edge, 35, offsets=limits, skip={8, 17, 26})
+    case.samples(stage, first_edge, 35, offsets=limits, skip={8, 17, 26}, extreme=True)
 
     # beyond the source's limit, an axis's words 5 periods (15 cycles) apart still pair
     for k in (36, 37, 38):
@@ -1406,8 +1446,8 @@ def case_sample_timing():
     values = stage.words(case.edge_ps(wait))
     case.word(wait, 1, values[1])
     case.word(wait + 1, 3, values[3])
-    case.word(wait + 2, 0, values[0])
-    case.word(wait + 6, 2, values[2])
+    case.word(wait + 2, 0, values[0], extreme=True)
+    case.word(wait + 6, 2, values[2], extreme=True)
     at, release = case.reset("sensor", case.port_cycle(wait + 2) + 10)
     restart = case.edge_from(release + 1) + 4
     case.samples(stage, restart, 16)
