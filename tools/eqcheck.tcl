@@ -58,6 +58,15 @@ set work [resolve $work]
 file delete -force $work
 set values [list @LIBERTY@ '[join $liberty "', '"]' @THREADS@ $threads @BUDGET@ $budget]
 
+# A netlist synthesized before the last edit of the RTL is not its netlist, and the proof then runs
+# out its budget without an answer, so such a netlist is refused at once.
+set built [expr {min([file mtime $synthesized], [file mtime $stages/ladder.txt])}]
+set newer [lmap file $rtl_files { expr {[file mtime $file] > $built ? [file tail $file] : [continue]} }]
+if {[llength $newer] > 0} {
+    puts stderr "equivalence: [join $newer {, }] changed after the synthesis of $synthesized, so synthesize again"
+    exit 4
+}
+
 # synthesized netlist against the RTL
 set rtl_proof $work/rtl
 file mkdir $rtl_proof/in
@@ -68,14 +77,80 @@ exec {*}$reference {*}$rtl_files >@ stdout 2>@ stderr
 copy_without_scan_out $synthesized $rtl_proof/in/netlist.v
 file copy $stages $rtl_proof/in/stages
 
+# The reference names its flip-flops _123_, so each takes the name of the RTL register on its Q,
+# which lets a diagnosis name the registers and compare them with the ladder of the synthesis.
+set input [open $rtl_proof/in/reference.v]
+set lines [split [read $input] \n]
+close $input
+set kind ""
+set header -1
+for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[regexp {^  \\\$(\S+) } $line -> word]} {
+        set kind $word
+    } elseif {$kind in {dff adff} && [regexp {^  \) _\d+_ \($} $line]} {
+        set header $index
+    } elseif {$header >= 0 && [regexp {^    \.Q\(\\(\S+) (\[[0-9:]+\])?\)$} $line -> name bits]} {
+        lset lines $header "  ) \\$name$bits ("
+        set header -1
+    } elseif {[regexp {^  \);$} $line]} {
+        set header -1
+    }
+}
+set output [open $rtl_proof/in/reference.v w]
+puts -nonewline $output [join $lines \n]
+close $output
+
 # an x in the RTL is a free choice for synthesis only where the reference reports one
 set golden_x free
 set findings [open $rtl_proof/in/findings.txt]
-if {[regexp -line {^(x|undriven|full_case|parallel_case)\M} [read $findings]]} {
-    set golden_x dont_care
+foreach line [split [read $findings] \n] {
+    if {[regexp {^(x|undriven|full_case|parallel_case)\M} $line]} {
+        set golden_x dont_care
+    }
+    if {[regexp {^(x|undriven|full_case|parallel_case)\M|gives x} $line]} {
+        puts "equivalence: $line"
+    }
 }
 close $findings
+set started [clock seconds]
 set status [run_job $rtl_proof eqcheck.yaml [concat $values [list @GOLDEN_X@ $golden_x]]]
+puts "equivalence: netlist against the RTL, exit $status after [expr {[clock seconds] - $started}] s"
+
+# Registers of the reference without a partner are mostly bits that synthesis removed because
+# nothing reads them, so only those that the ladder does not list as removed are named.
+if {$status != 0 && [file exists $rtl_proof/report.json]} {
+    package require json
+    set input [open $rtl_proof/report.json]
+    set report [json::json2dict [read $input]]
+    close $input
+    set input [open $rtl_proof/in/stages/ladder.txt]
+    set removed [dict create]
+    foreach line [split [read $input] \n] {
+        lassign [split $line \t] source fate
+        if {$fate eq "removed"} { dict set removed $source 1 }
+    }
+    close $input
+    set unexplained {}
+    set explained 0
+    set diagnosis [expr {[dict exists $report diagnosis unmatched] ? [dict get $report diagnosis unmatched] : {}}]
+    foreach entry $diagnosis {
+        if {[dict get $entry design] ne "golden"} continue
+        set register [dict get $entry register]
+        if {[regexp {^(.*)\[\d+:(\d+)\]\[(\d+)\]$} $register -> base low bit]} {
+            set register $base\[[expr {$low + $bit}]\]
+        }
+        if {[dict exists $removed $register] || [dict exists $removed [regsub {\[0\]$} $register {}]]} {
+            incr explained
+        } else {
+            lappend unexplained $register
+        }
+    }
+    puts "equivalence: $explained registers of the RTL without partner were removed by synthesis as unread"
+    if {[llength $unexplained] > 0} {
+        puts "equivalence: without partner and not removed by synthesis: [join $unexplained {, }]"
+    }
+}
 if {$status != 0} {
     exit $status
 }
@@ -87,5 +162,8 @@ if {[resolve $netlist] ne [resolve $synthesized]} {
     file mkdir $netlist_proof/in
     copy_without_scan_out $synthesized $netlist_proof/in/synthesized.v
     copy_without_scan_out $netlist $netlist_proof/in/netlist.v
-    exit [run_job $netlist_proof eqcheck_netlist.yaml $values]
+    set started [clock seconds]
+    set status [run_job $netlist_proof eqcheck_netlist.yaml $values]
+    puts "equivalence: [file tail $netlist] against the synthesized netlist, exit $status after [expr {[clock seconds] - $started}] s"
+    exit $status
 }

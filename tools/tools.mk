@@ -31,7 +31,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
 # equivalence of a netlist with the RTL
 EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
 EQUIVALENCE_DIR ?= build/eqcheck
-EQUIVALENCE_BUDGET_S ?= 3600
+EQUIVALENCE_BUDGET_S ?= 300
 
 .PHONY: eqcheck
 eqcheck: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
