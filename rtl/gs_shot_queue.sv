@@ -233,13 +233,29 @@ module gs_shot_queue
   logic        grid_free;
   logic [255:0] grid_record;
   logic        uv_arriving;
+  logic [15:0] prefetch_head_uv;
+  logic        prefetch_head_done;
+
+  // The head is selected entry by entry, so that the unused codes of the pointer read entry 0 and
+  // never an x past the end of the buffer.
+  always_comb begin
+    next_record        = prefetch_record[0];
+    prefetch_head_uv   = prefetch_uv[0];
+    prefetch_head_done = prefetch_done[0];
+    for (int i = 1; i < PREFETCH_DEPTH; i++) begin
+      if (prefetch_head == 3'(i)) begin
+        next_record        = prefetch_record[i];
+        prefetch_head_uv   = prefetch_uv[i];
+        prefetch_head_done = prefetch_done[i];
+      end
+    end
+  end
 
   // a shot whose uv arrives this cycle goes on at once, taking the value on its way into the entry
   assign uv_arriving  = uv_write & (uv_write_slot == prefetch_head);
-  assign next_record  = prefetch_record[prefetch_head];
-  assign next_uv      = uv_arriving ? uv_rounded : prefetch_uv[prefetch_head];
+  assign next_uv      = uv_arriving ? uv_rounded : prefetch_head_uv;
   assign next_opcode  = next_record[95:92];
-  assign next_ready   = (prefetch_count != '0) & (prefetch_done[prefetch_head] | uv_arriving);
+  assign next_ready   = (prefetch_count != '0) & (prefetch_head_done | uv_arriving);
   assign next_is_shot = next_opcode == OP_SHOT;
 
   // staged records, past the grid access point
@@ -256,19 +272,36 @@ module gs_shot_queue
   logic        staged_space;
   logic        head_free;
   logic        head_free_expected;
+  logic [95:0] staged_head_record;
+  logic [15:0] staged_head_uv;
+  logic        staged_head_shot;
+
+  // head entry, selected as in prefetch
+  always_comb begin
+    staged_head_record = staged_record[0];
+    staged_head_uv     = staged_uv[0];
+    staged_head_shot   = staged_shot[0];
+    for (int i = 1; i < STAGED_DEPTH; i++) begin
+      if (staged_head == 2'(i)) begin
+        staged_head_record = staged_record[i];
+        staged_head_uv     = staged_uv[i];
+        staged_head_shot   = staged_shot[i];
+      end
+    end
+  end
 
   // a path write leaves the head in the cycle it arrives, so the grid access can plan on registers alone
   // and head_pop only loads the head
   assign head_free_expected  = ~head_valid | ~head_is_shot;
   assign head_free           = head_free_expected | head_pop;
-  assign staged_ready        = (staged_count != '0) & (~staged_shot[staged_head] | ~grid_reading);
+  assign staged_ready        = (staged_count != '0) & (~staged_head_shot | ~grid_reading);
   assign staged_pop_expected = staged_ready & head_free_expected;
   assign staged_pop          = staged_ready & head_free;
   assign staged_space        = (staged_count < 2'(STAGED_DEPTH)) | staged_pop_expected;
 
   // the grid capture flops hold the record of the one staged shot, and the next shot may read the grid
   // as the owner moves into the head because the capture flops change only at the next edge
-  assign grid_free = ~grid_owned | (staged_pop_expected & staged_shot[staged_head]);
+  assign grid_free = ~grid_owned | (staged_pop_expected & staged_head_shot);
 
   assign grid_write   = next_ready & (next_opcode == OP_GRID_WRITE);
   assign grid_read    = next_ready & next_is_shot & staged_space & grid_free;
@@ -290,7 +323,7 @@ module gs_shot_queue
       grid_owned   <= 1'b0;
       grid_reading <= 1'b0;
     end else begin
-      grid_owned   <= grid_read | (grid_owned & ~(staged_pop & staged_shot[staged_head]));
+      grid_owned   <= grid_read | (grid_owned & ~(staged_pop & staged_head_shot));
       grid_reading <= grid_read;
 
       // the front end sends only shot-path records
@@ -357,14 +390,14 @@ module gs_shot_queue
 
   gs_clock_gate u_head_grid_gate (
     .clk       (clk),
-    .enable    (staged_pop & staged_shot[staged_head]),
+    .enable    (staged_pop & staged_head_shot),
     .test_mode (test_mode),
     .gated_clk (head_grid_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head_record <= staged_record[staged_head];
-    head_uv     <= staged_uv[staged_head];
+    head_record <= staged_head_record;
+    head_uv     <= staged_head_uv;
   end
 
   always_ff @(posedge head_grid_clk) begin
@@ -380,7 +413,7 @@ module gs_shot_queue
     end else begin
       head_valid <= staged_pop | (head_valid & ~head_taken);
       if (staged_pop) begin
-        head_is_shot <= staged_shot[staged_head];
+        head_is_shot <= staged_head_shot;
       end
 
       // the release unit takes a path write in the cycle it reaches the head
