@@ -57,7 +57,15 @@ module gs_release
   assign axes_ready = axis_x_ready & axis_y_ready;
 
   // release rule
-  assign next_lane_free = busy_count[next_lane] == '0;
+  // an index past LANES - 1 never occurs, but must not read past the array
+  always_comb begin
+    next_lane_free = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (next_lane == LANE_INDEX_WIDTH'(lane)) begin
+        next_lane_free = busy_count[lane] == '0;
+      end
+    end
+  end
   assign shot_release   = shot_due & next_lane_free & ~released_last & axes_ready;
   assign head_pop       = shot_release | path_write;
 
