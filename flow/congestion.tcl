@@ -4,9 +4,9 @@ load_stage 5_place
 
 # global route of the placed design, to read congestion and wire delay early
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $layout_dir/5_congestion.rpt -allow_congestion -verbose
 
 estimate_parasitics -global_routing

@@ -32,9 +32,66 @@ foreach net $tree_parts {
   $net setDoNotTouch 0
 }
 
+# port buffers
+# buffer_ports leaves out the clocks and the inputs under case analysis. Those but the clocks get a buffer
+# by hand where their loads are not all buffers already, held by dont_touch because repairs remove buffers
+# that they did not insert.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $port_buffer
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports ||
+      [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [$bterm getName] \
+      -buffer_name [$bterm getName]_port -net_name [$bterm getName]_port]
+    set_dont_touch $buffer
+    puts "port buffer: [$bterm getName]"
+  }
+}
+
+# Each port buffer is moved to its pin and fixed there once it is legal, because the placer's later
+# passes would let it slide along its wire into the core.
+set core [$block getCoreArea]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max([$box xCenter] - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max([$box yCenter] - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    lappend port_buffers $inst
+  }
+}
+puts "port buffers: [llength $port_buffers] at their pins"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
+foreach inst $port_buffers {
+  $inst setPlacementStatus FIRM
+}
 improve_placement
 check_placement -verbose
 global_connect

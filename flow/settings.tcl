@@ -13,18 +13,41 @@ set netlist [setting NETLIST $project/build/synth/$design.v]
 set sdc_file [setting FLOW_SDC $project/constraints/func.sdc]
 set layout_dir [setting LAYOUT_DIR $project/build/layout]
 
-# kit views
+# views
+# Technology and cell views come from the flow platform, as the sign-off reads them. A macro's LEF comes
+# from the platform where it has one, else from the kit. Layouts and the macros' Liberty come from the
+# kit, because the platform's copy for the single-port macro gives its outputs a capacitance limit of
+# 6.4e-14 pF.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set queue_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set grid_master RM_IHPSG13_1P_256x64_c2_bm_bist
-set macro_lefs [list $kit/sg13g2_sram/lef/$queue_master.lef $kit/sg13g2_sram/lef/$grid_master.lef]
-set slow_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit/sg13g2_sram/lib/${queue_master}_slow_1p08V_125C.lib \
-  $kit/sg13g2_sram/lib/${grid_master}_slow_1p08V_125C.lib]
-set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set macro_masters [list $queue_master $grid_master]
+
+proc macro_view {master folder extension} {
+  foreach place [list $::platform/$folder $::kit/sg13g2_sram/$folder] {
+    if {[file exists $place/$master.$extension]} {
+      return $place/$master.$extension
+    }
+  }
+  error "no $folder view of $master"
+}
+
+set macro_lefs [lmap master $macro_masters {macro_view $master lef lef}]
+set macro_gds [lmap master $macro_masters {string cat $kit/sg13g2_sram/gds/$master .gds}]
+set cell_gds $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set corners {slow fast}
+set corner_libs [dict create \
+  slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    {*}[lmap master $macro_masters {string cat $kit/sg13g2_sram/lib/$master _slow_1p08V_125C.lib}]] \
+  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    {*}[lmap master $macro_masters {string cat $kit/sg13g2_sram/lib/$master _fast_1p32V_m55C.lib}]]]
+set rc_script $platform/setRC.tcl
+set rc_rules $platform/rcx_patterns.rules
+set klayout_tech $platform/sg13g2.lyt
+set klayout_map $platform/sg13g2.map
 
 # floorplan
 set target_utilization 0.53
@@ -42,6 +65,42 @@ set max_routing_layer Metal5
 set ::env(MIN_ROUTING_LAYER) $min_routing_layer
 set ::env(MAX_ROUTING_LAYER) $max_routing_layer
 set chip_layer TopMetal2
+
+# placement
+# Outputs get a slew limit in the flow alone, so that repair drives the neighbour's long wire with a sharp
+# edge.
+set port_buffer sg13g2_buf_4
+set output_slew 0.4
+
+# clock tree
+# The macros' clock pins are hung on the tree ahead of the registers, and hold into them is repaired with
+# 100 ps more than the SDC's 50 ps of uncertainty.
+set tree_cluster_size 8
+set tree_max_skew 0.15
+set macro_clock_lead 0.3
+set macro_clock_tolerance 0.05
+set macro_clock_reach 600.0
+set macro_clock_share 150.0
+set macro_clock_buffer sg13g2_buf_8
+set macro_hold_uncertainty 0.15
+set hold_margin 0.05
+
+# routing
+# Metal2 and Metal3 lose most capacity in the global route, because crowding them slows the detailed
+# route. Fill cells leave out the decap cells, which break rule M1.b.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# checks of the routed design
+# Every register clock pin is held to a slew of 150 ps, and the port registers to 2% of the period or
+# 300 ps from the mean arrival, whichever is more. Repairs, the trees and the port buffers may add up to
+# seven points to the utilization of the start.
+set clock_slew_limit 0.15
+set port_skew_share 0.02
+set port_skew_least 0.3
+set final_utilization 0.60
 
 # scan swap, plain flop to scan twin
 set scan_twins {
@@ -63,21 +122,49 @@ set slice_columns {
   lanes  {u_lane*}    {0.53 0.83}
 }
 
-proc read_libraries {} {
-  foreach lib $::slow_libs {
-    read_liberty $lib
+# Both corners are loaded, so that repairs see setup at the slow one and hold at the fast one. A check
+# that judges one corner names it in CHECK_CORNER.
+proc read_libraries {{corners {}}} {
+  if {![llength $corners]} {
+    set corners $::corners
   }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $::corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# The constraints are read again once the tree stands, so that port budgets count from its mean arrival.
+# The scan enable is set free again, so that hold repair also sees the shift paths.
+proc read_constraints {} {
+  read_sdc $::sdc_file
+  unset_case_analysis [get_ports scan_en]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  set_max_transition $::output_slew [all_outputs]
 }
 
 proc load_stage {name} {
   read_libraries
   read_db $::layout_dir/$name.odb
-  read_sdc $::sdc_file
+  read_constraints
   source $::rc_script
+}
+
+proc report_corners {stage} {
+  foreach corner $::corners {
+    puts [format "%s: %s, setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f)" $stage $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
 }
 
 proc save_stage {name} {
   file mkdir $::layout_dir
   write_db $::layout_dir/$name.odb
   write_def $::layout_dir/$name.def
+  write_verilog $::layout_dir/$name.v
 }

@@ -1,0 +1,200 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
+
+load_stage 5_place
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# macro clock pins off the tree
+# The tree builder would balance the macros with the registers. Their clock pins are taken off before it
+# runs and hung on the tree afterwards, ahead of the registers that capture their outputs.
+set macro_pins [macro_clock_pins $block]
+set macro_clock_net {}
+dict for {inst iterms} $macro_pins {
+  foreach iterm $iterms {
+    dict set macro_clock_net $inst [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+}
+
+# register trees
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# macro clock buffers
+# Macros whose clock pins lie close together share a buffer, fed from the net of their tree whose
+# arrival, with the buffer and its wire to the macros, comes nearest the registers' mean arrival less the
+# lead. The buffer stands at the net's pin nearest the macros, so that the tree sees one more short load
+# and the buffer drives the long wire. The buffer's delay is guessed at first and then measured, for
+# another choice where one missed, and each buffer keeps the best net found.
+set macro_groups {}
+dict for {inst iterms} $macro_pins {
+  lassign [iterm_location [lindex $iterms 0]] x y
+  set joined [$inst getName]
+  dict for {group members} $macro_groups {
+    lassign [iterm_location [lindex $members 0]] group_x group_y
+    if {abs($x - $group_x) + abs($y - $group_y) <= $macro_clock_share * $dbu} {
+      set joined $group
+      break
+    }
+  }
+  dict lappend macro_groups $joined {*}$iterms
+}
+
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set wire_delay 0.0002
+set macro_buffers {}
+dict for {group iterms} $macro_groups {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [iterm_location $iterm] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set name [string map {. _ \\ {} [ _ ] _} $group]_clock
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set output [odb::dbNet_create $block $name]
+  [$buffer findITerm X] connect $output
+  foreach iterm $iterms {
+    $iterm connect $output
+  }
+  dict set macro_buffers $group [dict create buffer $buffer \
+    clock [dict get $macro_clock_net [[lindex $iterms 0] getInst]] \
+    x [expr {$x / [llength $iterms]}] y [expr {$y / [llength $iterms]}] delay 0.1 tried {} best {}]
+}
+set macro_buffer_names [lmap {group entry} $macro_buffers {[dict get $entry buffer] getName}]
+
+proc connect_source {group net} {
+  set entry [dict get $::macro_buffers $group]
+  set input [[dict get $entry buffer] findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  set nearest {}
+  foreach iterm [$net getITerms] {
+    lassign [iterm_location $iterm] pin_x pin_y
+    set distance [expr {abs($pin_x - [dict get $entry x]) + abs($pin_y - [dict get $entry y])}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $pin_x $pin_y]
+    }
+  }
+  lassign $nearest distance x y
+  [dict get $entry buffer] setLocation $x $y
+  [dict get $entry buffer] setPlacementStatus PLACED
+  $input connect $net
+  dict set ::macro_buffers $group source $net
+  dict set ::macro_buffers $group source_arrival \
+    [rise_arrival [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] [dict get $entry clock] slow]
+  dict set ::macro_buffers $group source_distance [expr {$distance / double($::dbu)}]
+}
+
+proc choose_source {group} {
+  set entry [dict get $::macro_buffers $group]
+  set clock [dict get $entry clock]
+  set input [[dict get $entry buffer] findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  set best {}
+  foreach candidate [clock_tree_nets $::block $clock] {
+    lassign $candidate net driver inverted
+    if {$driver eq "NULL" || $inverted || [$net getName] in [dict get $entry tried] ||
+        [[$driver getInst] getName] in $::macro_buffer_names} {
+      continue
+    }
+    set distance [expr {[net_distance $net [dict get $entry x] [dict get $entry y]] / double($::dbu)}]
+    if {[llength [$net getITerms]] > $::tree_cluster_size || $distance > $::macro_clock_reach} {
+      continue
+    }
+    set arrival [rise_arrival [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] $clock slow]
+    if {$arrival eq ""} {
+      continue
+    }
+    set miss [expr {abs($arrival + [dict get $entry delay] + $::wire_delay * $distance - $::macro_target)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $net]
+    }
+  }
+  if {$best eq ""} {
+    error "no net of the $clock tree lies within $::macro_clock_reach um of $group"
+  }
+  connect_source $group [lindex $best 1]
+}
+
+proc macro_arrival {group} {
+  set iterm [lindex [dict get $::macro_groups $group] 0]
+  rise_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+    [dict get $::macro_buffers $group clock] slow
+}
+
+set macro_target [expr {[mean_clock_arrival clk slow] - $macro_clock_lead}]
+dict for {group entry} $macro_buffers {
+  choose_source $group
+}
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set missed 0
+  dict for {group entry} $macro_buffers {
+    set arrival [macro_arrival $group]
+    set miss [expr {abs($arrival - $macro_target)}]
+    puts [format "macro clock: round %d, %s from %s, %.3f ns for %.3f" $round $group \
+      [[dict get $entry source] getName] $arrival $macro_target]
+    if {[dict get $entry best] eq "" || $miss < [lindex [dict get $entry best] 0]} {
+      dict set macro_buffers $group best [list $miss [dict get $entry source]]
+    }
+    if {$miss > $macro_clock_tolerance && $round < 4} {
+      incr missed
+      dict set macro_buffers $group delay [expr {$arrival - [dict get $entry source_arrival] -
+        $wire_delay * [dict get $entry source_distance]}]
+      dict set macro_buffers $group tried [concat [dict get $entry tried] [[dict get $entry source] getName]]
+      choose_source $group
+    }
+  }
+  if {!$missed} {
+    break
+  }
+}
+dict for {group entry} $macro_buffers {
+  if {[dict get $entry source] ne [lindex [dict get $entry best] 1]} {
+    connect_source $group [lindex [dict get $entry best] 1]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# timing with the tree
+# Port budgets now count from the tree's mean arrival.
+read_constraints
+set macro_clock_pins [hold_macro_clocks $block]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+save_stage 6_cts
+
+# tree and timing
+estimate_parasitics -placement
+set report $layout_dir/6_cts.rpt
+foreach corner $corners {
+  set mean [mean_clock_arrival clk $corner]
+  puts [format "cts: %s, clk registers at %.3f ns on average" $corner $mean]
+  foreach pin $macro_clock_pins {
+    set arrival [rise_arrival $pin clk $corner]
+    puts [format "cts: %s, %s at %.3f ns, %.3f ns ahead" $corner [get_full_name $pin] $arrival [expr {$mean - $arrival}]]
+  }
+  report_clock_latency -scene $corner -digits 3
+  report_clock_skew -scene $corner -digits 3
+}
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay min -group_path_count 10 -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area
+report_corners cts

@@ -1,0 +1,45 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
+
+set ::clock_tree_built 1
+load_stage 6_cts
+set block [ord::get_db_block]
+hold_macro_clocks $block
+
+# global route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $layout_dir/7_global_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners "global route"
+
+# repair on the global routes, where anything misses
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_corners "global route repaired"
+}
+
+# antennas, then fill
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_antennas
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+save_stage 7_global
+
+report_wire_length -summary -global_route
+report_design_area
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $layout_dir/7_global.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 >> $layout_dir/7_global.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $layout_dir/7_global.rpt
+report_corners "global route"
