@@ -41,7 +41,7 @@ $(BENCH_DIR)/Vgedrite_sec_tb: $(DESIGN_FILES) $(BENCH_FILES) tb/sg13g2_slgcp_1.s
 
 # sign-off groups that need only the sources
 signoff-function:
-	signoff run signoff/gedrite_sec.toml --only lock,design,bench
+	signoff run signoff/gedrite_sec.toml --only lock,design,bench,coverage,mutants
 
 # constraints and taps of the placed design
 early: $(LAYOUT_DIR)/5_place.def

@@ -1,20 +1,22 @@
 # layout stages, each restarting from the database that the one before wrote
 LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 4
+ROUTE_THREADS ?= 8
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR)
-LAYOUT_RUN = $(LAYOUT_ENV) /usr/bin/time -f '%e s, %M kB' $(LAYOUT_TOOL) -no_splash -threads $(LAYOUT_THREADS) -exit
+LAYOUT_RUN = $(LAYOUT_ENV) /usr/bin/time -f '%e s, %M kB' $(LAYOUT_TOOL) -no_splash -exit
 PICTURE_TOOL := openroad
 FLOW_COMMON := flow/settings.tcl $(LAYOUT_SDC) $(wildcard constraints/*.sdc)
 
 define layout_stage
 	mkdir -p $(LAYOUT_DIR)
-	$(LAYOUT_RUN) $(1) >$(LAYOUT_DIR)/$(2).log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(2).log; exit 1; }
+	$(LAYOUT_RUN) -threads $(or $(3),$(LAYOUT_THREADS)) $(1) >$(LAYOUT_DIR)/$(2).log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(2).log; exit 1; }
 	@echo "$(2): $$(tail -1 $(LAYOUT_DIR)/$(2).log)"
 endef
 
-.PHONY: floorplan place layout-checks check-floorplan check-slices picture congestion
+.PHONY: floorplan place cts global-route route eco gds layout-checks check-floorplan check-slices picture congestion \
+	layout-signoff-checks check-clock-tree check-top-metal check-routed-slices check-utilization routed-picture
 
 floorplan: $(LAYOUT_DIR)/3_pdn.odb
 place: $(LAYOUT_DIR)/5_place.odb
@@ -40,6 +42,37 @@ $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_slices.odb flow/place.tcl flow/scan_s
 	$(call layout_stage,flow/place.tcl,5_place)
 	grep -E '^(scan|fanout tree):|^(worst slack|tns|wns) ' $(LAYOUT_DIR)/5_place.log
 
+cts: $(LAYOUT_DIR)/6_cts.odb
+
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb flow/cts.tcl flow/clock_tree.tcl
+	$(call layout_stage,flow/cts.tcl,6_cts)
+	grep '^cts:' $(LAYOUT_DIR)/6_cts.log
+
+global-route: $(LAYOUT_DIR)/7_global.odb
+
+$(LAYOUT_DIR)/7_global.odb: $(LAYOUT_DIR)/6_cts.odb flow/global_route.tcl flow/clock_tree.tcl
+	$(call layout_stage,flow/global_route.tcl,7_global)
+	grep -E '^global route|GRT-0(096|097|098|099)|[Oo]verflow' $(LAYOUT_DIR)/7_global.log
+
+route: $(LAYOUT_DIR)/$(TOP).def
+
+$(LAYOUT_DIR)/$(TOP).def: $(LAYOUT_DIR)/7_global.odb flow/route.tcl flow/clock_tree.tcl
+	$(call layout_stage,flow/route.tcl,7_route,$(ROUTE_THREADS))
+	grep -E '^route:|DRT-0(198|199)|Total wire length' $(LAYOUT_DIR)/7_route.log
+
+# The ECO stage leaves the routed design as it is where nothing misses; the GDS follows it.
+eco: $(LAYOUT_DIR)/9_eco.odb
+
+$(LAYOUT_DIR)/9_eco.odb: $(LAYOUT_DIR)/$(TOP).def flow/eco.tcl flow/clock_tree.tcl
+	$(call layout_stage,flow/eco.tcl,9_eco,$(ROUTE_THREADS))
+	grep -E '^eco' $(LAYOUT_DIR)/9_eco.log
+
+gds: $(LAYOUT_DIR)/$(TOP).gds
+
+$(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/9_eco.odb flow/gds.tcl flow/gds.py
+	LAYOUT_DIR=$(LAYOUT_DIR) tclsh flow/gds.tcl >$(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	tail -1 $(LAYOUT_DIR)/gds.log
+
 congestion: $(LAYOUT_DIR)/5_place.odb
 	$(call layout_stage,flow/congestion.tcl,5_congestion)
 	grep -E 'GRT-0(096|097|098|099)|overflow|Total' $(LAYOUT_DIR)/5_congestion.log | tail -12
@@ -53,6 +86,29 @@ check-floorplan: $(LAYOUT_DIR)/5_place.odb
 check-slices: $(LAYOUT_DIR)/5_place.odb
 	$(LAYOUT_ENV) $(LAYOUT_TOOL) -no_splash -exit scripts/check_slices.tcl
 
+# checks of the routed design, each corner of the tree in a session of its own
+ROUTED := $(LAYOUT_DIR)/$(TOP).odb
+CHECK_RUN = $(LAYOUT_ENV) $(LAYOUT_TOOL) -no_splash -exit
+
+layout-signoff-checks: check-clock-tree check-top-metal check-routed-slices check-utilization
+
+check-clock-tree: $(LAYOUT_DIR)/9_eco.odb
+	CHECK_LAYOUT=$(ROUTED) CHECK_CORNER=slow $(CHECK_RUN) scripts/check_clock_tree.tcl
+	CHECK_LAYOUT=$(ROUTED) CHECK_CORNER=fast $(CHECK_RUN) scripts/check_clock_tree.tcl
+
+check-top-metal: $(LAYOUT_DIR)/$(TOP).gds
+	CHECK_LAYOUT=$(LAYOUT_DIR)/$(TOP).def CHECK_GDS=$(LAYOUT_DIR)/$(TOP).gds $(CHECK_RUN) scripts/check_top_metal.tcl
+
+check-routed-slices: $(LAYOUT_DIR)/9_eco.odb
+	CHECK_LAYOUT=$(ROUTED) $(CHECK_RUN) scripts/check_slices.tcl
+
+check-utilization: $(LAYOUT_DIR)/9_eco.odb
+	CHECK_LAYOUT=$(ROUTED) $(CHECK_RUN) scripts/check_utilization.tcl
+
 # The layout tool draws no pictures, so the open tool renders the DEF.
 picture: $(LAYOUT_DIR)/5_place.odb
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) $(PICTURE_TOOL) -no_splash -exit flow/picture.tcl
+
+routed-picture: $(LAYOUT_DIR)/9_eco.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(TOP) PICTURE=$(LAYOUT_DIR)/$(TOP)_routed.png $(LAYOUT_ENV) \
+		$(PICTURE_TOOL) -no_splash -exit flow/picture.tcl
