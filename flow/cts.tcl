@@ -20,6 +20,37 @@ dict for {inst iterms} $macro_pins {
 # register trees
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+
+# clock gates on a clock port
+# The tree builder roots its tree below the port but leaves clock gates on the port net, which puts nine
+# loads on sns_clk against the kit's limit of eight, so the gates get a buffer of their own.
+foreach port_name {clk sns_clk} {
+  set port_net [[ord::get_db_block] findNet $port_name]
+  set gate_pins {}
+  foreach iterm [$port_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+      lappend gate_pins $iterm
+    }
+  }
+  if {[llength [$port_net getITerms]] > $tree_cluster_size && [llength $gate_pins] > 0} {
+    set block [ord::get_db_block]
+    set gate_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${port_name}_gate_buffer]
+    set gate_net [odb::dbNet_create $block ${port_name}_gate_clock]
+    $gate_net setSigType CLOCK
+    lassign [[[lindex $gate_pins 0] getInst] getLocation] gate_x gate_y
+    $gate_buffer setLocation $gate_x $gate_y
+    $gate_buffer setPlacementStatus PLACED
+    [$gate_buffer findITerm A] connect $port_net
+    [$gate_buffer findITerm X] connect $gate_net
+    foreach iterm $gate_pins {
+      $iterm disconnect
+      $iterm connect $gate_net
+    }
+    puts "cts: $port_name, [llength $gate_pins] clock gates moved behind ${port_name}_gate_buffer"
+  }
+}
+global_connect
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -56,7 +87,7 @@ dict for {group iterms} $macro_groups {
     incr y $pin_y
   }
   set name [string map {. _ \\ {} [ _ ] _} $group]_clock
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
   set output [odb::dbNet_create $block $name]
   [$buffer findITerm X] connect $output
   foreach iterm $iterms {

@@ -71,7 +71,7 @@ proc build_fanout_tree {net name} {
     set next {}
     set index 0
     foreach group [cut_groups $entries $::tree_fanout] {
-      set buffer [odb::dbInst_create $block $master "${name}_tree_${level}_$index"]
+      set buffer [odb::dbInst_create $block $master "${name}_tree_buffer_${level}_$index"]
       set output [odb::dbNet_create $block "${name}_tree_${level}_$index"]
       lappend tree $output
       [$buffer findITerm X] connect $output
