@@ -1,4 +1,4 @@
-include = "signoff/gedrite_sec.limits.toml"
+include = ["signoff/gedrite_sec.limits.toml", "signoff/gedrite_sec.power.toml"]
 design = "design.json"
 
 [files]
@@ -51,6 +51,13 @@ name = ["clk", "rst_n"]
 driver = "sg13g2_buf_4"
 load_ff = 40
 
+# scan pins in func mode, where scan_en holds them off the flops; a clk period on the clk chains
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.333]
+output_ns = [0.0, 3.333]
+
 # scan pins at 40% of the shift period
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
@@ -99,5 +106,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# the flow platform's view of this macro gives its outputs a capacitance limit of 6.4e-14 pF, so the kit's
+# own Liberty is named instead
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# review finding R8: a background chain that runs late must fail the testbench
+[[fault]]
+patch = "tests/faults/slow_background_chain.patch"
+fails = "bench"
