@@ -52,10 +52,85 @@ ci:
 	.ci/run
 
 # landing checks: sources, then the flow through placement and its checks
-check: signoff-function model-test reset-x place check-placed eqcheck-placed early layout-checks
+check: signoff-function model-test reset-x place check-placed equivalence-placed early layout-checks
 
 check-placed: $(LAYOUT_DIR)/5_place.odb
 	grep -q '^slices:' $(LAYOUT_DIR)/4_slices.log
 
-eqcheck-placed: $(LAYOUT_DIR)/5_place.odb
-	$(MAKE) eqcheck EQUIVALENCE_NETLIST=$(LAYOUT_DIR)/5_place.v
+equivalence-placed: $(LAYOUT_DIR)/5_place.odb
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(LAYOUT_DIR)/5_place.v
+
+# IR feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps
+signoff/gedrite_sec.power.toml: $(LAYOUT_DIR)/gedrite_sec.def scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py $< $@
+
+# Cell models for the scan shift come from Liberty, because the kit's own flops change their output in the
+# same step as their clock, so a zero-delay clock tree lets bits slip through. The clock gate has no
+# function in Liberty and keeps the testbench's model.
+$(SCAN_DIR)/cells.v: $(firstword $(SLOW_LIBERTY))
+	mkdir -p $(SCAN_DIR)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+# Sign-off from a clean build: synthesis to GDS, the IR feed points, the command and the project's own
+# scripts. Every step runs and gets a summary line, and the target fails if any of them failed.
+SIGNOFF_CONFIG ?= signoff/gedrite_sec.toml
+SIGNOFF_ONLY ?=
+SIGNOFF_ARGS ?=
+SIGNOFF_REBUILD ?= 1
+SIGNOFF_LOG_DIR ?= build/signoff-steps
+SIGNOFF_STEPS := power:signoff/gedrite_sec.power.toml command:signoff-run scan-shift:scan-shift reset-x:reset-x \
+	routed-slices:check-routed-slices clock-tree:check-clock-tree top-metal:check-top-metal \
+	utilization:check-utilization
+SIGNOFF_RESULT := ^(SIGNOFF [A-Z]+|SCAN SHIFT [A-Z]+|RESET X [A-Z]+|check_[a-z_]+: (PASS|FAIL|cannot run))
+
+# With SIGNOFF_REBUILD=0 the layout is judged as it stands and never remade.
+SIGNOFF_KEEP := $(if $(filter 0,$(SIGNOFF_REBUILD)),-o $(LAYOUT_DIR)/9_eco.odb -o $(LAYOUT_DIR)/$(TOP).def \
+	-o $(LAYOUT_DIR)/$(TOP).gds)
+
+.PHONY: signoff signoff-run
+# Lines that call make also run under make -n, so the removals stand on lines of their own.
+signoff:
+	rm -rf $(SIGNOFF_LOG_DIR)
+	if [ "$(SIGNOFF_REBUILD)" != 0 ]; then rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_X_DIR); fi
+	@mkdir -p $(SIGNOFF_LOG_DIR); \
+	if [ "$(SIGNOFF_REBUILD)" != 0 ]; then \
+		echo "signoff: building $(TOP) to GDS"; \
+		$(MAKE) --no-print-directory gds >$(SIGNOFF_LOG_DIR)/gds.log 2>&1 \
+			|| { tail -20 $(SIGNOFF_LOG_DIR)/gds.log; echo "signoff: FAIL, the build stopped before GDS"; exit 1; }; \
+	fi
+	rm -f signoff/gedrite_sec.power.toml
+	@mkdir -p $(SIGNOFF_LOG_DIR); \
+	rm -f $(SIGNOFF_LOG_DIR)/summary.txt; \
+	failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		name=$${step%%:*}; \
+		start=$$(date +%s); \
+		echo "signoff: $$name"; \
+		if $(MAKE) --no-print-directory $(SIGNOFF_KEEP) $${step#*:} >$(SIGNOFF_LOG_DIR)/$$name.log 2>&1; then \
+			result=PASS; \
+		else \
+			result=FAIL; \
+			failed=$$((failed + 1)); \
+		fi; \
+		detail=$$(grep -E '$(SIGNOFF_RESULT)' $(SIGNOFF_LOG_DIR)/$$name.log | paste -sd ';' - | sed 's/;/; /g' | cut -c1-110); \
+		printf '%-14s %s %5d s  %s\n' $$name $$result $$(($$(date +%s) - start)) "$$detail" \
+			>>$(SIGNOFF_LOG_DIR)/summary.txt; \
+	done; \
+	cat $(SIGNOFF_LOG_DIR)/summary.txt; \
+	if [ $$failed -gt 0 ]; then echo "signoff: FAIL, $$failed steps failed, logs in $(SIGNOFF_LOG_DIR)"; exit 1; fi; \
+	echo "signoff: PASS"
+
+# Only SIGNOFF PASS passes, or SIGNOFF PARTIAL when SIGNOFF_ONLY picks some checks.
+signoff-run:
+	@mkdir -p $(SIGNOFF_LOG_DIR)
+	@signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(SIGNOFF_ARGS) \
+		>$(SIGNOFF_LOG_DIR)/signoff-run.out 2>&1; \
+	status=$$?; \
+	cat $(SIGNOFF_LOG_DIR)/signoff-run.out; \
+	verdict=$$(tail -n 1 $(SIGNOFF_LOG_DIR)/signoff-run.out); \
+	[ $$status -eq 0 ] || exit 1; \
+	case "$$verdict" in \
+		"SIGNOFF PASS"*) ;; \
+		"SIGNOFF PARTIAL"*) [ -n "$(SIGNOFF_ONLY)" ] ;; \
+		*) exit 1 ;; \
+	esac
