@@ -112,3 +112,26 @@ picture: $(LAYOUT_DIR)/5_place.odb
 routed-picture: $(LAYOUT_DIR)/9_eco.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(TOP) PICTURE=$(LAYOUT_DIR)/$(TOP)_routed.png $(LAYOUT_ENV) \
 		$(PICTURE_TOOL) -no_splash -exit flow/picture.tcl
+
+# hand-off views of the final layout, each corner's model in a session of its own
+VIEWS_DIR ?= build/views
+VIEW_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEW_LAYOUT=$(ROUTED) $(LAYOUT_ENV) $(LAYOUT_TOOL) -no_splash -exit -threads $(LAYOUT_THREADS)
+
+.PHONY: views check-views
+views: $(LAYOUT_DIR)/$(TOP).gds scripts/write_views.tcl
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/logs
+	cp $(LAYOUT_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).gds
+	for step in layout slow fast; do \
+		VIEW_STEP=$$step $(VIEW_RUN) scripts/write_views.tcl >$(VIEWS_DIR)/logs/$$step.log 2>&1 \
+			|| { tail -5 $(VIEWS_DIR)/logs/$$step.log; exit 1; }; \
+		echo "$$step: $$(tail -1 $(VIEWS_DIR)/logs/$$step.log)"; \
+	done
+	$(MAKE) --no-print-directory check-views
+
+check-views:
+	mkdir -p $(VIEWS_DIR)/logs
+	cmp $(LAYOUT_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).gds
+	VIEW_STEP=check $(VIEW_RUN) scripts/write_views.tcl >$(VIEWS_DIR)/logs/check.log 2>&1 \
+		|| { grep '^views:' $(VIEWS_DIR)/logs/check.log || tail -5 $(VIEWS_DIR)/logs/check.log; exit 1; }
+	grep '^views:' $(VIEWS_DIR)/logs/check.log

@@ -33,8 +33,8 @@ EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
 EQUIVALENCE_DIR ?= build/eqcheck
 EQUIVALENCE_BUDGET_S ?= 300
 
-.PHONY: eqcheck
-eqcheck: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
 	tclsh tools/eqcheck.tcl $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR) $(THREADS) \
 		$(EQUIVALENCE_BUDGET_S) $(SLOW_LIBERTY) -- $(RTL_FILES)
 
@@ -60,3 +60,23 @@ reset-x:
 		|| { tail -20 $(RESET_X_DIR)/reset_x.log; exit 1; }
 	grep -q '^RESET X PASS' $(RESET_X_DIR)/reset_x.log || { tail -20 $(RESET_X_DIR)/reset_x.log; exit 1; }
 	grep '^RESET X' $(RESET_X_DIR)/reset_x.log
+
+# Scan shift through every chain of the final netlist. The SRAM models check setup and hold, which a
+# netlist without delays breaks at every edge, so timing checks are off.
+SCAN_DIR ?= build/scan
+SCAN_NETLIST ?= $(LAYOUT_DIR)/9_eco.v
+SCAN_STITCH_LOG ?= $(LAYOUT_DIR)/5_place.log
+SCAN_THREADS ?= 4
+SCAN_MODELS := $(SCAN_DIR)/cells.v tb/sg13g2_slgcp_1.sv $(SRAM_VERILOG)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: scan-shift
+scan-shift: $(LAYOUT_DIR)/9_eco.odb $(SCAN_DIR)/cells.v scripts/scan_shift.tcl tests/scan/gedrite_sec_scan_tb.sv
+	tclsh scripts/scan_shift.tcl $(SCAN_STITCH_LOG) >$(SCAN_DIR)/chains.f
+	$(SIMULATOR) sim --threads $(SCAN_THREADS) --timescale 1ns/1ps -notimingchecks -f $(SCAN_DIR)/chains.f \
+		$(SCAN_NETLIST) $(addprefix -v ,$(SCAN_MODELS)) tests/scan/gedrite_sec_scan_tb.sv --top gedrite_sec_scan_tb \
+		>$(SCAN_DIR)/scan_shift.log 2>&1 || { grep -E '^(scan chain|SCAN SHIFT|ERROR)' $(SCAN_DIR)/scan_shift.log | head -40; \
+		grep -q '^SCAN SHIFT' $(SCAN_DIR)/scan_shift.log || tail -5 $(SCAN_DIR)/scan_shift.log; exit 1; }
+	grep -E '^(scan chain .* measured|SCAN SHIFT)' $(SCAN_DIR)/scan_shift.log
+	grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/scan_shift.log
