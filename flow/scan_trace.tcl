@@ -75,6 +75,10 @@ proc data_source {iterm} {
 # A synchronizer's first stage takes its data from a flop of another clock, or, in a reset synchronizer,
 # from a tie cell.
 proc first_stage {inst root} {
+  # the synchronizer wrappers name their first flop, which may sample through a test-mode mux
+  if {[regexp {(^|\.)(stage\\?\[0\\?\]|first_stage)} [$inst getName]]} {
+    return 1
+  }
   set source [data_source [$inst findITerm D]]
   if {$source eq "NULL"} {
     return 0
