@@ -56,6 +56,11 @@ set rows [expr {round(sqrt($core_area * $core_aspect) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {round($core_area / $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
+
+# the outline is fixed at RTL freeze; the figures above then only report the utilization it gives
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+}
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]

@@ -168,3 +168,6 @@ proc save_stage {name} {
   write_def $::layout_dir/$name.def
   write_verilog $::layout_dir/$name.v
 }
+
+# outline fixed at RTL freeze (run r4: 55,500 cells at 53.0%)
+set frozen_core {2643.36 1323.00}
