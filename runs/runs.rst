@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something, in order. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 250 ps of setup uncertainty. Placement figures use estimated parasitics and ideal clocks. Overflow is the global router's count of overflowing gcell edges on the placed design.
+Every run that decided something, in order. Setup timing is at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with 5% derates and 250 ps / 50 ps of uncertainty. Placement figures use estimated parasitics and ideal clocks; routed figures (r1 to r4) are the sign-off command's, from parasitics it extracted, unless marked flow. Overflow is the global router's count of overflowing gcell edges before detailed routing; DRC is the router's checker and, where run, the kit's KLayout deck.
 
 =====  =========================  =======  ==========  ==========  ========  ========  =====  ========================================
 Run    Stage reached              LANES    WNS (ns)    TNS (ns)    Hold      Overflow  DRC    Area
@@ -11,6 +11,10 @@ s2     synthesis                  3        n/a         n/a         n/a       n/a
 p1     placement, global route    4        -4.7        n/a         not run   4,354     n/a    core 2695 x 1346 um
 p2     placement, global route    4        +0.091      0           not run   86        n/a    core 2695 x 1346 um, 55.6% placed
 p3     placement, global route    3        +0.066      0           not run   27        n/a    core 2645 x 1323 um, 55.5% placed
+r1     GDS, partial sign-off      3        +0.224      0           +0.062    86        0      core 2645 x 1323 um
+r2     GDS, sign-off stopped      3        n/a         n/a         n/a       102       n/a    core 2643 x 1323 um
+r3     GDS, sign-off stopped      3        passed      0           passed    102       n/a    core 2643 x 1323 um
+r4     GDS, whole sign-off        3        +0.416      0           +0.063    102       0      core 2643 x 1323 um, 55.9%
 =====  =========================  =======  ==========  ==========  ========  ========  =====  ========================================
 
-Records: s1-first-synthesis.rst (s1, s2), p1-grid-channel.rst (p1, p2), p3-three-lanes.rst (p3).
+Records: s1-first-synthesis.rst (s1, s2), p1-grid-channel.rst (p1, p2), p3-three-lanes.rst (p3), r1-first-route.rst (r1), r2-first-signoff.rst (r2, r3, r4), with the sign-off report's lines of r4 in r4-signoff-excerpt.txt.
