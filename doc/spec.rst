@@ -269,6 +269,8 @@ clk, sns_clk   shift  40 ns      scan shift, 25 MHz, both pins from the tester's
 
 Uncertainty is 250 ps for setup and 50 ps for hold in every mode, and timing uses 5% derates, early and late, on cells and nets. The crossings between the clocks are bounded by ``set_max_delay -ignore_clock_latency`` at one clk period with ``set_false_path -hold``.
 
+Every input is taken as driven by an sg13g2_buf_4, a mid-size buffer of the neighbouring block. Every output is loaded with 40 fF: the input pin of such a buffer (3.63 fF rising, slow corner) and 200 um of Metal3 to it at 0.183 fF per um (36.6 fF), 40.2 fF in all. Port budgets count from the mean clock arrival at the port registers.
+
 Sensor crossing
 ~~~~~~~~~~~~~~~
 
