@@ -53,4 +53,11 @@ router and DRC markers      0
 
 The project's own checks on the same layout all passed: scan shift (9 chains, 0 of 3,399 bits wrong on each, lengths 1,116 or 1,117 and 327), slice check on the routed database (4,452 flops, no exception), clock tree at both corners, no TopMetal2 shape, utilization, and the four-state reset simulation.
 
+r5
+--
+
+The same layout and sources, run whole again with ``--record`` so that its figures stand in runs/signoff.csv. It ended in SIGNOFF PASS after 25 minutes, with every figure equal to r4's::
+
+    SIGNOFF PASS gedrite_sec: 30 passed; not applicable: frozen, rebuilt, levels, record
+
 Not run: the kit's extra DRC rules and its density rules, and a run in which the chip's own drop down to its TopMetal2 straps is added.

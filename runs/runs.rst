@@ -15,6 +15,7 @@ r1     GDS, partial sign-off      3        +0.224      0           +0.062    86 
 r2     GDS, sign-off stopped      3        n/a         n/a         n/a       102       n/a    core 2643 x 1323 um
 r3     GDS, sign-off stopped      3        passed      0           passed    102       n/a    core 2643 x 1323 um
 r4     GDS, whole sign-off        3        +0.416      0           +0.063    102       0      core 2643 x 1323 um, 55.9%
+r5     SIGNOFF PASS               3        +0.416      0           +0.063    102       0      core 2643 x 1323 um, 55.9%
 =====  =========================  =======  ==========  ==========  ========  ========  =====  ========================================
 
-Records: s1-first-synthesis.rst (s1, s2), p1-grid-channel.rst (p1, p2), p3-three-lanes.rst (p3), r1-first-route.rst (r1), r2-first-signoff.rst (r2, r3, r4), with the sign-off report's lines of r4 in r4-signoff-excerpt.txt.
+Records: s1-first-synthesis.rst (s1, s2), p1-grid-channel.rst (p1, p2), p3-three-lanes.rst (p3), r1-first-route.rst (r1), r2-first-signoff.rst (r2 to r5), with the sign-off report's lines of r4 and r5 in r4-signoff-excerpt.txt and r5-signoff-excerpt.txt.
