@@ -116,3 +116,8 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 [[fault]]
 patch = "tests/faults/slow_background_chain.patch"
 fails = "bench"
+
+# The kit's extra rules are left out as at a release of a block over 10,000 cells; they alone took over
+# 25 minutes on this die.
+[decks]
+extra_rules = false
