@@ -60,4 +60,9 @@ The same layout and sources, run whole again with ``--record`` so that its figur
 
     SIGNOFF PASS gedrite_sec: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-Not run: the kit's extra DRC rules and its density rules, and a run in which the chip's own drop down to its TopMetal2 straps is added.
+Extra DRC rules
+---------------
+
+After r5 a DRC-only run with the kit's extra rules was started on the same layout, from a scratch copy of the configuration with ``extra_rules = true``. It was stopped after 48 minutes, before it ended, so it gave no verdict. The extra-rule scripts that had finished reported no marker: LU.a, LU.d and LU.d1 (latch-up) and the Metal1 rules of the fifth script (M1.c, M1.c1, M1.d and others), as did the wells script. Two extra-rule scripts and the main front- and back-end scripts had not finished.
+
+Not run to the end: the kit's extra DRC rules and its density rules, and a run in which the chip's own drop down to its TopMetal2 straps is added.
