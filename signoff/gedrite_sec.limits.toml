@@ -70,3 +70,9 @@ max = 20
 [[goal]]
 figure = "bench_max_kalman_update_cycles"
 max = 40
+
+# outline fixed at RTL freeze: die 2662.56 x 1338.12 um around a core of 2643.36 x 1323.00 um,
+# about twice as wide as tall, at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3562825
