@@ -15,7 +15,7 @@ all: bench place
 # lint
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module gedrite_sec $(DESIGN_FILES) \
-		tb/sg13g2_slgcp_1.sv $(SRAM_MODELS) -Wno-fatal 2>&1 | grep -E '%(Error|Warning)' | grep -v sg13g2_sram || true
+		tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_1.sv $(SRAM_MODELS) -Wno-fatal 2>&1 | grep -E '%(Error|Warning)' | grep -v sg13g2_sram || true
 
 # model and cases
 model-test:
@@ -33,10 +33,10 @@ bench: $(BENCH_DIR)/Vgedrite_sec_tb
 		result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/last.log | tail -1); echo "$$run: $${result:-no result}"; \
 		grep '^FIGURE' $(BENCH_DIR)/last.log; [ "$$result" = "BENCH PASS" ] || { tail -20 $(BENCH_DIR)/last.log; exit 1; }; done
 
-$(BENCH_DIR)/Vgedrite_sec_tb: $(DESIGN_FILES) $(BENCH_FILES) tb/sg13g2_slgcp_1.sv design.json
+$(BENCH_DIR)/Vgedrite_sec_tb: $(DESIGN_FILES) $(BENCH_FILES) tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_1.sv design.json
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module gedrite_sec_tb \
-		--Mdir $(BENCH_DIR) $(DESIGN_FILES) tb/sg13g2_slgcp_1.sv $(SRAM_MODELS) $(BENCH_FILES) > $(BENCH_DIR).log 2>&1 \
+		--Mdir $(BENCH_DIR) $(DESIGN_FILES) tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_1.sv $(SRAM_MODELS) $(BENCH_FILES) > $(BENCH_DIR).log 2>&1 \
 		|| { tail -20 $(BENCH_DIR).log; exit 1; }
 
 # sign-off groups that need only the sources
@@ -52,10 +52,19 @@ ci:
 	.ci/run
 
 # landing checks: sources, then the flow through placement and its checks
-check: signoff-function model-test reset-x place check-placed equivalence-placed early layout-checks
+check: signoff-function model-test reset-x place check-placed check-reset-bypass-placed equivalence-placed early \
+	layout-checks
 
 check-placed: $(LAYOUT_DIR)/5_place.odb
 	grep -q '^slices:' $(LAYOUT_DIR)/4_slices.log
+
+# every asynchronous reset pin behind a bypass multiplexer cell, a reset port or a tie, through buffers only
+.PHONY: check-reset-bypass check-reset-bypass-placed
+check-reset-bypass-placed: $(LAYOUT_DIR)/5_place.odb
+	$(PYTHON) scripts/check_reset_bypass.py $(LAYOUT_DIR)/5_place.v
+
+check-reset-bypass: $(LAYOUT_DIR)/9_eco.odb
+	$(PYTHON) scripts/check_reset_bypass.py $(LAYOUT_DIR)/9_eco.v
 
 equivalence-placed: $(LAYOUT_DIR)/5_place.odb
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(LAYOUT_DIR)/5_place.v
@@ -80,7 +89,7 @@ SIGNOFF_REBUILD ?= 1
 SIGNOFF_LOG_DIR ?= build/signoff-steps
 SIGNOFF_STEPS := power:signoff/gedrite_sec.power.toml command:signoff-run scan-shift:scan-shift reset-x:reset-x \
 	routed-slices:check-routed-slices clock-tree:check-clock-tree top-metal:check-top-metal \
-	utilization:check-utilization
+	utilization:check-utilization reset-bypass:check-reset-bypass
 SIGNOFF_RESULT := ^(SIGNOFF [A-Z]+|SCAN SHIFT [A-Z]+|RESET X [A-Z]+|check_[a-z_]+: (PASS|FAIL|cannot run))
 
 # With SIGNOFF_REBUILD=0 the layout is judged as it stands and never remade.

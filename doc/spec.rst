@@ -8,21 +8,21 @@ Ports, packet formats, registers and collisions are given in the Gedrite-SEC int
 Units
 -----
 
-================  ==========================================================================================  ========
-Unit              Function                                                                                    Clock
-================  ==========================================================================================  ========
+================  =============================================================================================  ========
+Unit              Function                                                                                       Clock
+================  =============================================================================================  ========
 front end         decodes packets, writes shot-path records to the queue, applies control writes, answers reads  clk
-shot queue        512-record FIFO in three two-port macros, prefetch and staging of records, release rule      clk
-field grid        256 subfield records of 256 bits in four single-port macros, one read per shot               clk
-sensor link       captures tagged words and passes them to clk through an 8-entry FIFO with Gray pointers       sns_clk, clk
-fusion            per axis, fixed offset, scale and blend of the interferometer and encoder words              clk
-Kalman engine     position-velocity-acceleration filter per axis, one multiplier per axis, flop register file  clk
-predictor         copies both snapshots at release and extrapolates them to the shot's time (Horner form)      clk
-dispatch          hands released shots to the lanes in round-robin order with their grid record and uv         clk
-corrector lane    one multiplier, 12 coefficient products per shot, bilinear sums, offset and stage correction  clk
-settle            in shot order, deflection jump from the previous shot and the settling quadratic             clk
-output            merges the lanes in order, drives the 110-bit word                                            clk
-================  ==========================================================================================  ========
+shot queue        512-record FIFO in three two-port macros, prefetch and staging of records, release rule        clk
+field grid        256 subfield records of 256 bits in four single-port macros, one read per shot                 clk
+sensor link       captures tagged words and passes them to clk through an 8-entry FIFO with Gray pointers        sns_clk, clk
+fusion            per axis, fixed offset, scale and blend of the interferometer and encoder words                clk
+Kalman engine     position-velocity-acceleration filter per axis, one multiplier per axis, flop register file    clk
+predictor         copies both snapshots at release and extrapolates them to the shot's time (Horner form)        clk
+dispatch          hands released shots to the lanes in round-robin order with their grid record and uv           clk
+corrector lane    one multiplier, 12 coefficient products per shot, bilinear sums, offset and stage correction   clk
+settle            in shot order, deflection jump from the previous shot and the settling quadratic               clk
+output            merges the lanes in order, drives the 110-bit word                                             clk
+================  =============================================================================================  ========
 
 The lane count ``LANES`` is a package parameter from 3 to 6. A lane takes a shot every 12 cycles, so the block delivers ``LANES`` x 10 Mshot/s. The build sets ``LANES`` to 3 (see Size).
 
@@ -302,7 +302,7 @@ Four ``sns_clk`` cycles let the copy of ``rst_n`` pass its two-stage synchronize
 Modes
 ~~~~~
 
-Modes are ``func`` and ``shift``. Scan is full: every flop is a scan flop, chains stay within one clock (chains 0 to 7 on clk, chain 8 on ``sns_clk``) and are stitched by location after global placement. Clock gates are the kit's ``sg13g2_slgcp_1``, forced on by ``test_mode``. In ``test_mode`` the reset synchronizers are bypassed so that the tester controls the resets directly. No chain ends on a synchronizer's first stage.
+Modes are ``func`` and ``shift``. Scan is full: every flop is a scan flop, chains stay within one clock (chains 0 to 7 on clk, chain 8 on ``sns_clk``) and are stitched by location after global placement. Clock gates are the kit's ``sg13g2_slgcp_1``, forced on by ``test_mode``. In ``test_mode`` the reset synchronizers are bypassed so that the tester controls the resets directly. Each bypass is one instance of the kit's ``sg13g2_mux2_1`` in the synchronizer wrapper, so the reset never runs through gates that synthesis could restructure, and the routed netlist is checked to reach every asynchronous reset pin from that cell through buffers only. No chain ends on a synchronizer's first stage.
 
 Memories
 --------
@@ -420,11 +420,11 @@ Sign-off figures
 
 The workload run of the testbench prints these figures.
 
-==============================  ==================================================================================================
-Figure                          Meaning
-==============================  ==================================================================================================
-``FIGURE lanes N``              the lane count of the built design, read from the BUILD register
-``FIGURE shot_rate_mshot_s R``  sustained deflection words per microsecond over a steady window of a whole multiple of 12 cycles
-``FIGURE shot_latency_cycles``  largest number of cycles from a shot's release to its deflection word
+========================================================================================================================================================================================================================================================================  ==================================================================================================
+Figure                                                                                                                                                                                                                                                                    Meaning
+========================================================================================================================================================================================================================================================================  ==================================================================================================
+``FIGURE lanes N``                                                                                                                                                                                                                                                        the lane count of the built design, read from the BUILD register
+``FIGURE shot_rate_mshot_s R``                                                                                                                                                                                                                                            sustained deflection words per microsecond over a steady window of a whole multiple of 12 cycles
+``FIGURE shot_latency_cycles``                                                                                                                                                                                                                                            largest number of cycles from a shot's release to its deflection word
 ``FIGURE kalman_update_cycles`` largest number of core cycles from the first sensor word of a measurement at the port to the first release whose correction uses the new state, with both axes at the full sample rate and shots released in every cycle the rule allows
-==============================  ==================================================================================================
+========================================================================================================================================================================================================================================================================  ==================================================================================================

@@ -9,6 +9,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
+# the reset bypass multiplexers keep their kit cell through every repair
+set_dont_touch [get_cells *.u_bypass]
+
 source [file join [file dirname [info script]] fanout_tree.tcl]
 set tree_nets [hold_tree_nets [ord::get_db_block]]
 

@@ -19,7 +19,13 @@ module gs_reset_sync (
     end
   end
 
-  // the tester drives the reset pin directly in test mode
-  assign sync_rst_n = test_mode ? async_rst_n : second_stage;
+  // The tester drives the reset pin directly in test mode. The bypass is one kit multiplexer, so the
+  // reset never passes through logic that synthesis could restructure into a glitching form.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (second_stage),
+    .A1 (async_rst_n),
+    .S  (test_mode),
+    .X  (sync_rst_n)
+  );
 
 endmodule
