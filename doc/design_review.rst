@@ -6,43 +6,43 @@ The plan was reviewed before design work by reviewers who had only the requireme
 First review
 ------------
 
-====  ===================================================================================  ========  =========================================================================================  ====================  ========
-#     Failing case                                                                         Severity  Fix                                                                                        Covered by            Status
-====  ===================================================================================  ========  =========================================================================================  ====================  ========
-R1    A grid write held until the earlier shot left the lanes stopped the stream, so at    serious   Shot-path writes travel through the queue as records in stream order. Grid writes meet     workload, review      passes
+====  ===================================================================================  ========  =========================================================================================  ======================  ========
+#     Failing case                                                                         Severity  Fix                                                                                        Covered by              Status
+====  ===================================================================================  ========  =========================================================================================  ======================  ========
+R1    A grid write held until the earlier shot left the lanes stopped the stream, so at    serious   Shot-path writes travel through the queue as records in stream order. Grid writes meet     workload, review        passes
       full rate every later shot was late.                                                           the staged grid reads in order, register writes apply at the release point.
-R2    A settling-limit write that waited for a lane changed the clamp of the shot          serious   Each shot copies its shot-path values at release, and writes apply at the release point.   review, collisions    passes
+R2    A settling-limit write that waited for a lane changed the clamp of the shot          serious   Each shot copies its shot-path values at release, and writes apply at the release point.   review, collisions      passes
       released just before it.
-R3    The Kalman budget assumed both multipliers served one axis; with both axes in step   serious   The gain and updated covariance are prepared in the background on one multiplier per       workload, review      passes
+R3    The Kalman budget assumed both multipliers served one axis; with both axes in step   serious   The gain and updated covariance are prepared in the background on one multiplier per       workload, review        passes
       the second axis finished 56 cycles after its word.                                             axis; a measurement only applies the prepared gain (state by cycle 30).
-R4    Horner form read snapshot fields in different cycles, so a snapshot write during a   serious   The predictor copies both snapshots at release and uses only the copy.                     review                passes
+R4    Horner form read snapshot fields in different cycles, so a snapshot write during a   serious   The predictor copies both snapshots at release and uses only the copy.                     review                  passes
       prediction mixed two samples.
-R5    Releases in consecutive cycles made the predictor's multipliers collide.             serious   Releases are at least two cycles apart; the first multiplier takes cycles 1 and 2, the     review                passes
+R5    Releases in consecutive cycles made the predictor's multipliers collide.             serious   Releases are at least two cycles apart; the first multiplier takes cycles 1 and 2, the     review                  passes
                                                                                                       second cycles 4 and 5.
-R6    Sensor words paired by arrival order paired different samples after one lost word,   serious   A 16-cycle pairing window drops and counts unpaired words; snapshots have an age; no       sample_cases, review  passes
+R6    Sensor words paired by arrival order paired different samples after one lost word,   serious   A 16-cycle pairing window drops and counts unpaired words; snapshots have an age; no       sample_timing, review   passes
       and a stopped channel left the predictor extrapolating an old state.                           release while an axis is not ready.
-R7    With release times one cycle apart, the fifth shot waited for a lane and left 26     serious   Release is the cycle a shot is handed to a lane; the source keeps LANES + 1 release        review                passes
+R7    With release times one cycle apart, the fifth shot waited for a lane and left 26     serious   Release is the cycle a shot is handed to a lane; the source keeps LANES + 1 release        review                  passes
       cycles after its release time.                                                                 times 12 cycles apart; late shots are counted.
-R8    The Kalman figure was taken from the second word to the first release and could not  serious   The figure runs from the first word at the port, with both axes at full rate; the engine   workload, fault       passes
-      see a slow gain path.                                                                          asserts both of its bounds. A planted fault that runs the chain at half speed must fail    slow_background_
-                                                                                                      the testbench.                                                                             chain
-====  ===================================================================================  ========  =========================================================================================  ====================  ========
+R8    The Kalman figure was taken from the second word to the first release and could not  serious   The figure runs from the first word at the port, with both axes at full rate; the engine   workload, fault         passes
+      see a slow gain path.                                                                          asserts both of its bounds. A planted fault that runs the chain at half speed must fail    slow_background_chain
+                                                                                                     the testbench.
+====  ===================================================================================  ========  =========================================================================================  ======================  ========
 
 Second review
 -------------
 
-====  ===================================================================================  ========  =========================================================================================  ====================  ========
-#     Failing case                                                                         Severity  Fix                                                                                        Covered by            Status
-====  ===================================================================================  ========  =========================================================================================  ====================  ========
-S1    A lost word dropped its partner and the filter did not step, so the next innovation  serious   A prediction-only step of state and covariance is taken at ages 60, 100 and 140 cycles     sample_cases          passes
+====  ===================================================================================  ========  =========================================================================================  ======================  ========
+#     Failing case                                                                         Severity  Fix                                                                                        Covered by              Status
+====  ===================================================================================  ========  =========================================================================================  ======================  ========
+S1    A lost word dropped its partner and the filter did not step, so the next innovation  serious   A prediction-only step of state and covariance is taken at ages 60, 100 and 140 cycles     sample_timing           passes
       held one sample period of motion (33 nm at 100 mm/s).                                          without a measurement; the snapshot's age still counts from the last real measurement.
-S2    The first measurement after a reset or an outage enabled releases with no valid      serious   The first measurement starts the axis (position from z, zero rates, initial covariance);   sample_cases,         passes
+S2    The first measurement after a reset or an outage enabled releases with no valid      serious   The first measurement starts the axis (position from z, zero rates, initial covariance);   sample_timing,          passes
       velocity and a gain that had never been prepared.                                              releases wait for WARMUP further measurements; an axis without a measurement for 160       reset_core,
-                                                                                                      cycles becomes idle and starts again.                                                      reset_sensor
-S3    A shot released late was extrapolated to its scheduled time, not to the time its     serious   The predictor extrapolates to the timebase at release plus LEAD, which is the release      sample_cases          passes
+                                                                                                     cycles becomes idle and starts again.                                                      reset_sensor
+S3    A shot released late was extrapolated to its scheduled time, not to the time its     serious   The predictor extrapolates to the timebase at release plus LEAD, which is the release      sample_timing           passes
       word took effect.                                                                              time for a punctual shot and the exposure time for a late one.
-S4    sns_rst_n moved the write pointer to 0 and, if the pointer reached the core before   serious   The synchronized reset copy blocks reads, and the write pointer's synchronizer has two     reset_min,            passes
-      the reset copy, an old word was read as new.                                                   more stages than the copy. The FIFO storage has no reset.                                  sample_cases
-S5    The plan promised no skew between an axis's two channels, so a 12-cycle window       serious   The interface states the source's phase guarantee (an axis's words at most 4 sns_clk       sample_cases          passes
+S4    sns_rst_n moved the write pointer to 0 and, if the pointer reached the core before   serious   The synchronized reset copy blocks reads, and the write pointer's synchronizer has two     reset_min,              passes
+      the reset copy, an old word was read as new.                                                   more stages than the copy. The FIFO storage has no reset.                                  sample_timing
+S5    The plan promised no skew between an axis's two channels, so a 12-cycle window       serious   The interface states the source's phase guarantee (an axis's words at most 4 sns_clk       sample_timing           passes
       could reject every word at an allowed phase.                                                   periods apart); the 16-cycle window follows from it and the extremes are tested.
-====  ===================================================================================  ========  =========================================================================================  ====================  ========
+====  ===================================================================================  ========  =========================================================================================  ======================  ========

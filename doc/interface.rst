@@ -101,14 +101,14 @@ Address  Name             Width  Access  Reset                 Use
 
 STATUS bits:
 
-===  =====  ==================================================================================
+===  ======  ==================================================================================
 Bit  Access  Meaning
-===  =====  ==================================================================================
-0    w1c    hold: a due shot was held because an axis was not ready (sticky)
-1    ro     axis X ready
-2    ro     axis Y ready
-3    ro     shot queue and staging empty
-===  =====  ==================================================================================
+===  ======  ==================================================================================
+0    w1c     hold: a due shot was held because an axis was not ready (sticky)
+1    ro      axis X ready
+2    ro      axis Y ready
+3    ro      shot queue and staging empty
+===  ======  ==================================================================================
 
 Writing 1 to STATUS bit 0 by a control write clears it. The counters saturate at 0xFFFF and are cleared only by ``rst_n``.
 
@@ -165,20 +165,20 @@ Collisions
 
 Where requests meet on one address or resource, the outcome is:
 
-====  ==========================================================  ==============================================================================
-#     Requests                                                    Outcome
-====  ==========================================================  ==============================================================================
-C1    grid write and a staged shot's grid read of one subfield    stream order: shots before the write read the old word, shots after it the new
-C2    path write and shots in flight                              the write takes effect at the release point; shots released earlier keep the old value
-C3    path write followed by a read of that register              the read returns the value at the release point, which is the old one until the write reaches it
-C4    control write followed by a read of that register           stream order: the read returns the new value
-C5    read packet while a response waits on the read port        the packet waits; at most two packets are taken before ``pkt_ready`` falls
-C6    packet while the queue is full                              at most two packets are taken before ``pkt_ready`` falls; no packet is lost
-C7    STATUS bit 0 set and cleared in the same cycle              the set wins
-C8    counter event when the counter is at 0xFFFF                 the counter stays at 0xFFFF
+====  ==============================================================  ==============================================================================
+#     Requests                                                        Outcome
+====  ==============================================================  ==============================================================================
+C1    grid write and a staged shot's grid read of one subfield        stream order: shots before the write read the old word, shots after it the new
+C2    path write and shots in flight                                  the write takes effect at the release point; shots released earlier keep the old value
+C3    path write followed by a read of that register                  the read returns the value at the release point, which is the old one until the write reaches it
+C4    control write followed by a read of that register               stream order: the read returns the new value
+C5    read packet while a response waits on the read port             the packet waits; at most two packets are taken before ``pkt_ready`` falls
+C6    packet while the queue is full                                  at most two packets are taken before ``pkt_ready`` falls; no packet is lost
+C7    STATUS bit 0 set and cleared in the same cycle                  the set wins
+C8    counter event when the counter is at 0xFFFF                     the counter stays at 0xFFFF
 C9    second word of one channel while its first waits for a partner  the older word is dropped and counted, the newer one waits
-C10   measurement while the axis's background chain is running    the measurement waits for the chain to end; values are unchanged
-C11   Kalman register write while a background chain runs        the chain uses the values that it read at its start; the write applies to the next chain
-C12   two axes complete a measurement in one cycle                impossible, since one sensor word is read per cycle
-C13   shot due while the next lane is busy                        the shot waits and is counted late if it leaves after its release cycle
-====  ==========================================================  ==============================================================================
+C10   measurement while the axis's background chain is running        the measurement waits for the chain to end; values are unchanged
+C11   Kalman register write while a background chain runs             the chain uses the values that it read at its start; the write applies to the next chain
+C12   two axes complete a measurement in one cycle                    impossible, since one sensor word is read per cycle
+C13   shot due while the next lane is busy                            the shot waits and is counted late if it leaves after its release cycle
+====  ==============================================================  ==============================================================================
