@@ -1,12 +1,117 @@
 Gedrite-SEC integration notes
 =============================
 
-Gedrite-SEC is delivered as a hard block with its GDS, LEF abstract, Liberty views at the slow and fast corners, netlist, SPEF and SDC. It sits between the pattern data path on the west and the deflection DAC interface on the east, with the stage sensor link entering from the south.
+Gedrite-SEC is delivered as a hard block with its GDS, LEF abstract, Liberty views at the slow and fast corners, netlist, SPEF and SDC. It sits between the pattern data path on the west and the deflection DAC interface on the east, with the stage sensor link entering from the south. The die is 2662.56 x 1338.12 um. It is placed unrotated (R0), because the pin edges and the bit order of the deflection word are fixed by the block.
 
-Supply
-------
+Placement in the chip
+---------------------
 
-The block's supply pins are vertical TopMetal1 straps (VDD and VSS, 3 um wide, 75.6 um pitch for each net). TopMetal2 is left to the chip. The chip must run its TopMetal2 supply straps west to east across the block, each net at a pitch of 100 um, and drop vias onto every TopMetal1 strap of the same net that they cross. The block's static IR drop is analyzed with its feed points at exactly these crossings, against a limit of 3% of the supply for each rail. The chip's own drop, down to the TopMetal2 straps, adds to the block's and must be budgeted by the chip. Wide TopMetal2 straps must keep 5 um between them where they run side by side for more than 50 um (the kit's TM2.bR rule).
+Interfaces
+~~~~~~~~~~
+
+All signal pins lie on the die edge. The positions below are pin centres in the layout of run r5.
+
+=====  ======  ====  ======================  ============  =========================================================
+Edge   Layer   Pins  Span (um)               Pitch (um)    Pins in order
+=====  ======  ====  ======================  ============  =========================================================
+west   Metal3  132   y = 350.70 to 1085.28   5.46 to 5.88  south to north: ``rd_ready``, ``rd_valid``, ``rd_data``
+                                                           bits 0 to 31, ``pkt_ready``, ``pkt_valid``, ``pkt_data``
+                                                           bits 0 to 95
+east   Metal3  111   y = 351.96 to 1084.02   6.30 to 6.72  south to north: ``dfl_word`` bits 0 to 109, ``dfl_valid``
+south  Metal2  59    x = 1773.12 to 2579.04  13.44 to      west to east: ``sns_valid``, ``sns_tag`` bits 0 and 1,
+                                             13.92         ``sns_data`` bits 0 to 31, ``sns_clk``, ``sns_rst_n``,
+                                                           ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+                                                           ``scan_in`` bits 0 to 8, ``scan_out`` bits 0 to 8
+north  none    0
+=====  ======  ====  ======================  ============  =========================================================
+
+The DAC interface should face the east edge with its inputs in the same order, bit 0 southmost, so that the 110 wires run straight across.
+
+Keep-out
+~~~~~~~~
+
+The LEF abstract blocks Metal1 to TopMetal1 over the whole die, so the chip crosses the block on TopMetal2 only. The cells of the block lie in its core, 9.6 um inside the west and east edges and 7.56 um inside the north and south edges. The shot queue's three SRAMs stand 7.56 um from the north edge between x = 9.6 and 2106.3 um, and the south row of the field grid stands 7.56 um from the south edge between x = 49.9 and 1679.2 um. Inside the block each SRAM has a halo of 20 um in which no cell is placed.
+
+The chip keeps a band of 20 um outside the die on all four sides free of cells and macros. Wires may cross the band. Along the north and south edges the band completes the 20 um halo of the SRAMs, and along the pin edges it lets the router reach each pin straight on the pin layer.
+
+Neighbours
+~~~~~~~~~~
+
+The port timing and the electrical checks of the sign-off assume the following of the neighbouring blocks. The values come from the boundary constraints and the port entries (``[[timing.port]]``) of the sign-off configuration.
+
+========  ==============================================================================================
+Pins      Assumed outside the block
+========  ==============================================================================================
+inputs    Each input, including the clocks, the resets, ``scan_en`` and ``test_mode``, is driven by a cell
+          of at least the strength of sg13g2_buf_4.
+outputs   Each output drives at most 40 fF, which is the input of an sg13g2_buf_4 (3.63 fF rising, slow
+          corner) behind up to 200 um of Metal3 at 0.183 fF/um.
+========  ==============================================================================================
+
+The neighbour's receiving buffer must therefore sit within 200 um of wire of each output pin. A longer wire needs a repeater on the chip side, and its delay then comes out of the port budget.
+
+In functional operation ``test_mode`` and ``scan_en`` must be held low, since the functional constraints time the block with both at 0, and ``scan_in`` must be held at a fixed level. ``scan_out`` follows the last flop of each chain in functional operation and may be left open or taken to the test access of the chip.
+
+Power
+-----
+
+Supply grid
+~~~~~~~~~~~
+
+The supply pins of the block are vertical TopMetal1 straps, 3 um wide, 35 for each net at a pitch of 75.6 um. VSS straps are centred at x = 28.5 + 75.6k um and VDD straps at x = 66.3 + 75.6k um (k = 0 to 34). TopMetal2 carries no shape of the block and is left to the chip.
+
+The chip runs its TopMetal2 supply straps west to east across the whole die and drops vias onto each TopMetal1 strap of the same net that they cross. The values of the kit's rules below are those of its DRC deck for the rules of the SG13G2 Open Source Layout Rules, sections 5.24 (TopVia2) and 5.25 (TopMetal2).
+
+==================  ========================================================================================
+Item                Requirement
+==================  ========================================================================================
+direction           west to east, over the full width of the die
+pitch               100 um for each net, VDD and VSS alternating every 50 um
+positions analyzed  VDD at y = 50, 150 up to 1250 um and VSS at y = 100, 200 up to 1300 um above the die's
+                    south edge, 13 straps of each net (other positions at this pitch were not analyzed)
+width               12.5 um to 45 um
+vias                a TopVia2 array of six or more cuts at each crossing with a TopMetal1 strap of the same net
+spacing             5 um between TopMetal2 straps, rings and wires where one of two neighbours is wider than
+                    5 um and they run side by side for more than 50 um (rule TM2.bR), and 2 um elsewhere
+                    (rule TM2.b)
+density             TopMetal2 between 25% and 70% (rules TM2.c and TM2.d), which the block leaves to the chip
+==================  ========================================================================================
+
+The width follows from three rules. Four straps lie in any 200 um of height, so straps of 12.5 um give the 25% TopMetal2 density over the block without fill. Straps 50 um apart keep the 5 um of TM2.bR up to a width of 45 um, and the rule applies to each pair of neighbouring straps because they run in parallel across the block for 2662 um. A crossing of a 3 um TopMetal1 strap holds one column of TopVia2 cuts (0.9 um cut, 1.06 um space, 0.5 um enclosure in both metals, rules TV2.a to TV2.d), which makes six cuts at a width of 12.5 um.
+
+Power of the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off computes the power of the final netlist with its extracted parasitics, using the activity of the testbench's sustained workload (run ``workload``, 30 Mshot/s with both sensor axes at the full sample rate).
+
+=======================  ===============================  ========
+Figure                   Value                            Run
+=======================  ===============================  ========
+total power              56.11 mW                         r5
+corner and mode          typical (1.20 V, 25 C), func     r5
+supply current           46.8 mA at 1.20 V                r5
+sequential cells         27.45 mW                         r5
+clock tree and gates     11.24 mW                         r5
+combinational cells      10.15 mW                         r5
+SRAM macros              7.27 mW                          r5
+leakage                  0.016 mW                         r5
+=======================  ===============================  ========
+
+The activity comes from a simulation without cell delays, so glitch power is not included. The workload power was not computed at the slow or fast corner, and the power in scan shift was not computed.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The static IR drop of the block is analyzed at the workload power above, with ideal supplies at the 455 crossings of each net (35 TopMetal1 straps by 13 chip straps at the positions in the grid table). The power-source script generates these feed points from the routed DEF, so a change to the pitch or positions of the chip straps must be made there too.
+
+=====  ==========  ===========  =====================  ========
+Net    Worst drop  Of supply    Place (um)             Run
+=====  ==========  ===========  =====================  ========
+VDD    0.685 mV    0.057%       (2057.3, 699.8)        r5
+VSS    0.619 mV    0.052%       (2200.7, 642.8)        r5
+=====  ==========  ===========  =====================  ========
+
+The limit of 3% per rail (36 mV at 1.2 V) holds for the block and the chip together, because their drops add. The drop of the chip from its supply pads down to the TopMetal2 straps over the block must therefore stay within 36 mV less the figure above. Along the straps alone, a 12.5 um strap (3.1 ohm over the die width at 14.5 mohm per square) that carries a thirteenth of the supply current adds about 1.4 mV at its middle when fed at both ends, and about 5.6 mV when fed at one end. These strap figures are hand estimates from the sheet resistance in the kit's technology LEF. An analysis of the block with the chip straps in place was not run.
 
 Clocks and resets
 -----------------
@@ -15,17 +120,27 @@ Clocks and resets
 Pin        Requirement
 =========  ==========================================================================================
 clk        120 MHz in functional mode, 25 MHz in scan shift
-sns_clk    40 MHz from the sensor link, asynchronous to clk; 25 MHz in scan shift from the tester's source
+sns_clk    40 MHz from the sensor link, asynchronous to clk, and 25 MHz in scan shift from the tester's source
 rst_n      asserted for at least 100 ns (12 clk and 4 sns_clk cycles) with both clocks running
 sns_rst_n  asserted for at least 100 ns with both clocks running
 =========  ==========================================================================================
 
-Both resets may be asserted at any time, alone or together. The block's behaviour during and after each is given in the specification's section on resets.
+Both resets may be asserted at any time, alone or together. The behaviour of the block during and after each is given in the specification's section on resets.
+
+The clock trees of the block start at the ``clk`` and ``sns_clk`` pins. Timing of the neighbours in the chip sees the insertion delay to the port registers, which the Liberty views carry.
+
+=========  ================================  ================================  ========
+Clock      Mean arrival at port registers    Largest offset from the mean      Run
+           (slow / typical / fast)           (slow corner)
+=========  ================================  ================================  ========
+clk        1.865 / 1.176 / 0.792 ns          0.097 ns (258 port registers)     r5
+sns_clk    0.684 / 0.433 / 0.287 ns          0.140 ns (35 port registers)      r5
+=========  ================================  ================================  ========
 
 Port timing
 -----------
 
-Budgets count from the mean clock arrival at the block's port registers. The neighbouring blocks must meet them.
+Budgets count from the mean clock arrival at the port registers of the block. The neighbouring blocks must meet them.
 
 =====================  =====  =========  ================================
 Ports                  Edge   Clock      Budget outside the block
@@ -35,7 +150,7 @@ dfl_valid, dfl_word    east   clk        3.3 ns out
 sns_*                  south  sns_clk    11 ns in
 =====================  =====  =========  ================================
 
-Every input is assumed to be driven by a buffer of the size of sg13g2_buf_4, and every output to drive at most the input pin of such a buffer and 200 um of wire on a middle metal layer (40 fF in all, derived in the constraints).
+Each port is registered at the block boundary, so no combinational path crosses the block.
 
 Sensor source
 -------------
@@ -45,4 +160,175 @@ The sensor source must send the four words of one sampling instant every 40 core
 Test
 ----
 
-Scan has nine chains: chains 0 to 7 on clk and chain 8 on ``sns_clk``, stitched by location. In shift both clock pins are driven from the tester's one 25 MHz source, ``test_mode`` is high (clock gates on, reset synchronizers bypassed) and ``scan_en`` is high.
+Scan chains
+~~~~~~~~~~~
+
+All flops are scan flops, and each chain stays within one clock. The chains are stitched by location after global placement, each running north and back south within a strip of the die, so that both of its ends lie near the scan pins on the south edge.
+
+=======  ========  =====================  ========
+Chain    Clock     Flops                  Run
+=======  ========  =====================  ========
+0 to 6   clk       1,116 each             r5
+7        clk       1,117                  r5
+8        sns_clk   327                    r5
+total    both      9,256                  r5
+=======  ========  =====================  ========
+
+The lengths are those that the stitch stage reported for the layout signed off in r5, which was built as r4. The scan-shift simulation of that netlist measured the same lengths and lost no bit in any chain. A rebuilt layout reports its chain lengths in its stitch log.
+
+Shift runs at 25 MHz (40 ns), with ``clk`` and ``sns_clk`` driven in phase from the tester's one source. The constraints leave 16 ns (40% of the period) outside the block on each ``scan_in`` and ``scan_out`` pin, counted like the port budgets. A load of the longest chain takes 1,117 cycles, or 44.7 us. In r5 the shift mode has +6.655 ns of setup slack at the slow corner and meets hold at the fast corner.
+
+Pattern sequence
+~~~~~~~~~~~~~~~~
+
+In ``test_mode`` the reset pins reach the flops directly through the reset synchronizers' bypass multiplexers, and the clock gates are held open. No mode of the constraints times the reset pins or ``scan_en`` against the clocks in test mode, because the shift mode holds the resets released and ``scan_en`` high, and the functional mode holds ``test_mode`` low. In test mode the tester therefore changes the resets, ``scan_en`` and ``test_mode`` only while both clocks are stopped, and leaves at least one shift period before the next clock edge.
+
+Entering test from any state:
+
+1. With the clocks running, assert ``rst_n`` and ``sns_rst_n`` while ``test_mode`` and ``scan_en`` are low. Both synchronizers clear at once, so each bypass multiplexer has both inputs low.
+2. Stop both clocks and set ``test_mode`` high. The multiplexers switch to the pins without a glitch, and the block stays in reset.
+3. Release ``rst_n`` and ``sns_rst_n`` and set ``scan_en`` high.
+
+Each pattern:
+
+1. Shift the load at 25 MHz with ``scan_en`` high.
+2. Stop the clocks and set ``scan_en`` low.
+3. Capture with one clock at a time, ``clk`` for chains 0 to 7 and ``sns_clk`` for chain 8.
+4. Stop the clocks, set ``scan_en`` high, and shift the unload together with the next load.
+
+Leaving test:
+
+1. After the last unload, with the clocks stopped, assert ``rst_n`` and ``sns_rst_n``.
+2. Set ``scan_en`` low, then ``test_mode`` low. The pins hold both synchronizer stages clear, so the multiplexers again have both inputs low.
+3. Start both clocks at their functional frequencies, hold the resets low for at least 100 ns and release them.
+4. Rewrite the field grid before the first shot.
+
+The SRAM clocks are not gated, and the macros' enables, addresses and write data come from flops that shift. Scan shift and capture therefore write random words into both memories, and the grid's contents are lost in a scan test.
+
+Capture coverage
+~~~~~~~~~~~~~~~~
+
+======================  ==============================================================================
+Logic                   Coverage in capture
+======================  ==============================================================================
+one clock's logic       The logic between scan flops of one clock is covered.
+sensor crossing         The paths from the FIFO words, the write pointer and the sensor reset copy into
+                        clk flops, and from the read pointer and the core reset copy into ``sns_clk``
+                        flops, are covered when one clock pulses per capture. Hold between the two clocks
+                        is not timed, so a capture with both clocks is not safe on these paths. The
+                        synchronizers' behaviour is not tested.
+SRAM contents           Not covered by scan. The macros' outputs are unknown in capture, so the 352 flops
+                        behind them (96 of the queue, 256 of the grid) must be masked. The logic from the
+                        last flops to the macros' address, data and enable pins is observed only by the
+                        memory test.
+clock gates             The enable logic and the latches are not covered, because ``test_mode`` holds the
+                        gates open.
+reset synchronizers     Bypassed. The path from each synchronizer's second stage through its multiplexer
+                        is not observed, and the synchronized release is not tested.
+asynchronous resets     Reachable from ``rst_n`` and ``sns_rst_n`` with the clocks stopped, and covered
+                        only by patterns that pulse them.
+``test_mode``           A stuck-at-1 fault on the test inputs of the gates and multiplexers is not
+                        detectable in test mode.
+delay faults            Not covered. Capture in test mode is not timed at 120 MHz.
+======================  ==============================================================================
+
+No test patterns have been generated for the block. The fault coverage and the pattern count come from the pattern generation of the chip.
+
+Memory test
+-----------
+
+The seven SRAM macros have their BIST inputs tied low, and scan does not reach inside them. They are tested in production through the functional ports at the functional clock, by packets on the west port and by observing the deflection word and the read port. At 120 MHz the test also checks the access time of the macros into their capture flops at the functional period. At a slower clock it checks contents only.
+
+This section is derived from the RTL of the front end (``gs_front_end``), the shot queue (``gs_shot_queue``), the memory wrappers (``gs_queue_ram``, ``gs_field_grid``, ``gs_grid_ram``) and the users of the head record in the shot datapath (``gs_shot_datapath``), and from the packet and grid record formats of the interface document. The field values in the grid table were evaluated with the reference model's fusion, filter, lane and settle functions over the full range of each coefficient and settling term and over a sample of offsets. No memory-test sequence has been simulated on the RTL or the netlist.
+
+===========================================  ==================  ======================  ===========
+Instance                                     Holds               Lower-left corner (um)  Orientation
+===========================================  ==================  ======================  ===========
+``u_queue.g_bank[0].u_ram.u_macro``          record bits 31:0    (9.60, 1110.79)         R0
+``u_queue.g_bank[1].u_ram.u_macro``          record bits 63:32   (715.20, 1110.79)       R0
+``u_queue.g_bank[2].u_ram.u_macro``          record bits 95:64   (1420.80, 1110.79)      R0
+``u_queue.u_grid.g_word[0].u_ram.u_macro``   grid word 0         (49.92, 7.56)           MX
+``u_queue.u_grid.g_word[1].u_ram.u_macro``   grid word 1         (49.92, 206.34)         R0
+``u_queue.u_grid.g_word[2].u_ram.u_macro``   grid word 2         (894.72, 7.56)          MX
+``u_queue.u_grid.g_word[3].u_ram.u_macro``   grid word 3         (894.72, 206.34)        R0
+===========================================  ==================  ======================  ===========
+
+Test conditions
+~~~~~~~~~~~~~~~
+
+Grid words are seen only through released shots, and a shot is released only while both Kalman axes are ready. The tester therefore runs the sensor link throughout with the source's timing (Sensor source), and may write 0 to WARMUP so that the first measurement of each axis makes it ready. With the words 0 for both interferometers, 1024 for encoder X and -2048 for encoder Y, both fused positions are 0 and the filter holds position 0 with zero velocity and acceleration. With STAGE_REF_X and STAGE_REF_Y at their reset value 0, the stage correction of each shot is then 0, and the deflection word depends only on the shot, the grid record and the previous word.
+
+Words leave 18 cycles after their release, in release order, which is stream order, and there is no backpressure. The tester compares each word when ``dfl_valid`` is high, in order. Release times may lie in the past, in which case the shots leave as fast as the release rule allows (on average one shot per 4 cycles with three lanes) and LATE_COUNT counts them.
+
+Field grid
+~~~~~~~~~~
+
+All bits of the grid can be written and observed.
+
+* Writing. A grid write packet writes one 64-bit word into one macro (word index 0 to 3) at any subfield, with all 64 bits, since the bit masks are tied high. Grid writes are applied at the grid access point in stream order, at most one per cycle.
+* Reading. A shot reads all four macros at its subfield when it reaches the grid access point, before its release, so reads come at the shot rate. A shot followed in the stream by a grid write of its subfield reads the old word and then writes the new one (collision C1 of the interface).
+* Order. The address is the packet's subfield, so march elements can run in ascending and descending order, with read-then-write steps.
+* Retention. The grid keeps its contents through ``rst_n`` and ``sns_rst_n``, so a retention time may include resets. Scan destroys the contents.
+
+With the stage correction at 0, SETTLE_BASE and SETTLE_MIN written to 0 by path writes and SETTLE_MAX at 1023, the fields of the deflection word show the grid record as listed below, as long as no sum saturates. A value of -1.0 for ``u`` or ``v`` is 0x8000.
+
+=================================================  ================  ============================================
+Shot                                               Field             Value
+=================================================  ================  ============================================
+u = 0, v = 0                                       main X, main Y    offset X, offset Y
+u = -1.0, v = 0                                    main X, main Y    offset X - a1, offset Y - b1
+u = -1.0, v = 0                                    shape X, shape Y  -8 c1, -8 d1
+u = 0, v = -1.0                                    main X, main Y    offset X - a2, offset Y - b2
+u = 0, v = -1.0                                    shape X, shape Y  -8 c2, -8 d2
+u = -1.0, v = 32767                                all four          the terms above plus the uv coefficients
+                                                                     times uv = -32767, rounded
+u = v = 0, main X 2^18 away from the previous one  settling delay    s1, with s2 = 0
+u = v = 0, main X 2^21 away from the previous one  settling delay    s2, with s1 = 0
+=================================================  ================  ============================================
+
+The jump that sets the settling delay must be the larger of the two main-field jumps. The uv product cannot reach -32768, so the uv coefficients are seen through -32767. For c3 and d3 each value then gives a different word. For a3 and b3 the rounding of the main-field sum can give one word for two neighbouring values, so their test data are chosen with the model such that each bit changes the word.
+
+Shot queue
+~~~~~~~~~~
+
+The queue is a FIFO, and its macros' addresses come from the write and read pointers, not from the packets.
+
+* Addressing. Both pointers are 0 after ``rst_n`` and advance by one for each queued packet (opcodes 1 to 3). Control writes, reads and unknown opcodes do not enter the queue. The k-th queued record after the release of ``rst_n``, counted from 0, lies at address k mod 512 of all three macros.
+* Writing. Records are written in ascending address order, at most one per cycle, with all 96 bits of the packet, including the bits that the record type ignores.
+* Holding. A shot at the head blocks the queue while its release time lies ahead or while an axis is not ready. Up to 512 records then wait in the macros and up to nine more in flops between the macros and the head, and ``pkt_ready`` falls when the macros are full. With the sensor link stopped the axes stay not ready, and the queue holds for as long as the tester wants.
+* Reading. Each record is read once, in ascending order, on its way to the head. Grid writes and path writes move on at up to one per cycle, and shots at the shot rate. While the tester keeps the queue full, each freed address is written again with the next record, which gives an ascending read-then-write element.
+
+A record's bits are observed through its use.
+
+======  ===========  =================================  ======================================================
+Macro   Record bits  Written by                         Observed through
+======  ===========  =================================  ======================================================
+bank 0  31:0         grid write data                    the grid word, then the deflection word
+bank 0  31:0         path write data                    a read of STAGE_REF_X or STAGE_REF_Y on ``rd_data``
+                                                        after the write has reached the release point (STATUS
+                                                        bit 3 set)
+bank 0  31:0         shot release time                  the cycle of the word, and LATE_COUNT
+bank 1  63:32        grid write data                    the grid word, then the deflection word
+bank 1  51:40        shot shape code                    ``dfl_word`` bits 11:0 directly
+bank 1  63:52        shot ``v`` bits 11:0               the lane products (shape X is -8 v with c2 = -1.0)
+bank 2  91:84        subfield                           the grid record that the shot reads
+bank 2  83:64        shot ``u`` and ``v`` bits 15:12    the lane products
+bank 2  81:80        grid word index                    the macro that the grid write reaches
+bank 2  87:80        path register address              the register that the path write reaches
+bank 2  95:92        opcode                             the handling of the record
+======  ===========  =================================  ======================================================
+
+No single record type shows all bits, so each address is tested in passes of grid writes, which show record bits 63:0, and passes of shots, which show record bits 91:40. Bits 39:32 of a shot are ignored, as are bits 83:82 and 79:64 of a grid write. Record bits 95:92 hold the opcode in both passes.
+
+Not reachable from the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The built-in self-test of all seven macros. Its inputs are tied low, and the BIST multiplexers inside the macros are not exercised.
+* The bit-mask inputs (tied high) and the delay trim inputs ``A_DLY`` and ``B_DLY`` (tied high) of all seven macros. Masked writes and the other delay setting are not tested.
+* Port A's read path and port B's write path of the three queue macros, which the block does not use (``A_REN`` and ``B_WEN`` tied low), and an access to one address from both ports in one cycle, which the queue does not make.
+* Bits 31:30 of queue bank 2 (record bits 95:94), which the opcodes 1 to 3 always write to 0. A cell stuck at 0 there is not detected, nor is a coupling fault that needs such a cell at 1. Bits 29:28 take only the values 01, 10 and 11.
+* In the queue, descending address order and a second read of a word, since each word is read once in the order written. Address decoder faults in which one address also writes a higher address are masked in an ascending pass, and the descending elements of march tests cannot run on the queue.
+* Reads of a single grid macro, and grid reads in consecutive cycles, which the grid access does not make. Faults that need back-to-back reads of one macro are not tested.
+* A direct read-out of any word. Values are seen through the lane and settle arithmetic, so a failing bit is located by inference from the word and the model, not from a bitmap.
+
+The memory test relies on the sensor link, the Kalman engine and the lanes, which scan covers. A failure in them shows as a memory failure, so scan runs first.
