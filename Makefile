@@ -27,16 +27,23 @@ cases:
 # testbench in the simulator that sign-off uses
 BENCH_DIR ?= build/bench
 
+# The wrap run loads the timebase through a module bound into the bench, which reaches inside the design.
+# Sign-off allows no such bench and builds its own from design.json, so the run is listed only here.
+LOAD_RUNS := +test=wrap
+
 bench: $(BENCH_DIR)/Vgedrite_sec_tb
-	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" | \
+	{ $(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))"; \
+		echo "$(LOAD_RUNS)"; } | \
 	while read -r run; do $(BENCH_DIR)/Vgedrite_sec_tb $$run +period_ns=8.333 > $(BENCH_DIR)/last.log 2>&1; \
 		result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/last.log | tail -1); echo "$$run: $${result:-no result}"; \
 		grep '^FIGURE' $(BENCH_DIR)/last.log; [ "$$result" = "BENCH PASS" ] || { tail -20 $(BENCH_DIR)/last.log; exit 1; }; done
 
-$(BENCH_DIR)/Vgedrite_sec_tb: $(DESIGN_FILES) $(BENCH_FILES) tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_1.sv design.json
+$(BENCH_DIR)/Vgedrite_sec_tb: $(DESIGN_FILES) $(BENCH_FILES) tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_1.sv \
+		tb/gedrite_sec_timebase_load.sv design.json
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module gedrite_sec_tb \
-		--Mdir $(BENCH_DIR) $(DESIGN_FILES) tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_1.sv $(SRAM_MODELS) $(BENCH_FILES) > $(BENCH_DIR).log 2>&1 \
+		--Mdir $(BENCH_DIR) $(DESIGN_FILES) tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_1.sv $(SRAM_MODELS) $(BENCH_FILES) \
+		tb/gedrite_sec_timebase_load.sv > $(BENCH_DIR).log 2>&1 \
 		|| { tail -20 $(BENCH_DIR).log; exit 1; }
 
 # sign-off groups that need only the sources
@@ -52,7 +59,7 @@ ci:
 	.ci/run
 
 # landing checks: sources, then the flow through placement and its checks
-check: signoff-function model-test reset-x place check-placed check-reset-bypass-placed equivalence-placed early \
+check: signoff-function bench model-test reset-x place check-placed check-reset-bypass-placed equivalence-placed early \
 	layout-checks
 
 check-placed: $(LAYOUT_DIR)/5_place.odb

@@ -399,6 +399,26 @@ class SensorPathTest(unittest.TestCase):
         path.run(restart)
         self.assertEqual(path.snapshots[0][-3].kind, "start")
 
+    def test_across_the_wrap(self):
+        # the same words before and across 2^32: only the sample times differ, and they wrap
+        words = sensor_words(14, self.moving)
+        shift = (1 << 32) - 100 - 40 * 12 - 4
+        near = gs.SensorPath().run(words, end_cycle=100 + 40 * 14 + 200)
+        wrapped = gs.SensorPath().run([(cycle + shift, tag, data) for cycle, tag, data in words],
+                                      end_cycle=shift + 100 + 40 * 14 + 200)
+        for axis in range(2):
+            for record, moved in zip(near.snapshots[axis], wrapped.snapshots[axis]):
+                self.assertEqual(record.snapshot[:3], moved.snapshot[:3])
+                self.assertEqual(moved.snapshot.t, (record.snapshot.t + shift) & gs.MASK32)
+            self.assertEqual([cycle + shift for cycle in near.miss_cycles[axis]], wrapped.miss_cycles[axis])
+            self.assertEqual([cycle + shift for cycle in near.idle_cycles[axis]], wrapped.idle_cycles[axis])
+        straddle = wrapped.snapshots[0][12]
+        self.assertLess(straddle.first_cycle, 1 << 32)
+        self.assertGreaterEqual(straddle.second_cycle, 1 << 32)
+        self.assertEqual(wrapped.miss_cycles[0][0], straddle.first_cycle + 40 + 60)
+        self.assertTrue(wrapped.axis_ready(0, (1 << 32) + 20, 10))
+        self.assertFalse(wrapped.axis_ready(0, straddle.first_cycle + 40 + 80, 10))
+
     def test_measurement_wins_at_age_60(self):
         path = gs.SensorPath()
         path.read(0, 0, 0)
@@ -419,6 +439,14 @@ class ShotPathTest(unittest.TestCase):
         self.assertEqual(gs.predict(snapshot, 100, 5000, 0), -1000 - 2047)
         snapshot = gs.Snapshot(0, 0, 4096, 0)
         self.assertEqual(gs.predict(snapshot, 0, 256, 0), -1)
+
+    def test_predictor_across_the_wrap(self):
+        snapshot = gs.Snapshot(1000, 65536, 4096, 100)
+        wrapped = snapshot._replace(t=(1 << 32) - 30)
+        expected = gs.predict(snapshot, 150, 24, 0)
+        self.assertEqual(gs.predict(wrapped, 20, 24, 0), expected)
+        self.assertEqual(gs.predict(wrapped, (1 << 32) + 20, 24, 0), expected)
+        self.assertEqual(gs.predict(wrapped, (1 << 32) - 60, 24, 0), gs.predict(snapshot, 60, 24, 0))
 
     def test_predictor_saturation(self):
         t1_top = gs.Snapshot(0, (1 << 23) - 1, (1 << 23) - 1, 0)
@@ -548,6 +576,15 @@ class ReleaseTest(unittest.TestCase):
         result = gs.release_schedule(self.shots([10]), lanes=4, lead=24, first_cycle=(1 << 32) - 30)
         self.assertEqual(result["records"][0]["release_cycle"], (1 << 32) - 14)
         self.assertFalse(result["records"][0]["late"])
+
+    def test_late_across_the_wrap(self):
+        # due at 2^32 - 4, 2^32 and five times before the wrap, behind the shot due at 0
+        times = [(1 << 32) - 4 + 24, 24, (1 << 32) - 1, (1 << 32) - 16, 23, 22, 21]
+        result = gs.release_schedule(self.shots(times), lanes=3, lead=24, first_cycle=(1 << 32) - 100)
+        cycles = [record["release_cycle"] - (1 << 32) for record in result["records"]]
+        self.assertEqual(cycles, [-4, 0, 2, 8, 12, 14, 20])
+        self.assertEqual([record["late"] for record in result["records"]], [False, False] + [True] * 5)
+        self.assertEqual(result["late_count"], 5)
 
 
 if __name__ == "__main__":

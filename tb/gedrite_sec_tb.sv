@@ -47,6 +47,8 @@ module gedrite_sec_tb;
   localparam int CFG_FLAGS = 14;
   localparam int CFG_PERIOD_PS = 15;
   localparam int CFG_RESET_LEVELS = 16;
+  localparam int CFG_LOAD_CYCLE = 17;
+  localparam int CFG_LOAD_VALUE = 18;
   localparam logic [31:0] MAGIC = 32'h4753_4543;
 
   localparam logic [31:0] FLAG_QUEUE_FULL = 32'h1;
@@ -107,9 +109,15 @@ module gedrite_sec_tb;
 
   // timebase
   int cycle = -1;
-  int zero_cycle = 0;
+  longint zero_cycle = 0;
   bit armed = 0;
   bit in_reset = 0;
+
+  // The wrap run needs the timebase near 2^32. The load is made by a module bound into this bench from
+  // outside its file list, so the bench itself never reaches inside the design.
+  event timebase_load;
+  logic [31:0] timebase_load_value = '0;
+  bit timebase_loaded = 0;
 
   // errors
   int error_count = 0;
@@ -224,7 +232,12 @@ module gedrite_sec_tb;
   endfunction
 
   function automatic longint timebase();
-    return longint'(cycle) - longint'(zero_cycle);
+    return longint'(cycle) - zero_cycle;
+  endfunction
+
+  // a 32-bit time read as the count nearest to a reference, so that times past 2^32 keep counting up
+  function automatic longint linear_time(logic [31:0] value, longint reference);
+    return reference + longint'(signed'(value - 32'(reference)));
   endfunction
 
   task automatic error(string message);
@@ -579,10 +592,12 @@ module gedrite_sec_tb;
       CHECK_TIMEBASE: begin
         longint earliest;
         longint latest;
+        logic [31:0] offset;
         earliest = read_accept[slot] - zero_cycle;
         latest = longint'(read_valid_cycle) - zero_cycle;
-        if (longint'(data) < earliest || longint'(data) > latest)
-          error($sformatf("%s, expected the timebase between %0d and %0d", what, earliest, latest));
+        offset = data - 32'(earliest);
+        if (longint'(offset) > latest - earliest)
+          error($sformatf("%s, expected the timebase between 0x%08h and 0x%08h", what, 32'(earliest), 32'(latest)));
       end
       CHECK_LATE: begin
         // judged once every shot released before the response is known
@@ -734,7 +749,7 @@ module gedrite_sec_tb;
     longint due;
     longint head_latest;
     int lane;
-    due = longint'(signed'(shot_packet[shot][31:0] - shot_lead[shot]));
+    due = linear_time(shot_packet[shot][31:0] - shot_lead[shot], shot_accept[shot]);
     low = due;
     lane = next_lane;
     if (lane_used[lane] && lane_last[lane] + LANE_CYCLES > low)
@@ -793,13 +808,17 @@ module gedrite_sec_tb;
       else if (low == high && longint'(cycle) - (low + zero_cycle) > latency_max)
         latency_max = longint'(cycle) - (low + zero_cycle);
     end else begin
+      longint window_low;
+      longint window_high;
       shots_bounded++;
       if (flags[SHOT_STALE_EDGE])
         check_stale_edge(shot, released, low);
-      if (released < low || released < longint'(shot_low[shot])
-          || (shot_high[shot] != 32'hFFFF_FFFF && released > longint'(shot_high[shot])))
+      window_low = linear_time(shot_low[shot], low);
+      window_high = linear_time(shot_high[shot], low);
+      if (released < low || released < window_low
+          || (shot_high[shot] != 32'hFFFF_FFFF && released > window_high))
         error($sformatf("shot %0d (packet %0d): released at T %0d, expected from %0d and within %0d to %0d",
-                        shot, shot_line[shot], released, low, shot_low[shot], shot_high[shot]));
+                        shot, shot_line[shot], released, low, window_low, window_high));
     end
     if (32'(released) != shot_packet[shot][31:0] - shot_lead[shot]) begin
       late_cycle[late_count] = int'(released + zero_cycle);
@@ -859,7 +878,7 @@ module gedrite_sec_tb;
         stale_unchecked++;
         return;
       end
-      sample_time = longint'(snap_time[axis][index]);
+      sample_time = linear_time(snap_time[axis][index], low);
       if (sample_time + STATE_AGE_LIMIT < age_limit)
         age_limit = sample_time + STATE_AGE_LIMIT;
     end
@@ -886,7 +905,7 @@ module gedrite_sec_tb;
     end else begin
       if (shot_high[shot] == 32'hFFFF_FFFF)
         return;
-      limit = longint'(shot_high[shot]);
+      limit = linear_time(shot_high[shot], shot_accept[shot]);
     end
     if (timebase() > limit + SHOT_LATENCY) begin
       error($sformatf("shot %0d (packet %0d): no word by T %0d", shot, shot_line[shot], limit + SHOT_LATENCY));
@@ -902,6 +921,20 @@ module gedrite_sec_tb;
     if (verbose)
       $display("cycle %0d: rst_n %b pkt %b/%b rd %b/%b %h dfl %b", cycle, rst_n, pkt_valid, pkt_ready, rd_valid,
                rd_ready, rd_data, dfl_valid);
+
+    // timebase load
+    if (run_config[CFG_LOAD_CYCLE] != 0) begin
+      if (cycle == int'(run_config[CFG_LOAD_CYCLE])) begin
+        timebase_load_value = run_config[CFG_LOAD_VALUE];
+        zero_cycle = longint'(cycle) - longint'(run_config[CFG_LOAD_VALUE]);
+        -> timebase_load;
+      end else if (cycle == int'(run_config[CFG_LOAD_CYCLE]) + 1) begin
+        if (!timebase_loaded)
+          abort("this build has no timebase load, so the run cannot reach the wrap");
+        else
+          $display("NOTE timebase loaded with 0x%08h in cycle %0d", timebase_load_value, cycle - 1);
+      end
+    end
 
     // resets
     if (!rst_n) begin
