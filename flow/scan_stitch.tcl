@@ -49,9 +49,16 @@ proc snake {flops northward} {
   return $order
 }
 
+# The sign-off's crossing check wants every synchronizer stage but the last to feed the next stage alone,
+# and a chain's last flop also drives a scan output, so no stage of a synchronizer wrapper ends a chain.
+proc synchronizer_stage {inst} {
+  regexp {(^|\.)(stage\\?\[[0-9]+\\?\]|first_stage|second_stage)} [$inst getName]
+}
+
 proc chain_end {inst} {
   set net [[$inst findITerm Q] getNet]
-  expr {![dict exists $::first_stages $inst] && ($net eq "NULL" || ![llength [$net getBTerms]])}
+  expr {![dict exists $::first_stages $inst] && ![synchronizer_stage $inst] &&
+        ($net eq "NULL" || ![llength [$net getBTerms]])}
 }
 
 # chains by location
@@ -74,8 +81,8 @@ dict for {root count} $scan_chains {
     set east [lmap entry [lrange $part $half end] {lindex $entry 1}]
     set order [concat [snake $west 1] [snake $east 0]]
 
-    # A chain never ends on a synchronizer's first stage, nor on a flop that drives a port, so that
-    # the scan output gets a net of its own.
+    # A chain never ends on a synchronizer stage, nor on a flop that drives a port, so that the scan
+    # output gets a net of its own.
     for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
       if {[chain_end [lindex $order $last]]} {
         break

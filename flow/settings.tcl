@@ -14,9 +14,10 @@ set sdc_file [setting FLOW_SDC $project/constraints/func.sdc]
 set layout_dir [setting LAYOUT_DIR $project/build/layout]
 
 # views
-# Technology and cell views come from the flow platform, as the sign-off reads them. A macro's LEF comes
-# from the platform where it has one, else from the kit. Layouts and the macros' Liberty come from the
-# kit, because the platform's copy for the single-port macro gives its outputs a capacitance limit of
+# Technology and cell LEF come from the flow platform, as the sign-off reads them. A macro's LEF comes
+# from the platform where it has one, else from the kit. Layouts and all Liberty come from the kit: the
+# platform's cell Liberty is an older revision (0.1.3 against the kit's 0.1.4) that reads 0.3 ns faster
+# on the slowest path, and its copy for the single-port macro gives its outputs a capacitance limit of
 # 6.4e-14 pF.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -40,9 +41,9 @@ set macro_gds [lmap master $macro_masters {string cat $kit/sg13g2_sram/gds/$mast
 set cell_gds $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set corners {slow fast}
 set corner_libs [dict create \
-  slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     {*}[lmap master $macro_masters {string cat $kit/sg13g2_sram/lib/$master _slow_1p08V_125C.lib}]] \
-  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     {*}[lmap master $macro_masters {string cat $kit/sg13g2_sram/lib/$master _fast_1p32V_m55C.lib}]]]
 set rc_script $platform/setRC.tcl
 set rc_rules $platform/rcx_patterns.rules
