@@ -45,7 +45,10 @@ def merge(tech_file, map_file, lef_files, def_file, gds_files, top_name, out_fil
     if faults:
         return 1
 
-    merged.write(out_file)
+    # no time stamps, so that a rebuild from the same database gives the same file
+    save_options = pya.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    merged.write(out_file, save_options)
     print(f"gds: {out_file}, {merged.cells()} cells")
     return 0
 
