@@ -417,10 +417,16 @@ module gedrite_sec_tb;
       now_ps = longint'($realtime * 1000.0);
       if (at_ps > now_ps)
         #(real'(at_ps - now_ps) / 1000.0);
-      if (reset_line[i][15:8] == 8'd0)
-        rst_n = reset_line[i][0];
-      else
-        sns_rst_n = reset_line[i][0];
+      case (reset_line[i][15:8])
+        8'd0: rst_n = reset_line[i][0];
+        8'd1: sns_rst_n = reset_line[i][0];
+        8'd2: test_mode = reset_line[i][0];
+        default: abort($sformatf("resets.hex line %0d names no reset or test_mode", i));
+      endcase
+
+      // test_mode is raised only inside a reset, where the bypass switches between two low inputs
+      if (test_mode && rst_n && sns_rst_n)
+        abort($sformatf("resets.hex line %0d has test_mode high outside a reset", i));
     end
   endtask
 

@@ -218,6 +218,16 @@ class Case:
             self.sensor_resets.append((at, release))
         return at, release
 
+    def test_mode(self, which, first_cycle, last_cycle):
+        # test_mode only while the reset pin of the run is low, so the bypass switches between two low inputs
+        raise_ps = self.quiet_ps(first_cycle)
+        lower_ps = self.quiet_ps(last_cycle)
+        resets = self.core_resets if which == "core" else self.sensor_resets
+        if not any(at < raise_ps and lower_ps < release for at, release in resets):
+            raise RuntimeError(f"{self.name}: test_mode from cycle {first_cycle} to {last_cycle} leaves the reset")
+        self.resets += [(raise_ps, 2, 1), (lower_ps, 2, 0)]
+        return raise_ps, lower_ps
+
     def load_timebase(self, cycle, value):
         # the testbench loads the timebase with value in this cycle, and T counts on linearly past 2^32
         epoch = self.epochs[-1]
@@ -936,6 +946,7 @@ def case_reset_core():
     case.read(reset_cycle - 15, "TIMEBASE", ("none",))
     case.rd_ready(reset_cycle + 30, 1)
     at, release = case.reset("core", reset_cycle, 150000)
+    case.test_mode("core", case.cycle_at(at) + 3, case.cycle_at(release) - 4)
 
     # packets offered all through the reset, taken in the first cycle pkt_ready rises
     cycle = case.cycle_at(at) + 2
@@ -967,10 +978,11 @@ def case_reset_sensor():
     setup_grid(case, case.epochs[0].zero_cycle + 2, subfields)
     first_edge = case.edge_after_cycle(case.epochs[0].zero_cycle + 4) + 4
     last_edge = case.samples(stage, first_edge, 24)
-    shot_train(case, 440, full_rate(200), subfields)
 
     # the link stays in reset for 2 us, so both axes miss three samples and go idle
     reset_cycle = case.port_cycle(last_edge) + 14
+    reset_T = case.T(reset_cycle)
+    shot_train(case, 440, [time for time in full_rate(200) if 440 + time < reset_T + 40], subfields)
     at, release = case.reset("sensor", reset_cycle, 2_000_000)
     first_after = case.edge_from(release + 1)
     case.word(first_after, 0, 0x7FFF_0000)
@@ -978,15 +990,21 @@ def case_reset_sensor():
     restart = first_after + 3
     case.samples(stage, restart, 40)
 
+    # Test mode holds every clock gate open, so it is raised only once the queue is empty and both axes are
+    # idle. An interferometer X word on every edge in it is lost, where a word taken would be dropped and counted.
+    raised, lowered = case.test_mode("sensor", case.cycle_of(reset_T + 150), case.cycle_of(reset_T + 170))
+    for edge in range(case.edge_from(raised), case.edge_from(lowered)):
+        case.word(edge, 0, 0x7FFF_0800 + edge)
+
     # shots due during the outage wait for the new warm-up
-    reset_T = case.T(reset_cycle)
-    case.shot(case.cycle_of(reset_T + 60), reset_T + 140, 1)
+    case.shot(case.cycle_of(reset_T + 174), reset_T + 140, 1)
     case.shot(case.cursor, reset_T + 150, 2)
     case.shot(case.cursor, reset_T + 152, 3)
     case.read(case.cycle_of(reset_T + 200), "STATUS", ("status",))
     case.read(case.cursor + 1, "MISS_COUNT", ("counter", "MISS_COUNT"))
     case.control_write(case.cycle_of(reset_T + 220), "STATUS", 1)
     case.read(case.cursor + 1, "STATUS", ("status",))
+    case.read(case.cursor + 1, "DROP_COUNT", ("counter", "DROP_COUNT"))
     recovered = reset_T + 240 + 12 * SAMPLE_CYCLES
     case.read(case.cycle_of(recovered), "STATUS", ("status",))
     case.read(case.cursor + 1, "HOLD_COUNT", ("counter", "HOLD_COUNT"))
