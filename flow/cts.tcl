@@ -19,7 +19,8 @@ dict for {inst iterms} $macro_pins {
 
 # register trees
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+clock_tree_synthesis -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew \
+  -max_sink_slew $clock_slew_limit
 
 # clock gates on a clock port
 # The tree builder roots its tree below the port but leaves clock gates on the port net, which puts nine
@@ -117,6 +118,15 @@ proc connect_source {group net} {
   [dict get $entry buffer] setLocation $x $y
   [dict get $entry buffer] setPlacementStatus PLACED
   $input connect $net
+
+  # The tree sized the net's driver for its own loads, and the macro buffer's input can slow its edge past
+  # the clock slew limit.
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$driver getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      $driver swapMaster [[ord::get_db] findMaster $::macro_source_buffer]
+    }
+  }
   dict set ::macro_buffers $group source $net
   dict set ::macro_buffers $group source_arrival \
     [rise_arrival [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] [dict get $entry clock] slow]
@@ -162,7 +172,7 @@ proc macro_arrival {group} {
     [dict get $::macro_buffers $group clock] slow
 }
 
-set macro_target [expr {[mean_clock_arrival clk slow] - $macro_clock_lead}]
+set macro_target [expr {[mean_clock_arrival clk slow] - $macro_clock_aim}]
 dict for {group entry} $macro_buffers {
   choose_source $group
 }

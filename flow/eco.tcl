@@ -6,11 +6,13 @@ load_stage 7_route
 set block [ord::get_db_block]
 hold_macro_clocks $block
 
-# parasitics of the routed design, the flow's own or the sign-off's
-read_spef [setting ECO_SPEF $layout_dir/7_route.spef]
+# parasitics of the routed design, as the sign-off extracts them
+foreach corner $corners {
+  read_spef -corner $corner $layout_dir/7_route_$corner.spef
+}
 report_corners "eco start"
 
-if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+if {[worst_slack -max] >= $setup_margin && [worst_slack -min] >= 0} {
   puts "eco: nothing to repair"
   save_stage 9_eco
   exit
@@ -47,7 +49,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Cells that the repair left as they were are locked while the new and resized ones are legalized.
@@ -91,7 +93,5 @@ save_stage 9_eco
 write_db $layout_dir/$design.odb
 write_def $layout_dir/$design.def
 
-extract_parasitics -ext_model_file $rc_rules
-write_spef $layout_dir/9_eco.spef
-read_spef $layout_dir/9_eco.spef
+read_routed_parasitics $layout_dir/9_eco.spef
 report_corners eco

@@ -20,9 +20,7 @@ write_def $layout_dir/$design.def
 
 report_wire_length -summary -detailed_route
 report_design_area
-extract_parasitics -ext_model_file $rc_rules
-write_spef $layout_dir/7_route.spef
-read_spef $layout_dir/7_route.spef
+read_routed_parasitics $layout_dir/7_route.spef
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $layout_dir/7_route.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 >> $layout_dir/7_route.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $layout_dir/7_route.rpt

@@ -75,16 +75,25 @@ set output_slew 0.4
 
 # clock tree
 # The macros' clock pins are hung on the tree ahead of the registers, and hold into them is repaired with
-# 100 ps more than the SDC's 50 ps of uncertainty.
+# 100 ps more than the SDC's 50 ps of uncertainty. The tree is built to the clock slew limit of the
+# routed checks at the slow corner. The macros' lead is checked against 0.15 to 0.6 ns on the routed
+# tree, and its estimate at the tree stage came within -0.12 to +0.07 ns of the routed figure, so the tree
+# stage aims at 0.35 ns.
 set tree_cluster_size 8
 set tree_max_skew 0.15
 set macro_clock_lead 0.3
+set macro_clock_aim 0.35
 set macro_clock_tolerance 0.05
 set macro_clock_reach 600.0
 set macro_clock_share 150.0
-set macro_clock_buffer sg13g2_buf_8
+set macro_clock_buffer sg13g2_buf_16
+set macro_source_buffer sg13g2_buf_4
 set macro_hold_uncertainty 0.15
 set hold_margin 0.05
+
+# The routed parasitics of the flow read setup within about 0.1 ns of the sign-off's, so the ECO repairs
+# to a margin.
+set setup_margin 0.1
 
 # routing
 # Metal2 and Metal3 lose most capacity in the global route, because crowding them slows the detailed
@@ -160,6 +169,62 @@ proc report_corners {stage} {
     puts [format "%s: %s, setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f)" $stage $corner \
       [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
       [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+}
+
+# Routed parasitics as the sign-off extracts them. The wire model of the platform, sourced for the
+# estimates, lowers the vias to a tenth of the technology LEF's resistance, so the LEF's values are set
+# again first. The slow corner reads the capacitance times 1.12 and the fast one times 0.88, the sign-off's
+# maximum and minimum RC from the nominal rules.
+set capacitance_scale {slow 1.12 fast 0.88}
+
+proc lef_cut_resistances {path} {
+  set file [open $path]
+  set layer ""
+  set cut 0
+  set found {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms] && ![dict exists $found $layer]} {
+      dict set found $layer $ohms
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+  close $file
+  return $found
+}
+
+proc read_routed_parasitics {spef} {
+  dict for {layer ohms} [lef_cut_resistances $::tech_lef] {
+    if {$layer ne "Cont"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+  extract_parasitics -ext_model_file $::rc_rules
+  write_spef $spef
+  foreach corner $::corners {
+    set input [open $spef]
+    set output [open [file rootname $spef]_$corner.spef w]
+    set scaled 0
+    while {[gets $input line] >= 0} {
+      if {!$scaled && [regexp {^\*C_UNIT ([0-9.eE+-]+) (\S+)$} $line -> value unit]} {
+        set line "*C_UNIT [expr {$value * [dict get $::capacitance_scale $corner]}] $unit"
+        set scaled 1
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    if {!$scaled} {
+      error "$spef has no C_UNIT line"
+    }
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
   }
 }
 

@@ -142,6 +142,11 @@ if {[catch {
           continue
         }
         dict set clocked [get_full_name $pin] $name
+        set pin_slew [get_property $pin slew_max]
+        if {$pin_slew > $clock_slew_limit} {
+          fault [format "%s sees %s with a slew of %.3f ns, over %.3f" [get_full_name $pin] $name $pin_slew \
+            $clock_slew_limit]
+        }
         set lead [expr {$mean - $arrival}]
         puts [format "check_clock_tree: %s %s, %s at %.3f ns, %.3f ns ahead" $corner $name [get_full_name $pin] $arrival $lead]
         if {$lead <= 0} {
@@ -161,6 +166,26 @@ if {[catch {
       }
     }
   }
+
+  # clock inputs of the clock gates
+  set gates 0
+  set gate_slew 0.0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr gates
+    set pin [get_pins [$inst getName]/CLK]
+    set slew [get_property $pin slew_max]
+    set gate_slew [expr {max($gate_slew, $slew)}]
+    if {$slew > $clock_slew_limit} {
+      fault [format "%s has a clock slew of %.3f ns, over %.3f" [get_full_name $pin] $slew $clock_slew_limit]
+    }
+  }
+  if {!$gates} {
+    fault "no clock gate is found"
+  }
+  puts [format "check_clock_tree: %s, %d clock gates, clock slew at most %.3f ns" $corner $gates $gate_slew]
 } message]} {
   puts "check_clock_tree: cannot run: $message"
   exit 2
