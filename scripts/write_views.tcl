@@ -2,9 +2,12 @@ set flow [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow/settings.tcl
 
 set layout [setting VIEW_LAYOUT $layout_dir/$design.odb]
+set layout_def [setting VIEW_DEF [file rootname $layout].def]
 set views_dir [setting VIEWS_DIR $project/build/views]
 set step [setting VIEW_STEP layout]
-set model_sdc $views_dir/model_constraints/[file tail $sdc_file]
+set corner [setting VIEW_CORNER slow]
+set mode [setting VIEW_MODE func]
+set modes {func shift}
 set faults 0
 
 proc fault {message} {
@@ -17,6 +20,12 @@ proc read_text {path} {
   set text [read $file]
   close $file
   return $text
+}
+
+proc write_text {path text} {
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
 }
 
 proc signal_ports {block} {
@@ -50,6 +59,24 @@ proc compare_ports {view found expected} {
   }
 }
 
+proc compare_count {view what found expected} {
+  if {$found != $expected} {
+    fault "$view holds $found $what, the layout $expected"
+  } else {
+    puts "views: $view, $found $what as in the layout"
+  }
+}
+
+# early and late arrival of a clock's rising edge at a register clock pin
+proc clock_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin]]
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]
+      || ![string is double -strict $early] || ![string is double -strict $late]} {
+    error "no arrival of $clock at $pin"
+  }
+  return [list $early $late]
+}
+
 # The rules hold one model of the wires. Each corner's SPEF scales its capacitance, up at the slow corner
 # and down at the fast one, as the sign-off does for maximum and minimum RC.
 set capacitance_scale {slow 1.12 fast 0.88}
@@ -64,10 +91,18 @@ if {[catch {
       # TopMetal2 alone.
       write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
       write_verilog -remove_cells $fill_cells $views_dir/$design.v
-
-      # parasitics, one file a corner
+    }
+    parasitics {
+      # The database is built afresh from the technology LEF and the routed DEF, so the vias keep the
+      # LEF's resistance, which the layout stages lower through the wire model that they source.
+      foreach lef [concat [list $tech_lef $cell_lef] $macro_lefs] {
+        read_lef $lef
+      }
+      read_def $layout_def
+      define_process_corner -ext_model_index 0 nominal
       extract_parasitics -ext_model_file $rc_rules
       write_spef $views_dir/$design.nominal.spef
+
       foreach corner $corners {
         set input [open $views_dir/$design.nominal.spef]
         set output [open $views_dir/${design}_$corner.spef w]
@@ -88,22 +123,77 @@ if {[catch {
         }
       }
       file delete $views_dir/$design.nominal.spef
+    }
+    constraints {
+      # The project's constraints are read as the sign-off reads them, with port budgets at the mean
+      # clock arrival, and written out with each reference register's arrival added to the budgets.
+      file mkdir $views_dir/constraints $views_dir/model_constraints $views_dir/logs
+      read_libraries [list $corner]
+      read_db $layout
+      read_spef $views_dir/${design}_$corner.spef
+      set ::clock_tree_built 1
+      read_sdc [file join [file dirname $sdc_file] $mode.sdc]
+      set written $views_dir/logs/${mode}_$corner.written.sdc
+      write_sdc -digits 4 $written
 
-      # constraints
-      # The modes' constraints are handed on as they were signed off. The models are written from a
-      # copy without driving cells, because the slow library's driver would otherwise enter every arc
-      # of both corners.
-      file mkdir $views_dir/constraints $views_dir/model_constraints
-      foreach sdc [glob [file dirname $sdc_file]/*.sdc] {
-        file copy -force $sdc $views_dir/constraints
-        set output [open $views_dir/model_constraints/[file tail $sdc] w]
-        foreach line [split [string trimright [read_text $sdc] \n] \n] {
-          if {![regexp {^\s*set_driving_cell\M} $line]} {
-            puts $output $line
-          }
+      set lines {}
+      set arrivals {}
+      foreach line [split [read_text $written] \n] {
+        if {$line eq "" || [string match #* $line] || [string match current_design* $line]} {
+          continue
         }
-        close $output
+        if {![regexp {^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
+            $line -> command value clock options pin objects]} {
+          if {[string match *reference_pin* $line]} {
+            error "cannot read the reference pin in: $line"
+          }
+          lappend lines $line
+          continue
+        }
+        if {[regexp {\-clock_fall|\-rise|\-fall} $options]} {
+          error "edge options are not handled: $line"
+        }
+        if {![dict exists $arrivals $clock]} {
+          lassign [clock_arrival $pin $clock] early late
+          dict set arrivals $clock [list $pin $early $late]
+        }
+        lassign [dict get $arrivals $clock] known early late
+        if {$known ne $pin} {
+          error "$clock has two reference registers, $known and $pin"
+        }
+
+        # The arrival is taken as the sign-off's timer takes a reference pin's, late for -max and early for
+        # -min, at inputs and outputs alike. It adds to an input's delay and moves an output's capture.
+        set side [expr {[string match {*-max*} $options] ? "max" : ([string match {*-min*} $options] ? "min" : "")}]
+        if {$side eq ""} {
+          error "neither -max nor -min in: $line"
+        }
+        set shift [expr {$side eq "max" ? $late : $early}]
+        if {$command eq "set_output_delay"} {
+          set shift [expr {-$shift}]
+        }
+        lappend lines [format "%s %.4f -clock \[get_clocks {%s}\] %s %s" $command [expr {$value + $shift}] $clock \
+          $options $objects]
       }
+
+      set header [list "# mode $mode, $corner corner, on the routed clock tree"]
+      dict for {clock arrival} $arrivals {
+        lassign $arrival pin early late
+        lappend header [format "# %s port budgets count from %s, reached at %.4f ns (early) and %.4f ns (late)" \
+          $clock $pin $early $late]
+      }
+      if {![dict size $arrivals]} {
+        error "[file tail $sdc_file] gave no port delay with a reference register"
+      }
+      write_text $views_dir/constraints/${mode}_$corner.sdc [join [concat $header $lines] \n]\n
+
+      # The models are written from a copy without driving cells, because a driver would otherwise enter
+      # every input arc.
+      if {$mode eq [lindex $modes 0]} {
+        set model_lines [lsearch -all -inline -not -regexp $lines {^set_driving_cell\M}]
+        write_text $views_dir/model_constraints/${mode}_$corner.sdc [join [concat $header $model_lines] \n]\n
+      }
+      puts "views: [llength $lines] constraints for $mode at $corner, [dict size $arrivals] clocks"
     }
     slow -
     fast {
@@ -113,9 +203,7 @@ if {[catch {
       read_libraries [list $corner]
       read_db $layout
       read_spef $spef
-      set ::clock_tree_built 1
-      read_sdc $model_sdc
-      set_propagated_clock [all_clocks]
+      read_sdc $views_dir/model_constraints/[lindex $modes 0]_$corner.sdc
       read_spef $spef
       write_timing_model -corner $corner -library_name ${design}_$corner $views_dir/${design}_$corner.lib
     }
@@ -145,6 +233,31 @@ if {[catch {
       }
       puts [format "views: %s.lef, %.2f x %.2f um, %d pins" $design $width $height [llength $pins]]
 
+      # layout counts
+      set instances 0
+      set fill 0
+      foreach inst [$block getInsts] {
+        incr instances
+        if {[[$inst getMaster] getName] in $fill_cells} {
+          incr fill
+        }
+      }
+      set routed 0
+      foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          incr routed
+        }
+      }
+      set input [open $layout_def]
+      set components -1
+      while {[gets $input line] >= 0} {
+        if {[regexp {^COMPONENTS (\d+) ;} $line -> components]} {
+          break
+        }
+      }
+      close $input
+      compare_count [file tail $layout_def] components $components $instances
+
       # netlist
       set text [read_text $views_dir/$design.v]
       set declared {}
@@ -159,9 +272,22 @@ if {[catch {
         }
       }
       compare_ports $design.v [lsort $declared] $ports
-      set fill [regexp -all -line [format {^\s*(%s)\s} [join $fill_cells |]] $text]
-      if {$fill} {
-        fault "$design.v holds $fill fill cells"
+      set masters {}
+      foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+          lappend masters [$master getName]
+        }
+      }
+      set cells 0
+      foreach {line master} [regexp -all -inline -line {^\s*(\S+)\s+\S+\s*\(} $text] {
+        if {$master in $masters} {
+          incr cells
+        }
+      }
+      compare_count $design.v "instances without fill" $cells [expr {$instances - $fill}]
+      set filled [regexp -all -line [format {^\s*(%s)\s} [join $fill_cells |]] $text]
+      if {$filled} {
+        fault "$design.v holds $filled fill cells"
       }
       puts "views: $design.v, [llength $declared] ports"
 
@@ -188,19 +314,34 @@ if {[catch {
         }
         close $input
         compare_ports $spef [lsort $spef_ports] $ports
+        compare_count $spef "routed nets" $nets $routed
         if {![string is double -strict $scale] || $scale != [dict get $capacitance_scale $corner]} {
           fault "$spef counts capacitance in units of '$scale' pF, not [dict get $capacitance_scale $corner]"
           set scale 1.0
         }
-        if {!$nets} {
-          fault "$spef holds no net"
-        } else {
-          puts [format "views: %s, %d nets, %.1f pF in all" $spef $nets [expr {$total * $scale}]]
+        if {$nets} {
+          puts [format "views: %s, %.1f pF in all" $spef [expr {$total * $scale}]]
+        }
+      }
+
+      # constraints
+      foreach mode $modes {
+        foreach corner $corners {
+          set name ${mode}_$corner.sdc
+          if {![file exists $views_dir/constraints/$name]} {
+            fault "constraints/$name is missing"
+            continue
+          }
+          set text [read_text $views_dir/constraints/$name]
+          foreach pattern {{^\s*source\M} {reference_pin} {at_mean_arrival}} {
+            if {[regexp -line $pattern [regsub -all -line {^#.*$} $text {}]]} {
+              fault "constraints/$name still holds '$pattern'"
+            }
+          }
         }
       }
 
       # timing models
-      read_sdc $model_sdc
       set model_text {}
       foreach file [glob $views_dir/model_constraints/*.sdc] {
         append model_text [read_text $file]
@@ -208,6 +349,7 @@ if {[catch {
       if {[regexp {\mset_driving_cell\M} $model_text]} {
         fault "the models' constraints still set a driving cell"
       }
+      read_sdc $views_dir/model_constraints/[lindex $modes 0]_[lindex $corners 0].sdc
       foreach corner $corners {
         set liberty ${design}_$corner.lib
         set text [read_text $views_dir/$liberty]
@@ -229,11 +371,17 @@ if {[catch {
             fault "$liberty needs a $name period of $period ns"
           }
         }
+        foreach {related count} [list clk [regexp -all {related_pin : "clk"} $text] \
+            sns_clk [regexp -all {related_pin : "sns_clk"} $text]] {
+          if {!$count} {
+            fault "$liberty has no arc referred to $related"
+          }
+        }
         puts "views: $liberty, [llength $pins] pins"
       }
     }
     default {
-      error "VIEW_STEP is $step, not layout, slow, fast or check"
+      error "VIEW_STEP is $step, not layout, parasitics, constraints, slow, fast or check"
     }
   }
 } message]} {
