@@ -113,25 +113,66 @@ routed-picture: $(LAYOUT_DIR)/9_eco.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(TOP) PICTURE=$(LAYOUT_DIR)/$(TOP)_routed.png $(LAYOUT_ENV) \
 		$(PICTURE_TOOL) -no_splash -exit flow/picture.tcl
 
-# hand-off views of the final layout, each corner's model in a session of its own
+# hand-off views of the final layout, each corner and mode in a session of its own
 VIEWS_DIR ?= build/views
-VIEW_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEW_LAYOUT=$(ROUTED) $(LAYOUT_ENV) $(LAYOUT_TOOL) -no_splash -exit -threads $(LAYOUT_THREADS)
+VIEW_LAYOUT ?= $(ROUTED)
+VIEW_DEF = $(basename $(VIEW_LAYOUT)).def
+VIEW_GDS = $(basename $(VIEW_LAYOUT)).gds
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast
+SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_DEF=$(VIEW_DEF) $(LAYOUT_ENV)
+VIEW_RUN = $(VIEW_ENV) $(LAYOUT_TOOL) -no_splash -exit -threads $(LAYOUT_THREADS)
+
+# The layout tool's own extraction gave 64 ps less setup slack than the sign-off's, so the SPEF is
+# extracted by OpenROAD from the DEF as the sign-off does. OpenSTA stands for the integrator's timing session.
+EXTRACT_TOOL := openroad
+TIMING_TOOL := sta
+EXTRACT_RUN = $(VIEW_ENV) $(EXTRACT_TOOL) -no_splash -exit -threads $(LAYOUT_THREADS)
+TIMING_RUN = $(VIEW_ENV) SIGNOFF_REPORT=$(SIGNOFF_REPORT) $(TIMING_TOOL) -no_splash -exit -threads $(LAYOUT_THREADS)
+
+define view_step
+	$(2) $(3) scripts/write_views.tcl >$(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -5 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
+	@echo "$(1): $$(tail -1 $(VIEWS_DIR)/logs/$(1).log)"
+endef
 
 .PHONY: views check-views
-views: $(LAYOUT_DIR)/$(TOP).gds scripts/write_views.tcl
+views: $(VIEW_GDS) scripts/write_views.tcl
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/logs
-	cp $(LAYOUT_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).gds
-	for step in layout slow fast; do \
-		VIEW_STEP=$$step $(VIEW_RUN) scripts/write_views.tcl >$(VIEWS_DIR)/logs/$$step.log 2>&1 \
-			|| { tail -5 $(VIEWS_DIR)/logs/$$step.log; exit 1; }; \
-		echo "$$step: $$(tail -1 $(VIEWS_DIR)/logs/$$step.log)"; \
-	done
+	cp $(VIEW_GDS) $(VIEWS_DIR)/$(TOP).gds
+	$(call view_step,layout,VIEW_STEP=layout,$(VIEW_RUN))
+	$(call view_step,parasitics,VIEW_STEP=parasitics,$(EXTRACT_RUN))
+	for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+		VIEW_STEP=constraints VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEW_RUN) scripts/write_views.tcl \
+			>$(VIEWS_DIR)/logs/constraints_$${mode}_$$corner.log 2>&1 \
+			|| { tail -5 $(VIEWS_DIR)/logs/constraints_$${mode}_$$corner.log; exit 1; }; \
+		echo "constraints $$mode $$corner: $$(tail -1 $(VIEWS_DIR)/logs/constraints_$${mode}_$$corner.log)"; \
+	done; done
+	$(call view_step,slow,VIEW_STEP=slow,$(VIEW_RUN))
+	$(call view_step,fast,VIEW_STEP=fast,$(VIEW_RUN))
 	$(MAKE) --no-print-directory check-views
 
+# Every check runs, and the target fails if any failed.
 check-views:
-	mkdir -p $(VIEWS_DIR)/logs
-	cmp $(LAYOUT_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).gds
-	VIEW_STEP=check $(VIEW_RUN) scripts/write_views.tcl >$(VIEWS_DIR)/logs/check.log 2>&1 \
-		|| { grep '^views:' $(VIEWS_DIR)/logs/check.log || tail -5 $(VIEWS_DIR)/logs/check.log; exit 1; }
-	grep '^views:' $(VIEWS_DIR)/logs/check.log
+	@mkdir -p $(VIEWS_DIR)/logs; \
+	failed=0; \
+	check() { \
+		name=$$1; shift; \
+		if "$$@" >$(VIEWS_DIR)/logs/$$name.log 2>&1; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+		grep -h -E '^(views|lef|check_lef):' $(VIEWS_DIR)/logs/$$name.log; \
+		echo "$$name: $$result"; \
+	}; \
+	check gds cmp $(VIEW_GDS) $(VIEWS_DIR)/$(TOP).gds; \
+	check check env VIEW_STEP=check $(VIEW_RUN) scripts/write_views.tcl; \
+	check lef tclsh scripts/check_lef.tcl $(VIEWS_DIR)/$(TOP).lef $(VIEW_DEF); \
+	for corner in $(VIEW_CORNERS); do \
+		for mode in $(VIEW_MODES); do \
+			check timing_flat_$${mode}_$$corner env VIEW_PART=flat VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+				$(TIMING_RUN) scripts/check_view_timing.tcl; \
+		done; \
+		check timing_model_$$corner env VIEW_PART=model VIEW_MODE=func VIEW_CORNER=$$corner \
+			$(TIMING_RUN) scripts/check_view_timing.tcl; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "views: FAIL, $$failed checks failed, logs in $(VIEWS_DIR)/logs"; exit 1; fi; \
+	echo "views: PASS"
