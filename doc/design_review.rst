@@ -46,3 +46,19 @@ S4    sns_rst_n moved the write pointer to 0 and, if the pointer reached the cor
 S5    The plan promised no skew between an axis's two channels, so a 12-cycle window       serious   The interface states the source's phase guarantee (an axis's words at most 4 sns_clk       sample_timing           passes
       could reject every word at an allowed phase.                                                   periods apart); the 16-cycle window follows from it and the extremes are tested.
 ====  ===================================================================================  ========  =========================================================================================  ======================  ========
+
+Review of the frozen design
+---------------------------
+
+The frozen design was read again as a hand-off. Two findings concern the design itself. F3 changed the RTL and the specification after the freeze. F2 left the specification as it was, since it already defines every time comparison modulo 2^32, and added a testbench run. The other findings of that reading concerned the run records and the documents.
+
+====  ===================================================================================  ========  =========================================================================================  ======================  ========
+#     Failing case                                                                         Severity  Fix                                                                                        Covered by              Status
+====  ===================================================================================  ========  =========================================================================================  ======================  ========
+F2    No test crossed the timebase wrap at 2^32 cycles (35.8 s), so a shot, snapshot or    serious   No RTL change was needed. The testbench loads the timebase 3,014 cycles before 2^32 in     wrap                    passes
+      measurement in flight at the wrap was never checked, and a mutant of timebase bit              simulation and checks shots, snapshots and sensor words across the wrap bit-exactly.
+      31 survived.                                                                                   Sign-off's own runs cannot load it, so the bit-31 mutant still survives there.
+F3    The reset bypass in front of each domain's reset tree was built of gates by          moderate  Each bypass is one kit multiplexer cell (``sg13g2_mux2_1``) in the synchronizer wrapper,    check_reset_bypass      passes
+      synthesis and could glitch when ``test_mode`` and a reset changed together.                    held by dont_touch in the layout flow. Every asynchronous reset pin reaches it through
+                                                                                                     buffers only.
+====  ===================================================================================  ========  =========================================================================================  ======================  ========

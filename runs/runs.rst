@@ -16,6 +16,10 @@ r2     GDS, sign-off stopped      3        n/a         n/a         n/a       102
 r3     GDS, sign-off stopped      3        passed      0           passed    102       n/a    core 2643 x 1323 um
 r4     GDS, whole sign-off        3        +0.416      0           +0.063    102       0      core 2643 x 1323 um, 55.9%
 r5     SIGNOFF PASS               3        +0.416      0           +0.063    102       0      core 2643 x 1323 um, 55.9%
+r6     make signoff, crossings    3        +0.283      0           +0.064    n/a       0      core 2643 x 1323 um
+r7     make signoff, clock tree   3        +0.133      0           +0.059    n/a       0      core 2643 x 1323 um
+r8     make signoff, record       3        +0.163      0           +0.095    160       0      core 2643 x 1323 um, 56.4%
+r9     SIGNOFF PASS, closing      3        +0.163      0           +0.095    160       0      core 2643 x 1323 um, 56.4%
 =====  =========================  =======  ==========  ==========  ========  ========  =====  ========================================
 
-Records: s1-first-synthesis.rst (s1, s2), p1-grid-channel.rst (p1, p2), p3-three-lanes.rst (p3), r1-first-route.rst (r1), r2-first-signoff.rst (r2 to r5), with the sign-off report's lines of r4 and r5 in r4-signoff-excerpt.txt and r5-signoff-excerpt.txt.
+Records: s1-first-synthesis.rst (s1, s2), p1-grid-channel.rst (p1, p2), p3-three-lanes.rst (p3), r1-first-route.rst (r1), r2-first-signoff.rst (r2 to r5), r6-closing.rst (r6 to r9), with the sign-off report's lines of r4, r5 and r9 in r4-signoff-excerpt.txt, r5-signoff-excerpt.txt and r9-signoff-excerpt.txt. From r6 on every run is a whole ``make signoff`` on a fresh clone, and r7 on use the kit's cell Liberty in place of the flow platform's older copy.
