@@ -336,7 +336,7 @@ The memory test relies on the sensor link, the Kalman engine and the lanes, whic
 Hand-off views
 --------------
 
-The views are written from the routed database by ``make views``, which ends by running every check of ``make check-views`` and fails if any of them failed. ``VIEW_LAYOUT`` names the database (by default the routed one in ``build/layout``), and the DEF and GDS beside it are used with it. ``VIEWS_DIR`` names the folder (by default ``build/views``). The views are built files and are not kept in the repository. The figures below are from ``make views`` on the layout of run r9, checked against the sign-off report of the same layout (the DEF's SHA-256 must match the one that the report records, or the timing check fails).
+The views are written from the routed database by ``make views``, which ends by running every check of ``make check-views`` and fails if any of them failed. ``VIEW_LAYOUT`` names the database (by default the routed one in ``build/layout``), and the DEF and GDS beside it are used with it. ``VIEWS_DIR`` names the folder (by default ``build/views``). The views are built files and are not kept in the repository. The figures below are from ``make views`` on the layout of run r9, checked against the sign-off report of the same layout (the DEF's SHA-256 must match the one that the report records, or the timing check fails). The release run r10 built the views again on the same layout, and every check passed with the same figures.
 
 =================================  =====================================================================
 File                               Contents

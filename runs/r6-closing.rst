@@ -93,23 +93,27 @@ At a faster clock, the first steps would be to register the sum T + LEAD one cyc
 Kit's extra DRC rules
 ---------------------
 
-The extra rules were run once on the GDS of r9, by the sign-off command's drc check alone (``--only drc``) from a scratch copy of the configuration with ``extra_rules = true``, its own output folder and ``patience = 10``. The main scripts (front end, back end, wells) and five of the six extra-rule scripts finished with no marker:
+The extra rules were run once to completion on the GDS of r9 (SHA-256 f21f09eb..., the same file that r8 and the release run r10 built), by the sign-off command's drc check alone (``--only drc``) from a scratch copy of the configuration with ``extra_rules = true``, its own output folder and ``patience = 10``. It took 74 minutes and passed with no marker::
 
-========================  =================  =======
-Script                    Time               Markers
-========================  =================  =======
-front end (main)          about 50 min       0
-back end (main)           11 min             0
-wells (main)              8 min              0
-extra 1 (latch-up)        12 min             0
-extra 2                   24 min             0
-extra 3                   23 min             0
-extra 4                   47 min             0
-extra 5 (Metal1 set)      15 min             0
-extra 0 (181 rules)       see below
-========================  =================  =======
+    PASS  drc          3 of 3 items passed, 4436 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+          note: density was not checked
 
-The script with the wells, active, gate and implant rules of the extra set (NW, PWB, NBL, Act, AFil, TGO, Gat, GFil, pSD and others, 181 in all) runs flat on one core and had not finished after 63 minutes when this was written. On the layout of r7 the same script had run 60 minutes without finishing before that run was stopped for a new layout.
+========================================  ========  =======
+Script                                    Time      Markers
+========================================  ========  =======
+front end (main)                          49 min    0
+back end (main)                           11 min    0
+wells (main)                              8 min     0
+extra 0 (NW, Act, Gat, pSD and others)    67 min    0
+extra 1 (latch-up)                        12 min    0
+extra 2                                   24 min    0
+extra 3                                   23 min    0
+extra 4                                   47 min    0
+extra 5 (Metal1 set)                      15 min    0
+========================================  ========  =======
+
+Nothing in the flow had to change for them. Earlier attempts on the layouts of r5, r6 and r7 were stopped when the layout changed, and every script that had finished in them was clean.
 
 Not run
 -------

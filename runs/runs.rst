@@ -20,6 +20,7 @@ r6     make signoff, crossings    3        +0.283      0           +0.064    n/a
 r7     make signoff, clock tree   3        +0.133      0           +0.059    n/a       0      core 2643 x 1323 um
 r8     make signoff, record       3        +0.163      0           +0.095    160       0      core 2643 x 1323 um, 56.4%
 r9     SIGNOFF PASS, closing      3        +0.163      0           +0.095    160       0      core 2643 x 1323 um, 56.4%
+r10    SIGNOFF PASS, release      3        +0.163      0           +0.095    160       0      core 2643 x 1323 um, 56.4%
 =====  =========================  =======  ==========  ==========  ========  ========  =====  ========================================
 
-Records: s1-first-synthesis.rst (s1, s2), p1-grid-channel.rst (p1, p2), p3-three-lanes.rst (p3), r1-first-route.rst (r1), r2-first-signoff.rst (r2 to r5), r6-closing.rst (r6 to r9), with the sign-off report's lines of r4, r5 and r9 in r4-signoff-excerpt.txt, r5-signoff-excerpt.txt and r9-signoff-excerpt.txt. From r6 on every run is a whole ``make signoff`` on a fresh clone, and r7 on use the kit's cell Liberty in place of the flow platform's older copy.
+Records: s1-first-synthesis.rst (s1, s2), p1-grid-channel.rst (p1, p2), p3-three-lanes.rst (p3), r1-first-route.rst (r1), r2-first-signoff.rst (r2 to r5), r6-closing.rst (r6 to r9), r10-release.rst (r10, release 1.0), with the sign-off report's lines of r4, r5, r9 and r10 in r4-signoff-excerpt.txt, r5-signoff-excerpt.txt, r9-signoff-excerpt.txt and r10-signoff-excerpt.txt. From r6 on every run is a whole ``make signoff`` on a fresh clone, and r7 on use the kit's cell Liberty in place of the flow platform's older copy.
