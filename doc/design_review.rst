@@ -1,7 +1,7 @@
 Gedrite-SEC design review
 =========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later by a second reading of the plan against the requirements. Each row gives the failing case that was shown, its severity, the fix now in the specification, and the testbench run that covers it. Runs are named as in the testbench's run list (tests/README.rst). The status column says whether the covering runs pass on the current RTL (all twelve runs of the testbench pass in the sign-off command's bench check, run r2).
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later by a second reading of the plan against the requirements. Each row gives the failing case that was shown, its severity, the fix now in the specification, and the testbench run that covers it. Runs are named as in the testbench's run list (tests/README.rst). The status column says whether the covering runs pass on the current RTL (the twelve runs of the sign-off command's bench check pass in the release run r10, and ``make bench`` passes them and the run ``wrap`` on the same RTL).
 
 First review
 ------------
