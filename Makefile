@@ -80,7 +80,7 @@ equivalence-placed: $(LAYOUT_DIR)/5_place.odb
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 .PHONY: power-breakdown
 power-breakdown:
-	$(PYTHON) scripts/power_breakdown.py $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/layout/final.v
+	$(PYTHON) scripts/power_breakdown.py $(POWER_BREAKDOWN_ARGS) $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/layout/final.v
 
 # IR feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 signoff/gedrite_sec.power.toml: $(LAYOUT_DIR)/gedrite_sec.def scripts/power_sources.py

@@ -71,6 +71,22 @@ Tried and not kept
 - Gates on the read data and deflection word registers (about 0.4 mW), taken back in r14 (G7).
 - Tree trials on the release 1.0 netlist: ``sg13g2_buf_2`` leaves cost 1 to 1.5 mW less than the tree that was kept, but failed the clock slew at registers (166 ps), the port skew (0.389 ns from the mean) or the macros' lead (0.100 ns) in three trials, because the branches into the grid channel came out 0.3 to 0.4 ns later than estimated. A data slew limit of 0.5 ns added 3,670 buffers and tripled the overflow. A soft placement blockage over the grid channel moved the crowding into the gap between the macro columns. Copies of the clock gates whose registers span over 800 um lowered the skew to 0.225 ns but added 0.19 ns of insertion.
 
+Operand isolation
+-----------------
+
+No isolation gates were added, because the breakdown shows no idle multiplier toggling. Every multiplier's operand registers load only in a cycle that issues a product: the gated multipliers (Kalman axes, predictor, settle and queue) clock their operand, partial-product and product stages through gates that open on the issue and the two cycles after it, and the lanes' multipliers load their operands with the issue as a data enable on the lane's work clock, which stops between shots. An idle multiplier therefore holds its inputs, and its logic switches only for products that are used. The figures below are from the release run r15: combinational power by unit from ``make power-breakdown POWER_BREAKDOWN_ARGS=--depth=4``, and the rate of clock edges and output toggles of each stage's registers from the activity table that the sign-off's power check reads (``activity/activity.tcl``), in events per clock cycle::
+
+    multiplier                          combinational  operand clock edges  operand toggles per bit
+    u_kalman.u_axis_x                   0.839 mW       0.22 and 0.32        0.08 and 0.12
+    u_kalman.u_axis_y                   0.817 mW       0.22 and 0.32        0.08 and 0.11
+    u_datapath.u_predictor (second)     0.377 mW       0.42                 0.22 and 0.10
+    u_datapath.u_predictor (first)      0.264 mW       0.42                 0.18 and 0.10
+    u_datapath.u_settle (square)        0.109 mW       0.21                 0.07
+    u_queue (u and v)                   0.147 mW       0.21                 0.10
+    u_datapath.u_lane[0..2]             0.79 to 0.89 mW  0.83 (work clock)  0.41
+
+A lane issues twelve products for each shot in twelve consecutive cycles, and at 10 Mshot/s a lane has a shot every 12 cycles, so its multiplier is busy in nearly every cycle that its work clock runs; a toggle rate of 0.41 a bit is what new operands give in most of those cycles. The other multipliers' operand registers toggle only in the cycles that their gates open. The activity comes from a simulation without cell delays, so glitches inside the multipliers, which isolation would not remove either, are not in these figures.
+
 Clock tree (P1)
 ---------------
 
