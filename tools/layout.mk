@@ -16,7 +16,7 @@ define layout_stage
 endef
 
 .PHONY: floorplan place cts global-route route eco gds layout-checks check-floorplan check-slices picture congestion \
-	layout-signoff-checks check-clock-tree check-top-metal check-routed-slices check-utilization routed-picture
+	layout-signoff-checks check-clock-tree check-top-metal check-routed-slices check-utilization check-spares routed-picture
 
 floorplan: $(LAYOUT_DIR)/3_pdn.odb
 place: $(LAYOUT_DIR)/5_place.odb
@@ -38,9 +38,9 @@ $(LAYOUT_DIR)/4_slices.odb: $(LAYOUT_DIR)/3_pdn.odb flow/slice_place.tcl flow/sl
 	grep '^slices:' $(LAYOUT_DIR)/4_slices.log
 
 $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_slices.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl \
-		flow/fanout_tree.tcl
+		flow/fanout_tree.tcl flow/sites.tcl flow/spares.tcl
 	$(call layout_stage,flow/place.tcl,5_place)
-	grep -E '^(scan|fanout tree):|^(worst slack|tns|wns) ' $(LAYOUT_DIR)/5_place.log
+	grep -E '^(scan|fanout tree|grid capture|grid head|port registers|spares):|^(worst slack|tns|wns) ' $(LAYOUT_DIR)/5_place.log
 
 cts: $(LAYOUT_DIR)/6_cts.odb
 
@@ -90,7 +90,7 @@ check-slices: $(LAYOUT_DIR)/5_place.odb
 ROUTED := $(LAYOUT_DIR)/$(TOP).odb
 CHECK_RUN = $(LAYOUT_ENV) $(LAYOUT_TOOL) -no_splash -exit
 
-layout-signoff-checks: check-clock-tree check-top-metal check-routed-slices check-utilization
+layout-signoff-checks: check-clock-tree check-top-metal check-routed-slices check-utilization check-spares
 
 check-clock-tree: $(LAYOUT_DIR)/9_eco.odb
 	CHECK_LAYOUT=$(ROUTED) CHECK_CORNER=slow $(CHECK_RUN) scripts/check_clock_tree.tcl
@@ -104,6 +104,9 @@ check-routed-slices: $(LAYOUT_DIR)/9_eco.odb
 
 check-utilization: $(LAYOUT_DIR)/9_eco.odb
 	CHECK_LAYOUT=$(ROUTED) $(CHECK_RUN) scripts/check_utilization.tcl
+
+check-spares: $(LAYOUT_DIR)/9_eco.odb
+	CHECK_LAYOUT=$(ROUTED) $(CHECK_RUN) scripts/check_spares.tcl
 
 # The layout tool draws no pictures, so the open tool renders the DEF.
 picture: $(LAYOUT_DIR)/5_place.odb
