@@ -102,7 +102,7 @@ SIGNOFF_REBUILD ?= 1
 SIGNOFF_LOG_DIR ?= build/signoff-steps
 SIGNOFF_STEPS := power:signoff/gedrite_sec.power.toml command:signoff-run scan-shift:scan-shift reset-x:reset-x \
 	routed-slices:check-routed-slices clock-tree:check-clock-tree top-metal:check-top-metal \
-	utilization:check-utilization reset-bypass:check-reset-bypass
+	utilization:check-utilization spares:check-spares reset-bypass:check-reset-bypass
 SIGNOFF_RESULT := ^(SIGNOFF [A-Z]+|SCAN SHIFT [A-Z]+|RESET X [A-Z]+|check_[a-z_]+: (PASS|FAIL|cannot run))
 
 # With SIGNOFF_REBUILD=0 the layout is judged as it stands and never remade.

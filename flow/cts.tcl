@@ -58,11 +58,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # macro clock buffers
-# Macros whose clock pins lie close together share a buffer, fed from the net of their tree whose
-# arrival, with the buffer and its wire to the macros, comes nearest the registers' mean arrival less the
-# lead. The buffer stands at the net's pin nearest the macros, so that the tree sees one more short load
-# and the buffer drives the long wire. The buffer's delay is guessed at first and then measured, for
-# another choice where one missed, and each buffer keeps the best net found.
+# Macros whose clock pins lie close together share a pair of buffers, fed from the net of their tree whose
+# arrival, with the buffers and their wires, comes nearest the registers' mean arrival less the lead. The
+# first buffer stands at the net's pin nearest the macros, so that the tree sees one more short load, and
+# drives the long wire to the second, which stands at the macro pins and drives them. With one buffer, the
+# wire of 596 um round the grid's north row into the channel gave a south-row macro an edge of 152 ps. The
+# pair's delay is guessed at first and then measured, for another choice where one missed, and each pair
+# keeps the best net found.
 set macro_groups {}
 dict for {inst iterms} $macro_pins {
   lassign [iterm_location [lindex $iterms 0]] x y
@@ -78,6 +80,7 @@ dict for {inst iterms} $macro_pins {
 }
 
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set driver_master [[ord::get_db] findMaster $macro_pin_buffer]
 set wire_delay 0.0002
 set macro_buffers {}
 dict for {group iterms} $macro_groups {
@@ -88,18 +91,27 @@ dict for {group iterms} $macro_groups {
     incr x $pin_x
     incr y $pin_y
   }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
   set name [string map {. _ \\ {} [ _ ] _} $group]_clock
   set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  set driver [odb::dbInst_create $block $driver_master ${name}_driver]
+  set feed [odb::dbNet_create $block ${name}_feed]
   set output [odb::dbNet_create $block $name]
-  [$buffer findITerm X] connect $output
+  [$buffer findITerm X] connect $feed
+  [$driver findITerm A] connect $feed
+  [$driver findITerm X] connect $output
   foreach iterm $iterms {
     $iterm connect $output
   }
-  dict set macro_buffers $group [dict create buffer $buffer \
-    clock [dict get $macro_clock_net [[lindex $iterms 0] getInst]] \
-    x [expr {$x / [llength $iterms]}] y [expr {$y / [llength $iterms]}] delay 0.1 tried {} best {}]
+  $driver setLocation [expr {$x - [$driver_master getWidth] / 2}] $y
+  $driver setPlacementStatus PLACED
+  dict set macro_buffers $group [dict create buffer $buffer driver $driver \
+    clock [dict get $macro_clock_net [[lindex $iterms 0] getInst]] x $x y $y delay 0.2 tried {} best {}]
 }
-set macro_buffer_names [lmap {group entry} $macro_buffers {[dict get $entry buffer] getName}]
+set macro_buffer_names [concat {*}[lmap {group entry} $macro_buffers {
+  list [[dict get $entry buffer] getName] [[dict get $entry driver] getName]
+}]]
 
 proc connect_source {group net} {
   set entry [dict get $::macro_buffers $group]
@@ -240,8 +252,10 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # timing with the tree
-# Port budgets now count from the tree's mean arrival.
+# Port budgets now count from the tree's mean arrival. The spare flops, sinks of the tree now, are held
+# through the repairs like the other spares.
 read_constraints
+set_dont_touch [get_cells spare_*]
 set macro_clock_pins [hold_macro_clocks $block]
 estimate_parasitics -placement
 repair_design

@@ -99,19 +99,17 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   incr index
 }
 
-# field grid in the south-west, both rows facing the capture channel
-# The south row is mirrored so that its pins, on the macro's bottom edge, face north into the channel.
-# Gaps to the west edge and between the columns let the channel's wires leave northwards.
+# field grid in the south-west, every macro's pins facing north
+# Both rows are mirrored, so that the pins, on the macro's bottom edge, lie on its north edge. The north
+# row's outputs then leave straight into the middle region, and the channel between the rows carries only
+# the south row's. Gaps to the west edge and between the columns let the channel's wires leave northwards.
 set grid_upper_y [expr {$core_y0 + $grid_height + $grid_channel}]
 set grid_x0 [expr {$core_x0 + ceil($grid_west_gap / $site_width) * $site_width}]
 set index 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $grid_macros] {
   set x [expr {$grid_x0 + ($index / 2) * $grid_pitch}]
-  if {$index % 2 == 0} {
-    place_macro -macro_name [$inst getName] -orientation MX -exact -location [list $x $core_y0]
-  } else {
-    place_macro -macro_name [$inst getName] -orientation R0 -exact -location [list $x $grid_upper_y]
-  }
+  set y [expr {$index % 2 == 0 ? $core_y0 : $grid_upper_y}]
+  place_macro -macro_name [$inst getName] -orientation MX -exact -location [list $x $y]
   incr index
 }
 

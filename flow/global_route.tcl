@@ -15,14 +15,14 @@ global_route -congestion_report_file $layout_dir/7_global_congestion.rpt -verbos
 estimate_parasitics -global_routing
 report_corners "global route"
 
-# repair on the global routes, where anything misses
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
-  global_route -start_incremental
-  repair_design
+# setup repair on the global routes, where a path misses
+# Hold is left to the ECO stage, which repairs it on the routed wires. A hold repair here added about 400
+# buffers on estimated wires, and with them overflow. The repaired design is routed again in full, because
+# an incremental update of the routes left up to ten times the first route's overflow.
+if {[worst_slack -max] < 0} {
   repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
-  global_route -end_incremental
+  global_route -congestion_report_file $layout_dir/7_global_congestion.rpt -verbose
   estimate_parasitics -global_routing
   report_corners "global route repaired"
 }

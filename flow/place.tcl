@@ -14,61 +14,59 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 set_dont_touch [get_cells *.u_bypass]
 
 # grid capture flops at their macro pins
-# Each flop that takes a grid macro's output is set in the channel across from its pin and fixed there.
-# Left to the placer, the capture register is drawn east towards the lanes, and its wires from the
+# Each flop that takes a grid macro's output is set in the first whole rows beside its pin and fixed
+# there. Left to the placer, the capture register is drawn east towards the lanes, and its wires from the
 # macros then run the length of the channel and crowd its east mouth.
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set grid_top {}
-set grid_bottom {}
+
+# rows that span every grid macro, by their lower edge
 set grid_x0 {}
 set grid_x1 {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $grid_master} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend grid_x0 [$box xMin]
-  lappend grid_x1 [$box xMax]
-  if {[$inst getOrient] eq "MX"} {
-    lappend grid_top [$box yMax]
-  } else {
-    lappend grid_bottom [$box yMin]
-  }
-}
-set channel_y0 [tcl::mathfunc::max {*}$grid_top]
-set channel_y1 [tcl::mathfunc::min {*}$grid_bottom]
-set channel_rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $channel_y0 && [$box yMax] <= $channel_y1 &&
-      [$box xMin] <= [tcl::mathfunc::min {*}$grid_x0] && [$box xMax] >= [tcl::mathfunc::max {*}$grid_x1]} {
-    lappend channel_rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
-  }
-}
-set channel_rows [lsort -integer -index 0 $channel_rows]
-if {[llength $channel_rows] < 2 * $capture_rows} {
-  error "the grid channel has [llength $channel_rows] rows, [expr {2 * $capture_rows}] are needed"
-}
-
 set grid_macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $grid_master} {
+    lappend grid_x0 [[$inst getBBox] xMin]
+    lappend grid_x1 [[$inst getBBox] xMax]
     lappend grid_macros [list [lindex [$inst getLocation] 0] $inst]
   }
 }
+set spanning_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] <= [tcl::mathfunc::min {*}$grid_x0] && [$box xMax] >= [tcl::mathfunc::max {*}$grid_x1]} {
+    lappend spanning_rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+  }
+}
+set spanning_rows [lsort -integer -index 0 $spanning_rows]
+
+# A mirrored macro has its pins on its north edge and takes the first whole rows above it, one in R0 the
+# last whole rows below it.
+proc capture_rows_of {inst} {
+  set box [$inst getBBox]
+  set beside {}
+  foreach row $::spanning_rows {
+    if {[$inst getOrient] eq "MX" ? [lindex $row 0] >= [$box yMax] : [lindex $row 0] < [$box yMin]} {
+      lappend beside $row
+    }
+  }
+  if {[$inst getOrient] eq "MX"} {
+    return [lrange $beside 0 [expr {$::capture_rows - 1}]]
+  }
+  return [lrange $beside end-[expr {$::capture_rows - 1}] end]
+}
+
 set cursors {}
-foreach row $channel_rows {
+foreach row $spanning_rows {
   dict set cursors [lindex $row 0] [lindex $row 1]
 }
 set captured 0
+set captured_flops {}
 foreach entry [lsort -integer -index 0 $grid_macros] {
   set inst [lindex $entry 1]
-  # south macros face north and take the lowest rows, north macros the highest
-  if {[$inst getOrient] eq "MX"} {
-    set rows [lrange $channel_rows 0 [expr {$capture_rows - 1}]]
-  } else {
-    set rows [lrange $channel_rows end-[expr {$capture_rows - 1}] end]
+  set rows [capture_rows_of $inst]
+  if {[llength $rows] < $capture_rows} {
+    error "no $capture_rows rows beside the pins of [$inst getName]"
   }
   set flops {}
   foreach iterm [$inst getITerms] {
@@ -98,11 +96,111 @@ foreach entry [lsort -integer -index 0 $grid_macros] {
     $flop setLocation $x $y
     $flop setPlacementStatus FIRM
     dict set cursors $y [expr {$x + $width}]
+    lappend captured_flops $flop
     incr index
     incr captured
   }
 }
-puts "grid capture: $captured flops in the channel"
+puts "grid capture: $captured flops beside their pins"
+
+# grid head register beside the lanes
+# Each head flop takes one bit of the grid record from a capture flop and hands it to the lanes' registers
+# of one band. A north-row bit's head flop is set just west of the westmost of those registers, in their
+# band, so that the north row's wires rise from the capture rows and spread over the bands. A south-row
+# bit's head flop is set under those registers, in the free rows east of the grid block at the height of
+# its north row, so that the south row's wires leave the channel by its east mouth and fan out below the
+# bands. Left to the placer, the whole register stood at the channel's east mouth, where its wires met.
+# Fixed at the lanes' entrance, the south row's bits drew their wires through the gap between the macro
+# columns, which overflowed.
+source [file join [file dirname [info script]] sites.tcl]
+site_rows $block
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set dbu [$block getDefUnits]
+set head_gap [expr {round($head_lane_gap * $dbu)}]
+set heads 0
+set north_row_y0 [tcl::mathfunc::max {*}[lmap entry $grid_macros {[[lindex $entry 1] getBBox] yMin}]]
+set north_row_y1 [tcl::mathfunc::max {*}[lmap entry $grid_macros {[[lindex $entry 1] getBBox] yMax}]]
+set south_head_y [expr {($north_row_y0 + $north_row_y1) / 2}]
+foreach capture $captured_flops {
+  set south [expr {[lindex [$capture getLocation] 1] < $north_row_y0}]
+  set net [[$capture findITerm Q] getNet]
+  foreach load [$net getITerms] {
+    set head [$load getInst]
+    if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D" || ![string match sg13g2_*df* [[$head getMaster] getName]]} {
+      continue
+    }
+    set lane_x {}
+    set lane_y {}
+    foreach sink [[[$head findITerm Q] getNet] getITerms] {
+      set lane [$sink getInst]
+      if {[$sink isInputSignal] && [$lane getPlacementStatus] eq "FIRM" && [string match u_datapath.u_lane* [$lane getName]]} {
+        lappend lane_x [lindex [$lane getLocation] 0]
+        lappend lane_y [lindex [$lane getLocation] 1]
+      }
+    }
+    if {![llength $lane_y]} {
+      continue
+    }
+    if {$south} {
+      set y $south_head_y
+      set x [lindex [lsort -integer $lane_x] [expr {[llength $lane_x] / 2}]]
+    } else {
+      set y [lindex [lsort -integer $lane_y] [expr {[llength $lane_y] / 2}]]
+      set x [expr {[tcl::mathfunc::min {*}$lane_x] - $head_gap}]
+    }
+    set place [site_near $x $y [[$head getMaster] getWidth] $site_width]
+    if {![llength $place]} {
+      error "no place for [$head getName]"
+    }
+    lassign $place x y orient
+    $head setOrient $orient
+    $head setLocation $x $y
+    $head setPlacementStatus FIRM
+    site_take $x [expr {$x + [[$head getMaster] getWidth]}] $y
+    incr heads
+  }
+}
+puts "grid head: $heads flops beside the lanes"
+
+# port registers beside their pins
+# Every flop that takes a data input port or drives an output port is set in the free place nearest to its
+# pin, inside the port margin, and fixed there. The deflection word then leaves from the east edge in its
+# bit order, and the merge logic is drawn towards it.
+set core [$block getCoreArea]
+set port_margin [expr {round($port_register_margin * $dbu)}]
+set clock_ports {clk sns_clk}
+set port_registers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set flop [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {![string match sg13g2_*df* [[$flop getMaster] getName]] || [$flop getPlacementStatus] eq "FIRM" ||
+        !($pin eq "Q" || $pin eq "D")} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set width [[$flop getMaster] getWidth]
+    set x [expr {min(max([$box xCenter], [$core xMin] + $port_margin + $width / 2), [$core xMax] - $port_margin - $width / 2)}]
+    set y [expr {min(max([$box yCenter], [$core yMin] + $port_margin), [$core yMax] - $port_margin)}]
+    set place [site_near $x $y $width $site_width]
+    if {![llength $place]} {
+      error "no place for [$flop getName] at [$bterm getName]"
+    }
+    lassign $place x y orient
+    $flop setOrient $orient
+    $flop setLocation $x $y
+    $flop setPlacementStatus FIRM
+    site_take $x [expr {$x + $width}] $y
+    incr port_registers
+  }
+}
+puts "port registers: $port_registers beside their pins"
+
+source [file join [file dirname [info script]] spares.tcl]
 
 source [file join [file dirname [info script]] fanout_tree.tcl]
 set tree_nets [hold_tree_nets [ord::get_db_block]]
@@ -114,7 +212,8 @@ global_placement -density 0.6
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# The trees stay as built through the timed placement, which would otherwise buffer them again.
+# The trees stay as built through the timed placement, which would otherwise buffer them again. The timed
+# pass looks at the routes and swells the cells of crowded areas.
 set tree_parts {}
 foreach net $tree_nets {
   lappend tree_parts {*}[build_fanout_tree $net [regsub -all {\W} [$net getName] _]]
@@ -122,7 +221,7 @@ foreach net $tree_nets {
 foreach net $tree_parts {
   $net setDoNotTouch 1
 }
-global_placement -incremental -timing_driven -virtual_cts -density 0.6
+global_placement -incremental -timing_driven -routability_driven -virtual_cts -density 0.6
 foreach net $tree_parts {
   $net setDoNotTouch 0
 }

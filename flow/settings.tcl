@@ -76,6 +76,40 @@ set output_slew 0.4
 # The grid's capture flops take two channel rows for each macro row.
 set capture_rows 2
 
+# The grid head flops stand this far west of the lanes' registers that they load.
+set head_lane_gap 10.0
+
+# Port registers stand this far inside the core edge, clear of the port buffers at the pins.
+set port_register_margin 12.0
+
+# spare cells
+# A group on each point of the pitch, with the count and mix of the specification. The keep-outs cover
+# the halo and capture rows on a grid macro's pin side, and the port buffers and registers along the
+# core's edges.
+set spare_pitch_x 265.0
+set spare_pitch_y 265.0
+set spare_group_cells {
+  sg13g2_sdfrbpq_1 1
+  sg13g2_mux2_1    2
+  sg13g2_nand2_1   2
+  sg13g2_nor2_1    2
+  sg13g2_inv_1     2
+  sg13g2_nand3_1   1
+  sg13g2_a21oi_1   1
+  sg13g2_o21ai_1   1
+  sg13g2_and2_1    2
+  sg13g2_or2_1     1
+  sg13g2_xor2_1    2
+  sg13g2_xnor2_1   1
+  sg13g2_buf_4     1
+}
+set spare_pin_keepout 30.0
+set spare_edge_keepout 30.0
+set spare_sensor_clock sns_clk
+
+# Every point of the standard-cell area lies within this distance (x plus y) of a spare of every kind.
+set spare_reach 300.0
+
 # Data nets get a slew limit in the flow alone, far under the library's 2.5 ns, so that repair sizes or
 # buffers a weak cell on a long wire where its slow edge costs more than a buffer. It holds from the
 # repair after global placement on. Set before, it had the timed global placement size the whole netlist
@@ -96,6 +130,7 @@ set macro_clock_tolerance 0.05
 set macro_clock_reach 600.0
 set macro_clock_share 150.0
 set macro_clock_buffer sg13g2_buf_16
+set macro_pin_buffer sg13g2_buf_8
 set macro_source_buffer sg13g2_buf_4
 set macro_hold_uncertainty 0.15
 set hold_margin 0.05
@@ -151,11 +186,20 @@ set scan_chains {clk 8 sns_clk 1}
 
 # bit-slice bands
 set slice_bands 32
-set slice_band_rows 5
+set slice_band_rows 6
 set slice_min_width 16
 set slice_columns {
-  kalman {u_kalman}   {0.20 0.48}
-  lanes  {u_lane*}    {0.53 0.83}
+  kalman {u_kalman}   {0.05 0.52}
+  lanes  {u_lane*}    {0.60 0.95}
+}
+
+# Slots are handed out from west to east in this order of register names, then to the rest by name. The
+# Kalman column follows the data flow of each axis, the x axis west of the y axis.
+set slice_order {
+  kalman {
+    u_kalman.u_pairing_x.* u_kalman.u_fusion_x.* u_kalman.measurement_time_x u_kalman.u_axis_x.*
+    u_kalman.u_pairing_y.* u_kalman.u_fusion_y.* u_kalman.measurement_time_y u_kalman.u_axis_y.*
+  }
 }
 
 # Both corners are loaded, so that repairs see setup at the slow one and hold at the fast one. A check

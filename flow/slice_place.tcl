@@ -61,9 +61,16 @@ foreach {column patterns span} $slice_columns {
   set x1 [expr {[$core xMin] + round([lindex $span 1] * [$core dx] / $site_width) * $site_width}]
   puts $record [join [list column $column $x0 $x1] \t]
 
-  set names [lsort -dictionary [dict keys [dict filter $registers script {name bits} {
+  # slot order from west to east: the column's order patterns first, in their order, then the rest by name
+  set names {}
+  set rest [lsort -dictionary [dict keys [dict filter $registers script {name bits} {
     expr {[dict get $bits column] eq $column}
   }]]]
+  foreach pattern [expr {[dict exists $slice_order $column] ? [dict get $slice_order $column] : {}}] {
+    lappend names {*}[lsearch -all -inline -glob $rest $pattern]
+    set rest [lsearch -all -inline -not -glob $rest $pattern]
+  }
+  lappend names {*}$rest
   set slots 0
   set widest 0
   foreach name $names {

@@ -181,16 +181,13 @@ if {[catch {
         fault "$name is $orient at the top [expr {[$box yMax] / double($dbu)}] um, the queue stands R0 on the north edge with its pins facing south"
       }
     } elseif {$master eq $grid_master} {
+      if {$orient ne "MX"} {
+        fault "$name is $orient, the grid macros are mirrored (MX) so that their pins face north"
+      }
       if {[$box yMin] == [$core yMin]} {
         lappend lower_row $inst
-        if {$orient ne "MX"} {
-          fault "$name on the south row is $orient, it is mirrored (MX) so that its pins face the channel"
-        }
       } else {
         lappend upper_row $inst
-        if {$orient ne "R0"} {
-          fault "$name on the north row of the grid is $orient, its pins face the channel in R0"
-        }
       }
     } else {
       fault "$name is an unexpected macro ($master)"
