@@ -93,3 +93,40 @@ G7    With the G6 fix, ``dfl_word`` and ``rd_data`` were cleared at the second e
       wants both at 0 from the first cycle (run reset_min from a random start, on the RTL
       as the mutant check reads it, r13).
 ====  ===================================================================================  ========  =========================================================================================  ======================  ============
+
+Floorplan and spare review
+--------------------------
+
+The floorplan and spare plan of release 1.2 (specification, Floorplan and Spare cells) were reviewed before the release layout by one reviewer with no part in them, given the requirements, the specification and the plan, with the trial layout l11 (run records, r16-floorplan.rst) to measure on. The reviewer worked the longest lane path, the deflection ports' budget and port skew, the grid read path with the macros moved, hold at the fast corner, spare flops in scan, tree, equivalence and structure, and the first use of a spare. On l11 these held: the head register to the lanes +5.48 ns and the longest lane path into the deflection register +4.01 ns at the slow corner, the deflection ports +3.51 ns against their 3.3 ns budget with bit 0 southmost, port skew 128 ps, the grid read +2.43 ns of its 2.6 ns and the queue read +0.74 ns, the macros' clock lead 0.316 to 0.376 ns, and hold at the fast corner +0.088 ns, +0.111 ns on the head flops and +0.114 ns through the spare flops in shift. Nine findings were shown.
+
+====  ============================================================  ========  ============================================================  ======================  ========
+#     Failing case                                                  Severity  Fix                                                           Covered by              Status
+====  ============================================================  ========  ============================================================  ======================  ========
+L1    The clock tree check failed on l11: a south-row grid macro's  serious   Each macro group gets a pair of buffers, the second at the    clock tree check, r16,  passes
+      clock pin saw 152 ps against the 150 ps limit, because its              macro pins, so that the long wire has a buffer at both ends   r17
+      buffer stood at a tree net 596 um away and drove the wire               (specification, Clock tree).
+      round the north row into the channel.
+L2    The floorplan check, which CI runs, failed on l11, because    serious   The check wants every grid macro mirrored, and was seen to    check-floorplan, CI     passes
+      it still wanted the north grid row in R0.                               fail on a copy with one north-row macro in R0.
+L3    The flow in the checkout differed from the one that made l11  serious   The flow of the trials was carried into the checkout, and     r16, r17                done
+      in six places (columns, slot order, head flops, column gap,             every figure was taken from a rebuild of the committed
+      routability, route after repair).                                       files.
+L4    A four-bit fix needs four xor2_1 and four and2_1, which with  moderate  Each group holds two xor2_1 and two and2_1, so the two        spare check, r16, r17   passes
+      one of each per group lay beyond the 300 um reach on 85% of             nearest groups hold a four-bit fix.
+      the core.
+L5    A new configuration register bit needs a reset (RESET_B       moderate  The integration notes give the procedure for taking a spare,  not run: no trial       open
+      comes off the tie), a read-back leg and, on the shot path, a            with the reset, the read-back leg, the lane copies and the    change was made
+      copy in each lane, and the database refuses to rewire a pin             clearing of dont_touch.
+      under dont_touch. None of this was written down.
+L6    The specification said that the configuration lists the       moderate  The structure check passed on l11 with no entry, since it     structure, r16, r17     passes
+      spares as constant outputs for the structure check, and it              judges the ports' outputs, and the specification says so.
+      does not.
+L7    The chains grew to 1,124 and 1,125 flops on clk and 328 on    minor     The specification and the integration notes give the lengths  scan shift, r16, r17    passes
+      sns_clk, seven more shift cycles, where the specification               of the release run.
+      said five or six and six.
+L8    The lowest row of groups stands in the grid channel, which    minor     The specification says so: a change to the capture logic      spare check, clock      passes
+      the specification said carried only the south row's outputs,            needs those spares. Their clock edges are inside the 150 ps   tree check, r16
+      and their flops have the slowest register edges (104 ps).               limit.
+L9    The settle unit stands in the east part of the lanes'         minor     The specification's text and diagram follow the layout.       r16 (unit places)       done
+      column, not east of it as the diagram showed.
+====  ============================================================  ========  ============================================================  ======================  ========

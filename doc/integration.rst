@@ -336,6 +336,42 @@ Not reachable from the ports
 
 The memory test relies on the sensor link, the Kalman engine and the lanes, which scan covers. A failure in them shows as a memory failure, so scan runs first.
 
+Spare cells
+-----------
+
+The base layers hold 50 groups of spare cells, so that a later change can be made in the metal layers alone. Each group holds 19 cells and its two ties:
+
+========================  =====  ==============================================================
+Cell                      Count  Connected to
+========================  =====  ==============================================================
+sg13g2_tielo              1      drives the group's net ``spare_cCCrR_low``
+sg13g2_tiehi              1      drives the group's net ``spare_cCCrR_high``
+sg13g2_sdfrbpq_1          1      D on ``_low``, RESET_B on ``_high``, clock from the ``clk`` tree
+                                 (``sns_clk`` in group ``spare_c08r0``), SCE on ``scan_en``, SCD
+                                 and Q in its clock's scan chain
+sg13g2_mux2_1             2      every input on ``_low``, output open
+sg13g2_nand2_1            2      every input on ``_low``, output open
+sg13g2_nor2_1             2      every input on ``_low``, output open
+sg13g2_inv_1              2      input on ``_low``, output open
+sg13g2_and2_1             2      every input on ``_low``, output open
+sg13g2_xor2_1             2      every input on ``_low``, output open
+sg13g2_nand3_1            1      every input on ``_low``, output open
+sg13g2_a21oi_1            1      every input on ``_low``, output open
+sg13g2_o21ai_1            1      every input on ``_low``, output open
+sg13g2_or2_1              1      every input on ``_low``, output open
+sg13g2_xnor2_1            1      every input on ``_low``, output open
+sg13g2_buf_4              1      input on ``_low``, output open
+========================  =====  ==============================================================
+
+Group ``spare_cCCrR`` (column CC from 00 to 09 west to east, row R from 0 to 4 south to north) is centred near x = 9.6 + (CC + 0.5) x 264.34 um and y = 7.56 + (R + 0.5) x 264.60 um. Its cells take the free sites nearest that point, so a group whose point lies over a macro, a macro's pin-side keep-out or the 30 um strip along the core edge stands in the nearest free rows beside it: the groups of row 4 under the shot queue stand below its halo, and those of row 0 over the field grid in the grid channel. Every point of the standard-cell rows lies within 300 um (x plus y) of a spare of every kind. The cells are named ``spare_cCCrR_KIND_N`` (for example ``spare_c03r2_nand2_1_0``), and the routed layout's DEF gives each one's place.
+
+A metal-only change takes a spare in these steps, on the routed database of the release:
+
+1. Clear dont_touch on the spare and on its group's tie net, since the database refuses to rewire a pin under dont_touch. The cell keeps its place, orientation and FIRM status.
+2. Disconnect the spare's inputs from the tie net and connect them, and its output, to the nets of the change. Cutting a pin from the tie net removes only wire, so the tie cell and the other spares stay as they are.
+3. For the spare flop, move D from the tie to its new logic and Q to its loads. It is already clocked, balanced in the tree and in a scan chain. A flop that needs a reset value takes RESET_B from the nearest buffer of the core reset tree that has fewer than eight loads, or through the group's sg13g2_buf_4. A new register bit that software reads also needs a leg in the read multiplexer at the front end, and a register of the shot path needs a copy in each of the three lanes, which takes the flops of four groups.
+4. Destroy the wires of every net whose pins changed, route them again incrementally (global route, then detailed route), and write the new GDS. The sign-off's frozen check with ``base_layers`` then shows that cells and fill are unchanged.
+
 Hand-off views
 --------------
 

@@ -352,22 +352,24 @@ The clock tree roots a subtree at each gate, and the gate is one sink of the tre
 Clock tree
 ~~~~~~~~~~
 
-The tree builder builds one tree for each clock, with clusters of at most eight sinks because the kit's fanout limit of 8 holds on clock nets too, a skew aim of 150 ps and an edge of at most 150 ps at every sink. It roots a subtree at each clock gate, and the gate is a sink of the tree above it. The macros' clock pins are taken off before the tree is built and hung on it afterwards, aimed 0.35 ns ahead of the registers' mean arrival (see Memories).
+The tree builder builds one tree for each clock, with clusters of at most eight sinks because the kit's fanout limit of 8 holds on clock nets too, a skew aim of 150 ps and an edge of at most 150 ps at every sink. It roots a subtree at each clock gate, and the gate is a sink of the tree above it. The macros' clock pins are taken off before the tree is built and hung on it afterwards, aimed 0.35 ns ahead of the registers' mean arrival (see Memories). Each group of nearby macros takes its clock from the tree net whose arrival suits the aim, through a pair of buffers: an sg13g2_buf_16 at that net's pin nearest the macros, which drives the long wire, and an sg13g2_buf_8 at the macro pins. With the first buffer alone, a south-row grid macro fed from 596 um away, round the north row into the channel, saw an edge of 152 ps.
 
 Clock wires are estimated at 1.24 ohm and 0.148 fF per micron, the mean of the layers that the router gave the release 1.0 tree (52 mm on Metal2, 52 mm on Metal3, 92 mm on Metal4 and 70 mm on Metal5). The flow platform's wire figure has twice that resistance, and with it the tree stage read 0.35 ns more insertion than the routed tree and balanced long branches against short ones wrongly. The tree is built of sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16. With sg13g2_buf_2 leaves, the branches into the grid channel, whose wires run round the macros, came out 0.3 to 0.4 ns later than estimated, and the port skew and the macros' lead failed. The leaves aim at an edge of 80 ps, because routed edges came out up to 1.68 times the tree stage's estimate. A clock gate whose estimated input edge is over 128 ps (85% of the limit) gets a larger driver on its input net, since the tree builder aims its edges at the registers alone.
 
 The tree of clk at the slow corner, from the project's clock tree check on the routed layouts:
 
-==============================  ==================  ==================
-Figure                          release 1.0 (r10)   release 1.1 (r14)
-==============================  ==================  ==================
-mean insertion at registers     1.773 ns            1.635 ns
-skew (register arrivals)        0.411 ns            0.236 ns
-port registers from the mean    0.260 ns            0.127 ns
-tree buffers, clock gates       2,103, 63           1,742, 128
-cells from clk to a register    10 to 12            9 to 12
-gated against free arrival      +39 ps              +55 ps
-==============================  ==================  ==================
+==============================  ==================  ==================  ==================
+Figure                          release 1.0 (r10)   release 1.1 (r14)   release 1.2 (r16)
+==============================  ==================  ==================  ==================
+mean insertion at registers     1.773 ns            1.635 ns            1.715 ns
+skew (register arrivals)        0.411 ns            0.236 ns            0.215 ns
+port registers from the mean    0.260 ns            0.127 ns            0.114 ns
+tree buffers, clock gates       2,103, 63           1,742, 128          1,730, 128
+cells from clk to a register    10 to 12            9 to 12             10 to 13
+gated against free arrival      +39 ps              +55 ps              +14 ps
+==============================  ==================  ==================  ==================
+
+In release 1.2 the registers spread over more of the core, the port registers stand at the core's edges and the 49 spare flops on ``clk`` stand on a regular pitch, some far from other registers, so the mean insertion grew by 80 ps.
 
 Memories
 --------
@@ -410,30 +412,71 @@ The die is about twice as wide as tall. At the start, standard cells and macros 
 
 ::
 
-   north +--------------------------------------------------------------+
-         | Q0            | Q1            | Q2            | output      |
-         | pins face S   |               |               | merge       |
-         |---------------+---------------+---------------+             |
-   west  | front | prefetch, | Kalman | predictor | lanes 0..L-1 | settle | east
-   pkt_  | end   | dispatch  | engine |           | (32 bands)   | output | dfl_word
-   rd_   |       |           |        |           |              | merge  | bit 0 south
-         |---------------------------------------+                |     |
-         | G1 (R0, pins face S) | G3 (R0)        | sensor link,   |     |
-         |   capture channel    |                | fusion         |     |
-         | G0 (MX, pins face N) | G2 (MX)        |                |     |
-   south +---------------------------------------+--sns_, clk, test-----+
+   north +------------------------------------------------------------------------+
+         | Q0 (R0, pins face S)  | Q1                   | Q2              |       |
+         +-----------------------+----------------------+-----------------+       |
+   west  | front | Kalman column 0.09 - 0.50     | pre-   | lanes column  | out-  | east
+   pkt_  | end   | x axis: pairing, fusion,      | dictor | 0.60 - 0.95,  | put   | dfl_word
+   rd_   |       |   time, filter; y axis alike  |        | settle in its | regs  | bit 0
+         |       | (32 bands of six rows)        |        | east part     |       | south
+         |       +-------------------------------+--------+               |       |
+         | G1 (MX, pins face N), capture rows   | G3 (MX) | grid head,    |       |
+         |   channel: G0 and G2 capture rows    |         | south row     |       |
+         | G0 (MX, pins face N) | G2 (MX)                 | sensor link   |       |
+   south +------------------------------------------------+-sns_, clk, test-------+
 
 RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen from run r4. Its synthesis has 55,500 cells (0.894 mm2, or 1.029 mm2 with every flop counted as its scan flop) beside 0.825 mm2 of macros. At 53.0% starting utilization and an aspect of 2.0 this fixes the core at 2643.36 x 1323.00 um (350 rows) and the die at 2662.56 x 1338.12 um. From the freeze on, every RTL change names the report, review finding or failing test that calls for it. One change followed: the review of the frozen design found the reset bypass built of gates (finding F3 in the design review), and each bypass became one kit multiplexer cell, which took synthesis to 55,688 cells with the outline unchanged. Release 1.1 changed the RTL for power. The power breakdown of the release 1.0 workload (run r10) put 17.2 mW of its 56.9 mW in the 3,338 flops on a free clock, so 2,697 of them (with the 339 lane result registers on the lanes' gated clocks) were moved behind 65 new clock gates with their existing load conditions (see Clock gating). No arithmetic, schedule or port changed. The gates were reviewed before the RTL was written (design review, clock gating review). Synthesis fell to 52,875 cells with 9,271 registers and 136 gates, in the same outline (run r14).
 
-The queue macros line the north edge with their pins facing the logic. The grid macros stand as a 2 x 2 block in the south-west, with the pins of both rows facing the one channel that holds the grid capture flops. Each capture flop is placed across from its macro pin, in two channel rows for each macro row, and fixed before global placement. Left to the placer, the capture register was drawn east towards the lanes, and the macro outputs then ran the length of the channel and crowded its east mouth. The datapath runs west to east across the middle in the order of the data flow. The deflection pins on the east edge follow the bit order of the word.
+Macros and their registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue macros line the north edge with their pins facing the logic. The grid macros stand as a 2 x 2 block in the south-west, 40 um from the west edge of the core and 40 um apart, and both rows are mirrored (MX), so that every grid macro has its pins on its north edge. The north row's outputs rise straight into the middle region. The 80 um channel between the rows carries only the south row's outputs, which leave it by its east mouth, and the write data and address of the south row. Each grid capture flop is placed in the first two whole rows beside its macro pin (above the macro, past its 20 um halo) and fixed before global placement. Left to the placer, the capture register was drawn east towards the lanes, and the macro outputs then ran the length of the channel and crowded its east mouth.
+
+The grid head register (``u_queue.head_grid``) hands each bit of the grid record to the lanes' registers of one band. A head flop of a north-row bit is placed 10 um west of the westmost lane register that it loads, in that register's band, so that the north row's wires rise from the capture rows and spread over the bands. A head flop of a south-row bit is placed under the lane registers that it loads (at their median x), in the free rows east of the grid block at the height of its north row, so that the south row's wires leave the channel's east mouth and fan out below the bands. Head flops whose loads hold no sliced lane register are left to the placer. In release 1.1 the placer set the whole head register beside the channel's east mouth, where the record's 256 wires and the head's 256 met in the tightest area of the route.
+
+Every flop that takes a data input port or drives an output port is placed in the free place nearest to its pin, 12 um inside the core edge, and fixed. The deflection word register then stands along the east edge in the DAC interface's bit order, and the output merge is drawn towards it.
+
+Columns and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+The datapath runs west to east across the middle in the order of the data flow: the front end at the west pins, the Kalman engine's column from 0.09 to 0.50 of the core width (x 247.7 to 1331.5 um), the predictor and release between the columns, the lanes' column from 0.60 to 0.95 (x 1595.5 to 2521.0 um), and the output merge between the lanes and the deflection pins. The settle unit has no sliced register and stands in the east part of the lanes' column, beside the lanes whose main-field results it takes. The sensor link stands between the grid block and the south pins of its clock. In release 1.1 the columns spanned 0.20 to 0.48 and 0.53 to 0.83, and the 440 um between the lanes and the deflection pins held about a seventh of the cells of a stripe between them.
+
+Within a column the slots of a band are handed out from west to east in an order of register names, then to the rest by name. The Kalman column runs in the order of the data flow of each axis, the x axis west of the y axis: pairing, fusion, measurement time, filter. In release 1.1 the slots went by name, which put ``measurement_time_y`` at the west end of the x axis, and its 32 wires to the y axis crossed the x axis's densest bands.
+
+The timed global placement looks at the routes and swells cells in crowded areas (``-routability_driven``). After the timing repair on the global routes, the repaired design is routed globally again in full, because an incremental update of the routes raised the overflow of the first route up to ten times. That repair sizes and buffers for timing alone: the data-net slew repair (see Data-net slew) runs after placement and after the clock tree, and its run on the global routes added about 500 buffers, most of them in the Kalman column, for edges that the routed repair in the ECO stage meets anyway.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries groups of spare cells in its base layers, so that a later change can be made in the metal layers alone. The changes that such a block can be expected to need, and the cells that each takes, set the mix of a group:
+
+=====================================================  =====================================================
+Change                                                 Cells
+=====================================================  =====================================================
+a decode or enable changed (one term more or less)     one or two of sg13g2_nand2_1, nor2_1, nand3_1, a21oi_1, o21ai_1, and2_1, or2_1
+a sense inverted                                       sg13g2_inv_1, or xnor2_1 in place of xor2_1
+a rounding or saturation fix on up to four bits        per bit sg13g2_xor2_1 and and2_1 (increment), mux2_1 (clamp), with nand2_1 or nor2_1 for the detect
+a bit added to a configuration register                sg13g2_sdfrbpq_1, mux2_1 to hold it, nand2_1 or nor2_1 for its decode
+a new wire longer than the reach                       sg13g2_buf_4
+=====================================================  =====================================================
+
+A group therefore holds one sg13g2_sdfrbpq_1, two each of mux2_1, nand2_1, nor2_1, inv_1, and2_1 and xor2_1, one each of nand3_1, a21oi_1, o21ai_1, or2_1, xnor2_1 and buf_4 (19 cells), and one sg13g2_tielo and one sg13g2_tiehi. The largest change above, a four-bit fix, takes four xor2_1, four and2_1 and four mux2_1, which the two groups nearest any point hold. A new configuration register bit takes more than its flop (see the integration notes): a reset from the reset tree, a leg of the read-back multiplexer at the front end, and, for a register of the shot path, a copy in each lane, so one flop in each of four groups.
+
+The groups stand on a regular pitch of 264.3 x 264.6 um, ten columns by five rows over the core, 50 groups with 950 logic cells and 100 ties. That is 1.8% of the 52,875 logic cells of the function (2.0% with the ties) and about 14,500 um2. Inside a square of the pitch no point is more than 264 um (x plus y) from a group. The reach is 300 um: every point of the standard-cell area lies within 300 um of a spare of every kind, which leaves room for groups that a macro or a keep-out pushes aside. A spare of drive 1 at the end of 300 um of wire (about 48 fF with its load) gives an edge of about 0.45 ns at the slow corner (sg13g2_nand2_1 falling), inside the flow's data-net slew of 0.8 ns, and sg13g2_buf_4 serves a longer wire. The lowest row of groups stands in the grid channel's free rows, between the south row's capture rows and the north row's halo, where a change to the capture logic would need them.
+
+The spares are placed by the layout flow after every other cell that it fixes (sliced flops, grid capture and head flops, port registers) and before global placement. Each group's cells take the free sites nearest to its point, ties first, so that a point over a macro or a keep-out moves its group to the nearest free rows beside it. The keep-outs are the 30 um on each grid macro's pin side (its halo and capture rows) and a 30 um strip along each core edge (the port buffers and registers). The spares are fixed (FIRM) and carry dont_touch, so that no later stage moves, resizes or removes them. A change that takes a spare first clears dont_touch on it and on its tie net, because the database refuses to rewire a pin under dont_touch. The flops get dont_touch once the clock tree stands, because the tree builder cannot connect a sink that may not be touched. Instance names are ``spare_cCCrR_KIND_N`` (for example ``spare_c03r2_nand2_1_0``), the ties ``spare_cCCrR_tielo`` and ``spare_cCCrR_tiehi``, and their nets ``spare_cCCrR_low`` and ``spare_cCCrR_high``.
+
+Every input of a spare is tied to its group's tielo, and every output is open, with two exceptions for the flop. Its reset is tied to the group's tiehi, so that it is out of reset and shifts. It hangs on the clock tree of ``clk`` (the group nearest the ``sns_clk`` pin on that clock's tree), with its scan enable on ``scan_en``, and it is stitched into its clock's scan chain like every other flop. A change that takes a spare flop then needs no new clock or scan wire, the tree already balances it, and the scan flush covers it. The cost is power on the clock: at the typical corner a sg13g2_sdfrbpq_1 takes 0.011 to 0.021 pJ of internal energy at each clock edge, about 4 uW at 120 MHz, so the 50 flops and their share of the tree take about 0.3 mW. The chains grow by the 50 flops (six or seven on each ``clk`` chain, to 1,124 and 1,125 flops, and one on the ``sns_clk`` chain, to 328), which adds seven shift cycles to a pattern. Tied off the tree, a flop would need a clock wire and a place in the tree's balance at its first use, and a register with a tied clock pin is an unclocked endpoint to timing.
+
+The sign-off's structure check looks for constant outputs at the block's ports, so the open and constant outputs of the spares need no entry there. The project's own spare check reads the routed layout and fails on a missing or extra spare, a wrong master, a spare that is not fixed or not under dont_touch, any connection other than those above, and any point of the rows out of reach of a spare of some kind. How a metal-only change takes a spare is in the integration notes.
 
 Bit-slice bands
 ~~~~~~~~~~~~~~~
 
-The Kalman engine's and the lanes' datapath registers lie in 32 bit-slice bands that run west to east across the middle region, stacked south to north in bit order. Each band is five rows (5 x 3.78 = 18.9 um), so the 32 bands take 605 um of the 720 um between the queue row and the grid block. Bit k of a register of width W up to 32 lies in band k. Bit k of a wider register lies in band floor(k x 32 / W), so the whole word spans the bands in order. The sliced registers are every register of 16 bits or more in the Kalman engine (instance ``u_kalman``) and in the corrector lanes (instances ``u_lane*``). The placement script finds them by query, places each flop in its band inside its unit's column and fixes it before global placement. A check of its own reads the routed database and fails on any sliced flop outside its band or moved from the place the script gave it.
+The Kalman engine's and the lanes' datapath registers lie in 32 bit-slice bands that run west to east across the middle region, stacked south to north in bit order. Each band is six rows (6 x 3.78 = 22.68 um), so the 32 bands take 726 um of the 745 um between the halos of the queue row and the grid block, and the grid's north-row capture rows lie just below band 0. Releases 1.0 and 1.1 had bands of five rows (605 um). The sixth row gives the Kalman column, whose own cells need about two thirds of its area, a fifth more room. Bit k of a register of width W up to 32 lies in band k. Bit k of a wider register lies in band floor(k x 32 / W), so the whole word spans the bands in order. The sliced registers are every register of 16 bits or more in the Kalman engine (instance ``u_kalman``) and in the corrector lanes (instances ``u_lane*``). The placement script finds them by query, places each flop in its band inside its unit's column and fixes it before global placement. A check of its own reads the routed database and fails on any sliced flop outside its band or moved from the place the script gave it.
 
 The sliced registers of run p3, 170 registers with 4,454 flops, are listed below (the lanes' registers once, for each of the three lanes). The list is the placement script's record of that run.
 

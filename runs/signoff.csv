@@ -3,17 +3,17 @@ gedrite_sec,bench_kalman_update_cycles,28
 gedrite_sec,bench_lanes,3
 gedrite_sec,bench_shot_latency_cycles,18
 gedrite_sec,bench_shot_rate_mshot_s,30.001
-gedrite_sec,cell_area_um2,1.15007e+06
+gedrite_sec,cell_area_um2,1.15566e+06
 gedrite_sec,core_area_um2,3.49717e+06
 gedrite_sec,die_area_um2,3.56282e+06
 gedrite_sec,excepted_endpoints,184
 gedrite_sec,exceptions,12
-gedrite_sec,hold_slack_ns,0.08258
+gedrite_sec,hold_slack_ns,0.098791
 gedrite_sec,max_delays_ns,8.333
 gedrite_sec,period_ns,8.333
-gedrite_sec,power_mw,43.3451
-gedrite_sec,setup_slack_ns,0.336198
+gedrite_sec,power_mw,44.2498
+gedrite_sec,setup_slack_ns,0.634442
 gedrite_sec,shot_rate_per_lane_mshot_s,10.0003
 gedrite_sec,synth_cells,52875
-gedrite_sec,timed_endpoints,39727
-gedrite_sec,wire_length_um,4.80326e+06
+gedrite_sec,timed_endpoints,39827
+gedrite_sec,wire_length_um,4.72408e+06
