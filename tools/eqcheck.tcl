@@ -35,6 +35,38 @@ proc copy_without_scan_out {source target} {
     close $output
 }
 
+# The spare cells stand in the layout for later metal-only changes and have no partner in the synthesized
+# netlist, so the copy of a layout netlist leaves them out. Their outputs are open but for the spare
+# flops' Q, which reaches only the next scan flop's scan data pin and holds its tied-low D in functional
+# mode, so that net reads 0. The proof holds scan_en at 0 in any case.
+proc drop_spares {path} {
+    set input [open $path]
+    set text [read $input]
+    close $input
+    set dropped 0
+    set zeroes {}
+    while {[regexp -indices {\n\s*sg13g2_\w+\s+spare_\w+\s*\(} $text start]} {
+        set from [lindex $start 0]
+        set to [string first ");" $text $from]
+        set cell [string range $text $from $to+1]
+        if {[regexp {\.Q\(([^)]*)\)} $cell -> net] && [string trim $net] ne ""} {
+            lappend zeroes [string trim $net]
+        }
+        set text [string replace $text $from $to+1]
+        incr dropped
+    }
+    if {!$dropped} {
+        return 0
+    }
+    set end [string last "endmodule" $text]
+    set assigns [join [lmap net $zeroes {string cat " assign $net = 1'b0;"}] \n]
+    set text "[string range $text 0 $end-1]$assigns\n[string range $text $end end]"
+    set output [open $path w]
+    puts -nonewline $output $text
+    close $output
+    return $dropped
+}
+
 proc run_job {folder template values} {
     set input [open $::tools/$template]
     set job [string map $values [read $input]]
@@ -162,6 +194,7 @@ if {[resolve $netlist] ne [resolve $synthesized]} {
     file mkdir $netlist_proof/in
     copy_without_scan_out $synthesized $netlist_proof/in/synthesized.v
     copy_without_scan_out $netlist $netlist_proof/in/netlist.v
+    puts "equivalence: [drop_spares $netlist_proof/in/netlist.v] spare cells left out of [file tail $netlist]"
     set started [clock seconds]
     set status [run_job $netlist_proof eqcheck_netlist.yaml $values]
     puts "equivalence: [file tail $netlist] against the synthesized netlist, exit $status after [expr {[clock seconds] - $started}] s"
