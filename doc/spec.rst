@@ -415,7 +415,7 @@ The die is about twice as wide as tall. At the start, standard cells and macros 
    north +------------------------------------------------------------------------+
          | Q0 (R0, pins face S)  | Q1                   | Q2              |       |
          +-----------------------+----------------------+-----------------+       |
-   west  | front | Kalman column 0.09 - 0.50     | pre-   | lanes column  | out-  | east
+   west  | front | Kalman column 0.05 - 0.52     | pre-   | lanes column  | out-  | east
    pkt_  | end   | x axis: pairing, fusion,      | dictor | 0.60 - 0.95,  | put   | dfl_word
    rd_   |       |   time, filter; y axis alike  |        | settle in its | regs  | bit 0
          |       | (32 bands of six rows)        |        | east part     |       | south
@@ -433,7 +433,7 @@ The RTL is frozen from run r4. Its synthesis has 55,500 cells (0.894 mm2, or 1.0
 Macros and their registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The queue macros line the north edge with their pins facing the logic. The grid macros stand as a 2 x 2 block in the south-west, 40 um from the west edge of the core and 40 um apart, and both rows are mirrored (MX), so that every grid macro has its pins on its north edge. The north row's outputs rise straight into the middle region. The 80 um channel between the rows carries only the south row's outputs, which leave it by its east mouth, and the write data and address of the south row. Each grid capture flop is placed in the first two whole rows beside its macro pin (above the macro, past its 20 um halo) and fixed before global placement. Left to the placer, the capture register was drawn east towards the lanes, and the macro outputs then ran the length of the channel and crowded its east mouth.
+The queue macros line the north edge with their pins facing the logic. The grid macros stand as a 2 x 2 block in the south-west, 40 um from the west edge of the core and 60 um apart, and both rows are mirrored (MX), so that every grid macro has its pins on its north edge. The north row's outputs rise straight into the middle region. The 80 um channel between the rows carries only the south row's outputs, which leave it by its east mouth, and the write data and address of the south row. Each grid capture flop is placed in the first two whole rows beside its macro pin (above the macro, past its 20 um halo) and fixed before global placement. Left to the placer, the capture register was drawn east towards the lanes, and the macro outputs then ran the length of the channel and crowded its east mouth.
 
 The grid head register (``u_queue.head_grid``) hands each bit of the grid record to the lanes' registers of one band. A head flop of a north-row bit is placed 10 um west of the westmost lane register that it loads, in that register's band, so that the north row's wires rise from the capture rows and spread over the bands. A head flop of a south-row bit is placed under the lane registers that it loads (at their median x), in the free rows east of the grid block at the height of its north row, so that the south row's wires leave the channel's east mouth and fan out below the bands. Head flops whose loads hold no sliced lane register are left to the placer. In release 1.1 the placer set the whole head register beside the channel's east mouth, where the record's 256 wires and the head's 256 met in the tightest area of the route.
 
@@ -442,11 +442,11 @@ Every flop that takes a data input port or drives an output port is placed in th
 Columns and placement
 ~~~~~~~~~~~~~~~~~~~~~
 
-The datapath runs west to east across the middle in the order of the data flow: the front end at the west pins, the Kalman engine's column from 0.09 to 0.50 of the core width (x 247.7 to 1331.5 um), the predictor and release between the columns, the lanes' column from 0.60 to 0.95 (x 1595.5 to 2521.0 um), and the output merge between the lanes and the deflection pins. The settle unit has no sliced register and stands in the east part of the lanes' column, beside the lanes whose main-field results it takes. The sensor link stands between the grid block and the south pins of its clock. In release 1.1 the columns spanned 0.20 to 0.48 and 0.53 to 0.83, and the 440 um between the lanes and the deflection pins held about a seventh of the cells of a stripe between them.
+The datapath runs west to east across the middle in the order of the data flow: the front end at the west pins, the Kalman engine's column from 0.05 to 0.52 of the core width (x 141.6 to 1384.3 um), the predictor and release between the columns, the lanes' column from 0.60 to 0.95 (x 1595.5 to 2521.0 um), and the output merge between the lanes and the deflection pins. The settle unit has no sliced register and stands in the east part of the lanes' column, beside the lanes whose main-field results it takes. The sensor link stands between the grid block and the south pins of its clock. In release 1.1 the columns spanned 0.20 to 0.48 and 0.53 to 0.83, and the 440 um between the lanes and the deflection pins held about a seventh of the cells of a stripe between them. The Kalman engine's own cells, about 29,000, need about two thirds of its column's area, so the column takes nearly half of the core's width.
 
 Within a column the slots of a band are handed out from west to east in an order of register names, then to the rest by name. The Kalman column runs in the order of the data flow of each axis, the x axis west of the y axis: pairing, fusion, measurement time, filter. In release 1.1 the slots went by name, which put ``measurement_time_y`` at the west end of the x axis, and its 32 wires to the y axis crossed the x axis's densest bands.
 
-The timed global placement looks at the routes and swells cells in crowded areas (``-routability_driven``). After the timing repair on the global routes, the repaired design is routed globally again in full, because an incremental update of the routes raised the overflow of the first route up to ten times. That repair sizes and buffers for timing alone: the data-net slew repair (see Data-net slew) runs after placement and after the clock tree, and its run on the global routes added about 500 buffers, most of them in the Kalman column, for edges that the routed repair in the ECO stage meets anyway.
+The timed global placement looks at the routes and swells cells in crowded areas (``-routability_driven``). On the global routes the flow repairs setup alone, and only where a path misses, and then routes the repaired design globally again in full, because an incremental update of the routes raised the overflow of the first route up to ten times. Hold and the data-net slew (see Data-net slew) are repaired after placement and after the clock tree, and again on the routed wires in the ECO stage. Their repair on the global routes added about 400 hold buffers and 500 slew buffers, most of them in the Kalman column, and with them overflow.
 
 Spare cells
 ~~~~~~~~~~~
