@@ -471,7 +471,7 @@ The spares are placed by the layout flow after every other cell that it fixes (s
 
 Every input of a spare is tied to its group's tielo, and every output is open, with two exceptions for the flop. Its reset is tied to the group's tiehi, so that it is out of reset and shifts. It hangs on the clock tree of ``clk`` (the group nearest the ``sns_clk`` pin on that clock's tree), with its scan enable on ``scan_en``, and it is stitched into its clock's scan chain like every other flop. A change that takes a spare flop then needs no new clock or scan wire, the tree already balances it, and the scan flush covers it. The cost is power on the clock: at the typical corner a sg13g2_sdfrbpq_1 takes 0.011 to 0.021 pJ of internal energy at each clock edge, about 4 uW at 120 MHz, so the 50 flops and their share of the tree take about 0.3 mW. The chains grow by the 50 flops (six or seven on each ``clk`` chain, to 1,124 and 1,125 flops, and one on the ``sns_clk`` chain, to 328), which adds seven shift cycles to a pattern. Tied off the tree, a flop would need a clock wire and a place in the tree's balance at its first use, and a register with a tied clock pin is an unclocked endpoint to timing.
 
-The sign-off's structure check looks for constant outputs at the block's ports, so the open and constant outputs of the spares need no entry there. The project's own spare check reads the routed layout and fails on a missing or extra spare, a wrong master, a spare that is not fixed or not under dont_touch, any connection other than those above, and any point of the rows out of reach of a spare of some kind. How a metal-only change takes a spare is in the integration notes.
+The sign-off's structure check looks for constant outputs at the block's ports, so the open and constant outputs of the spares need no entry there, and its equivalence checks pass with them in place. The project's own equivalence proof of a layout netlist pairs every register with one of the synthesized netlist, so it leaves the spares out of its copy of the netlist, with the spare flops' outputs at 0 (they reach only scan data pins, and the proof holds ``scan_en`` at 0). The project's own spare check reads the routed layout and fails on a missing or extra spare, a wrong master, a spare that is not fixed or not under dont_touch, any connection other than those above, and any point of the rows out of reach of a spare of some kind. How a metal-only change takes a spare is in the integration notes.
 
 Bit-slice bands
 ~~~~~~~~~~~~~~~

@@ -96,7 +96,7 @@ r15    1,140  9,105  8,346  9,169  9,583  6,356  6,990  7,825  7,314  1,308
 r16    3,615  8,558  7,674  8,639  8,623  6,661  7,108  6,182  6,961  3,317
 =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
-The deflection word's register now stands beside its pins (x 2624 um), where in r15 it stood at x 2089 to 2376 um. The stripes at both ends hold the front end with its port registers and the output register with the merge, and the north-east corner beside the shot queue, 550 x 230 um, holds only two spare groups.
+The routed picture of the layout is doc/images/routed.png. The deflection word's register now stands beside its pins (x 2624 um), where in r15 it stood at x 2089 to 2376 um. The stripes at both ends hold the front end with its port registers and the output register with the merge, and the north-east corner beside the shot queue, 550 x 230 um, holds only two spare groups.
 
 Spare cells
 -----------
@@ -106,7 +106,7 @@ The 50 groups hold 1,050 cells (950 logic cells and 100 ties, 1.8% of the functi
     sdfrbpq_1 271.6, mux2_1 268.1, nand2_1 265.1, nor2_1 265.2, inv_1 264.3, nand3_1 274.9, a21oi_1 272.1, o21ai_1 273.4, and2_1 263.6, or2_1 275.6, xor2_1 261.3, xnor2_1 271.4, buf_4 275.2
 
 
-The check was seen to fail once on each of these bad inputs, copies of the l7 database edited by a short script: a spare deleted (``spare_c03r2_xor2_1_0 (sg13g2_xor2_1) is missing``), a spare's input moved to a function net (``spare_c03r2_nand2_1_0/A is on net _003830_, not on spare_c03r2_low``), a spare's output wired to a function cell (``spare_c03r2_inv_1_0/Y is not open: net eco_spare_y also reaches _054719_/B1``), a spare left PLACED (``spare_c03r2_nor2_1_0 is PLACED, not fixed``) and the reach cut to 100 um (13 faults, one a kind). Each ended with ``check_spares: FAIL`` and exit 1. The floorplan check, which now wants every grid macro mirrored, was seen to fail on a copy of l13's placement with one north-row macro set to R0.
+The check was seen to fail once on each of these bad inputs, copies of the l7 database edited by a short script: a spare deleted (``spare_c03r2_xor2_1_0 (sg13g2_xor2_1) is missing``), a spare's input moved to a function net (``spare_c03r2_nand2_1_0/A is on net _003830_, not on spare_c03r2_low``), a spare's output wired to a function cell (``spare_c03r2_inv_1_0/Y is not open: net eco_spare_y also reaches _054719_/B1``), a spare left PLACED (``spare_c03r2_nor2_1_0 is PLACED, not fixed``) and the reach cut to 100 um (13 faults, one a kind). Each ended with ``check_spares: FAIL`` and exit 1. The floorplan check, which now wants every grid macro mirrored, was seen to fail on a copy of l13's placement with one north-row macro set to R0. The project's equivalence proof of the placed netlist, which ``make check`` runs, first failed on the spare flops, which have no partner in the synthesized netlist (no answer, exit 2, after r18). It now leaves the spares out of its copy of the netlist with the spare flops' outputs at 0, passed on the r16 placement, and failed (not equivalent) on a copy in which a lane register's D was moved onto a spare flop's output.
 
 Review
 ------

@@ -43,8 +43,9 @@ l13    GDS, trial                 3        +0.513      0           +0.088    0  
 r16    make signoff, record       3        +0.634      0           +0.099    0         0      56.6%, 44.25 mW, spares
 r17    SIGNOFF PASS, record       3        +0.634      0           +0.099    0         0      56.6%, 44.25 mW
 r18    SIGNOFF PASS, release      3        +0.634      0           +0.099    0         0      56.6%, 44.25 mW
+r19    SIGNOFF PASS, release      3        +0.634      0           +0.099    0         0      56.6%, 44.25 mW
 =====  =========================  =======  ==========  ==========  ========  ========  =====  ========================================
 
 Records: s1-first-synthesis.rst (s1, s2), p1-grid-channel.rst (p1, p2), p3-three-lanes.rst (p3), r1-first-route.rst (r1), r2-first-signoff.rst (r2 to r5), r6-closing.rst (r6 to r9), r10-release.rst (r10, release 1.0), with the sign-off report's lines of r4, r5, r9 and r10 in r4-signoff-excerpt.txt, r5-signoff-excerpt.txt, r9-signoff-excerpt.txt and r10-signoff-excerpt.txt. From r6 on every run is a whole ``make signoff`` on a fresh clone, and r7 on use the kit's cell Liberty in place of the flow platform's older copy. From r11 on the overflow is the total of overflowing tracks in the global router's final congestion report (r10 had 207 there, on 160 edges). The power work of release 1.1 (s3, r11 to r14) is recorded in r11-power.rst, with the sign-off report's lines of r14 in r14-signoff-excerpt.txt, and the release run r15 in r15-release.rst and r15-signoff-excerpt.txt. r11 and r12 were judged by the sign-off's slack, clocks, electrical and power checks alone, r13 and r14 by a whole ``make signoff`` in the working checkout.
 
-The floorplan and spare work of release 1.2 (trials l1 to l13 and runs r16, r17) is recorded in r16-floorplan.rst, with the sign-off report's lines of r17 in r17-signoff-excerpt.txt, and the release run r18 in r18-release.rst and r18-signoff-excerpt.txt. The trials were layouts of the release 1.1 netlist in copies of the flow, judged at global route with the flow's timing estimate (l11 and l13 also routed, with the flow's estimate on routed wires); their overflow is that of the last global route of the stage. From r16 on the overflow is that of the last global route, which in r16 and r17 is the first.
+The floorplan and spare work of release 1.2 (trials l1 to l13 and runs r16, r17) is recorded in r16-floorplan.rst, with the sign-off report's lines of r17 in r17-signoff-excerpt.txt, and the release runs r18 (on 64ed9be, whose landing checks failed) and r19 (release 1.2) in r19-release.rst, with their lines in r18-signoff-excerpt.txt and r19-signoff-excerpt.txt. The trials were layouts of the release 1.1 netlist in copies of the flow, judged at global route with the flow's timing estimate (l11 and l13 also routed, with the flow's estimate on routed wires); their overflow is that of the last global route of the stage. From r16 on the overflow is that of the last global route, which in r16 and r17 is the first.

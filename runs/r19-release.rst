@@ -1,16 +1,18 @@
-r18: release 1.2
+r19: release 1.2
 ================
 
-Release 1.2 is commit 64ed9be. From a fresh clone beside the project with an empty build folder and an empty HOME, ``make signoff SIGNOFF_ARGS="--release -j 8"`` rebuilt synthesis to GDS and ran the sign-off command with its release bars and every project script, the spare check among them, and ``make views`` then built the hand-off views and ran their checks. Both took 32 minutes 40 seconds together, and both passed. The output is in r18-signoff-excerpt.txt::
+Release 1.2 is commit 46d0639. From a fresh clone beside the project with an empty build folder and an empty HOME, ``make signoff SIGNOFF_ARGS="--release -j 8"`` rebuilt synthesis to GDS and ran the sign-off command with its release bars and every project script, the spare check among them, and ``make views`` then built the hand-off views and ran their checks. Both took 29 minutes 44 seconds together, and both passed. The output is in r19-signoff-excerpt.txt::
 
     SIGNOFF PASS gedrite_sec: 31 passed; not applicable: frozen, rebuilt, levels
     signoff: PASS
     views: PASS
 
-The record check passed against the figures of r17 (runs/signoff.csv), and all 97 figures of the report equal r17's. The GDS is the same file as that of r16, r17 and the trial l13 (SHA-256 6afbb692...), because the flow repeats exactly at its fixed thread counts. The final global route of the layout (7_global) ended with no overflow, and as timing needed no repair there it is the first route; the ECO stage's incremental route left no edge over capacity, and detailed routing ended with no violation.
+An earlier release run, r18 on commit 64ed9be, passed in the same way (32 minutes 40 seconds, same GDS and figures; its lines are in r18-signoff-excerpt.txt). The landing checks of that commit then failed: the project's equivalence proof of the placed netlist found the 50 spare flops without a partner in the synthesized netlist and gave no answer. The fix (commit 7185d03, in the equivalence script alone) leaves the spares out of the proof's copy of the netlist, and changes no file that synthesis, the layout or the sign-off reads, so r19 repeats r18 on the commit whose landing checks pass (``.ci/run`` on a clean clone with an empty HOME, 5 minutes 37 seconds).
+
+The record check passed against the figures of r17 (runs/signoff.csv), and the 97 figures of the report equal r17's but the simulator's run time. The GDS is the same file as that of r16, r17, r18 and the trial l13 (SHA-256 6afbb692...), because the flow repeats exactly at its fixed thread counts. The final global route of the layout (7_global) ended with no overflow, and as timing needed no repair there it is the first route; the ECO stage's incremental route left no edge over capacity, and detailed routing ended with no violation.
 
 ==============================  ==============  ==============  ==============  ==============================
-Figure                          r10 (1.0)       r15 (1.1)       r18 (1.2)       Limit
+Figure                          r10 (1.0)       r15 (1.1)       r19 (1.2)       Limit
 ==============================  ==============  ==============  ==============  ==============================
 setup slack, slow, func         +0.163 ns       +0.336 ns       +0.634 ns       0
 setup slack, slow, shift        +6.257 ns       +6.756 ns       +6.789 ns       0
@@ -36,4 +38,4 @@ The views passed every check on this layout: the constraints give the sign-off's
 
 The kit's extra DRC rules, which the release bars leave out for a block of over 10,000 cells, were started on this GDS (SHA-256 6afbb692...) by the sign-off command's drc check alone (``--only drc``) from a scratch copy of the configuration with ``extra_rules = true``, its own output folder, ``patience = 10`` and two cores, as for release 1.1. That run had not ended when this record was written, so the extra rules are not yet judged on release 1.2.
 
-Not run in r18: the kit's density rules (no metal fill), the power at the slow and fast corners and in scan shift, capture through the clock gates of release 1.1, and a trial metal-only change on the release database.
+Not run in r19: the kit's density rules (no metal fill), the power at the slow and fast corners and in scan shift, capture through the clock gates of release 1.1, and a trial metal-only change on the release database.
