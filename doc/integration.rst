@@ -373,6 +373,8 @@ A metal-only change takes a spare in these steps, on the routed database of the 
 3. For the spare flop, move D from the tie to its new logic and Q to its loads. It is already clocked, balanced in the tree and in a scan chain. A flop that needs a reset value takes RESET_B from the nearest buffer of the core reset tree that has fewer than eight loads, or through the group's sg13g2_buf_4. A new register bit that software reads also needs a leg in the read multiplexer at the front end, and a register of the shot path needs a copy in each of the three lanes, which takes the flops of four groups.
 4. Destroy the wires of every net whose pins changed, route them again incrementally (global route, then detailed route), and write the new GDS. The sign-off's frozen check with ``base_layers`` then shows that cells and fill are unchanged.
 
+scripts/spare_trial.tcl carries out steps 1, 2 and 4 for one spare nand2 on the routed layout, with its output left open. On the release layout it routed the three touched nets with no violation, and the sign-off's frozen check found the base layers unchanged (runs/r16-floorplan.rst). The project's spare check fails on a layout with a spare in use, so the check of a changed layout must be told which spares the change took.
+
 Hand-off views
 --------------
 

@@ -144,7 +144,19 @@ coverage, lines and branches    100%, 99.5%   100%, 99.5%
 mutants                         28/30, 20/20  28/30, 20/20
 ==============================  ============  ============  ==========================================================
 
+Trial of a spare
+----------------
+
+scripts/spare_trial.tcl took one spare on the routed layout of r16 to r19 (GDS SHA-256 6afbb692...) as a metal-only change would: it cleared dont_touch on ``spare_c04r2_nand2_1_0`` and its tie net, moved both inputs off the tie onto the outputs of the two nearest flops (``u_datapath.u_predictor.accel_y_a[14]`` and ``u_kalman.u_axis_y.u_multiplier.multiplier[13]``), left the output open so that the function did not change, destroyed the wires of the three touched nets and routed them again incrementally, globally and in detail (``TRIAL_DIR=... laypnr -exit scripts/spare_trial.tcl``, 8 threads). Detailed routing ended with no violation. The sign-off's frozen and routing checks were then run on the result from a scratch copy of the configuration with a ``[frozen]`` table (start: the release DEF; keep: base_layers, placement, pins, pin_order and outline)::
+
+    PASS  frozen       5 of 5 items passed, 152 s
+            pass base_layers: 0 changes
+    PASS  routing      6 of 6 items passed, 608 s
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=3 ... router_violations=0
+
+So the tie came off and the spare took its nets in the metal layers alone. The project's spare check fails on that layout, as it should for a spare in use (``spare_c04r2_nand2_1_0/A is on net u_datapath.u_predictor.accel_y_a[14], not on spare_c04r2_low``), so the check of a changed layout must be told which spares the change took. A spare flop was not taken, and no timing, power or equivalence check was run on the trial.
+
 Not run
 -------
 
-No trial metal-only change was made on the r16 database, so the procedure in the integration notes has not been carried out. The global router's overflow is the only congestion figure judged, besides the detailed router's violations; no congestion map picture was kept.
+The global router's overflow is the only congestion figure judged, besides the detailed router's violations; no congestion map picture was kept.
