@@ -147,7 +147,7 @@ mutants                         28/30, 20/20  28/30, 20/20
 Trial of a spare
 ----------------
 
-scripts/spare_trial.tcl took one spare on the routed layout of r16 to r19 (GDS SHA-256 6afbb692...) as a metal-only change would: it cleared dont_touch on ``spare_c04r2_nand2_1_0`` and its tie net, moved both inputs off the tie onto the outputs of the two nearest flops (``u_datapath.u_predictor.accel_y_a[14]`` and ``u_kalman.u_axis_y.u_multiplier.multiplier[13]``), left the output open so that the function did not change, destroyed the wires of the three touched nets and routed them again incrementally, globally and in detail (``TRIAL_DIR=... laypnr -exit scripts/spare_trial.tcl``, 8 threads). Detailed routing ended with no violation. The sign-off's frozen and routing checks were then run on the result from a scratch copy of the configuration with a ``[frozen]`` table (start: the release DEF; keep: base_layers, placement, pins, pin_order and outline)::
+scripts/spare_trial.tcl took one spare on the routed layout of r16 to r19 (GDS SHA-256 6afbb692...) as a metal-only change would: it cleared dont_touch on ``spare_c04r2_nand2_1_0`` and its tie net, moved both inputs off the tie onto the outputs of the two nearest flops (``u_datapath.u_predictor.accel_y_a[14]`` and ``u_kalman.u_axis_y.u_multiplier.multiplier[13]``), left the output open so that the function did not change, destroyed the wires of the three touched nets and routed them again incrementally, globally and in detail (the script run in the layout tool with ``TRIAL_DIR`` set, 8 threads). Detailed routing ended with no violation. The sign-off's frozen and routing checks were then run on the result from a scratch copy of the configuration with a ``[frozen]`` table (start: the release DEF; keep: base_layers, placement, pins, pin_order and outline)::
 
     PASS  frozen       5 of 5 items passed, 152 s
             pass base_layers: 0 changes
