@@ -36,6 +36,10 @@ Four figures are worse than in release 1.1. The power rose by 0.9 mW: the clock 
 
 The views passed every check on this layout: the constraints give the sign-off's worst setup (+0.6344 ns) and hold (+0.0988 ns) in a plain timing session with the kit's Liberty, the LEF matches the routed DEF (302 signal pins, bit order, obstructions on Metal1 to Metal5, TopMetal1 straps, no TopMetal2), and the models' port arcs lie within 7 ps of the flat netlist (integration notes, Hand-off views).
 
-The kit's extra DRC rules, which the release bars leave out for a block of over 10,000 cells, were started on this GDS (SHA-256 6afbb692...) by the sign-off command's drc check alone (``--only drc``) from a scratch copy of the configuration with ``extra_rules = true``, its own output folder, ``patience = 10`` and two cores, as for release 1.1. That run had not ended when this record was written, so the extra rules are not yet judged on release 1.2.
+The kit's extra DRC rules, which the release bars leave out for a block of over 10,000 cells, were run once to completion on this GDS (SHA-256 6afbb692..., a copy of the layout of r16, which r18 and r19 rebuilt to the same file), by the sign-off command's drc check alone (``--only drc``) from a scratch copy of the configuration with ``extra_rules = true``, its own output folder, ``patience = 10`` and two cores, as for release 1.1. It took 2 hours 39 minutes, ran 862 KLayout rules and passed with no marker in any deck::
+
+    PASS  drc          3 of 3 items passed, 9561 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
 
 Not run in r19: the kit's density rules (no metal fill), the power at the slow and fast corners and in scan shift, capture through the clock gates of release 1.1, and a trial metal-only change on the release database.
