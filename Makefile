@@ -46,6 +46,23 @@ $(BENCH_DIR)/Vgedrite_sec_tb: $(DESIGN_FILES) $(BENCH_FILES) tb/sg13g2_slgcp_1.s
 		tb/gedrite_sec_timebase_load.sv > $(BENCH_DIR).log 2>&1 \
 		|| { tail -20 $(BENCH_DIR).log; exit 1; }
 
+# Metal revision 2 (STATUS bit 4, BUILD version 2): its RTL, model, testbench and cases are patches to a
+# copy of the frozen sources, so that rtl/, tb/, model/ and tests/ keep building release 1.2.
+ECO := late_status
+ECO_DIR := build/eco/$(ECO)
+ECO_PATCHES := eco/$(ECO)/rtl.patch $(wildcard eco/$(ECO)/bench.patch)
+ECO_SOURCES := $(shell find rtl tb model tests -type f -not -name '*.pyc')
+
+.PHONY: eco-copy
+eco-copy: $(ECO_DIR)/patched
+
+$(ECO_DIR)/patched: $(ECO_PATCHES) $(ECO_SOURCES)
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model $(ECO_DIR)/tests $@
+	mkdir -p $(ECO_DIR)
+	cp -r rtl tb model tests $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_DIR) -p1 --no-backup-if-mismatch <$$patch || exit 1; done
+	touch $@
+
 # sign-off groups that need only the sources
 signoff-function:
 	signoff run signoff/gedrite_sec.toml --only lock,design,bench,coverage,mutants

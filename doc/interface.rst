@@ -72,7 +72,7 @@ Each read packet gives exactly one response on the read port, in stream order. `
 Registers
 ---------
 
-Shot-path registers are written by path writes, which travel through the shot queue and take effect when they reach the release point. Every shot copies the values that it uses at its release, so the shots in flight keep theirs. A read of a shot-path register returns the value in effect at the release point when the read is processed. Control registers take effect in the cycle after the write is processed. Addresses not listed read 0 and ignore writes. A control write to a shot-path, status or unlisted address is ignored, and so is a path write to an address that is not a shot-path register. A write to a register narrower than 32 bits takes the low bits of the data, and a read returns the register zero-extended.
+Shot-path registers are written by path writes, which travel through the shot queue and take effect when they reach the release point. Every shot copies the values that it uses at its release, so the shots in flight keep theirs. A read of a shot-path register returns the value in effect at the release point when the read is processed. Control registers take effect in the cycle after the write is processed. Addresses not listed read 0 and ignore writes. A control write to a shot-path, read-only or unlisted address is ignored, and one to STATUS changes only its w1c bits, and so is a path write to an address that is not a shot-path register. A write to a register narrower than 32 bits takes the low bits of the data, and a read returns the register zero-extended.
 
 =======  ===============  =====  ======  ====================  ===============================================
 Address  Name             Width  Access  Reset                 Use
@@ -89,14 +89,14 @@ Address  Name             Width  Access  Reset                 Use
 0x13     KAL_P1           32     ctrl    0x1000_0000           initial velocity variance, Q16.16
 0x14     KAL_P2           32     ctrl    0x0001_0000           initial acceleration variance, Q16.16
 0x15     WARMUP           4      ctrl    8                     measurements after a start before release
-0x20     STATUS           4      mixed   0                     see below
+0x20     STATUS           5      mixed   0                     see below
 0x21     LATE_COUNT       16     ro      0                     shots released late
 0x22     DROP_COUNT       16     ro      0                     sensor words dropped by the pairing rule
 0x23     HOLD_COUNT       16     ro      0                     cycles a due shot was held for the stage state
 0x24     MISS_COUNT       16     ro      0                     prediction-only steps, both axes
 0x25     TIMEBASE         32     ro      0                     timebase when the read is processed
 0x26     QUEUE_LEVEL      10     ro      0                     records held by the queue, staging and decode
-0x27     BUILD            32     ro      0x4753_01nn           0x4753, version 1, LANES in bits 7:0
+0x27     BUILD            32     ro      0x4753_02nn           0x4753, version 2, LANES in bits 7:0
 =======  ===============  =====  ======  ====================  ===============================================
 
 STATUS bits:
@@ -108,9 +108,10 @@ Bit  Access  Meaning
 1    ro      axis X ready
 2    ro      axis Y ready
 3    ro      shot queue and staging empty
+4    w1c     late: a shot was released late (sticky)
 ===  ======  ==================================================================================
 
-Writing 1 to STATUS bit 0 by a control write clears it. The counters saturate at 0xFFFF and are cleared only by ``rst_n``.
+Bits 0 and 4 are sticky. Bit 4 is set at the rising edge of clk at which LATE_COUNT counts a late shot, and also at each such edge while LATE_COUNT stands at 0xFFFF, so the firmware can poll STATUS once per stripe instead of reading the counters. A control write to STATUS clears bit 0 when its data bit 0 is 1 and bit 4 when its data bit 4 is 1, each independently of the other; the write takes effect in the cycle after it is processed, like any control write. Both bits are cleared by ``rst_n``. The counters saturate at 0xFFFF and are cleared only by ``rst_n``.
 
 Deflection word
 ---------------
@@ -181,4 +182,10 @@ C10   measurement while the axis's background chain is running        the measur
 C11   Kalman register write while a background chain runs             the chain uses the values that it read at its start; the write applies to the next chain
 C12   two axes complete a measurement in one cycle                    impossible, since one sensor word is read per cycle
 C13   shot due while the next lane is busy                            the shot waits and is counted late if it leaves after its release cycle
+C14   STATUS bit 4 set by a late shot and cleared in the same cycle   the set wins; a write that clears bit 4 leaves bit 0 as it is, and the reverse
 ====  ==============================================================  ==============================================================================
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 (metal revision 2) changes two registers and nothing else of the function. STATUS bit 4 is new, and STATUS is read as 5 bits, where releases 1.0 to 1.2 read bit 4 as 0. BUILD reads version 2 (0x4753_02nn) instead of version 1 (0x4753_01nn). Collision C14 is new. Every port, timing budget, latency and the other registers are as in release 1.2.
