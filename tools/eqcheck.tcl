@@ -38,28 +38,48 @@ proc copy_without_scan_out {source target} {
 # The spare cells stand in the layout for later metal-only changes and have no partner in the synthesized
 # netlist, so the copy of a layout netlist leaves them out. Their outputs are open but for the spare
 # flops' Q, which reaches only the next scan flop's scan data pin and holds its tied-low D in functional
-# mode, so that net reads 0. The proof holds scan_en at 0 in any case.
-proc drop_spares {path} {
+# mode, so that net reads 0. The proof holds scan_en at 0 in any case. Spares that a metal-only change
+# has taken are part of the function and stay, and a tie that they still read becomes its constant.
+proc drop_spares {path {taken {}}} {
     set input [open $path]
     set text [read $input]
     close $input
     set dropped 0
     set zeroes {}
-    while {[regexp -indices {\n\s*sg13g2_\w+\s+spare_\w+\s*\(} $text start]} {
+    set ones {}
+    set kept {}
+    set position 0
+    while {[regexp -indices -start $position {\n\s*sg13g2_\w+\s+(spare_\w+)\s*\(} $text start name]} {
         set from [lindex $start 0]
         set to [string first ");" $text $from]
+        if {[string range $text {*}$name] in $taken} {
+            lappend kept [string range $text {*}$name]
+            set position $to
+            continue
+        }
         set cell [string range $text $from $to+1]
         if {[regexp {\.Q\(([^)]*)\)} $cell -> net] && [string trim $net] ne ""} {
             lappend zeroes [string trim $net]
         }
+        if {[regexp {\.L_LO\(([^)]*)\)} $cell -> net] && [string trim $net] ne ""} {
+            lappend zeroes [string trim $net]
+        }
+        if {[regexp {\.L_HI\(([^)]*)\)} $cell -> net] && [string trim $net] ne ""} {
+            lappend ones [string trim $net]
+        }
         set text [string replace $text $from $to+1]
+        set position $from
         incr dropped
+    }
+    if {[llength $kept] != [llength $taken]} {
+        error "taken spares missing from $path: [join [lmap cell $taken {expr {$cell in $kept ? [continue] : $cell}}] {, }]"
     }
     if {!$dropped} {
         return 0
     }
     set end [string last "endmodule" $text]
-    set assigns [join [lmap net $zeroes {string cat " assign $net = 1'b0;"}] \n]
+    set assigns [join [concat [lmap net $zeroes {string cat " assign $net = 1'b0;"}] \
+        [lmap net $ones {string cat " assign $net = 1'b1;"}]] \n]
     set text "[string range $text 0 $end-1]$assigns\n[string range $text $end end]"
     set output [open $path w]
     puts -nonewline $output $text
@@ -194,7 +214,42 @@ if {[resolve $netlist] ne [resolve $synthesized]} {
     file mkdir $netlist_proof/in
     copy_without_scan_out $synthesized $netlist_proof/in/synthesized.v
     copy_without_scan_out $netlist $netlist_proof/in/netlist.v
-    puts "equivalence: [drop_spares $netlist_proof/in/netlist.v] spare cells left out of [file tail $netlist]"
+    set taken {}
+    if {[info exists ::env(EQUIVALENCE_SPARES_TAKEN)] && $::env(EQUIVALENCE_SPARES_TAKEN) ne ""} {
+        set input [open $::env(EQUIVALENCE_SPARES_TAKEN)]
+        set taken [lmap line [split [string trim [read $input]] \n] {lindex $line 0}]
+        close $input
+    }
+    puts "equivalence: [drop_spares $netlist_proof/in/netlist.v $taken] spare cells left out of [file tail $netlist],\
+        [llength $taken] taken by a change kept"
+
+    # A spare flop that a change has taken gets the name of the register that it holds in the synthesized
+    # netlist, since registers are paired by name.
+    if {[info exists ::env(EQUIVALENCE_REGISTERS)] && $::env(EQUIVALENCE_REGISTERS) ne ""} {
+        set input [open $::env(EQUIVALENCE_REGISTERS)]
+        set pairs [split [string trim [read $input]] \n]
+        close $input
+        set input [open $netlist_proof/in/synthesized.v]
+        set synthesized_text [read $input]
+        close $input
+        set input [open $netlist_proof/in/netlist.v]
+        set text [read $input]
+        close $input
+        foreach pair $pairs {
+            lassign $pair spare register
+            set pattern "\\\\[string map {. \\. [ \\[ ] \\]} $register]\\\$\\S*"
+            if {![regexp "\\s($pattern)\\s+\\(" $synthesized_text -> name]} {
+                error "no register $register in the synthesized netlist"
+            }
+            if {[regsub -all "(\\s)${spare}(\\s+\\()" $text "\\1[string map {\\ \\\\ & \\&} $name]\\2" text] != 1} {
+                error "spare $spare is not a cell of [file tail $netlist]"
+            }
+            puts "equivalence: $spare holds $register"
+        }
+        set output [open $netlist_proof/in/netlist.v w]
+        puts -nonewline $output $text
+        close $output
+    }
     set started [clock seconds]
     set status [run_job $netlist_proof eqcheck_netlist.yaml $values]
     puts "equivalence: [file tail $netlist] against the synthesized netlist, exit $status after [expr {[clock seconds] - $started}] s"

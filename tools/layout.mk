@@ -73,6 +73,29 @@ $(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/9_eco.odb flow/gds.tcl flow/gds.py
 	LAYOUT_DIR=$(LAYOUT_DIR) tclsh flow/gds.tcl >$(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
 	tail -1 $(LAYOUT_DIR)/gds.log
 
+# A metal-only change on the routed database of the last release, in a folder of its own. Its stage
+# writes 9_eco and the final database, so the checks of a routed layout run on it unchanged.
+# The checks run on the change's layout with LAYOUT_DIR set to its folder, where these rules stand aside.
+ECO_BASE_DIR ?= build/layout
+ECO_LAYOUT_DIR ?= build/eco/late_status/layout
+ECO_SCRIPT ?= eco/late_status/eco.tcl
+
+ifneq ($(abspath $(LAYOUT_DIR)),$(abspath $(ECO_LAYOUT_DIR)))
+.PHONY: eco-layout
+eco-layout: $(ECO_LAYOUT_DIR)/$(TOP).gds
+
+$(ECO_LAYOUT_DIR)/9_eco.odb: $(ECO_BASE_DIR)/9_eco.odb $(ECO_SCRIPT) $(FLOW_COMMON) flow/clock_tree.tcl
+	mkdir -p $(ECO_LAYOUT_DIR)
+	ECO_BASE=$(ECO_BASE_DIR) NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
+		/usr/bin/time -f '%e s, %M kB' $(LAYOUT_TOOL) -no_splash -exit -threads $(ROUTE_THREADS) $(ECO_SCRIPT) \
+		>$(ECO_LAYOUT_DIR)/eco.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/eco.log; exit 1; }
+	grep -E '^eco( plan)?: [0-9]+ spare|^eco: no net|^eco: (slow|fast)' $(ECO_LAYOUT_DIR)/eco.log
+
+$(ECO_LAYOUT_DIR)/$(TOP).gds: $(ECO_LAYOUT_DIR)/9_eco.odb flow/gds.tcl flow/gds.py
+	LAYOUT_DIR=$(ECO_LAYOUT_DIR) tclsh flow/gds.tcl >$(ECO_LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/gds.log; exit 1; }
+	tail -1 $(ECO_LAYOUT_DIR)/gds.log
+endif
+
 congestion: $(LAYOUT_DIR)/5_place.odb
 	$(call layout_stage,flow/congestion.tcl,5_congestion)
 	grep -E 'GRT-0(096|097|098|099)|overflow|Total' $(LAYOUT_DIR)/5_congestion.log | tail -12
@@ -99,14 +122,16 @@ check-clock-tree: $(LAYOUT_DIR)/9_eco.odb
 check-top-metal: $(LAYOUT_DIR)/$(TOP).gds
 	CHECK_LAYOUT=$(LAYOUT_DIR)/$(TOP).def CHECK_GDS=$(LAYOUT_DIR)/$(TOP).gds $(CHECK_RUN) scripts/check_top_metal.tcl
 
+SLICE_RECORD ?= $(LAYOUT_DIR)/slices.tsv
 check-routed-slices: $(LAYOUT_DIR)/9_eco.odb
-	CHECK_LAYOUT=$(ROUTED) $(CHECK_RUN) scripts/check_slices.tcl
+	CHECK_LAYOUT=$(ROUTED) SLICE_RECORD=$(SLICE_RECORD) $(CHECK_RUN) scripts/check_slices.tcl
 
 check-utilization: $(LAYOUT_DIR)/9_eco.odb
 	CHECK_LAYOUT=$(ROUTED) $(CHECK_RUN) scripts/check_utilization.tcl
 
+SPARES_TAKEN ?=
 check-spares: $(LAYOUT_DIR)/9_eco.odb
-	CHECK_LAYOUT=$(ROUTED) $(CHECK_RUN) scripts/check_spares.tcl
+	CHECK_LAYOUT=$(ROUTED) CHECK_SPARES_TAKEN=$(SPARES_TAKEN) $(CHECK_RUN) scripts/check_spares.tcl
 
 # The layout tool draws no pictures, so the open tool renders the DEF.
 picture: $(LAYOUT_DIR)/5_place.odb
