@@ -53,14 +53,33 @@ ECO_DIR := build/eco/$(ECO)
 ECO_PATCHES := eco/$(ECO)/rtl.patch $(wildcard eco/$(ECO)/bench.patch)
 ECO_SOURCES := $(shell find rtl tb model tests -type f -not -name '*.pyc')
 
-.PHONY: eco-copy
+ECO_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('eco/$(ECO)/design.json'))['files']))")
+
+.PHONY: eco-copy eco-synth
 eco-copy: $(ECO_DIR)/patched
 
+# the patched RTL synthesized as release 1.2's was, for the proofs of the change's netlist
+eco-synth: eco-copy
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL)"
+
+# the change's sources, synthesis and layout on the routed database of release 1.2
+.PHONY: eco-build eco-function
+eco-build: eco-synth
+	$(MAKE) --no-print-directory eco-layout
+
+# the change's lock, design and bench groups, on its patched copy
+eco-function: eco-copy
+	signoff run signoff/gedrite_sec_late_status.toml --only lock,design,bench
+
+# Files whose patched content is unchanged keep their dates, so that the synthesis of the copy is redone
+# only when its RTL changes.
 $(ECO_DIR)/patched: $(ECO_PATCHES) $(ECO_SOURCES)
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model $(ECO_DIR)/tests $@
-	mkdir -p $(ECO_DIR)
-	cp -r rtl tb model tests $(ECO_DIR)/
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_DIR) -p1 --no-backup-if-mismatch <$$patch || exit 1; done
+	rm -rf $(ECO_DIR)/fresh $@
+	mkdir -p $(ECO_DIR)/fresh
+	cp -r rtl tb model tests $(ECO_DIR)/fresh/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_DIR)/fresh -p1 --no-backup-if-mismatch <$$patch || exit 1; done
+	for folder in rtl tb model tests; do rsync -rc --delete $(ECO_DIR)/fresh/$$folder/ $(ECO_DIR)/$$folder/ || exit 1; done
+	rm -rf $(ECO_DIR)/fresh
 	touch $@
 
 # sign-off groups that need only the sources
@@ -76,7 +95,7 @@ ci:
 	.ci/run
 
 # landing checks: sources, then the flow through placement and its checks
-check: signoff-function bench model-test reset-x place check-placed check-reset-bypass-placed equivalence-placed early \
+check: signoff-function eco-function bench model-test reset-x place check-placed check-reset-bypass-placed equivalence-placed early \
 	layout-checks
 
 check-placed: $(LAYOUT_DIR)/5_place.odb
@@ -120,7 +139,23 @@ SIGNOFF_LOG_DIR ?= build/signoff-steps
 SIGNOFF_STEPS := power:signoff/gedrite_sec.power.toml command:signoff-run scan-shift:scan-shift reset-x:reset-x \
 	routed-slices:check-routed-slices clock-tree:check-clock-tree top-metal:check-top-metal \
 	utilization:check-utilization spares:check-spares reset-bypass:check-reset-bypass
-SIGNOFF_RESULT := ^(SIGNOFF [A-Z]+|SCAN SHIFT [A-Z]+|RESET X [A-Z]+|check_[a-z_]+: (PASS|FAIL|cannot run))
+SIGNOFF_RESULT := ^(SIGNOFF [A-Z]+|SCAN SHIFT [A-Z]+|RESET X [A-Z]+|check_[a-z_]+: (PASS|FAIL|cannot run)|equivalence: .*exit [0-9]+)
+
+# The same steps on the change's layout, with its configuration, its patched RTL and its own proof of
+# equivalence. The chains and slice places are those of release 1.2, which the change keeps.
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_SIGNOFF_STEPS := eco-command:signoff-run eco-scan-shift:scan-shift eco-reset-x:reset-x \
+	eco-routed-slices:check-routed-slices eco-clock-tree:check-clock-tree eco-top-metal:check-top-metal \
+	eco-utilization:check-utilization eco-spares:check-spares eco-reset-bypass:check-reset-bypass \
+	eco-equivalence:equivalence
+ECO_STEP_VARS = LAYOUT_DIR=$(ECO_LAYOUT_DIR) SIGNOFF_CONFIG=signoff/gedrite_sec_late_status.toml \
+	SCAN_DIR=$(ECO_DIR)/scan SCAN_STITCH_LOG=$(LAYOUT_DIR)/5_place.log RESET_X_DIR=$(ECO_DIR)/reset_x \
+	RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_DIR)/synth SLICE_RECORD=$(LAYOUT_DIR)/slices.tsv \
+	SPARES_TAKEN=$(ECO_LAYOUT_DIR)/spares_taken.txt EQUIVALENCE_NETLIST=$(ECO_LAYOUT_DIR)/9_eco.v \
+	EQUIVALENCE_DIR=$(ECO_DIR)/eqcheck EQUIVALENCE_SPARES_TAKEN=$(ECO_LAYOUT_DIR)/spares_taken.txt \
+	EQUIVALENCE_REGISTERS=$(ECO_LAYOUT_DIR)/registers.txt
+ECO_KEEP := -o $(ECO_LAYOUT_DIR)/9_eco.odb -o $(ECO_LAYOUT_DIR)/$(TOP).def -o $(ECO_LAYOUT_DIR)/$(TOP).gds \
+	-o $(ECO_DIR)/synth/$(TOP).v -o $(ECO_DIR)/patched
 
 # With SIGNOFF_REBUILD=0 the layout is judged as it stands and never remade.
 SIGNOFF_KEEP := $(if $(filter 0,$(SIGNOFF_REBUILD)),-o $(LAYOUT_DIR)/9_eco.odb -o $(LAYOUT_DIR)/$(TOP).def \
@@ -130,22 +165,29 @@ SIGNOFF_KEEP := $(if $(filter 0,$(SIGNOFF_REBUILD)),-o $(LAYOUT_DIR)/9_eco.odb -
 # Lines that call make also run under make -n, so the removals stand on lines of their own.
 signoff:
 	rm -rf $(SIGNOFF_LOG_DIR)
-	if [ "$(SIGNOFF_REBUILD)" != 0 ]; then rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_X_DIR); fi
+	if [ "$(SIGNOFF_REBUILD)" != 0 ]; then rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_X_DIR) $(ECO_DIR); fi
 	@mkdir -p $(SIGNOFF_LOG_DIR); \
 	if [ "$(SIGNOFF_REBUILD)" != 0 ]; then \
 		echo "signoff: building $(TOP) to GDS"; \
 		$(MAKE) --no-print-directory gds >$(SIGNOFF_LOG_DIR)/gds.log 2>&1 \
 			|| { tail -20 $(SIGNOFF_LOG_DIR)/gds.log; echo "signoff: FAIL, the build stopped before GDS"; exit 1; }; \
+		echo "signoff: building metal revision $(ECO) on it"; \
+		$(MAKE) --no-print-directory eco-build >$(SIGNOFF_LOG_DIR)/eco.log 2>&1 \
+			|| { tail -20 $(SIGNOFF_LOG_DIR)/eco.log; echo "signoff: FAIL, the change's build stopped"; exit 1; }; \
 	fi
 	rm -f signoff/gedrite_sec.power.toml
 	@mkdir -p $(SIGNOFF_LOG_DIR); \
 	rm -f $(SIGNOFF_LOG_DIR)/summary.txt; \
 	failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
 		name=$${step%%:*}; \
 		start=$$(date +%s); \
 		echo "signoff: $$name"; \
-		if $(MAKE) --no-print-directory $(SIGNOFF_KEEP) $${step#*:} >$(SIGNOFF_LOG_DIR)/$$name.log 2>&1; then \
+		case $$name in \
+			eco-*) arguments='$(ECO_KEEP) $(ECO_STEP_VARS)' ;; \
+			*) arguments='$(SIGNOFF_KEEP)' ;; \
+		esac; \
+		if eval $(MAKE) --no-print-directory $$arguments $${step#*:} >$(SIGNOFF_LOG_DIR)/$$name.log 2>&1; then \
 			result=PASS; \
 		else \
 			result=FAIL; \

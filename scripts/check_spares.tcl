@@ -5,6 +5,7 @@ source $flow/scan_trace.tcl
 
 set layout [setting CHECK_LAYOUT $layout_dir/$design.odb]
 set reach [setting CHECK_SPARE_REACH $spare_reach]
+set taken_file [setting CHECK_SPARES_TAKEN ""]
 set faults 0
 
 proc fault {message} {
@@ -170,6 +171,21 @@ if {[catch {
   if {[file extension $layout] eq ".def"} {
     error "$layout is a DEF, which does not carry dont_touch"
   }
+  # spares that a metal-only change has taken: name and master on each line
+  set taken {}
+  if {$taken_file ne ""} {
+    set input [open $taken_file]
+    foreach line [split [string trim [read $input]] \n] {
+      if {[llength $line] != 2} {
+        error "$taken_file: '$line' is not a spare and its master"
+      }
+      dict set taken {*}$line
+    }
+    close $input
+    if {![dict size $taken]} {
+      error "$taken_file names no spare"
+    }
+  }
   set block [read_layout $layout]
   set dbu [$block getDefUnits]
   set core [$block getCoreArea]
@@ -256,8 +272,33 @@ if {[catch {
     }
   }
 
+  # A taken spare has the change's connections, and at least one of its inputs is off its tie.
+  dict for {name master} $taken {
+    if {![dict exists $planned $name] || [dict get $planned $name] ne $master} {
+      fault "taken spare $name ($master) is no cell of the plan"
+      continue
+    }
+    if {![dict exists $found $name]} {
+      continue
+    }
+    set tie [dict get $group_of $name]_low
+    set used 0
+    foreach iterm [[dict get $found $name] getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getName] ni [list $tie [dict get $group_of $name]_high]} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      fault "taken spare $name has every input on its tie"
+    }
+  }
+
   # connections
   dict for {name inst} $found {
+    if {[dict exists $taken $name]} {
+      continue
+    }
     set group [dict get $group_of $name]
     set low ${group}_low
     set high ${group}_high
@@ -354,43 +395,59 @@ if {[catch {
     }
   }
 
-  # reach of every kind over the placement rows
-  set centres {}
-  dict for {name inst} $found {
-    set master [[$inst getMaster] getName]
-    if {$master eq [dict get $planned $name] && [$inst isPlaced]} {
-      set box [$inst getBBox]
-      dict lappend centres $master [list [$box xCenter] [$box yCenter]]
-    }
-  }
+  # Reach of every kind over the placement rows. The base layers' spares, taken ones too, must reach
+  # every row point; the reach that the free ones leave for the next change is reported.
   set limit [expr {$reach * $dbu}]
   set farthest {}
+  set remaining {}
   foreach {master count} $spare_group_cells {
     set kind [regsub {^sg13g2_} $master {}]
-    if {![dict exists $centres $master]} {
-      fault "no $master is placed"
-      lappend farthest "$kind none"
-      continue
-    }
-    set worst {-1 0 0}
-    foreach row [$block getRows] {
-      set box [$row getBBox]
-      set y [$box yCenter]
-      lassign [farthest_in_row [$box xMin] [$box xMax] $y [dict get $centres $master]] distance x
-      if {$distance > [lindex $worst 0]} {
-        set worst [list $distance $x $y]
+    foreach scope {all free} {
+      set centres {}
+      dict for {name inst} $found {
+        if {[[$inst getMaster] getName] eq $master && [dict get $planned $name] eq $master && [$inst isPlaced] &&
+            ($scope eq "all" || ![dict exists $taken $name])} {
+          set box [$inst getBBox]
+          lappend centres [list [$box xCenter] [$box yCenter]]
+        }
       }
-    }
-    lassign $worst distance x y
-    lappend farthest [format "%s %.1f" $kind [expr {$distance / double($dbu)}]]
-    if {$distance > $limit} {
-      fault [format "the row point (%.1f, %.1f) is %.1f um from the nearest %s, over %.1f" \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$distance / double($dbu)}] $master $reach]
+      if {![llength $centres]} {
+        if {$scope eq "all"} {
+          fault "no $master is placed"
+          lappend farthest "$kind none"
+        } else {
+          lappend remaining "$kind none"
+        }
+        continue
+      }
+      set worst {-1 0 0}
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [$box yCenter]
+        lassign [farthest_in_row [$box xMin] [$box xMax] $y $centres] distance x
+        if {$distance > [lindex $worst 0]} {
+          set worst [list $distance $x $y]
+        }
+      }
+      lassign $worst distance x y
+      if {$scope eq "free"} {
+        lappend remaining [format "%s %.1f" $kind [expr {$distance / double($dbu)}]]
+        continue
+      }
+      lappend farthest [format "%s %.1f" $kind [expr {$distance / double($dbu)}]]
+      if {$distance > $limit} {
+        fault [format "the row point (%.1f, %.1f) is %.1f um from the nearest %s, over %.1f" \
+          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$distance / double($dbu)}] $master $reach]
+      }
     }
   }
 
   puts [format "check_spares: %s, %d groups, %d of %d cells, farthest row point from each kind (um, limit %.1f): %s" \
     $layout [expr {$columns * $rows}] [dict size $found] [dict size $planned] $reach [join $farthest {, }]]
+  if {[dict size $taken]} {
+    puts [format "check_spares: %d spares taken by a change, reach that the free ones leave (um): %s" \
+      [dict size $taken] [join $remaining {, }]]
+  }
 } message]} {
   puts "check_spares: cannot run: $message"
   exit 2

@@ -177,7 +177,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the nets that the ECO plan connects anew, from the specification's metal revision 2 section
+# the nets that the ECO plan connects anew (the ECO stage prints them), and no other
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 29
