@@ -528,6 +528,90 @@ Power grid
 
 Metal1 carries the cell rails. Horizontal Metal5 straps cross the SRAMs' upright Metal4 supply pins, and vertical TopMetal1 straps are the block's supply pins. TopMetal2 belongs to the chip and is not used. Static IR drop is at most 3% per rail, which is 36 mV at the typical corner's 1.2 V. It is analyzed with feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps, at the pitch that the integration notes give.
 
+Metal revision 2
+----------------
+
+Release 1.3 is metal revision 2 of the base layers of release 1.2. It adds STATUS bit 4 (late, sticky, write 1 to clear) and raises the BUILD version to 2, as the interface document states, and changes nothing else. The base layers of release 1.2 are taken as taped out, so the frozen RTL, flow, constraints, testbench and cases stay as they are and ``make`` still builds the release 1.2 database. The change is a patch to a copy of the sources (``eco/late_status``) and an ECO stage on the routed database of release 1.2 that takes spare cells and rewires them in the metal layers alone.
+
+Logic of the change
+~~~~~~~~~~~~~~~~~~~
+
+The RTL patch changes the front end alone:
+
+.. code-block:: systemverilog
+
+   assign late_clear = control_write & (address == REG_STATUS) & write_data[4];
+   late_seen  <= late_event | (late_seen & ~late_clear);   // 0 in reset (rst_n)
+   assign status = {late_seen, queue_empty & ~queue_write_valid, axis_y_ready, axis_x_ready, hold_seen};
+   REG_STATUS: read_value = {27'd0, status};
+   localparam logic [31:0] BUILD_ID = {16'h4753, 8'h02, 8'(LANES)};
+
+``late_event`` is the release unit's register that LATE_COUNT counts, so the bit is set at exactly the edges at which the counter counts, also when it stands at 0xFFFF, and a late shot in the cycle of a clearing write wins as it does for bit 0. Each bit of ``rd_data`` is loaded as ``read_request ? read_value : rd_data``. Release 1.2 read bit 4 of STATUS as 0 and BUILD version 1 (bit 8 at 1, bit 9 at 0), so the gates of the change act on the load terms of three bits alone:
+
+=============  ==============================================================================
+Bit            Next value of the ``rd_data`` flop
+=============  ==============================================================================
+rd_data[4]     old next value OR (read_request AND STATUS decode AND late_seen)
+rd_data[8]     0 when read_request AND BUILD decode, else the old next value
+rd_data[9]     1 when read_request AND BUILD decode, else the old next value
+=============  ==============================================================================
+
+At the gates, the late bit is a spare sg13g2_sdfrbpq_1 whose next value is NOT(a21oi(late_seen, clear_n, late_event)), with clear_n = nand3(control write, STATUS decode, data bit 4). The read-back takes and2(STATUS decode, late_seen) to the west, where and2 with ``read_request`` and sg13g2_or2_1 give rd_data[4], and and2(``read_request``, BUILD decode) selects the group's tie low for bit 8 and its tie high for bit 9 through two sg13g2_mux2_1.
+
+Nets found by query
+~~~~~~~~~~~~~~~~~~~
+
+The ECO stage (``eco/late_status/eco.tcl``) names no net or gate of the synthesized netlist. It finds each one from registers, whose names synthesis keeps:
+
+=====================  ====================================================================================================
+Signal                 How the stage finds it
+=====================  ====================================================================================================
+address bits           the sources (past buffers and inverters) of the D pins of ``u_front_end.queue_write_record[87:80]``
+STATUS, BUILD decode   every net in the address bits' fan-out is evaluated for all 256 addresses at once, and the net that is 1 at 0x20 (0x27) alone is the decode
+control write strobe   the third input of the gate in ``hold_seen``'s next-state logic that reads the STATUS decode and data bit 0 (bit 0's clear gate)
+data bit 4             the source of the D pin of ``u_front_end.queue_write_record[4]``, and the copy in its buffer tree nearest the late bit
+read request           the inverted hold term of ``rd_data[4]``'s load multiplexer (the input of sg13g2_a21o_1 beside its own Q)
+late event             the Q net of ``u_datapath.u_release.late_event``
+core reset             the copy of ``hold_seen``'s reset in the core reset tree nearest the late bit that has a load to spare
+=====================  ====================================================================================================
+
+A tap is taken only where its net stays within the library's fanout limit of 8 with the new loads. The stage stops with an error where a query finds nothing or more than it expects.
+
+Spares taken
+~~~~~~~~~~~~
+
+The late bit stands in the group nearest to bit 0's clear gate, its twin (``spare_c02r2``), and the read-back terms in the group nearest to ``rd_data[4]`` (``spare_c00r1``), beside the port registers of the read port. A new wire longer than the spare reach of 300 um (see Spare cells) starts at the sg13g2_buf_4 of the group nearest to its source. The buffer of ``spare_c03r1``, which is nearest to the late event's register, is not taken: its input pin was reached only by moving the wire of a neighbouring net (trial e1), so the late event takes the buffer of ``spare_c04r1``.
+
+==========================  ================  =====================  ======================================================
+Spare                       Cell              Place (um)             Use
+==========================  ================  =====================  ======================================================
+spare_c02r2_sdfrbpq_1_0     sg13g2_sdfrbpq_1  670.3, 667.2           ``late_seen``, reset from the core reset tree
+spare_c02r2_nand3_1_0       sg13g2_nand3_1    670.3, 663.4           clear_n
+spare_c02r2_a21oi_1_0       sg13g2_a21oi_1    670.3, 678.5           inverted next value
+spare_c02r2_inv_1_0         sg13g2_inv_1      677.5, 671.0           next value
+spare_c02r2_and2_1_0        sg13g2_and2_1     679.4, 671.0           STATUS decode AND late_seen
+spare_c02r2_buf_4_0         sg13g2_buf_4      667.2, 678.5           that term to the west, 815 um
+spare_c04r1_buf_4_0         sg13g2_buf_4      1195.7, 413.9          late event to the late bit, 646 um
+spare_c03r3_buf_4_0         sg13g2_buf_4      931.2, 943.1           BUILD decode to the west, 1180 um
+spare_c00r1_and2_1_0        sg13g2_and2_1     145.2, 413.9           read request AND the late term
+spare_c00r1_and2_1_1        sg13g2_and2_1     138.0, 413.9           read request AND BUILD decode
+spare_c00r1_or2_1_0         sg13g2_or2_1      133.2, 402.6           rd_data[4]
+spare_c00r1_mux2_1_0        sg13g2_mux2_1     139.2, 402.6           rd_data[8]
+spare_c00r1_mux2_1_1        sg13g2_mux2_1     139.2, 410.1           rd_data[9]
+==========================  ================  =====================  ======================================================
+
+The places are the spares' lower-left corners and the lengths are from source to sink (x plus y). Thirteen spares in four groups are taken. The flop already stands on a leaf of the ``clk`` tree and in its scan chain (chain 1), so the change adds no clock or scan wire, and its Q keeps its scan load.
+
+Routing
+~~~~~~~
+
+The stage clears dont_touch on the taken spares and their tie nets for the edit, connects the pins, destroys the wires of the 29 nets whose pins changed (12 new nets, the 11 function nets whose loads change, and the 6 tie nets of the four groups whose loads change), and routes them again globally and in detail in the incremental mode of the router. Every other net keeps its wires, which the stage checks before it writes the database, and the sign-off's frozen check (base_layers, clock_tree, pins, pin_order, outline) compares the layout with release 1.2's routed DEF. The change's configuration bounds the nets routed again by the plan's 29.
+
+Proofs of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized as release 1.2's was, and the change's configuration proves the ECO netlist against that netlist (equiv) and against the patched RTL (rtl). The project's own proof of a layout netlist keeps the taken spares, gives the taken flop the name of the register that it holds (``u_front_end.late_seen``) and ties the spare ties that they read to their constants. The spare check is given the list of taken spares, checks the rest as before, and reports the reach that the free spares leave for each kind.
+
 Sign-off figures
 ----------------
 
