@@ -63,9 +63,12 @@ $(LAYOUT_DIR)/$(TOP).def: $(LAYOUT_DIR)/7_global.odb flow/route.tcl flow/clock_t
 # The ECO stage leaves the routed design as it is where nothing misses; the GDS follows it.
 eco: $(LAYOUT_DIR)/9_eco.odb
 
+# The stage writes the final DEF after its own database, so the database is dated after it to keep make
+# from running the stage again.
 $(LAYOUT_DIR)/9_eco.odb: $(LAYOUT_DIR)/$(TOP).def flow/eco.tcl flow/clock_tree.tcl
 	$(call layout_stage,flow/eco.tcl,9_eco,$(ROUTE_THREADS))
 	grep -E '^eco' $(LAYOUT_DIR)/9_eco.log
+	touch $@
 
 gds: $(LAYOUT_DIR)/$(TOP).gds
 
@@ -141,14 +144,15 @@ routed-picture: $(LAYOUT_DIR)/9_eco.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(TOP) PICTURE=$(LAYOUT_DIR)/$(TOP)_routed.png $(LAYOUT_ENV) \
 		$(PICTURE_TOOL) -no_splash -exit flow/picture.tcl
 
-# hand-off views of the final layout, each corner and mode in a session of its own
+# Hand-off views of the release's layout, metal revision 2 on the base layers of release 1.2, each corner
+# and mode in a session of its own.
 VIEWS_DIR ?= build/views
-VIEW_LAYOUT ?= $(ROUTED)
+VIEW_LAYOUT ?= $(ECO_LAYOUT_DIR)/$(TOP).odb
 VIEW_DEF = $(basename $(VIEW_LAYOUT)).def
 VIEW_GDS = $(basename $(VIEW_LAYOUT)).gds
 VIEW_MODES := func shift
 VIEW_CORNERS := slow fast
-SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+SIGNOFF_REPORT ?= build/signoff/$(TOP)_late_status/report.json
 VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_DEF=$(VIEW_DEF) $(LAYOUT_ENV)
 VIEW_RUN = $(VIEW_ENV) $(LAYOUT_TOOL) -no_splash -exit -threads $(LAYOUT_THREADS)
 
