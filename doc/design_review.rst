@@ -131,3 +131,26 @@ L8    The lowest row of groups stands in the grid channel, which    minor     Th
 L9    The settle unit stands in the east part of the lanes'         minor     The specification's text and diagram follow the layout.       r16 (unit places)       done
       column, not east of it as the diagram showed.
 ====  ============================================================  ========  ============================================================  ======================  ========
+
+Metal revision 2 review
+-----------------------
+
+The plan of metal revision 2 (specification, Metal revision 2) was reviewed before the change's layout was run for release, by one reviewer with no part in it, given the requirements, the change request, the specification, the interface, the RTL patch and the ECO plan with its trial layout e2 to measure on. The reviewer worked the new paths at the slow corner with their wire lengths, hold at the fast corner in both modes, the new flop's reset recovery and removal, the flop in its scan chain, the equivalence of the gates with the patched RTL case by case, collisions C7 and C14, the reach and fanout of the taps, and the frozen base layers. On e2 these held: the late event to the late bit +6.115 ns and the late term to ``rd_data[4]`` +2.742 ns at the slow corner, the BUILD decode to ``rd_data[8]`` +2.293 ns over 1,342 um of routed wire, hold at the fast corner +0.170 ns or more on every new path, recovery +4.018 ns and removal +1.195 ns, the flop at position 851 of chain 1 with the chain lengths unchanged, both equivalence proofs, the largest fanout 8, and 29 nets changed with every cell and fill cell in place. Three findings were shown.
+
+====  ============================================================  ========  ============================================================  ======================  ========
+#     Failing case                                                  Severity  Fix                                                           Covered by              Status
+====  ============================================================  ========  ============================================================  ======================  ========
+E1    The change takes every or2_1, mux2_1 and and2_1 of the group  minor     The specification states the reach that the free spares       spare check on the      stated
+      beside the read port, so the free spares of those kinds lie             leave and how a later read-back leg is built; the spare       change's layout
+      375 to 395 um from the farthest row point and 330 to 370 um             check reports it for each kind on every run. The base         (r21)
+      from the read port's registers, beyond the reach of 300 um,             layers cannot gain spares in a metal revision.
+      and the plan did not say so.
+E2    A long wire took the buffer of the group nearest its source   minor     A buffer is taken within 300 um of the source, the one that   ECO stage's plan lines  fixed
+      in any direction: the BUILD decode's buffer stood north-east            adds the least length on the way, and the stage checks the    (trial e4, r21)
+      of its source with the sink to the south-west, so its leg               buffer's own leg against 1,400 um. The BUILD decode now
+      was 1,342 um routed against 1,180 planned, and the decode's             takes the buffer of spare_c03r2 (leg 1,074 um).
+      own buf_1 drove 640 um at a slew of 0.72 ns at the slow
+      corner. The reach was checked on the wrong length.
+E3    The specification's table of spares taken gave centres and    minor     The text says centres.                                        specification           done
+      called them lower-left corners.
+====  ============================================================  ========  ============================================================  ======================  ========

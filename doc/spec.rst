@@ -580,7 +580,7 @@ A tap is taken only where its net stays within the library's fanout limit of 8 w
 Spares taken
 ~~~~~~~~~~~~
 
-The late bit stands in the group nearest to bit 0's clear gate, its twin (``spare_c02r2``), and the read-back terms in the group nearest to ``rd_data[4]`` (``spare_c00r1``), beside the port registers of the read port. A new wire longer than the spare reach of 300 um (see Spare cells) starts at the sg13g2_buf_4 of the group nearest to its source. The buffer of ``spare_c03r1``, which is nearest to the late event's register, is not taken: its input pin was reached only by moving the wire of a neighbouring net (trial e1), so the late event takes the buffer of ``spare_c04r1``.
+The late bit stands in the group nearest to bit 0's clear gate, its twin (``spare_c02r2``), and the read-back terms in the group nearest to ``rd_data[4]`` (``spare_c00r1``), beside the port registers of the read port. A new wire longer than the spare reach of 300 um (see Spare cells) starts at an sg13g2_buf_4 within that reach of its source, the one that adds the least length on the way to the sink, and the buffer must reach the sink within 1,400 um. An sg13g2_buf_4 driving 1,400 um of wire (about 280 fF) gives an edge of about 0.6 ns at the slow corner, against the library's limit of 2.5 ns. Two buffers are not taken, because the router reached their input pins only by moving the wires of neighbouring nets: that of ``spare_c03r1`` (trial e1) and that of ``spare_c01r2`` (trial e3). The late event therefore takes the buffer of ``spare_c04r1``, east of its register.
 
 ==========================  ================  =====================  ======================================================
 Spare                       Cell              Place (um)             Use
@@ -590,9 +590,9 @@ spare_c02r2_nand3_1_0       sg13g2_nand3_1    670.3, 663.4           clear_n
 spare_c02r2_a21oi_1_0       sg13g2_a21oi_1    670.3, 678.5           inverted next value
 spare_c02r2_inv_1_0         sg13g2_inv_1      677.5, 671.0           next value
 spare_c02r2_and2_1_0        sg13g2_and2_1     679.4, 671.0           STATUS decode AND late_seen
-spare_c02r2_buf_4_0         sg13g2_buf_4      667.2, 678.5           that term to the west, 815 um
-spare_c04r1_buf_4_0         sg13g2_buf_4      1195.7, 413.9          late event to the late bit, 646 um
-spare_c03r3_buf_4_0         sg13g2_buf_4      931.2, 943.1           BUILD decode to the west, 1180 um
+spare_c02r2_buf_4_0         sg13g2_buf_4      667.2, 678.5           that term to the west, 810 um
+spare_c04r1_buf_4_0         sg13g2_buf_4      1195.7, 413.9          late event to the late bit, 779 um
+spare_c03r2_buf_4_0         sg13g2_buf_4      931.2, 678.5           BUILD decode to the west, 1,074 um
 spare_c00r1_and2_1_0        sg13g2_and2_1     145.2, 413.9           read request AND the late term
 spare_c00r1_and2_1_1        sg13g2_and2_1     138.0, 413.9           read request AND BUILD decode
 spare_c00r1_or2_1_0         sg13g2_or2_1      133.2, 402.6           rd_data[4]
@@ -600,7 +600,7 @@ spare_c00r1_mux2_1_0        sg13g2_mux2_1     139.2, 402.6           rd_data[8]
 spare_c00r1_mux2_1_1        sg13g2_mux2_1     139.2, 410.1           rd_data[9]
 ==========================  ================  =====================  ======================================================
 
-The places are the spares' lower-left corners and the lengths are from source to sink (x plus y). Thirteen spares in four groups are taken. The flop already stands on a leaf of the ``clk`` tree and in its scan chain (chain 1), so the change adds no clock or scan wire, and its Q keeps its scan load.
+The places are the spares' centres, and a buffer's length runs from it to the sink (x plus y). Thirteen spares in four groups are taken. The change uses both and2_1 and both mux2_1 and the or2_1 of ``spare_c00r1``, so the free spares of those kinds nearest to the read port's registers stand 330 to 370 um from them, beyond the reach of 300 um. The spare check reports the reach that the free spares leave for each kind. A later read-back leg at the front end therefore takes its gates from ``spare_c00r0`` or ``spare_c00r2`` with a buffer, or an sg13g2_nand2_1 and nor2_1 form of the same term from ``spare_c00r1``. The flop already stands on a leaf of the ``clk`` tree and in its scan chain (chain 1), so the change adds no clock or scan wire, and its Q keeps its scan load.
 
 Routing
 ~~~~~~~

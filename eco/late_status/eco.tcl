@@ -18,9 +18,9 @@ set spare_buffer sg13g2_buf_4
 set buffer_reach 1400.0
 set fanout_limit 8
 
-# The input pin of this buffer is reached only by moving the Metal2 stub of a neighbouring net (_007269_),
-# so the change would reroute a net outside its plan (trial e1).
-set blocked_spares {spare_c03r1_buf_4_0}
+# The router reached the input pins of these buffers only by moving the wires of neighbouring nets
+# (_007269_ in trial e1, _005900_ and _036516_ in trial e3), which would reroute nets outside the plan.
+set blocked_spares {spare_c03r1_buf_4_0 spare_c01r2_buf_4_0}
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -346,17 +346,6 @@ proc take {group kind} {
   }
   error "no free $kind in $group"
 }
-proc group_with_free {point kind} {
-  set ranked [lsort -real -index 1 [lmap {group place} $::groups {list $group [distance $place $point]}]]
-  foreach entry $ranked {
-    set group [lindex $entry 0]
-    if {![catch {take $group $kind} inst]} {
-      return $inst
-    }
-  }
-  error "no free $kind"
-}
-
 # The late bit stands beside bit 0's clear gate, its twin. The read-back terms stand beside rd_data[4].
 set home [nearest_group [center_of $clear_gate]]
 set west [nearest_group [center_of [dict get $read_flops 4]]]
@@ -388,20 +377,38 @@ if {[fanout_of $status_decode] + 2 > $fanout_limit || [fanout_of $late_event] + 
   error "the STATUS decode or the late event has no room for more loads"
 }
 
-# A wire longer than a drive-1 spare's reach starts at a spare buffer from the group nearest its source.
+# A wire longer than a drive-1 spare's reach starts at a spare buffer within that reach of its source,
+# the one that adds the least length on the way to the sink. The buffer must reach the sink.
 set connections {}
 proc long_wire {source from sink label} {
   set length [distance $from $sink]
   if {$length <= $::spare_reach} {
-    lappend ::connections [list $label [$source getName] $length none]
+    lappend ::connections [list $label [$source getName] $length none $length]
     return $source
   }
-  if {$length > $::buffer_reach} {
-    error "$label: [format %.0f $length] um is beyond one spare buffer's reach"
+  set kind [regsub {^sg13g2_} $::spare_buffer {}]
+  set ranked {}
+  dict for {group place} $::groups {
+    if {[distance $place $from] <= $::spare_reach} {
+      lappend ranked [list $group [expr {[distance $place $from] + [distance $place $sink]}]]
+    }
   }
-  set buffer [group_with_free $from [regsub {^sg13g2_} $::spare_buffer {}]]
+  set buffer ""
+  foreach entry [lsort -real -index 1 $ranked] {
+    if {![catch {take [lindex $entry 0] $kind} buffer]} {
+      break
+    }
+    set buffer ""
+  }
+  if {$buffer eq ""} {
+    error "$label: no free $::spare_buffer within [format %.0f $::spare_reach] um of the source"
+  }
+  set leg [distance [center_of $buffer] $sink]
+  if {$leg > $::buffer_reach} {
+    error "$label: [format %.0f $leg] um from [$buffer getName] is beyond a spare buffer's reach"
+  }
   set net [odb::dbNet_create $::block eco_${label}_buffered]
-  lappend ::connections [list $label [$source getName] $length [$buffer getName]]
+  lappend ::connections [list $label [$source getName] $length [$buffer getName] $leg]
   dict set ::wiring $buffer [list A $source X $net]
   return $net
 }
@@ -443,8 +450,9 @@ puts "eco plan: late event [$late_event getName], STATUS decode [$status_decode 
   [$strobe_tap getName], data bit 4 [$data_4_tap getName], read request [$request_tap getName],\
   BUILD decode [$build_decode getName], core reset [$reset_tap getName]"
 foreach connection $connections {
-  lassign $connection label source length buffer
-  puts [format "eco plan: wire %s from %s, %.0f um, buffer %s" $label $source $length $buffer]
+  lassign $connection label source length buffer leg
+  puts [format "eco plan: wire %s from %s, %.0f um source to sink, buffer %s, %.0f um buffer to sink" \
+    $label $source $length $buffer $leg]
 }
 set touched [dict create]
 dict for {inst pins} $wiring {
