@@ -371,14 +371,47 @@ A metal-only change takes a spare in these steps, on the routed database of the 
 1. Clear dont_touch on the spare and on its group's tie net, since the database refuses to rewire a pin under dont_touch. The cell keeps its place, orientation and FIRM status.
 2. Disconnect the spare's inputs from the tie net and connect them, and its output, to the nets of the change. Cutting a pin from the tie net removes only wire, so the tie cell and the other spares stay as they are.
 3. For the spare flop, move D from the tie to its new logic and Q to its loads. It is already clocked, balanced in the tree and in a scan chain. A flop that needs a reset value takes RESET_B from the nearest buffer of the core reset tree that has fewer than eight loads, or through the group's sg13g2_buf_4. A new register bit that software reads also needs a leg in the read multiplexer at the front end, and a register of the shot path needs a copy in each of the three lanes, which takes the flops of four groups.
-4. Destroy the wires of every net whose pins changed, route them again incrementally (global route, then detailed route), and write the new GDS. The sign-off's frozen check with ``base_layers`` then shows that cells and fill are unchanged.
+4. Route the nets whose pins changed again incrementally (global route, then detailed route), and write the new GDS. The sign-off's frozen check with ``base_layers`` then shows that cells and fill are unchanged. Metal revision 2 left the old wires of those nets to the router, because destroying them first let the router move a neighbouring net's wire, and compared every other net's routing with the base DEF.
 
-scripts/spare_trial.tcl carries out steps 1, 2 and 4 for one spare nand2 on the routed layout, with its output left open. On the release layout it routed the three touched nets with no violation, and the sign-off's frozen check found the base layers unchanged (runs/r16-floorplan.rst). The project's spare check fails on a layout with a spare in use, so the check of a changed layout must be told which spares the change took.
+scripts/spare_trial.tcl carries out steps 1, 2 and 4 for one spare nand2 on the routed layout, with its output left open. On the release layout it routed the three touched nets with no violation, and the sign-off's frozen check found the base layers unchanged (runs/r16-floorplan.rst). Metal revision 2 took all four steps with a spare flop and 12 spare gates (see Metal revision 2). The project's spare check fails on a layout with a spare in use unless it is given the list of spares that the change took (``SPARES_TAKEN``), which the ECO stage writes beside its layout.
+
+Metal revision 2
+----------------
+
+Release 1.3 is metal revision 2 of the base layers of release 1.2: the same cells in the same places, with new wiring on Metal1 to Metal5 and their vias. A chip that holds the base layers of release 1.2 takes the metal masks of release 1.3 and nothing else.
+
+For the chip's software, two registers change and nothing else of the function (interface document, Changes from release 1.2):
+
+========  ==============================================================================================
+Register  Release 1.3
+========  ==============================================================================================
+STATUS    bit 4 (late) is sticky and set whenever LATE_COUNT counts a late shot, also at 0xFFFF; a control
+          write to STATUS with data bit 4 at 1 clears it, bit 0 with data bit 0, each on its own; the set
+          wins over a clear in the same cycle (C14); ``rst_n`` clears it. STATUS reads 5 bits.
+BUILD     0x4753_02nn (version 2); releases 1.0 to 1.2 read 0x4753_01nn
+========  ==============================================================================================
+
+Firmware that polls STATUS once per stripe can so learn of a late shot without reading LATE_COUNT, and tells the two metal revisions apart by BUILD bits 15:8.
+
+For test, the new register is the spare flop ``spare_c02r2_sdfrbpq_1_0``, which stood in chain 1 (at position 851 from ``scan_in[1]``) since release 1.2, so the chains, their lengths and the pattern sequence are unchanged. Its reset now comes from the core reset tree behind the core bypass multiplexer, so in test mode ``rst_n`` resets it with the rest of the core domain. Capture responses change at this flop, at ``rd_data[4]``, ``rd_data[8]`` and ``rd_data[9]`` and through the 12 other taken gates, so scan patterns are generated from the netlist of release 1.3 (none were generated for release 1.2).
+
+The change took 13 spares from four groups (specification, Metal revision 2):
+
+=============  ==========================================================================================
+Group          Cells taken
+=============  ==========================================================================================
+spare_c02r2    sdfrbpq_1_0 (the late bit), nand3_1_0, a21oi_1_0, inv_1_0, and2_1_0, buf_4_0
+spare_c00r1    and2_1_0, and2_1_1, or2_1_0, mux2_1_0, mux2_1_1 (the read-back of bits 4, 8 and 9)
+spare_c04r1    buf_4_0 (the late event)
+spare_c03r2    buf_4_0 (the BUILD decode)
+=============  ==========================================================================================
+
+The other 1,037 spares are as before, and the spare check of the release run checks them and reports the reach that they leave. Beside the read port's registers the nearest free or2_1, mux2_1 and and2_1 now stand 330 to 370 um away, so a later read-back leg at the front end takes a buffer or is built from the nand2_1 and nor2_1 left in ``spare_c00r1``. The buffers of ``spare_c03r1`` and ``spare_c01r2`` are free but their input pins could not be reached without moving neighbouring wires.
 
 Hand-off views
 --------------
 
-The views are written from the routed database by ``make views``, which ends by running every check of ``make check-views`` and fails if any of them failed. ``VIEW_LAYOUT`` names the database (by default the routed one in ``build/layout``), and the DEF and GDS beside it are used with it. ``VIEWS_DIR`` names the folder (by default ``build/views``). The views are built files and are not kept in the repository. The figures below are from ``make views`` in the release run r19, checked against the sign-off report of the same layout (the DEF's SHA-256 must match the one that the report records, or the timing check fails).
+The views are written from the routed database by ``make views``, which ends by running every check of ``make check-views`` and fails if any of them failed. ``VIEW_LAYOUT`` names the database (by default that of metal revision 2 in ``build/eco/late_status/layout``, the release's layout), and the DEF and GDS beside it are used with it. ``VIEWS_DIR`` names the folder (by default ``build/views``). The views are built files and are not kept in the repository. The figures below are from ``make views`` in the release run r19, checked against the sign-off report of the same layout (the DEF's SHA-256 must match the one that the report records, or the timing check fails).
 
 =================================  =====================================================================
 File                               Contents

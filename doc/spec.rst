@@ -605,7 +605,7 @@ The places are the spares' centres, and a buffer's length runs from it to the si
 Routing
 ~~~~~~~
 
-The stage clears dont_touch on the taken spares and their tie nets for the edit, connects the pins, destroys the wires of the 29 nets whose pins changed (12 new nets, the 11 function nets whose loads change, and the 6 tie nets of the four groups whose loads change), and routes them again globally and in detail in the incremental mode of the router. Every other net keeps its wires, which the stage checks before it writes the database, and the sign-off's frozen check (base_layers, clock_tree, pins, pin_order, outline) compares the layout with release 1.2's routed DEF. The change's configuration bounds the nets routed again by the plan's 29.
+The stage clears dont_touch on the taken spares and their tie nets for the edit and connects the pins. The 29 nets whose pins changed (12 new nets, the 11 function nets whose loads change, and the 6 tie nets of the four groups whose loads change) are then routed again globally and in detail in the incremental mode of the router. Their old wires are left for the router, which rips them up as it routes the nets again. Destroyed beforehand, they let the router move a jog of a neighbouring net (trial e4). Every other net keeps its wires: the stage compares each other net's routing in its DEF with the text of the base DEF and stops on any difference, and the sign-off's frozen check (base_layers, clock_tree, pins, pin_order, outline) compares the layout with release 1.2's routed DEF. The change's configuration bounds the nets routed again by the plan's 29.
 
 Proofs of the change
 ~~~~~~~~~~~~~~~~~~~~

@@ -19,7 +19,7 @@ set buffer_reach 1400.0
 set fanout_limit 8
 
 # The router reached the input pins of these buffers only by moving the wires of neighbouring nets
-# (_007269_ in trial e1, _005900_ and _036516_ in trial e3), which would reroute nets outside the plan.
+# (_007269_ in trials e1 and e6, _036516_ in trials e3 and e6), which would reroute nets outside the plan.
 set blocked_spares {spare_c03r1_buf_4_0 spare_c01r2_buf_4_0}
 
 proc driver_of {net} {
@@ -482,18 +482,6 @@ foreach inst $taken {
   dict set tie_nets ${group}_low 1
   dict set tie_nets ${group}_high 1
 }
-# Every other net keeps its wires: each is known by its length and the size of its wire.
-proc wire_signature {net} {
-  set wire [$net getWire]
-  return [expr {$wire eq "NULL" ? "none" : "[$wire getLength] [$wire count] [$wire length]"}]
-}
-set signatures [dict create]
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]]} {
-    dict set signatures [$net getName] [wire_signature $net]
-  }
-}
-
 global_route -start_incremental
 foreach inst $taken {
   $inst setDoNotTouch 0
@@ -516,33 +504,55 @@ foreach inst $taken {
 dict for {name _} $tie_nets {
   [$block findNet $name] setDoNotTouch 1
 }
-dict for {name _} $touched {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# The touched nets keep their old wires, which the router rips up as it routes them again. Destroyed
+# beforehand, they let the router move a neighbouring net's wire too (net16698 in trial e4).
 global_route -end_incremental
 detailed_route -output_drc $layout_dir/eco_drc.rpt -bottom_routing_layer Metal1 \
   -top_routing_layer $max_routing_layer -verbose 1
 check_antennas
 global_connect
 
-set moved {}
-dict for {name signature} $signatures {
-  if {[wire_signature [$block findNet $name]] ne $signature} {
-    lappend moved $name
-  }
-}
-if {[llength $moved]} {
-  error "the router moved [llength $moved] nets outside the plan: [join $moved {, }]"
-}
-puts "eco: no net outside the plan was routed again"
-
 save_stage 9_eco
 write_db $layout_dir/$design.odb
 write_def $layout_dir/$design.def
 write_verilog $layout_dir/$design.v
+
+# Every other net keeps its wires exactly: its routing in the DEF is the same text as in the base DEF.
+proc routed_nets {path} {
+  set file [open $path]
+  set nets [dict create]
+  set inside 0
+  set name ""
+  while {[gets $file line] >= 0} {
+    if {!$inside} {
+      set inside [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> start]} {
+      set name $start
+      dict set nets $name $line
+    } elseif {$name ne ""} {
+      dict append nets $name \n$line
+    }
+  }
+  close $file
+  return $nets
+}
+set before [routed_nets $base_dir/$design.def]
+set after [routed_nets $layout_dir/$design.def]
+set moved {}
+dict for {name routing} $after {
+  if {![dict exists $touched $name] && (![dict exists $before $name] || [dict get $before $name] ne $routing)} {
+    lappend moved $name
+  }
+}
+if {[llength $moved]} {
+  error "the router changed [llength $moved] nets outside the plan: [join [lrange $moved 0 19] {, }]"
+}
+puts "eco: no net outside the plan was routed again"
 set map [open $layout_dir/spares_taken.txt w]
 foreach inst $taken {
   puts $map "[$inst getName] [[$inst getMaster] getName]"
