@@ -8,6 +8,16 @@ set synthesized [file normalize $synthesized]
 set stages [file normalize $stages]
 set rtl_files [lmap file $rtl_files { file normalize $file }]
 
+# spares taken by a metal-only change and the registers that their flops hold, read after the proofs
+# have changed folder
+set spares_taken ""
+set spare_registers ""
+foreach {name variable} {EQUIVALENCE_SPARES_TAKEN spares_taken EQUIVALENCE_REGISTERS spare_registers} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set $variable [file normalize $::env($name)]
+    }
+}
+
 proc resolve {path} {
     set path [file normalize $path]
     while {[file exists $path] && [file type $path] eq "link"} {
@@ -215,8 +225,8 @@ if {[resolve $netlist] ne [resolve $synthesized]} {
     copy_without_scan_out $synthesized $netlist_proof/in/synthesized.v
     copy_without_scan_out $netlist $netlist_proof/in/netlist.v
     set taken {}
-    if {[info exists ::env(EQUIVALENCE_SPARES_TAKEN)] && $::env(EQUIVALENCE_SPARES_TAKEN) ne ""} {
-        set input [open $::env(EQUIVALENCE_SPARES_TAKEN)]
+    if {$spares_taken ne ""} {
+        set input [open $spares_taken]
         set taken [lmap line [split [string trim [read $input]] \n] {lindex $line 0}]
         close $input
     }
@@ -225,8 +235,8 @@ if {[resolve $netlist] ne [resolve $synthesized]} {
 
     # A spare flop that a change has taken gets the name of the register that it holds in the synthesized
     # netlist, since registers are paired by name.
-    if {[info exists ::env(EQUIVALENCE_REGISTERS)] && $::env(EQUIVALENCE_REGISTERS) ne ""} {
-        set input [open $::env(EQUIVALENCE_REGISTERS)]
+    if {$spare_registers ne ""} {
+        set input [open $spare_registers]
         set pairs [split [string trim [read $input]] \n]
         close $input
         set input [open $netlist_proof/in/synthesized.v]
