@@ -17,3 +17,21 @@ gedrite_sec,shot_rate_per_lane_mshot_s,10.0003
 gedrite_sec,synth_cells,52875
 gedrite_sec,timed_endpoints,39827
 gedrite_sec,wire_length_um,4.72408e+06
+gedrite_sec_late_status,bench_kalman_update_cycles,28
+gedrite_sec_late_status,bench_lanes,3
+gedrite_sec_late_status,bench_shot_latency_cycles,18
+gedrite_sec_late_status,bench_shot_rate_mshot_s,30.001
+gedrite_sec_late_status,cell_area_um2,1.15566e+06
+gedrite_sec_late_status,core_area_um2,3.49717e+06
+gedrite_sec_late_status,die_area_um2,3.56282e+06
+gedrite_sec_late_status,excepted_endpoints,184
+gedrite_sec_late_status,exceptions,12
+gedrite_sec_late_status,hold_slack_ns,0.099125
+gedrite_sec_late_status,max_delays_ns,8.333
+gedrite_sec_late_status,period_ns,8.333
+gedrite_sec_late_status,power_mw,44.2515
+gedrite_sec_late_status,setup_slack_ns,0.633817
+gedrite_sec_late_status,shot_rate_per_lane_mshot_s,10.0003
+gedrite_sec_late_status,synth_cells,52679
+gedrite_sec_late_status,timed_endpoints,39830
+gedrite_sec_late_status,wire_length_um,4.72825e+06
