@@ -114,11 +114,13 @@ L3    The flow in the checkout differed from the one that made l11  serious   Th
 L4    A four-bit fix needs four xor2_1 and four and2_1, which with  moderate  Each group holds two xor2_1 and two and2_1, so the two        spare check, r16, r17   passes
       one of each per group lay beyond the 300 um reach on 85% of             nearest groups hold a four-bit fix.
       the core.
-L5    A new configuration register bit needs a reset (RESET_B       moderate  The integration notes give the procedure for taking a spare,  spare trial, frozen     partly
-      comes off the tie), a read-back leg and, on the shot path, a            with the reset, the read-back leg, the lane copies and the    and routing checks
-      copy in each lane, and the database refuses to rewire a pin             clearing of dont_touch. A trial took one spare nand2 in       (r16-floorplan.rst)
-      under dont_touch. None of this was written down.                        metal alone on the release layout; a spare flop was not
-                                                                              tried.
+L5    A new configuration register bit needs a reset (RESET_B       moderate  The integration notes give the procedure for taking a spare,  metal revision 2:       passes
+      comes off the tie), a read-back leg and, on the shot path, a            with the reset, the read-back leg, the lane copies and the    frozen, equiv, rtl,
+      copy in each lane, and the database refuses to rewire a pin             clearing of dont_touch. Metal revision 2 (release 1.3) took   timing, scan shift,
+      under dont_touch. None of this was written down.                        a spare flop as a new status bit, its reset from the core     reset bypass, r20, r21
+                                                                              reset tree and a read-back leg, in metal alone, with timing,
+                                                                              equivalence and scan checked. A register of the shot path
+                                                                              with lane copies was not tried.
 L6    The specification said that the configuration lists the       moderate  The structure check passed on l11 with no entry, since it     structure, r16, r17     passes
       spares as constant outputs for the structure check, and it              judges the ports' outputs, and the specification says so.
       does not.

@@ -9,7 +9,7 @@ Placement in the chip
 Interfaces
 ~~~~~~~~~~
 
-All signal pins lie on the die edge. The positions below are pin centres in the layout of run r19. The pin placement of the flow has not changed since r5, and its inputs (the outline, the grid block's height and the column gap) are those of r5, so every pin stands where r5 placed it.
+All signal pins lie on the die edge. The positions below are pin centres in the layout of run r21 (release 1.3, whose pins the sign-off's frozen check found unchanged from release 1.2). The pin placement of the flow has not changed since r5, and its inputs (the outline, the grid block's height and the column gap) are those of r5, so every pin stands where r5 placed it.
 
 =====  ======  ====  ======================  ============  =========================================================
 Edge   Layer   Pins  Span (um)               Pitch (um)    Pins in order
@@ -87,17 +87,17 @@ The sign-off computes the power of the final netlist with its extracted parasiti
 =======================  ===============================  ========
 Figure                   Value                            Run
 =======================  ===============================  ========
-total power              44.25 mW                         r19
-corner and mode          typical (1.20 V, 25 C), func     r19
-supply current           36.9 mA at 1.20 V                r19
-sequential cells         17.53 mW                         r19
-clock tree and gates     9.07 mW                          r19
-combinational cells      10.39 mW                         r19
-SRAM macros              7.25 mW                          r19
-leakage                  0.017 mW                         r19
+total power              44.25 mW                         r21
+corner and mode          typical (1.20 V, 25 C), func     r21
+supply current           36.9 mA at 1.20 V                r21
+sequential cells         17.53 mW                         r21
+clock tree and gates     9.07 mW                          r21
+combinational cells      10.40 mW                         r21
+SRAM macros              7.25 mW                          r21
+leakage                  0.017 mW                         r21
 =======================  ===============================  ========
 
-Of the 9,271 flops of the function, 8,615 take their clock through one of the 136 clock gates, which open only in the cycles in which their registers load, and take 1.6 uW each on the workload. The 656 flops on a free clock take 5.3 uW each, and the 50 spare flops, on the free clock with their data tied, 5.2 uW each (0.26 mW). Release 1.0 dissipated 56.9 mW on the same workload (run r10), release 1.1 43.35 mW (run r15). The power breakdown by unit is in the run records (runs/r11-power.rst).
+In release 1.2 (run r19), of the 9,271 flops of the function, 8,615 take their clock through one of the 136 clock gates, which open only in the cycles in which their registers load, and take 1.6 uW each on the workload. The 656 flops on a free clock take 5.3 uW each, and the 50 spare flops, on the free clock with their data tied, 5.2 uW each (0.26 mW). In release 1.3 one spare flop holds STATUS bit 4, so 49 spare flops remain, and the change added 0.002 mW (44.252 against 44.250 mW in r21). Release 1.0 dissipated 56.9 mW on the same workload (run r10), release 1.1 43.35 mW (run r15), release 1.2 44.25 mW (run r19). The power breakdown by unit is in the run records (runs/r11-power.rst).
 
 The activity comes from a simulation without cell delays, so glitch power is not included. The workload power was not computed at the slow or fast corner, and the power in scan shift was not computed.
 
@@ -109,8 +109,8 @@ The static IR drop of the block is analyzed at the workload power above, with id
 =====  ==========  ===========  =====================  ========
 Net    Worst drop  Of supply    Place (um)             Run
 =====  ==========  ===========  =====================  ========
-VDD    0.575 mV    0.048%       (1518.5, 645.9)        r19
-VSS    0.596 mV    0.050%       (2100.7, 476.5)        r19
+VDD    0.575 mV    0.048%       (1518.5, 645.9)        r21
+VSS    0.596 mV    0.050%       (2100.7, 476.5)        r21
 =====  ==========  ===========  =====================  ========
 
 The limit of 3% per rail (36 mV at 1.2 V) holds for the block and the chip together, because their drops add. The drop of the chip from its supply pads down to the TopMetal2 straps over the block must therefore stay within 36 mV less the figure above. Along the straps alone, a 12.5 um strap (3.1 ohm over the die width at 14.5 mohm per square) that carries a thirteenth of the supply current adds about 1.4 mV at its middle when fed at both ends, and about 5.6 mV when fed at one end. These strap figures are hand estimates from the sheet resistance in the kit's technology LEF. An analysis of the block with the chip straps in place was not run.
@@ -135,8 +135,8 @@ The clock trees of the block start at the ``clk`` and ``sns_clk`` pins. Timing o
 Clock      Mean arrival at port registers    Largest offset from the mean      Run
            (slow / typical / fast)           (slow corner)
 =========  ================================  ================================  ========
-clk        1.831 / 1.167 / 0.794 ns          0.147 ns (258 port registers)     r19
-sns_clk    0.837 / 0.527 / 0.351 ns          0.017 ns (35 port registers)      r19
+clk        1.831 / 1.167 / 0.794 ns          0.147 ns (258 port registers)     r21
+sns_clk    0.837 / 0.527 / 0.351 ns          0.017 ns (35 port registers)      r21
 =========  ================================  ================================  ========
 
 Port timing
@@ -170,15 +170,15 @@ All flops are scan flops, and each chain stays within one clock. The chains are 
 =======  ========  =====================  ========
 Chain    Clock     Flops                  Run
 =======  ========  =====================  ========
-0 to 6   clk       1,124 each             r19
-7        clk       1,125                  r19
-8        sns_clk   328                    r19
-total    both      9,321                  r19
+0 to 6   clk       1,124 each             r21
+7        clk       1,125                  r21
+8        sns_clk   328                    r21
+total    both      9,321                  r21
 =======  ========  =====================  ========
 
-The lengths are those that the stitch stage reported for the layout of r19, with the 50 spare flops (49 on the ``clk`` chains, one on the ``sns_clk`` chain). The scan-shift simulation of that netlist in r19 shifted through all nine chains and lost no bit. A rebuilt layout reports its chain lengths in its stitch log.
+The lengths are those that the stitch stage reported for the base layout of r21, which release 1.3 keeps, with the 50 spare flops (49 on the ``clk`` chains, one on the ``sns_clk`` chain, one of them now STATUS bit 4). The scan-shift simulation of both netlists of r21 shifted through all nine chains and lost no bit. A rebuilt layout reports its chain lengths in its stitch log.
 
-Shift runs at 25 MHz (40 ns), with ``clk`` and ``sns_clk`` driven in phase from the tester's one source. The constraints leave 16 ns (40% of the period) outside the block on each ``scan_in`` and ``scan_out`` pin, counted like the port budgets. A load of the longest chain takes 1,125 cycles, or 45.0 us. In r19 the shift mode has +6.789 ns of setup slack at the slow corner and +0.099 ns of hold slack at the fast corner.
+Shift runs at 25 MHz (40 ns), with ``clk`` and ``sns_clk`` driven in phase from the tester's one source. The constraints leave 16 ns (40% of the period) outside the block on each ``scan_in`` and ``scan_out`` pin, counted like the port budgets. A load of the longest chain takes 1,125 cycles, or 45.0 us. In r21 the shift mode of release 1.3 has +6.789 ns of setup slack at the slow corner and +0.099 ns of hold slack at the fast corner.
 
 Pattern sequence
 ~~~~~~~~~~~~~~~~
@@ -411,7 +411,7 @@ The other 1,037 spares are as before, and the spare check of the release run che
 Hand-off views
 --------------
 
-The views are written from the routed database by ``make views``, which ends by running every check of ``make check-views`` and fails if any of them failed. ``VIEW_LAYOUT`` names the database (by default that of metal revision 2 in ``build/eco/late_status/layout``, the release's layout), and the DEF and GDS beside it are used with it. ``VIEWS_DIR`` names the folder (by default ``build/views``). The views are built files and are not kept in the repository. The figures below are from ``make views`` in the release run r19, checked against the sign-off report of the same layout (the DEF's SHA-256 must match the one that the report records, or the timing check fails).
+The views are written from the routed database by ``make views``, which ends by running every check of ``make check-views`` and fails if any of them failed. ``VIEW_LAYOUT`` names the database (by default that of metal revision 2 in ``build/eco/late_status/layout``, the release's layout), and the DEF and GDS beside it are used with it. ``VIEWS_DIR`` names the folder (by default ``build/views``). The views are built files and are not kept in the repository. The figures below are from ``make views`` in the release run r21, on the layout of release 1.3, checked against the sign-off report of the same layout (the DEF's SHA-256 must match the one that the report records, or the timing check fails).
 
 =================================  =====================================================================
 File                               Contents
@@ -437,7 +437,7 @@ Abstract
 The abstract is written by the layout tool from the routed database. Every layer that the block uses (Metal1 to Metal5 and TopMetal1) is blocked over the whole die, so the chip can cross the block on TopMetal2 alone. The VDD and VSS pins are the vertical TopMetal1 straps. A check script reads the abstract and the routed DEF as text and fails on any difference:
 
 ===============================  ===================================================================================
-Rule                             Result (r19 layout)
+Rule                             Result (r21 layout)
 ===============================  ===================================================================================
 pins at the DEF's places         302 signal pins on the DEF's layer, place and direction
 pins on their edges              ``pkt_*`` and ``rd_*`` west, ``dfl_*`` east, the rest south
@@ -455,38 +455,38 @@ Netlist and parasitics
 The netlist is written by the layout tool from the routed database. The parasitics are extracted by OpenROAD from the routed DEF with the technology LEF, its via resistances and the kit's pattern rules, as the sign-off extracts them. The layout stages' own database carries via resistances at a tenth of the LEF's from the platform's wire model, and an extraction from it gave 0.352 ns of worst setup slack at the slow corner on the layout of r5, where the sign-off read 0.416 ns. An extraction made in this way was compared line by line with the sign-off's typical SPEF of the same layout and differed only in the date.
 
 ========================  ========  =========================================================
-Check (r19 layout)        Views     Layout
+Check (r21 layout)        Views     Layout
 ========================  ========  =========================================================
 netlist instances         67,345    67,345 (DEF components less fill cells)
 netlist ports             302       302
-SPEF nets, each corner    66,929    66,929 routed signal nets
-wire capacitance, slow    790.8 pF  790.8 pF in the sign-off report
-wire capacitance, fast    621.3 pF  621.3 pF in the sign-off report
+SPEF nets, each corner    66,940    66,940 routed signal nets
+wire capacitance, slow    791.6 pF  791.6 pF in the sign-off report
+wire capacitance, fast    622.0 pF  622.0 pF in the sign-off report
 ========================  ========  =========================================================
 
 Constraints
 ~~~~~~~~~~~
 
-The project's constraints set the port budgets from the mean clock arrival at the port registers through a helper of the sign-off command, which an integrator does not have. The hand-off constraints are written instead, one file for each mode and corner, in a session that reads the project's constraints on the routed database with the corner's SPEF. For each clock the helper names the register whose arrival is nearest the mean (the arrivals of that register in r19 are below), and each port delay is written as a number, the budget plus that register's arrival (late for ``-max``, early for ``-min``), added at inputs and subtracted at outputs, which is how the sign-off's timer applies a reference pin. The files use only SDC commands and name no inner pin.
+The project's constraints set the port budgets from the mean clock arrival at the port registers through a helper of the sign-off command, which an integrator does not have. The hand-off constraints are written instead, one file for each mode and corner, in a session that reads the project's constraints on the routed database with the corner's SPEF. For each clock the helper names the register whose arrival is nearest the mean (the arrivals of that register in r21 are below), and each port delay is written as a number, the budget plus that register's arrival (late for ``-max``, early for ``-min``), added at inputs and subtracted at outputs, which is how the sign-off's timer applies a reference pin. The files use only SDC commands and name no inner pin.
 
 =======  =======  ==========  =========
 Corner   Clock    Early (ns)  Late (ns)
 =======  =======  ==========  =========
-slow     clk      1.7215      1.9381
+slow     clk      1.7158      1.9442
 slow     sns_clk  0.7793      0.8947
-fast     clk      0.7413      0.8461
+fast     clk      0.7395      0.8480
 fast     sns_clk  0.3264      0.3741
 =======  =======  ==========  =========
 
 Each file was read by OpenSTA with the netlist, the corner's SPEF and the kit's Liberty of the cells and SRAM macros, the same Liberty as the sign-off, and gave no warning or error. The check fails when the worst setup slack at the slow corner or the worst hold slack at the fast corner lies more than 2% from the sign-off's figure, which is stricter than the record tolerance of 2% of the period.
 
 =======  ======  =====  =================  ==============  ==========
-Mode     Corner  Check  Sign-off r19 (ns)  Views (ns)      Difference
+Mode     Corner  Check  Sign-off r21 (ns)  Views (ns)      Difference
 =======  ======  =====  =================  ==============  ==========
-func     slow    setup  +0.6344            +0.6344         0.0%
-func     fast    hold   +0.0988            +0.0988         0.0%
+func     slow    setup  +0.6338            +0.6338         0.0%
+func     fast    hold   +0.0991            +0.0991         0.0%
 shift    slow    setup  +6.7893            +6.7893         0.0%
-shift    fast    hold   +0.0988            +0.0988         0.0%
+shift    fast    hold   +0.0991            +0.0991         0.0%
 =======  ======  =====  =================  ==============  ==========
 
 The check was also run once on constraints with one extra line naming a port that does not exist, and failed on the timer's warning for that line. The hand-off constraints keep no comments, so the reasons for the exceptions stand only in the project's own constraints. They were read by OpenSTA alone.
@@ -494,7 +494,7 @@ The check was also run once on constraints with one extra line naming a port tha
 Timing models
 ~~~~~~~~~~~~~
 
-Each corner's model is written by the layout tool in a session that holds only that corner's libraries, from the functional constraints of that corner without driving cells, so that neither the other corner nor a driver enters the arcs. Port arcs refer to ``clk`` and ``sns_clk``. The model's minimum period of ``clk`` is 7.699 ns at the slow corner and 3.280 ns at the fast corner, against 8.333 ns (r19). The model writer leaves out path exceptions with ``-through`` or ``-to``, so the bounded clock-domain crossings are timed tighter in the model than in the block.
+Each corner's model is written by the layout tool in a session that holds only that corner's libraries, from the functional constraints of that corner without driving cells, so that neither the other corner nor a driver enters the arcs. Port arcs refer to ``clk`` and ``sns_clk``. The model's minimum period of ``clk`` is 7.700 ns at the slow corner and 3.280 ns at the fast corner, against 8.333 ns (r21). The model writer leaves out path exceptions with ``-through`` or ``-to``, so the bounded clock-domain crossings are timed tighter in the model than in the block.
 
 The arcs were compared in OpenSTA on a top that holds one instance of the model, against the flat netlist with its SPEF at the same corner and the same constraints that the sign-off timing uses, with clock uncertainty and port delays set to zero. Setup is the period less the slack from the input, and clock to output is the arrival at the output. A model arc fails when it differs from the flat figure by more than 20 ps or 5%.
 
@@ -505,12 +505,12 @@ Arc                         Corner  Model (ns)  Flat (ns)   Difference
 ``dfl_word[0]`` late        slow    2.7601      2.7570      +3.1 ps
 ``dfl_word[0]`` early       slow    2.4264      2.4266      -0.2 ps
 ``sns_data[31]`` setup      slow    -0.1304     -0.1238     -6.6 ps
-``pkt_data[0]`` setup       fast    -0.3743     -0.3739     -0.4 ps
+``pkt_data[0]`` setup       fast    -0.3744     -0.3739     -0.5 ps
 ``dfl_word[0]`` late        fast    1.2029      1.2013      +1.6 ps
 ``dfl_word[0]`` early       fast    1.0496      1.0494      +0.2 ps
 ``sns_data[31]`` setup      fast    -0.0677     -0.0634     -4.3 ps
 ==========================  ======  ==========  ==========  ==========
 
-The model's input setups are up to 7 ps short of the flat figure and its clock-to-output times up to 3 ps long (r19). In r15 the clock-to-output times were up to 17 ps long; the deflection word's register now stands beside its pins, so its output wire is short. The check also covers ``pkt_valid``, ``pkt_data[95]``, ``dfl_valid``, ``dfl_word[109]`` and ``sns_valid``, all within the tolerance. In an earlier trial the derates were taken off in the model session and the clock-to-output arcs then failed by 150 to 190 ps, which showed that the model's delay arcs are nominal and take the derates of the constraints.
+The model's input setups are up to 7 ps short of the flat figure and its clock-to-output times up to 3 ps long (r21, as in r19). In r15 the clock-to-output times were up to 17 ps long; the deflection word's register now stands beside its pins, so its output wire is short. The check also covers ``pkt_valid``, ``pkt_data[95]``, ``dfl_valid``, ``dfl_word[109]`` and ``sns_valid``, all within the tolerance. In an earlier trial the derates were taken off in the model session and the clock-to-output arcs then failed by 150 to 190 ps, which showed that the model's delay arcs are nominal and take the derates of the constraints.
 
 Hold arcs at the inputs, the arcs of the scan and reset pins, power data and a typical corner were not compared or written.

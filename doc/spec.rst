@@ -600,7 +600,7 @@ spare_c00r1_mux2_1_0        sg13g2_mux2_1     139.2, 402.6           rd_data[8]
 spare_c00r1_mux2_1_1        sg13g2_mux2_1     139.2, 410.1           rd_data[9]
 ==========================  ================  =====================  ======================================================
 
-The places are the spares' centres, and a buffer's length runs from it to the sink (x plus y). Thirteen spares in four groups are taken. The change uses both and2_1 and both mux2_1 and the or2_1 of ``spare_c00r1``, so the free spares of those kinds nearest to the read port's registers stand 330 to 370 um from them, beyond the reach of 300 um. The spare check reports the reach that the free spares leave for each kind. A later read-back leg at the front end therefore takes its gates from ``spare_c00r0`` or ``spare_c00r2`` with a buffer, or an sg13g2_nand2_1 and nor2_1 form of the same term from ``spare_c00r1``. The flop already stands on a leaf of the ``clk`` tree and in its scan chain (chain 1), so the change adds no clock or scan wire, and its Q keeps its scan load.
+The places are the spares' centres, and a buffer's length runs from it to the sink (x plus y). Thirteen spares in four groups are taken. The change uses both and2_1 and both mux2_1 and the or2_1 of ``spare_c00r1``, so the free spares of those kinds nearest to the read port's registers stand 330 to 370 um from them, beyond the reach of 300 um. The spare check reports the reach that the free spares leave for each kind (run r20): or2_1 394.6 um, mux2_1 381.9 um and and2_1 375.4 um, and with three of the 50 buffers taken, buf_4 396.5 um. The other kinds keep the reach of release 1.2. A later read-back leg at the front end therefore takes its gates from ``spare_c00r0`` or ``spare_c00r2`` with a buffer, or an sg13g2_nand2_1 and nor2_1 form of the same term from ``spare_c00r1``. The flop already stands on a leaf of the ``clk`` tree and in its scan chain (chain 1), so the change adds no clock or scan wire, and its Q keeps its scan load.
 
 Routing
 ~~~~~~~

@@ -68,3 +68,51 @@ reset of the late bit                   +4.018     +1.195    151.3 (recovery and
 ======================================  =========  ========  ============================================
 
 The worst setup paths into ``rd_data[4]``, ``[8]`` and ``[9]`` are the read multiplexer's old paths, now through one more gate and 110 to 125 um more wire (release 1.2: +2.043, +2.158 and +2.283 ns, from the review's timing of the base). The design's worst slacks are those of release 1.2 (stage report: setup +0.513 ns slow, hold +0.088 ns fast with the flow's macro hold uncertainty).
+
+Sign-off of the change (r20, r21)
+---------------------------------
+
+The committed stage (e5) was judged by ``make signoff`` in the working checkout with ``--record`` (r20) and by the release run from a fresh clone (r21, runs/r21-release.rst). In both the change's configuration ended in SIGNOFF PASS with the same figures. The frozen check against release 1.2's routed DEF::
+
+    pass base_layers: 0 changes
+    pass clock_tree: 0 changes
+    pass pins: 0 changes
+    pass pin_order: 0 changes
+    pass outline: 0 changes
+    figures: cells_added=0, cells_removed=0, cells_moved=0, cells_resized=0, nets_rerouted=29
+
+The spare check, given the stage's list of taken spares, passed and reported the reach of every kind over the standard-cell rows, with all spares and with the free ones alone (um):
+
+=========  =====  =====
+Kind       All    Free
+=========  =====  =====
+sdfrbpq_1  271.6  271.6
+mux2_1     268.1  381.9
+nand2_1    265.1  265.1
+nor2_1     265.2  265.2
+inv_1      264.3  264.3
+and2_1     263.6  375.4
+or2_1      275.6  394.6
+nand3_1    274.9  274.9
+a21oi_1    272.1  272.1
+o21ai_1    273.4  273.4
+xor2_1     261.3  261.3
+xnor2_1    271.4  271.4
+buf_4      275.2  396.5
+=========  =====  =====
+
+The free reach of mux2_1, and2_1 and or2_1 is longest at the read port, whose group gave both of its mux2_1 and and2_1 and its or2_1, and that of buf_4 grew with the three buffers taken (review finding E1, stated in the specification and the integration notes). The project's own equivalence proof passed on the change's netlist in both runs, with ``spare_c02r2_sdfrbpq_1_0`` named ``u_front_end.late_seen``; in r20 it first failed to open its lists of spares after changing folder, which the script now reads by absolute path. The proof was also run once on a copy of the netlist with the tie of ``rd_data[9]``'s multiplexer changed from high to low, and failed (not equivalent). The spare check was run once with an extra, untouched spare in the list of taken spares, and failed on it.
+
+Tried, and no help:
+
+===================================================  ==================================================================
+Trial                                                Why not
+===================================================  ==================================================================
+a buffer from the group nearest the source (e1, e2)  the BUILD decode's buffer stood north-east of its source with the
+                                                     sink to the south-west, 160 um longer, and its buf_1 drove 640 um
+                                                     (review finding E2)
+destroying the touched nets' wires first (e1 to e4)  the router moved a neighbour's wire in e1, e3 and e4
+comparing only wire lengths of the other nets (e2)   missed net16698's moved jog of equal length in e4
+===================================================  ==================================================================
+
+Not run on the change: scan patterns and a simulation of capture through the new flop, and the power at the slow and fast corners and in shift.
