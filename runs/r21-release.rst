@@ -37,7 +37,7 @@ spares free                     1,050           1,037
 
 Six figures are worse in release 1.3, by at most 2.1 ps or 2 uW, and all for the same reason. The change moved no cell and no clock wire (frozen check, clock_tree and base_layers), so it can change timing only through the wires: the 29 rerouted nets add 4,172 um of wire and 0.82 pF over the block, and the extraction's coupling to them shifts the setup slack of the unchanged worst path (``u_kalman.u_axis_y.noise_sum[24]`` to ``u_multiplier.multiplier[1]``) by 0.6 ps at the slow corner and 2.1 ps at the fast corner, and the clock arrivals by 0.15 ps of mean latency, 0.17 ps of skew and 0.02 ps of port skew. The power rose by 0.002 mW, the energy of the new logic and wires on the workload. The hold slack improved by 0.3 ps. Every figure stays well inside its limit.
 
-The ``synth_cells`` figure of the change's configuration (52,679) counts the resynthesis of the patched RTL, which serves the equivalence checks; the layout holds the 52,875 cells of release 1.2 and its spares.
+r21-signoff-excerpt.txt lists every figure that differs between the two reports of r21: 55 of the 97 figures of release 1.2 are equal. Besides those in the table, the change's configuration counts the cells of the resynthesis of the patched RTL, which serves the equivalence checks (``synth_cells`` 52,679, ``logic_cells`` 51,165), while the layout holds the 52,875 cells of release 1.2 and its spares; it times three more endpoints, among them the late bit's data and reset pins, which were tied before; its testbench runs 10.5 s on the RTL against 1.6 s, for the 65,536 late shots of the saturation run; and it adds the frozen check's figures. The setup slack at the typical corner and every hold slack improved slightly.
 
 The views passed every check on the release 1.3 layout: the constraints give the sign-off's worst setup (+0.6338 ns) and hold (+0.0991 ns) in a plain timing session with the kit's Liberty, the LEF matches the routed DEF (302 signal pins, bit order, obstructions on Metal1 to Metal5, TopMetal1 straps, no TopMetal2), and the models' port arcs lie within 7 ps of the flat netlist (integration notes, Hand-off views).
 
