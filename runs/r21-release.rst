@@ -41,6 +41,12 @@ r21-signoff-excerpt.txt lists every figure that differs between the two reports 
 
 The views passed every check on the release 1.3 layout: the constraints give the sign-off's worst setup (+0.6338 ns) and hold (+0.0991 ns) in a plain timing session with the kit's Liberty, the LEF matches the routed DEF (302 signal pins, bit order, obstructions on Metal1 to Metal5, TopMetal1 straps, no TopMetal2), and the models' port arcs lie within 7 ps of the flat netlist (integration notes, Hand-off views).
 
-The landing checks (``.ci/run`` on a clean clone with an empty HOME, with the change's lock, design and bench groups) passed in 5 minutes 42 seconds on commit c5f106f, whose sources and flow are those of a817445 but for the equivalence script's fix.
+The landing checks (``.ci/run`` on a clean clone with an empty HOME, with the change's lock, design and bench groups) passed in 5 minutes 42 seconds on commit c5f106f, whose sources and flow are those of a817445 but for the equivalence script's fix, and in 5 minutes 3 seconds on e6d205d, which adds only records and notes to a817445.
 
-Not run in r21: the kit's extra DRC rules (see below) and density rules (no metal fill), the power at the slow and fast corners and in scan shift, capture through the clock gates of release 1.1, and scan patterns.
+The kit's extra DRC rules, which the release bars leave out for a block of over 10,000 cells, were run once to completion on the release 1.3 GDS (SHA-256 fecff037..., a copy of the layout that the ECO stage wrote in the working checkout, which r20 and r21 rebuilt to the same file), by the sign-off command's drc check alone (``--only drc``) from a scratch copy of the change's configuration with ``extra_rules = true``, its own output folder, ``patience = 10`` and two cores, as for releases 1.1 and 1.2. It took 2 hours 27 minutes, ran 862 KLayout rules and passed with no marker in any deck::
+
+    PASS  drc          3 of 3 items passed, 8842 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Not run in r21: the kit's density rules (no metal fill), the power at the slow and fast corners and in scan shift, capture through the clock gates of release 1.1, and scan patterns.
