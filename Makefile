@@ -82,6 +82,9 @@ $(ECO_DIR)/patched: $(ECO_PATCHES) $(ECO_SOURCES)
 	rm -rf $(ECO_DIR)/fresh
 	touch $@
 
+# memory test of release 1.3 through the functional ports
+include tests/memtest/memtest.mk
+
 # sign-off groups that need only the sources
 signoff-function:
 	signoff run signoff/gedrite_sec.toml --only lock,design,bench,coverage,mutants
@@ -95,7 +98,7 @@ ci:
 	.ci/run
 
 # landing checks: sources, then the flow through placement and its checks
-check: signoff-function eco-function bench model-test reset-x place check-placed check-reset-bypass-placed equivalence-placed early \
+check: signoff-function eco-function bench memtest model-test reset-x place check-placed check-reset-bypass-placed equivalence-placed early \
 	layout-checks
 
 check-placed: $(LAYOUT_DIR)/5_place.odb
@@ -152,7 +155,7 @@ ECO_STEP_VARS = LAYOUT_DIR=$(ECO_LAYOUT_DIR) SIGNOFF_CONFIG=signoff/gedrite_sec_
 	SCAN_DIR=$(ECO_DIR)/scan SCAN_STITCH_LOG=$(LAYOUT_DIR)/5_place.log RESET_X_DIR=$(ECO_DIR)/reset_x \
 	RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_DIR)/synth SLICE_RECORD=$(LAYOUT_DIR)/slices.tsv \
 	SPARES_TAKEN=$(ECO_LAYOUT_DIR)/spares_taken.txt EQUIVALENCE_NETLIST=$(ECO_LAYOUT_DIR)/9_eco.v \
-	EQUIVALENCE_DIR=$(ECO_DIR)/eqcheck EQUIVALENCE_SPARES_TAKEN=$(ECO_LAYOUT_DIR)/spares_taken.txt \
+	EQUIVALENCE_DIR=$(ECO_DIR)/equivalence EQUIVALENCE_SPARES_TAKEN=$(ECO_LAYOUT_DIR)/spares_taken.txt \
 	EQUIVALENCE_REGISTERS=$(ECO_LAYOUT_DIR)/registers.txt
 ECO_KEEP := -o $(ECO_LAYOUT_DIR)/9_eco.odb -o $(ECO_LAYOUT_DIR)/$(TOP).def -o $(ECO_LAYOUT_DIR)/$(TOP).gds \
 	-o $(ECO_DIR)/synth/$(TOP).v -o $(ECO_DIR)/patched
