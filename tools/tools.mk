@@ -84,3 +84,7 @@ scan-shift: $(LAYOUT_DIR)/9_eco.odb $(SCAN_DIR)/cells.v scripts/scan_shift.tcl t
 		grep -q '^SCAN SHIFT' $(SCAN_DIR)/scan_shift.log || tail -5 $(SCAN_DIR)/scan_shift.log; exit 1; }
 	grep -E '^(scan chain .* measured|SCAN SHIFT)' $(SCAN_DIR)/scan_shift.log
 	grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/scan_shift.log
+-include $(dir $(lastword $(MAKEFILE_LIST)))capture.mk
+-include $(dir $(lastword $(MAKEFILE_LIST)))memtest.mk
+-include $(dir $(lastword $(MAKEFILE_LIST)))power.mk
+-include $(dir $(lastword $(MAKEFILE_LIST)))trial.mk
