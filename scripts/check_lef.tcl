@@ -1,4 +1,6 @@
-lassign $argv lef_file def_file
+set lef_file $::env(CHECK_LEF)
+set def_file $::env(CHECK_DEF)
+set layout $::env(CHECK_LAYOUT)
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set supply_layer TopMetal1
 set chip_layer TopMetal2
@@ -187,6 +189,7 @@ if {[catch {
   set lef_directions {}
   set uses {}
   set obstructions {}
+  set antennas {}
   set block {}
   set layer {}
   foreach line [split $text \n] {
@@ -204,6 +207,8 @@ if {[catch {
       dict set uses $pin $use
     } elseif {[regexp {^\s*DIRECTION (\S+) ;} $line -> direction] && $block eq "pin"} {
       dict set lef_directions $pin $direction
+    } elseif {[regexp {^\s*ANTENNA(GATE|DIFF)AREA ([0-9.]+) LAYER (\S+) ;} $line -> kind value figure_layer] && $block eq "pin"} {
+      dict lappend antennas $pin [list $kind $value $figure_layer]
     } elseif {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
       continue
     } elseif {[regexp {^\s*RECT\s+([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ;$} $line -> x0 y0 x1 y1]} {
@@ -351,6 +356,112 @@ if {[catch {
     }
     puts "lef: $net, [llength $rects] shapes on $supply_layer over $strap_count straps"
   }
+
+  # antenna figures against the cells' figures summed over each port net of the routed database
+  read_db $layout
+  set layout_block [ord::get_db_block]
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set ranges {}
+  set with_figures 0
+  foreach bterm [$layout_block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$bterm getName]
+    set sums {GATE 0.0 DIFF 0.0}
+    foreach iterm [$net getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm hasDefaultAntennaModel]} {
+        foreach entry [[$mterm getDefaultAntennaModel] getGateArea] {
+          dict set sums GATE [expr {[dict get $sums GATE] + [lindex $entry 0]}]
+        }
+      }
+      foreach entry [$mterm getDiffArea] {
+        dict set sums DIFF [expr {[dict get $sums DIFF] + [lindex $entry 0]}]
+      }
+    }
+
+    # The figure that holds the whole area stands on the highest layer of the net's wiring, where the last
+    # of its cells joins the pin.
+    set top_level 0
+    set top_layer none
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $iterator begin $wire
+      while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [[$shape getVia] getTechVia]
+          }
+          set layer [$via getTopLayer]
+        } else {
+          set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > $top_level} {
+          set top_level [$layer getRoutingLevel]
+          set top_layer [$layer getName]
+        }
+      }
+    }
+
+    set figures [expr {[dict exists $antennas $pin] ? [dict get $antennas $pin] : {}}]
+    set group "[expected_side $pin] [string tolower [$bterm getIoType]]s"
+    if {[llength $figures]} {
+      incr with_figures
+    } else {
+      fault "$pin carries no antenna figure"
+    }
+    foreach kind {GATE DIFF} {
+      set sum [dict get $sums $kind]
+      set entries [lsearch -all -inline -index 0 $figures $kind]
+      if {$sum == 0} {
+        if {[llength $entries]} {
+          fault "$pin has ANTENNA${kind}AREA, but its net has no [string tolower $kind] area"
+        }
+        continue
+      }
+      if {![llength $entries]} {
+        fault "$pin lacks ANTENNA${kind}AREA ([format %.4f $sum] um2 in the layout)"
+        continue
+      }
+      set previous 0.0
+      foreach entry [lsort -real -index 1 $entries] {
+        lassign $entry kind value layer
+        if {$layer ni $signal_layers} {
+          fault "$pin has ANTENNA${kind}AREA on $layer"
+        }
+        if {$value <= $previous} {
+          fault "$pin has two ANTENNA${kind}AREA figures of $value um2"
+        }
+        set previous $value
+      }
+      lassign [lindex [lsort -real -index 1 $entries] end] kind value layer
+      if {abs($value - $sum) > 0.0005} {
+        fault "$pin has ANTENNA${kind}AREA $value um2, the layout [format %.4f $sum] um2"
+      }
+      if {$layer ne $top_layer} {
+        fault "$pin has its ANTENNA${kind}AREA on $layer, its net's wiring reaches up to $top_layer"
+      }
+      set key "$group [string tolower $kind]"
+      if {[dict exists $ranges $key]} {
+        lassign [dict get $ranges $key] least most layers
+        dict set ranges $key [list [expr {min($least, $value)}] [expr {max($most, $value)}] \
+          [lsort -unique [concat $layers $layer]]]
+      } else {
+        dict set ranges $key [list $value $value [list $layer]]
+      }
+    }
+  }
+  dict for {key range} $ranges {
+    lassign $range least most layers
+    lassign $key side direction kind
+    puts [format "lef: %s %s, %s area %.4f to %.4f um2 on %s" $side $direction \
+      [expr {$kind eq "gate" ? "gate" : "diffusion"}] $least $most [join $layers {, }]]
+  }
+  puts "lef: antenna figures on $with_figures of $signal_count signal pins"
 
   # nothing on the chip's layer
   set uses_chip_layer [regexp -all "\\mLAYER $chip_layer\\M" $text]

@@ -88,7 +88,9 @@ if {[catch {
       read_db $layout
 
       # Every layer that the block uses is blocked over the whole die, so the chip routes across it on
-      # TopMetal2 alone.
+      # TopMetal2 alone. The router still reaches each pin on its own layer, because a pin's shape is
+      # taken out of its block's obstruction. Each signal pin carries the gate and diffusion areas of
+      # its net's cells, the whole area on the highest layer of the net's wiring.
       write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
       write_verilog -remove_cells $fill_cells $views_dir/$design.v
     }
