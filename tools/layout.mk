@@ -197,7 +197,8 @@ check-views:
 	}; \
 	check gds cmp $(VIEW_GDS) $(VIEWS_DIR)/$(TOP).gds; \
 	check check env VIEW_STEP=check $(VIEW_RUN) scripts/write_views.tcl; \
-	check lef tclsh scripts/check_lef.tcl $(VIEWS_DIR)/$(TOP).lef $(VIEW_DEF); \
+	check lef env CHECK_LEF=$(VIEWS_DIR)/$(TOP).lef CHECK_DEF=$(VIEW_DEF) CHECK_LAYOUT=$(VIEW_LAYOUT) \
+		$(LAYOUT_TOOL) -no_splash -exit scripts/check_lef.tcl; \
 	for corner in $(VIEW_CORNERS); do \
 		for mode in $(VIEW_MODES); do \
 			check timing_flat_$${mode}_$$corner env VIEW_PART=flat VIEW_MODE=$$mode VIEW_CORNER=$$corner \
