@@ -85,6 +85,9 @@ $(ECO_DIR)/patched: $(ECO_PATCHES) $(ECO_SOURCES)
 # memory test of release 1.3 through the functional ports
 include tests/memtest/memtest.mk
 
+# power by corner and mode, and capture timing, on the layout of release 1.3
+include tests/power/power.mk
+
 # sign-off groups that need only the sources
 signoff-function:
 	signoff run signoff/gedrite_sec.toml --only lock,design,bench,coverage,mutants
@@ -99,7 +102,7 @@ ci:
 
 # landing checks: sources, then the flow through placement and its checks
 check: signoff-function eco-function bench memtest model-test reset-x place check-placed check-reset-bypass-placed equivalence-placed early \
-	layout-checks
+	layout-checks capture-placed
 
 check-placed: $(LAYOUT_DIR)/5_place.odb
 	grep -q '^slices:' $(LAYOUT_DIR)/4_slices.log
@@ -141,8 +144,8 @@ SIGNOFF_REBUILD ?= 1
 SIGNOFF_LOG_DIR ?= build/signoff-steps
 SIGNOFF_STEPS := power:signoff/gedrite_sec.power.toml command:signoff-run scan-shift:scan-shift reset-x:reset-x \
 	routed-slices:check-routed-slices clock-tree:check-clock-tree top-metal:check-top-metal \
-	utilization:check-utilization spares:check-spares reset-bypass:check-reset-bypass
-SIGNOFF_RESULT := ^(SIGNOFF [A-Z]+|SCAN SHIFT [A-Z]+|RESET X [A-Z]+|check_[a-z_]+: (PASS|FAIL|cannot run)|equivalence: .*exit [0-9]+)
+	utilization:check-utilization spares:check-spares reset-bypass:check-reset-bypass capture:capture
+SIGNOFF_RESULT := ^(SIGNOFF [A-Z]+|SCAN SHIFT [A-Z]+|RESET X [A-Z]+|check_[a-z_]+: (PASS|FAIL|cannot run)|equivalence: .*exit [0-9]+|CAPTURE [A-Z]+|MEMTEST [A-Z]+|(gate_on_test_mode|chain_swap|trial|abstract-trial-bad|views|power_corners|power_shift|ir_shift|capture_timing): )
 
 # The same steps on the change's layout, with its configuration, its patched RTL and its own proof of
 # equivalence. The chains and slice places are those of release 1.2, which the change keeps.
@@ -150,13 +153,18 @@ ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 ECO_SIGNOFF_STEPS := eco-command:signoff-run eco-scan-shift:scan-shift eco-reset-x:reset-x \
 	eco-routed-slices:check-routed-slices eco-clock-tree:check-clock-tree eco-top-metal:check-top-metal \
 	eco-utilization:check-utilization eco-spares:check-spares eco-reset-bypass:check-reset-bypass \
-	eco-equivalence:equivalence
+	eco-equivalence:equivalence eco-capture:capture eco-capture-faults:capture-faults \
+	eco-memtest:memtest-netlist eco-memtest-faults:memtest-faults \
+	power-corners:power-corners power-shift:power-shift ir-shift:ir-shift capture-timing:capture-timing \
+	views:views abstract-trial:abstract-trial abstract-trial-bad:abstract-trial-bad
 ECO_STEP_VARS = LAYOUT_DIR=$(ECO_LAYOUT_DIR) SIGNOFF_CONFIG=signoff/gedrite_sec_late_status.toml \
 	SCAN_DIR=$(ECO_DIR)/scan SCAN_STITCH_LOG=$(LAYOUT_DIR)/5_place.log RESET_X_DIR=$(ECO_DIR)/reset_x \
 	RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_DIR)/synth SLICE_RECORD=$(LAYOUT_DIR)/slices.tsv \
 	SPARES_TAKEN=$(ECO_LAYOUT_DIR)/spares_taken.txt EQUIVALENCE_NETLIST=$(ECO_LAYOUT_DIR)/9_eco.v \
 	EQUIVALENCE_DIR=$(ECO_DIR)/equivalence EQUIVALENCE_SPARES_TAKEN=$(ECO_LAYOUT_DIR)/spares_taken.txt \
-	EQUIVALENCE_REGISTERS=$(ECO_LAYOUT_DIR)/registers.txt
+	EQUIVALENCE_REGISTERS=$(ECO_LAYOUT_DIR)/registers.txt CAPTURE_CHAINS_FROM=$(LAYOUT_DIR)/5_place.v \
+	CAPTURE_DIR=$(ECO_DIR)/capture CAPTURE_REGISTERS=$(ECO_LAYOUT_DIR)/registers.txt \
+	CAPTURE_SPARES_TAKEN=$(ECO_LAYOUT_DIR)/spares_taken.txt
 ECO_KEEP := -o $(ECO_LAYOUT_DIR)/9_eco.odb -o $(ECO_LAYOUT_DIR)/$(TOP).def -o $(ECO_LAYOUT_DIR)/$(TOP).gds \
 	-o $(ECO_DIR)/synth/$(TOP).v -o $(ECO_DIR)/patched
 
@@ -169,6 +177,7 @@ SIGNOFF_KEEP := $(if $(filter 0,$(SIGNOFF_REBUILD)),-o $(LAYOUT_DIR)/9_eco.odb -
 signoff:
 	rm -rf $(SIGNOFF_LOG_DIR)
 	if [ "$(SIGNOFF_REBUILD)" != 0 ]; then rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_X_DIR) $(ECO_DIR); fi
+	rm -rf $(CAPTURE_DIR) $(MEMTEST_DIR) $(POWER_DIR) $(TRIAL_DIR) $(VIEWS_DIR)
 	@mkdir -p $(SIGNOFF_LOG_DIR); \
 	if [ "$(SIGNOFF_REBUILD)" != 0 ]; then \
 		echo "signoff: building $(TOP) to GDS"; \
@@ -188,6 +197,8 @@ signoff:
 		echo "signoff: $$name"; \
 		case $$name in \
 			eco-*) arguments='$(ECO_KEEP) $(ECO_STEP_VARS)' ;; \
+			power-*|ir-*|capture-timing) arguments='$(ECO_KEEP) -j 3' ;; \
+			views|abstract-*) arguments='$(ECO_KEEP)' ;; \
 			*) arguments='$(SIGNOFF_KEEP)' ;; \
 		esac; \
 		if eval $(MAKE) --no-print-directory $$arguments $${step#*:} >$(SIGNOFF_LOG_DIR)/$$name.log 2>&1; then \
@@ -218,3 +229,6 @@ signoff-run:
 		"SIGNOFF PARTIAL"*) [ -n "$(SIGNOFF_ONLY)" ] ;; \
 		*) exit 1 ;; \
 	esac
+
+# the included rules define targets of their own first
+.DEFAULT_GOAL := all
