@@ -3,6 +3,7 @@ import csv
 import os
 import random
 import re
+import subprocess
 import sys
 
 from capture_netlist import Netlist, NetlistError, cell_functions, cell_pins, is_buffer, is_flop, is_inverter, plain
@@ -102,12 +103,14 @@ class Cone:
         self.functions = functions
         self.done = set()
 
-    def evaluate(self, rng, bias):
+    def evaluate(self, rng, bias, given=None):
         mask = (1 << WIDTH) - 1
         values = {}
         for net in self.free:
             port = net.split("[")[0]
-            if port in FIXED_PORTS:
+            if given is not None and net in given:
+                values[net] = mask if given[net] else 0
+            elif port in FIXED_PORTS:
                 values[net] = mask if FIXED_PORTS[port] else 0
             else:
                 ones, total = bias
@@ -139,6 +142,99 @@ def search(cone, condition, rng, batches=200):
             bit = (hits & -hits).bit_length() - 1
             return {net: (values[net] >> bit) & 1 for net in cone.free}
     return None
+
+
+class Formula:
+    """A Boolean expression in SMT-LIB text, built by the same cell functions as the random states."""
+
+    def __init__(self, text):
+        self.text = text
+
+    @staticmethod
+    def of(value):
+        return value if isinstance(value, Formula) else (TRUE if value else FALSE)
+
+    def __and__(self, other):
+        other = Formula.of(other)
+        if FALSE in (self, other):
+            return FALSE
+        if self is TRUE:
+            return other
+        return self if other is TRUE else Formula(f"(and {self.text} {other.text})")
+
+    def __or__(self, other):
+        other = Formula.of(other)
+        if TRUE in (self, other):
+            return TRUE
+        if self is FALSE:
+            return other
+        return self if other is FALSE else Formula(f"(or {self.text} {other.text})")
+
+    def __xor__(self, other):
+        other = Formula.of(other)
+        return Formula(f"(xor {self.text} {other.text})")
+
+    def __invert__(self):
+        if self in (TRUE, FALSE):
+            return FALSE if self is TRUE else TRUE
+        return Formula(f"(not {self.text})")
+
+    __rand__ = __and__
+    __ror__ = __or__
+    __rxor__ = __xor__
+
+
+TRUE = Formula("true")
+FALSE = Formula("false")
+
+
+def solve(netlist, drivers, functions, gate_net, d_net, value):
+    """Values of the free nets that open the gate and put the value on D, or None when none exist."""
+    cone = Cone(netlist, drivers, functions, [gate_net, d_net])
+    lines = []
+    values = {}
+    symbols = {}
+    for net in cone.free:
+        port = net.split("[")[0]
+        if port in FIXED_PORTS:
+            values[net] = TRUE if FIXED_PORTS[port] else FALSE
+        else:
+            symbol = f"free{len(symbols)}"
+            symbols[symbol] = net
+            lines.append(f"(declare-const {symbol} Bool)")
+            values[net] = Formula(symbol)
+    evaluated = set()
+    for name in cone.cells:
+        if name in evaluated:
+            continue
+        evaluated.add(name)
+        cell, pins = netlist.instances[name]
+        inputs, function = functions[cell]
+        for pin, formula in function(*(values[pins[pin][0]] for pin in inputs), TRUE).items():
+            if pins.get(pin):
+                symbol = f"net{len(values)}"
+                lines.append(f"(define-fun {symbol} () Bool {Formula.of(formula).text})")
+                values[pins[pin][0]] = Formula(symbol)
+    wanted = values[d_net] if value else ~values[d_net]
+    lines += [f"(assert {values[gate_net].text})", f"(assert {wanted.text})", "(check-sat)"]
+    if symbols:
+        lines.append(f"(get-value ({' '.join(symbols)}))")
+    result = subprocess.run(["z3", "-in", "-smt2"], input="\n".join(lines) + "\n", capture_output=True, text=True)
+    answer = result.stdout.split("\n", 1)[0].strip()
+    if answer == "unsat":
+        return None
+    if answer != "sat" or result.returncode != 0:
+        raise NetlistError(f"the solver gave no answer for {d_net} at {value}: {result.stdout[:200]}{result.stderr[:200]}")
+    model = dict(re.findall(r"\((free\d+) (true|false)\)", result.stdout))
+    if set(model) != set(symbols):
+        raise NetlistError(f"the solver's model for {d_net} at {value} is incomplete")
+    found = {net: int(model[symbol] == "true") for symbol, net in symbols.items()}
+
+    # the model must hold on the cell functions too
+    check, mask = cone.evaluate(random.Random(0), BIASES[0], found)
+    if check[gate_net] != mask or check[d_net] != (mask if value else 0):
+        raise NetlistError(f"the solver's model for {d_net} at {value} does not hold on the cells")
+    return found
 
 
 def any_of(values):
@@ -177,6 +273,8 @@ def main():
     parser.add_argument("--spares-taken", default="")
     parser.add_argument("--output", help="folder for the reference copy and the testbench include")
     parser.add_argument("--write-mask", help="derive the mask list from the reference and write it here")
+    parser.add_argument("--constant", help="committed list of flops behind the gates that can take one value only")
+    parser.add_argument("--write-constant", help="write the list of flops that can take one value only here")
     args = parser.parse_args()
 
     pins_of_cell = cell_pins(*args.models)
@@ -259,16 +357,27 @@ def main():
             clock = clock_root(reference, drivers, pins["CLK"][0])
             gates.append((name, CLOCKS.index(clock), behind))
 
+    # the first stages of the reset copies, each of which captures 0 only with the other reset held low
+    reset_copies = []
+    for register in ("u_sensor_link.u_sensor_reset_copy.stage[0]", "u_sensor_link.u_core_reset_copy.stage[0]"):
+        matches = [name for name in place if name.split("$")[0] == register]
+        if len(matches) != 1:
+            raise NetlistError(f"reset copy {register} matches {len(matches)} chain flops")
+        reset_copies.append(place[matches[0]])
+
     # Loads that open and close each gate, and that make a flop behind it rise and fall, found on the
     # reference's logic with random states. The testbench uses one only where its random loads fell short.
     functions = cell_functions(args.models[0])
     rng = random.Random(1)
     masked_set = set(masked)
     targets = []
+    constant = {}
+    solved = 0
     for index, (name, clock, behind) in enumerate(gates):
         gate_net = reference.instances[name][1]["GATE"][0]
+        unmasked = [flop for flop in behind if flop not in masked_set]
         watched = [(reference.instances[flops[flop]][1]["D"][0], reference.instances[flops[flop]][1]["Q"][0])
-                   for flop in behind if flop not in masked_set]
+                   for flop in unmasked]
         cone = Cone(reference, drivers, functions, [gate_net] + [net for pair in watched for net in pair])
         conditions = [("open", lambda values, mask: values[gate_net]),
                       ("closed", lambda values, mask: mask ^ values[gate_net])]
@@ -282,6 +391,39 @@ def main():
             if found is None:
                 print(f"capture_setup: no load found for gate {plain(name)} {what}")
             targets.append((index, clock, what, found))
+
+        # Loads that give every flop behind the gate both values with the gate open. Each load is taken
+        # from a random state that covers the rarest values first, and the solver finds the rest or proves
+        # that no load and inputs give them.
+        wanted = {(flop, value): d for flop, (d, q) in zip(unmasked, watched) for value in (0, 1)}
+        for batch in range(40):
+            if not wanted:
+                break
+            values, mask = cone.evaluate(rng, BIASES[batch % len(BIASES)])
+            hits = {}
+            for (flop, value), d in wanted.items():
+                lanes = values[gate_net] & (values[d] if value else mask ^ values[d])
+                if lanes:
+                    hits[(flop, value)] = lanes
+            while hits:
+                lanes = mask
+                for pair in sorted(hits, key=lambda pair: hits[pair].bit_count()):
+                    if lanes & hits[pair]:
+                        lanes &= hits[pair]
+                bit = (lanes & -lanes).bit_length() - 1
+                covered = [pair for pair in hits if hits[pair] >> bit & 1]
+                for pair in covered:
+                    del hits[pair]
+                    del wanted[pair]
+                found = {net: (values[net] >> bit) & 1 for net in cone.free}
+                targets.append((index, clock, covered, found))
+        for (flop, value), d in wanted.items():
+            found = solve(reference, drivers, functions, gate_net, d, value)
+            solved += 1
+            if found is None:
+                constant[flop] = value
+            else:
+                targets.append((index, clock, [(flop, value)], found))
     for spare, register in mapped.items():
         pins = reference.instances[flops[register]][1]
         d_net = pins["D"][0]
@@ -293,6 +435,20 @@ def main():
             if found is None:
                 print(f"capture_setup: no load found for {spare} {what}")
             targets.append((place[spare], clock, what, found))
+
+    if args.write_constant:
+        with open(args.write_constant, "w") as output:
+            output.write(f"# flops behind the gates on scan_en of {reference.name} and the value that each can never "
+                         f"capture with its gate open, proved by capture_setup.py --write-constant with a solver on "
+                         f"the pre-scan netlist (every flop and input free, test_mode 1, scan_en 0)\n")
+            for flop in sorted(constant):
+                output.write(f"{flop} {constant[flop]}\n")
+        print(f"capture_setup: {len(constant)} flops take one value only")
+        return
+    committed = {flop: int(value) for flop, value in read_table(args.constant).items()} if args.constant else {}
+    if committed != constant:
+        differ = sorted(set(committed.items()) ^ set(constant.items()))
+        raise NetlistError(f"{args.constant}: {len(differ)} entries differ from the proof, such as {differ[0]}")
 
     os.makedirs(args.output, exist_ok=True)
     text = open(args.reference).read()
@@ -314,6 +470,8 @@ def main():
     add(f"localparam int MASKED = {len(masked)};")
     add(f"localparam int TAKEN = {len(mapped)};")
     add(f"localparam int LENGTH [CHAINS] = '{{{', '.join(str(length) for length in lengths)}}};")
+    add(f"localparam int RESET_COPY_CHAIN [2] = '{{{reset_copies[0][0]}, {reset_copies[1][0]}}};")
+    add(f"localparam int RESET_COPY_POSITION [2] = '{{{reset_copies[0][1]}, {reset_copies[1][1]}}};")
     add(f"localparam int CHAIN_CLOCK [CHAINS] = '{{{', '.join(str(CLOCKS.index(clock)) for clock in chain_clock)}}};")
     add("")
     add("function automatic void describe_design();")
@@ -332,6 +490,9 @@ def main():
     for spare in mapped:
         chain, position = place[spare]
         add(f"  taken[{chain}][{position}] = 1'b1;")
+    for flop, value in sorted(constant.items()):
+        chain, position = place[flop]
+        add(f"  never_value[{chain}][{position}] = {value};")
     for index, (name, clock, behind) in enumerate(gates):
         add(f"  gate_name[{index}] = \"{plain(name)}\";")
         add(f"  gate_clock[{index}] = {clock};")
@@ -344,17 +505,28 @@ def main():
     for plain_name, name in flops.items():
         owner = plain_name if plain_name in place else next(s for s, r in mapped.items() if r == plain_name)
         q_place[reference.instances[name][1]["Q"][0]] = place[owner]
-    kinds = ("open", "closed", "rise", "fall", "spare 0", "spare 1")
+    kinds = ("open", "closed", "rise", "fall", "spare 0", "spare 1", "flops")
     add(f"localparam int TARGETS = {len(targets)};")
     add("task automatic describe_target(input int index, output int gate, output int chain, output int position,")
     add("                               output int clock, output int what);")
     add("  case (index)")
     for number, (subject, clock, what, found) in enumerate(targets):
         gate, chain, position = (subject, -1, -1) if isinstance(subject, int) else (-1, *subject)
+        kind = kinds.index("flops" if isinstance(what, list) else what) if found is not None else -1
         add(f"    {number}: begin gate = {gate}; chain = {chain}; position = {position}; clock = {clock}; "
-            f"what = {kinds.index(what) if found is not None else -1}; end")
+            f"what = {kind}; end")
     add("  endcase")
     add("endtask")
+    add("")
+    add("function automatic bit flops_short(input int index);")
+    add("  case (index)")
+    for number, (subject, clock, what, found) in enumerate(targets):
+        if isinstance(what, list):
+            terms = " || ".join(f"!seen_open[{value}][{place[flop][0]}][{place[flop][1]}]" for flop, value in what)
+            add(f"    {number}: return {terms};")
+    add("    default: return 1'b0;")
+    add("  endcase")
+    add("endfunction")
     add("")
     add("task automatic apply_target(input int index);")
     add("  case (index)")
@@ -401,7 +573,8 @@ def main():
 
     print(f"capture_setup: {sum(lengths)} chain flops, {len(flops)} reference flops, {len(spares)} spares "
           f"expected at 0, {len(mapped)} taken, {len(masked)} masked, {len(gates)} gates on scan_en, "
-          f"{sum(found is not None for subject, clock, what, found in targets)} of {len(targets)} targeted loads found")
+          f"{sum(found is not None for subject, clock, what, found in targets)} of {len(targets)} targeted loads found, "
+          f"{solved} flop values given to the solver, {len(constant)} flops behind the gates take one value only")
 
 
 if __name__ == "__main__":

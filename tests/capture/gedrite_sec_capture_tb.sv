@@ -11,10 +11,11 @@ module gedrite_sec_capture_tb;
   localparam int MAX_GATES = 80;
 
   typedef enum int {CLK_CAPTURE, SNS_CAPTURE, RESET_CLK_CAPTURE, SNS_RESET_SNS_CAPTURE, RESET_ALONE,
-                    SNS_RESET_ALONE} kind_t;
-  localparam int KINDS = 6;
+                    SNS_RESET_ALONE, CLK_IN_SNS_RESET, SNS_CLK_IN_RESET} kind_t;
+  localparam int KINDS = 8;
   localparam string KIND_NAME [KINDS] = '{"clk", "sns_clk", "rst_n then clk", "sns_rst_n then sns_clk",
-                                          "rst_n alone", "sns_rst_n alone"};
+                                          "rst_n alone", "sns_rst_n alone", "clk in sns_rst_n",
+                                          "sns_clk in rst_n"};
 
   logic clk = 1'b0;
   logic sns_clk = 1'b0;
@@ -76,6 +77,7 @@ module gedrite_sec_capture_tb;
   string flop_name [MAX_CHAINS][MAX_LENGTH];
   bit masked [MAX_CHAINS][MAX_LENGTH];
   bit taken [MAX_CHAINS][MAX_LENGTH];
+  int never_value [MAX_CHAINS][MAX_LENGTH];
   int gate_of [MAX_CHAINS][MAX_LENGTH];
   string gate_name [MAX_GATES];
   int gate_clock [MAX_GATES];
@@ -102,6 +104,7 @@ module gedrite_sec_capture_tb;
   bit seen_x [MAX_CHAINS][MAX_LENGTH];
   bit seen_open [2][MAX_CHAINS][MAX_LENGTH];
   bit seen_value [2][MAX_CHAINS][MAX_LENGTH];
+  bit reset_copy_cleared [2];
   int gate_open_count [MAX_GATES];
   int gate_closed_count [MAX_GATES];
   int gate_rise [MAX_GATES];
@@ -203,6 +206,20 @@ module gedrite_sec_capture_tb;
       pulsed[1] = 1'b1;
       pulse(1'b0, 1'b1);
     end
+
+    // one clock pulses while the other domain's reset is held, so its copy takes the asserted level
+    if (kind == CLK_IN_SNS_RESET || kind == SNS_CLK_IN_RESET) begin
+      #(SHIFT_PERIOD / 2);
+      if (kind == CLK_IN_SNS_RESET)
+        sns_rst_n = 1'b0;
+      else
+        rst_n = 1'b0;
+      pulsed[kind == SNS_CLK_IN_RESET] = 1'b1;
+      pulse(kind == CLK_IN_SNS_RESET, kind == SNS_CLK_IN_RESET);
+      #(SHIFT_PERIOD / 2);
+      rst_n = 1'b1;
+      sns_rst_n = 1'b1;
+    end
     #(SHIFT_PERIOD / 2);
   endtask
 
@@ -220,6 +237,10 @@ module gedrite_sec_capture_tb;
                        pattern_count - 1, KIND_NAME[unload_kind], flop_name[c][position], c, position, value,
                        expected[c][position], loaded[c][position]));
     end
+    for (int r = 0; r < 2; r++)
+      if (unload_kind == CLK_IN_SNS_RESET + r && c == RESET_COPY_CHAIN[r] && position == RESET_COPY_POSITION[r]
+          && loaded[c][position] === 1'b1 && value === 1'b0)
+        reset_copy_cleared[r] = 1'b1;
     if ($isunknown(value)) begin
       seen_x[c][position] = 1'b1;
       if (!masked[c][position]) begin
@@ -357,6 +378,8 @@ module gedrite_sec_capture_tb;
   int gates_covered = 0;
   int flops_behind = 0;
   int flops_both = 0;
+  int flops_constant = 0;
+  int flops_constant_held = 0;
   int taken_both = 0;
   int ready_seen = 0;
   int exit_wrong = 0;
@@ -372,8 +395,10 @@ module gedrite_sec_capture_tb;
       $finish;
     end
     for (int c = 0; c < MAX_CHAINS; c++)
-      for (int p = 0; p < MAX_LENGTH; p++)
+      for (int p = 0; p < MAX_LENGTH; p++) begin
         gate_of[c][p] = -1;
+        never_value[c][p] = -1;
+      end
     describe_design();
     for (int g = 0; g < GATES; g++)
       gate_masked[g] = 1'b1;
@@ -409,13 +434,19 @@ module gedrite_sec_capture_tb;
     #(SHIFT_PERIOD);
 
     // random patterns
-    for (int k = 0; k < 2 * random_per_clock + 4 * reset_per_kind; k++) begin
+    for (int k = 0; k < 2 * random_per_clock + 6 * reset_per_kind; k++) begin
       kind_t kind;
+      int draw_seed = pattern_seed(pattern_count);
       if (k < 2 * random_per_clock)
         kind = kind_t'(k % 2);
       else
-        kind = kind_t'(2 + (k - 2 * random_per_clock) % 4);
-      run_pattern(kind, pattern_seed(pattern_count), 4, "random");
+        kind = kind_t'(2 + (k - 2 * random_per_clock) % 6);
+      draw_pattern(draw_seed, 4);
+
+      // the reset copy starts at 1, so that its capture of 0 is seen
+      if (kind == CLK_IN_SNS_RESET || kind == SNS_CLK_IN_RESET)
+        load[RESET_COPY_CHAIN[kind - CLK_IN_SNS_RESET]][RESET_COPY_POSITION[kind - CLK_IN_SNS_RESET]] = 1'b1;
+      run_pattern(kind, draw_seed, 4, "random", 1'b0);
     end
 
     // targeted loads where the random ones left a gate or a taken spare short
@@ -433,6 +464,7 @@ module gedrite_sec_capture_tb;
         2: short_of = gate_rise[gate] == 0;
         3: short_of = gate_fall[gate] == 0;
         4, 5: short_of = !seen_value[what - 4][chain][position];
+        6: short_of = flops_short(index);
         default: short_of = 1'b0;
       endcase
       if (short_of) begin
@@ -495,12 +527,22 @@ module gedrite_sec_capture_tb;
         if (masked[c][p] && !seen_x[c][p])
           report($sformatf("%s is masked but never captured an unknown", flop_name[c][p]));
         if (gate_of[c][p] >= 0 && !masked[c][p]) begin
+          int never = never_value[c][p];
           flops_behind++;
-          if (seen_open[0][c][p] && seen_open[1][c][p])
+          if (never >= 0) begin
+            flops_constant++;
+            if (seen_open[!never][c][p] && !seen_open[never][c][p])
+              flops_constant_held++;
+            else
+              $display("capture flop: %s behind %s can never capture %0d and captured%s%s with the gate open",
+                       flop_name[c][p], gate_name[gate_of[c][p]], never, seen_open[0][c][p] ? " 0" : "",
+                       seen_open[1][c][p] ? " 1" : "");
+          end else if (seen_open[0][c][p] && seen_open[1][c][p]) begin
             flops_both++;
-          else
-            $display("capture flop: %s behind %s captured only %0d with the gate open", flop_name[c][p],
-                     gate_name[gate_of[c][p]], seen_open[1][c][p]);
+          end else begin
+            $display("capture flop: %s behind %s captured%s%s with the gate open", flop_name[c][p],
+                     gate_name[gate_of[c][p]], seen_open[0][c][p] ? " 0" : "", seen_open[1][c][p] ? " 1" : "");
+          end
         end
         if (taken[c][p]) begin
           taken_both += seen_value[0][c][p] && seen_value[1][c][p];
@@ -518,6 +560,9 @@ module gedrite_sec_capture_tb;
                gate_name[g], gate_clock[g] ? "sns_clk" : "clk", gate_open_count[g], gate_rise[g], gate_fall[g],
                gate_unknown[g], gate_closed_count[g], gate_held[g], complete ? "" : ", not covered");
     end
+    for (int r = 0; r < 2; r++)
+      $display("capture: %s captured %s in a capture of %s", flop_name[RESET_COPY_CHAIN[r]][RESET_COPY_POSITION[r]],
+               reset_copy_cleared[r] ? "0" : "never 0", KIND_NAME[CLK_IN_SNS_RESET + r]);
     kinds_short = kind_count[CLK_CAPTURE] < 64 || kind_count[SNS_CAPTURE] < 64;
     for (int k = RESET_CLK_CAPTURE; k < KINDS; k++)
       kinds_short |= kind_count[k] < 8;
@@ -526,24 +571,28 @@ module gedrite_sec_capture_tb;
       report("after test: pkt_ready never rose");
     end
 
-    $display("capture: patterns %0d %s, %0d %s, %0d %s, %0d %s, %0d %s, %0d %s, %0d of them targeted",
+    $display("capture: patterns %0d %s, %0d %s, %0d %s, %0d %s, %0d %s, %0d %s, %0d %s, %0d %s, %0d of them targeted",
              kind_count[0], KIND_NAME[0], kind_count[1], KIND_NAME[1], kind_count[2], KIND_NAME[2], kind_count[3],
-             KIND_NAME[3], kind_count[4], KIND_NAME[4], kind_count[5], KIND_NAME[5], targeted_count);
+             KIND_NAME[3], kind_count[4], KIND_NAME[4], kind_count[5], KIND_NAME[5], kind_count[6], KIND_NAME[6],
+             kind_count[7], KIND_NAME[7], targeted_count);
     $display("capture: %0d bits compared, %0d mismatches, %0d unknown bits outside the mask list", bits_compared,
              mismatches, unknowns);
     $display("capture: %0d flops captured an unknown, %0d of the %0d masked", x_flops, x_masked, MASKED);
-    $display("capture: %0d of %0d gates covered, %0d of %0d flops behind them captured both values, %0d of %0d taken spares",
-             gates_covered, GATES, flops_both, flops_behind, taken_both, TAKEN);
+    $display("capture: %0d of %0d gates covered, %0d of %0d flops behind them captured both values, %0d of %0d that can take one value only captured it, %0d of %0d taken spares",
+             gates_covered, GATES, flops_both, flops_behind - flops_constant, flops_constant_held, flops_constant,
+             taken_both, TAKEN);
     $display("capture: %0d cycles after test checked, pkt_ready high in %0d", 40, ready_seen);
 
     if (mismatches == 0 && unknowns == 0 && x_flops == MASKED && x_masked == MASKED && gates_covered == GATES
-        && taken_both == TAKEN && !kinds_short && exit_wrong == 0)
-      $display("CAPTURE PASS %0d patterns, %0d bits, %0d masked flops unknown, %0d gates, seed %0d", pattern_count,
-               bits_compared, x_masked, gates_covered, seed);
+        && flops_both + flops_constant_held == flops_behind && taken_both == TAKEN && reset_copy_cleared[0]
+        && reset_copy_cleared[1] && !kinds_short && exit_wrong == 0)
+      $display("CAPTURE PASS %0d patterns, %0d bits, %0d masked flops unknown, %0d gates, %0d flops with both values and %0d with one, seed %0d",
+               pattern_count, bits_compared, x_masked, gates_covered, flops_both, flops_constant_held, seed);
     else
-      $display("CAPTURE FAIL %0d mismatches, %0d unknown outside the mask, %0d of %0d masked unknown, %0d of %0d gates, %0d of %0d taken spares, %0d exit faults%s",
-               mismatches, unknowns, x_masked, MASKED, gates_covered, GATES, taken_both, TAKEN, exit_wrong,
-               kinds_short ? ", too few patterns" : "");
+      $display("CAPTURE FAIL %0d mismatches, %0d unknown outside the mask, %0d of %0d masked unknown, %0d of %0d gates, %0d of %0d flops with both values, %0d of %0d with one, %0d of %0d taken spares, %0d of 2 reset copies cleared, %0d exit faults%s",
+               mismatches, unknowns, x_masked, MASKED, gates_covered, GATES, flops_both, flops_behind - flops_constant,
+               flops_constant_held, flops_constant, taken_both, TAKEN, int'(reset_copy_cleared[0]) + int'(reset_copy_cleared[1]),
+               exit_wrong, kinds_short ? ", too few patterns" : "");
     $finish;
   end
 
