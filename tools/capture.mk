@@ -11,6 +11,7 @@ CAPTURE_SEED ?= 1
 CAPTURE_THREADS ?= 4
 CAPTURE_PLUSARGS ?=
 CAPTURE_MASK := tests/capture/masked_flops.txt
+CAPTURE_CONSTANT := tests/capture/constant_flops.txt
 CAPTURE_MODELS := $(CAPTURE_DIR)/cells.v tb/sg13g2_slgcp_1.sv tests/capture/sram_stubs.sv
 CAPTURE_RESULT = grep -E '^CAPTURE (PASS|FAIL)' $(CAPTURE_DIR)/capture.log || echo "CAPTURE FAIL no result line"
 
@@ -26,7 +27,7 @@ capture: $(CAPTURE_DIR)/cells.v
 		--models $(CAPTURE_MODELS) >$(CAPTURE_DIR)/chains.log 2>&1 || { cat $(CAPTURE_DIR)/chains.log; \
 		echo "CAPTURE FAIL the chain definition could not be traced"; exit 1; }
 	$(PYTHON) scripts/capture_setup.py --chains $(CAPTURE_DIR)/chains.tsv --reference $(CAPTURE_REFERENCE) \
-		--models $(CAPTURE_MODELS) --mask $(CAPTURE_MASK) --registers "$(CAPTURE_REGISTERS)" \
+		--models $(CAPTURE_MODELS) --mask $(CAPTURE_MASK) --constant $(CAPTURE_CONSTANT) --registers "$(CAPTURE_REGISTERS)" \
 		--spares-taken "$(CAPTURE_SPARES_TAKEN)" --output $(CAPTURE_DIR) || { \
 		echo "CAPTURE FAIL the reference could not be prepared"; exit 1; }
 	$(SIMULATOR) sim --threads $(CAPTURE_THREADS) --timescale 1ns/1ps -notimingchecks +incdir+$(CAPTURE_DIR) \
