@@ -1,6 +1,4 @@
-set project [file normalize [file join [file dirname [info script]] ..]]
-source [file join $project scripts power_activity.tcl]
-
+set name $env(IR_NAME)
 set corner $env(IR_CORNER)
 set output $env(IR_DIR)
 set corner_volts {slow 1.08 typical 1.20 fast 1.32}
@@ -40,6 +38,27 @@ proc read_sources {path net} {
   return $points
 }
 
+# own power of each instance from the timer run of the same corner and mode
+proc read_instance_power {path} {
+  set file [open $path]
+  set found [dict create]
+  set number 0
+  while {[gets $file line] >= 0} {
+    incr number
+    set fields [split $line \t]
+    if {[llength $fields] != 2 || ![string is double -strict [lindex $fields 1]] || [lindex $fields 1] < 0} {
+      close $file
+      error "$path:$number: cannot parse: [string range $line 0 80]"
+    }
+    dict set found [lindex $fields 0] [lindex $fields 1]
+  }
+  close $file
+  if {![dict size $found]} {
+    error "$path holds no instance"
+  }
+  return $found
+}
+
 # sheet resistance of each routing layer and resistance of each cut from a technology LEF
 proc lef_resistances {path} {
   set file [open $path]
@@ -65,10 +84,8 @@ if {[catch {
     error "unknown corner $corner"
   }
   set volts [dict get $corner_volts $corner]
-  set spef $env(IR_PARASITICS)/[dict get $cell_views $corner].spef
   need $env(IR_LAYOUT) database
-  need $spef parasitics
-  need $env(IR_ACTIVITY) activity
+  need $env(IR_INSTANCE_POWER) "instance power"
   need $env(IR_SOURCES) "IR sources"
   file mkdir $output
 
@@ -95,34 +112,37 @@ if {[catch {
     }
     [$tech findLayer $layer] setResistance [dict get $resistances $layer]
   }
-  read_spef -corner $corner $spef
-  read_sdc [file join $project constraints shift.sdc]
-  set_propagated_clock [all_clocks]
 
-  # instance power of the shift simulation
-  set missing {}
-  lassign [apply_net_activity [read_net_activity $env(IR_ACTIVITY)] missing] annotated total
-  puts "ir_shift: $annotated of $total pins annotated from [file tail $env(IR_ACTIVITY)]"
-  if {$annotated < $total} {
-    error "[expr {$total - $annotated}] pins or nets without activity, first [lindex $missing 0]"
+  # Every instance takes the power that OpenSTA gave it. A placed cell that draws power in the layout
+  # tool's own estimate must have a figure, so that no current is left out of the grid.
+  set powers [read_instance_power $env(IR_INSTANCE_POWER)]
+  set listed [dict size $powers]
+  set watts 0.0
+  set unlisted {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set instance [string map {\\ {}} [$inst getName]]
+    if {[dict exists $powers $instance]} {
+      set power [dict get $powers $instance]
+      set_pdnsim_inst_power -inst [$inst getName] -power $power -corner $corner
+      set watts [expr {$watts + $power}]
+      dict unset powers $instance
+    } elseif {[$inst isPlaced]} {
+      set cell [get_cells -quiet [$inst getName]]
+      if {$cell ne "" && [lindex [sta::instance_power $cell [sta::cmd_scene]] 3] > 0} {
+        lappend unlisted $instance
+      }
+    }
   }
-  report_power -corner $corner -digits 4
-  with_output_to_variable text [list report_power -corner $corner -digits 6 -format json]
-  if {![regexp {"Total": \{[^\}]*"total": ([0-9.eE+-]+)} $text -> tool_watts]} {
-    error "cannot parse the power report: [string range $text 0 80]"
+  if {[dict size $powers]} {
+    error "[dict size $powers] instances of [file tail $env(IR_INSTANCE_POWER)] are not in the database,\
+      first [lindex [dict keys $powers] 0]"
   }
-  set tool_mw [expr {$tool_watts * 1e3}]
-
-  # The layout tool gives the scan flops about a third less internal power than OpenSTA and the sign-off
-  # for the same activity. A static drop grows in proportion to the current, so the drops are also scaled
-  # to the power that OpenSTA gives this corner in shift, and the limit is judged on those.
-  set timing_mw $env(IR_POWER_MW)
-  if {![string is double -strict $timing_mw] || $timing_mw <= 0 || $tool_mw <= 0} {
-    error "no shift power to scale by (OpenSTA $timing_mw mW, the layout tool $tool_mw mW)"
+  if {[llength $unlisted]} {
+    error "[llength $unlisted] placed cells with power have none in [file tail $env(IR_INSTANCE_POWER)],\
+      first [lindex $unlisted 0]"
   }
-  set scale [expr {max(1.0, $timing_mw / $tool_mw)}]
-  puts [format "ir_shift: shift power %.3f mW in the layout tool, %.3f mW from OpenSTA, drops scaled by %.3f" \
-    $tool_mw $timing_mw $scale]
+  puts [format "%s: %d instances set from %s, %.3f mW" $name $listed [file tail $env(IR_INSTANCE_POWER)] \
+    [expr {$watts * 1e3}]]
 
   # The chip's TopMetal2 straps feed the block at each crossing with a TopMetal1 strap of the same net. A
   # source as wide as that strap stands for each via array.
@@ -171,11 +191,13 @@ if {[catch {
     if {!$count} {
       error "$output/$net.voltage.csv lists no pin"
     }
-    set millivolts [expr {$worst * 1e3 * $scale}]
-    set percent [expr {100.0 * $worst * $scale / $volts}]
-    dict set results $net [list $millivolts $percent [llength $points] $count $place]
-    puts [format "ir_shift: %s worst drop %.3f mV in the layout tool, %.3f mV (%.3f%% of %.2f V) scaled, over %d pins and %d sources, at %s" \
-      $net [expr {$worst * 1e3}] $millivolts $percent $volts $count [llength $points] [join [lrange $place 0 end-1] ,]]
+    set millivolts [expr {$worst * 1e3}]
+    set percent [expr {100.0 * $worst / $volts}]
+    lassign $place instance pin layer x y
+    set where "$instance/$pin ($layer, $x $y um)"
+    dict set results $net [list $millivolts $percent $where]
+    puts [format "%s: %s worst drop %.3f mV (%.3f%% of %.2f V) over %d pins and %d sources, at %s" \
+      $name $net $millivolts $percent $volts $count [llength $points] $where]
   }
 
   set limit 3.0
@@ -185,14 +207,14 @@ if {[catch {
       lappend over $net
     }
   }
-  set summary [join [lmap net {VDD VSS} {format "%s %.3f mV (%.3f%%)" $net {*}[lrange [dict get $results $net] 0 1]}] ", "]
+  set summary [join [lmap net {VDD VSS} {format "%s %.3f mV (%.3f%%) at %s" $net {*}[dict get $results $net]}] ", "]
   if {[llength $over]} {
-    puts "ir_shift: FAIL at $corner ($volts V), $summary, over $limit% on [join $over { and }]"
+    puts "$name: FAIL at $corner ($volts V), $summary, over $limit% on [join $over { and }]"
     exit 1
   }
-  puts "ir_shift: PASS at $corner ($volts V), $summary"
+  puts "$name: PASS at $corner ($volts V), $summary"
 } message]} {
-  puts "ir_shift: FAIL $message"
+  puts "$name: FAIL $message"
   exit 1
 }
 exit 0

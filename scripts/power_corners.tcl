@@ -26,6 +26,7 @@ if {[catch {
   need $spef parasitics
   need $env(POWER_ACTIVITY) activity
   need $env(POWER_SDC) constraints
+  file delete $env(POWER_INSTANCES)
 
   # kit views of this corner only
   set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_views $corner].lib]
@@ -99,6 +100,24 @@ if {[catch {
   if {abs($sum - [dict get $groups Total total]) > 1e-4 * [dict get $groups Total total]} {
     error "groups add up to $sum W, the total is [dict get $groups Total total] W"
   }
+
+  # own power of every instance for the IR analysis
+  set file [open $env(POWER_INSTANCES) w]
+  set instance_sum 0.0
+  foreach cell [get_cells *] {
+    set watts [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]
+    if {![string is double -strict $watts]} {
+      close $file
+      error "no power for [get_full_name $cell]"
+    }
+    puts $file "[string map {\\ {}} [get_full_name $cell]]\t$watts"
+    set instance_sum [expr {$instance_sum + $watts}]
+  }
+  close $file
+  if {abs($instance_sum - [dict get $groups Total total]) > 1e-4 * [dict get $groups Total total]} {
+    error "instances add up to $instance_sum W, the total is [dict get $groups Total total] W"
+  }
+
   set file [open $result w]
   puts $file [join {mode corner volts total_mw internal_mw switching_mw leakage_mw clock_mw sequential_mw
     combinational_mw macro_mw} \t]

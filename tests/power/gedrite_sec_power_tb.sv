@@ -48,15 +48,19 @@ module gedrite_sec_power_tb;
     sns_clk = 1'b0;
   endtask
 
-  // one capture period on clk alone, as for chains 0 to 7, with new values on the functional inputs
-  task automatic capture_cycle();
+  // one capture period on one clock, clk for chains 0 to 7 or sns_clk for chain 8
+  task automatic capture_cycle(bit sensor);
     #0.001;
     scan_en = 1'b0;
     drive_inputs();
     #(period_ns / 2 - 0.001);
-    clk = 1'b1;
+    if (sensor)
+      sns_clk = 1'b1;
+    else
+      clk = 1'b1;
     #(period_ns / 2);
     clk = 1'b0;
+    sns_clk = 1'b0;
   endtask
 
   // the tester's values on the functional inputs, held while it shifts
@@ -140,23 +144,30 @@ module gedrite_sec_power_tb;
       $dumpoff;
       $display("POWER ACTIVITY shift: %0d cycles of %0.1f ns after a load of %0d, %0d unknown output bits",
                window_cycles, period_ns, load_cycles, unknown);
-    end else if (phase == "capture") begin
-      // Each capture follows a full random load. Only the capture periods are dumped.
+    end else if (phase == "capture_clk" || phase == "capture_sns_clk") begin
+      // Each pattern follows a full random load and captures on clk, then on sns_clk. Only the capture
+      // periods of the named clock are dumped.
+      bit dumped;
       for (int pattern = 0; pattern < patterns; pattern++) begin
         repeat (load_cycles)
           shift_cycle();
-        if (pattern == 0)
-          $dumpvars(1, dut);
-        else
-          $dumpon;
-        capture_cycle();
-        count_unknown();
-        #0.001;
-        $dumpoff;
+        for (int sensor = 0; sensor < 2; sensor++) begin
+          dumped = sensor == (phase == "capture_sns_clk");
+          if (dumped && pattern == 0)
+            $dumpvars(1, dut);
+          else if (dumped)
+            $dumpon;
+          capture_cycle(1'(sensor));
+          if (dumped) begin
+            count_unknown();
+            #0.001;
+            $dumpoff;
+          end
+        end
         scan_en = 1'b1;
       end
-      $display("POWER ACTIVITY capture: %0d captures of %0.1f ns on clk after loads of %0d, %0d unknown output bits",
-               patterns, period_ns, load_cycles, unknown);
+      $display("POWER ACTIVITY %s: %0d captures of %0.1f ns after loads of %0d, %0d unknown output bits",
+               phase, patterns, period_ns, load_cycles, unknown);
     end else begin
       $fatal(1, "unknown phase %s", phase);
     end

@@ -14,9 +14,9 @@ POWER_SCRIPTS := scripts/power_corners.tcl scripts/power_activity.tcl
 # one timer run for each mode and corner
 define power_run
 	@mkdir -p $(POWER_DIR)
-	POWER_MODE=$(1) POWER_CORNER=$(2) POWER_ACTIVITY=$(3) POWER_SDC=$(4) POWER_RESULT=$@ POWER_NETLIST=$(POWER_NETLIST) \
-		POWER_PARASITICS=$(POWER_PARASITICS) $(POWER_TIMING_TOOL) -no_splash -exit -threads 1 scripts/power_corners.tcl \
-		>$(POWER_DIR)/power_$(1)_$(2).log 2>&1 || { rm -f $@; grep -E '^(power_corners|Error)' $(POWER_DIR)/power_$(1)_$(2).log \
+	POWER_MODE=$(1) POWER_CORNER=$(2) POWER_ACTIVITY=$(3) POWER_SDC=$(4) POWER_RESULT=$@ POWER_INSTANCES=$(@:.tsv=.instances) \
+		POWER_NETLIST=$(POWER_NETLIST) POWER_PARASITICS=$(POWER_PARASITICS) $(POWER_TIMING_TOOL) -no_splash -exit -threads 1 \
+		scripts/power_corners.tcl >$(POWER_DIR)/power_$(1)_$(2).log 2>&1 || { rm -f $@ $(@:.tsv=.instances); grep -E '^(power_corners|Error)' $(POWER_DIR)/power_$(1)_$(2).log \
 		|| tail -5 $(POWER_DIR)/power_$(1)_$(2).log; exit 1; }
 endef
 
@@ -26,8 +26,12 @@ $(POWER_DIR)/power_func_%.tsv: $(POWER_WORKLOAD) $(POWER_SCRIPTS) constraints/fu
 $(POWER_DIR)/power_shift_%.tsv: $(POWER_DIR)/shift.activity $(POWER_SCRIPTS) constraints/shift.sdc
 	$(call power_run,shift,$*,$<,constraints/shift.sdc)
 
-$(POWER_DIR)/power_capture_%.tsv: $(POWER_DIR)/capture.activity $(POWER_SCRIPTS) tests/timing/capture.sdc
-	$(call power_run,capture,$*,$<,tests/timing/capture.sdc)
+# capture on each clock apart, as the pattern sequence pulses them
+$(POWER_DIR)/power_capture_clk_%.tsv: $(POWER_DIR)/capture_clk.activity $(POWER_SCRIPTS) tests/timing/capture.sdc
+	$(call power_run,capture_clk,$*,$<,tests/timing/capture.sdc)
+
+$(POWER_DIR)/power_capture_sns_clk_%.tsv: $(POWER_DIR)/capture_sns_clk.activity $(POWER_SCRIPTS) tests/timing/capture.sdc
+	$(call power_run,capture_sns_clk,$*,$<,tests/timing/capture.sdc)
 
 # toggles of every net over the dumped windows
 $(POWER_DIR)/%.activity: $(POWER_DIR)/%.vcd scripts/vcd_activity.py
@@ -44,7 +48,7 @@ power-corners: $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/power_func_$(corne
 	$(PYTHON) scripts/power_table.py --name power_corners --signoff $(POWER_SIGNOFF_REPORT) $(filter %.tsv,$^) \
 		>$(POWER_DIR)/power_corners.txt; status=$$?; cat $(POWER_DIR)/power_corners.txt; exit $$status
 
-power-shift: $(foreach mode,shift capture,$(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/power_$(mode)_$(corner).tsv))
+power-shift: $(foreach mode,shift capture_clk capture_sns_clk,$(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/power_$(mode)_$(corner).tsv))
 	$(PYTHON) scripts/power_table.py --name power_shift $(filter %.tsv,$^) \
 		>$(POWER_DIR)/power_shift.txt; status=$$?; cat $(POWER_DIR)/power_shift.txt; exit $$status
 
