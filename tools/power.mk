@@ -27,21 +27,27 @@ $(POWER_DIR)/%.vcd: $(POWER_SIM_NETLIST) $(POWER_DIR)/cells.v $(POWER_STITCH_LOG
 		|| { rm -f $@; tail -5 $(POWER_DIR)/$*_simulation.log; exit 1; }
 	grep '^POWER ACTIVITY' $(POWER_DIR)/$*_simulation.log
 
-# Static IR drop in shift on the layout tool's database, at the corner where shift draws most power.
+# Static IR drop on the layout tool's database, with the power of each instance from the timer. Shift is
+# analysed at the corner where it draws most power, the workload at the typical corner of the sign-off.
 IR_LAYOUT ?= $(POWER_LAYOUT_DIR)/9_eco.odb
 IR_SOURCES ?= signoff/gedrite_sec.power.toml
 IR_THREADS ?= 4
+IR_RUN = IR_LAYOUT=$(IR_LAYOUT) IR_SOURCES=$(IR_SOURCES) $(LAYOUT_TOOL) -no_splash -exit -threads $(IR_THREADS) \
+	scripts/ir_shift.tcl
 
 # The database and the feed points are read as they stand and never remade here.
-.PHONY: ir-shift
-ir-shift: $(foreach corner,slow typical fast,$(POWER_DIR)/power_shift_$(corner).tsv) $(POWER_DIR)/shift.activity \
-		scripts/ir_shift.tcl scripts/power_activity.tcl
-	highest=$$(tail -q -n 1 $(filter %.tsv,$^) | sort -t '	' -k 4 -g | tail -1); \
-	IR_CORNER=$$(echo "$$highest" | cut -f 2) IR_POWER_MW=$$(echo "$$highest" | cut -f 4) IR_LAYOUT=$(IR_LAYOUT) \
-		IR_SOURCES=$(IR_SOURCES) IR_ACTIVITY=$(POWER_DIR)/shift.activity IR_PARASITICS=$(POWER_PARASITICS) \
-		IR_DIR=$(POWER_DIR)/ir $(LAYOUT_TOOL) -no_splash -exit -threads $(IR_THREADS) scripts/ir_shift.tcl \
-		>$(POWER_DIR)/ir_shift.log 2>&1 || { grep -E '^(ir_shift|Error)' $(POWER_DIR)/ir_shift.log \
-		|| tail -5 $(POWER_DIR)/ir_shift.log; exit 1; }
+.PHONY: ir-shift ir-func
+ir-shift: $(foreach corner,slow typical fast,$(POWER_DIR)/power_shift_$(corner).tsv) scripts/ir_shift.tcl
+	corner=$$(tail -q -n 1 $(filter %.tsv,$^) | sort -t '	' -k 4 -g | tail -1 | cut -f 2); \
+	IR_NAME=ir_shift IR_CORNER=$$corner IR_INSTANCE_POWER=$(POWER_DIR)/power_shift_$$corner.instances \
+		IR_DIR=$(POWER_DIR)/ir_shift $(IR_RUN) >$(POWER_DIR)/ir_shift.log 2>&1 \
+		|| { grep -E '^(ir_shift|Error)' $(POWER_DIR)/ir_shift.log || tail -5 $(POWER_DIR)/ir_shift.log; exit 1; }
 	grep -E '^ir_shift' $(POWER_DIR)/ir_shift.log
+
+ir-func: $(POWER_DIR)/power_func_typical.tsv scripts/ir_shift.tcl
+	IR_NAME=ir_func IR_CORNER=typical IR_INSTANCE_POWER=$(POWER_DIR)/power_func_typical.instances \
+		IR_DIR=$(POWER_DIR)/ir_func $(IR_RUN) >$(POWER_DIR)/ir_func.log 2>&1 \
+		|| { grep -E '^(ir_func|Error)' $(POWER_DIR)/ir_func.log || tail -5 $(POWER_DIR)/ir_func.log; exit 1; }
+	grep -E '^ir_func' $(POWER_DIR)/ir_func.log
 
 .DEFAULT_GOAL := $(POWER_DEFAULT_GOAL)
