@@ -145,7 +145,7 @@ SIGNOFF_LOG_DIR ?= build/signoff-steps
 SIGNOFF_STEPS := power:signoff/gedrite_sec.power.toml command:signoff-run scan-shift:scan-shift reset-x:reset-x \
 	routed-slices:check-routed-slices clock-tree:check-clock-tree top-metal:check-top-metal \
 	utilization:check-utilization spares:check-spares reset-bypass:check-reset-bypass capture:capture
-SIGNOFF_RESULT := ^(SIGNOFF [A-Z]+|SCAN SHIFT [A-Z]+|RESET X [A-Z]+|check_[a-z_]+: (PASS|FAIL|cannot run)|equivalence: .*exit [0-9]+|CAPTURE [A-Z]+|MEMTEST [A-Z]+|(gate_on_test_mode|chain_swap|trial|abstract-trial-bad|views|power_corners|power_shift|ir_shift|capture_timing): )
+SIGNOFF_RESULT := ^(SIGNOFF [A-Z]+|SCAN SHIFT [A-Z]+|RESET X [A-Z]+|check_[a-z_]+: (PASS|FAIL|cannot run)|equivalence: .*exit [0-9]+|CAPTURE [A-Z]+|MEMTEST [A-Z]+|(gate_on_test_mode|chain_swap|trial|abstract-trial-bad|views|power_corners|power_shift|ir_shift|ir_func|capture_timing): )
 
 # The same steps on the change's layout, with its configuration, its patched RTL and its own proof of
 # equivalence. The chains and slice places are those of release 1.2, which the change keeps.
@@ -155,7 +155,7 @@ ECO_SIGNOFF_STEPS := eco-command:signoff-run eco-scan-shift:scan-shift eco-reset
 	eco-utilization:check-utilization eco-spares:check-spares eco-reset-bypass:check-reset-bypass \
 	eco-equivalence:equivalence eco-capture:capture eco-capture-faults:capture-faults \
 	eco-memtest:memtest-netlist eco-memtest-faults:memtest-faults \
-	power-corners:power-corners power-shift:power-shift ir-shift:ir-shift capture-timing:capture-timing \
+	power-corners:power-corners power-shift:power-shift ir-shift:ir-shift ir-func:ir-func capture-timing:capture-timing \
 	views:views abstract-trial:abstract-trial abstract-trial-bad:abstract-trial-bad
 ECO_STEP_VARS = LAYOUT_DIR=$(ECO_LAYOUT_DIR) SIGNOFF_CONFIG=signoff/gedrite_sec_late_status.toml \
 	SCAN_DIR=$(ECO_DIR)/scan SCAN_STITCH_LOG=$(LAYOUT_DIR)/5_place.log RESET_X_DIR=$(ECO_DIR)/reset_x \
