@@ -156,3 +156,44 @@ E2    A long wire took the buffer of the group nearest its source   minor     A 
 E3    The specification's table of spares taken gave centres and    minor     The text says centres.                                        specification           done
       called them lower-left corners.
 ====  ============================================================  ========  ============================================================  ======================  ========
+
+Capture and memory test review
+------------------------------
+
+The plan of the capture simulation and of the memory test run was reviewed before either was run, by one reviewer with no part in it, given the requirements, the specification, the integration notes' sections on test and memory test, and the plan. The reviewer worked the cases through the RTL, the pre-scan, placed and routed netlists and the reference model, and ran no simulation. These held: exactly 352 flops take a macro's read data through logic (256 of the grid record, 96 of the queue's capture record) in every netlist, and no other unknown source exists in capture, because every flop is in a chain and the gates' latches are transparent while the clocks are stopped low; the chain order is the same in the placed netlist and in both routed netlists; a flop behind a gate on ``test_mode`` always captures, one behind a gate on ``scan_en`` only with its enable, in the reference as in the block; chain 8 unloads its load unchanged in a ``clk`` capture; an ``rst_n`` pulse resets 1,138 ``clk`` flops (1,139 in release 1.3) and an ``sns_rst_n`` pulse 19 ``sns_clk`` flops; and the taken spare flop can capture both values from random loads. Eleven findings were shown.
+
+====  ============================================================  ========  ============================================================  ======================  ========
+#     Failing case                                                  Severity  Fix                                                           Covered by              Status
+====  ============================================================  ========  ============================================================  ======================  ========
+T1    The queue's grid write passes wrote one grid word 512 times   serious   Each grid write pass writes distinct grid places and shots    memtest_queue,          passes
+      with no shot between, so record bits 39:0 were unobserved               read every one back.                                          queue_stuck0 and
+      at 511 of 512 addresses.                                                                                                              queue_stuck1 (t2, r22)
+T2    Shots of solid 0 or 1 records read grid records of solid      serious   The grid is set up first with c1 = -1.0, d2 = -1.0 and        memtest_queue, model    passes
+      backgrounds, so the low ``u`` and ``v`` bits rounded away               offset X = subfield x 4096, so shape X is -8u, shape Y is     reach (t2)
+      and a wrong subfield read an identical record.                          -8v, and a wrong subfield moves main X.
+T3    With STAGE_REF at 0 and solid records the largest main-field  serious   Each read set steps STAGE_REF_X between its shots, so the     memtest_grid,           passes
+      jump was 1, so the settling terms s1 and s2 were never seen.            jumps reach both settling terms.                              grid_stuck1 (t2, r22)
+T4    On the background of ones s1 = 255 clamps the settling        moderate  The steps are chosen with the model for each background       model reach: 256 of     passes
+      delay at SETTLE_MAX and hides s2 bits 5:0.                              (321,280 and 583,424 on the background of ones).              256 bits (t2)
+T5    The flops behind two of the 65 ``scan_en`` gates (the         moderate  For those two gates the rule asks for an unknown with the     capture (t1, r22)       passes
+      queue's capture record and the grid record) take a macro's              gate open and the load held with it closed; an unknown must
+      read data directly, so they can never capture 0 and 1.                  be unknown in both netlists and on a masked flop only.
+T6    An aliased pair of queue addresses loses a record only when   moderate  The queue passes hold the first shot until the macros hold    memtest_queue,          passes
+      the macros hold enough records at the pass boundary, and                512 records, so every pass boundary finds the queue full.     queue_alias (t2, r22)
+      grid writes drain the queue as fast as they fill it.
+T7    107 links of the stitched chains pass through pairs of        moderate  The chain tracer follows inverters, keeps the parity and      capture (t1, r22)       passes
+      inverters, so a tracer that follows buffers only stops                  fails on an odd one.
+      chain 0 after 46 flops.
+T8    An untaken spare flop captures 0 only when its own clock      minor     The reference expects the load when the spare's clock does    capture (t1, r22)       passes
+      pulses, and keeps its load in a reset pulse.                            not pulse and 0 when it does.
+T9    The first stage of each reset copy only ever captured 1.      minor     Two more events: ``sns_rst_n`` held low across a ``clk``      capture (t1, r22)       passes
+                                                                              pulse and ``rst_n`` low across an ``sns_clk`` pulse, with a
+                                                                              check that each copy captured 0.
+T10   The taken flop's register is ``u_front_end.late_seen``        minor     The mapping matches the register with its suffix.             capture on release 1.3  passes
+      in the ECO's list, but the pre-scan netlist names it                                                                                  (t1, r22)
+      ``u_front_end.late_seen$_DFF_PN0_``.
+T11   The plan committed the chain definition and the mask list     minor     The chain definition is written into the build folder from    tests/capture           done
+      as test inputs outside tests/cases.                                     the stitched netlist. The mask list is an expected result,
+                                                                              derived from the netlist's structure, and stays beside the
+                                                                              testbench, because tests/cases is frozen with release 1.2.
+====  ============================================================  ========  ============================================================  ======================  ========
