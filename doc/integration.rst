@@ -99,7 +99,27 @@ leakage                  0.017 mW                         r21
 
 In release 1.2 (run r19), of the 9,271 flops of the function, 8,615 take their clock through one of the 136 clock gates, which open only in the cycles in which their registers load, and take 1.6 uW each on the workload. The 656 flops on a free clock take 5.3 uW each, and the 50 spare flops, on the free clock with their data tied, 5.2 uW each (0.26 mW). In release 1.3 one spare flop holds STATUS bit 4, so 49 spare flops remain, and the change added 0.002 mW (44.252 against 44.250 mW in r21). Release 1.0 dissipated 56.9 mW on the same workload (run r10), release 1.1 43.35 mW (run r15), release 1.2 44.25 mW (run r19). The power breakdown by unit is in the run records (runs/r11-power.rst).
 
-The activity comes from a simulation without cell delays, so glitch power is not included. The workload power was not computed at the slow or fast corner, and the power in scan shift was not computed.
+The activity comes from a simulation without cell delays, so glitch power is not included.
+
+Power by corner and mode
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's own power script (``make power-corners power-shift``) gives the power of the same layout at each corner, with only that corner's Liberty of the cells and SRAMs and the sign-off's extraction of that corner. The workload rows take the sign-off's workload activity. Shift takes the activity of 100 shift cycles at 25 MHz after a random load, with every clock gate open, and capture that of eight capture patterns, each with one ``clk`` and one ``sns_clk`` capture, stated as if one such capture came every 40 ns.
+
+=====================  ==================  ===================  ==================  ========
+Power (mW)             Slow, 1.08 V,       Typical, 1.20 V,     Fast, 1.32 V,       Run
+                       125 C               25 C                 -40 C
+=====================  ==================  ===================  ==================  ========
+workload, 120 MHz      36.78               44.25 (*)            54.59               r22
+scan shift, 25 MHz     31.65               37.88                46.44               r22
+``clk`` capture        30.12               37.08                45.52               r22
+``sns_clk`` capture    2.70                3.22                 3.97                r22
+leakage, any mode      0.078               0.017                0.038               r22
+=====================  ==================  ===================  ==================  ========
+
+(*) The sign-off's figure, which is the signed-off one. The project's script gives 44.04 mW there, 0.47% less, because it reads the kit's SRAM views, whose read-data arcs are clocked, where the sign-off's power run makes them combinational (runs/t3-power.rst). The supply current at the fast corner is 41.4 mA on the workload and 35.2 mA in shift. A capture pattern draws on average the mean of its two captures.
+
+The static IR drop in shift was analyzed at the fast corner, where shift draws most, with each instance's power from the same script and the feed points of the table above: 0.374 mV on VDD (0.028%) and 0.323 mV on VSS (0.024%), run r22. The same analysis of the workload at the typical corner reads 0.706 and 0.744 mV, 23 to 25% more than the sign-off's figures above; the difference lies in how the two analyses feed the grid and was not resolved further. Every figure is far inside 3%.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -207,6 +227,62 @@ Leaving test:
 
 The SRAM clocks are not gated, and the macros' enables, addresses and write data come from flops that shift. Scan shift and capture therefore write random words into both memories, and the grid's contents are lost in a scan test.
 
+Capture simulation
+~~~~~~~~~~~~~~~~~~
+
+This sequence was simulated step by step on the routed netlists of release 1.3 and of release 1.2's base, in four states and without delays (``make capture``; the placed netlist in ``make check``). The simulation starts from a running state (both resets for 20 ``clk`` cycles, then 200 cycles of random packets and sensor words at 8.333 and 25 ns), enters test as above, and then runs each pattern: the load shifted into all nine chains at once at 40 ns, 1,125 cycles with the shorter chains padded at their ``scan_in`` end, ``scan_en`` low with the clocks stopped, one capture event, ``scan_en`` high, and the unload shifted out with the next load. Every input other than the clocks, resets and test pins takes a random value before the capture and holds it. Each change of a reset, ``scan_en`` or ``test_mode`` comes at least 40 ns before the next clock edge. After the last unload the simulation leaves test as above and checks that the block comes out of reset (``pkt_ready`` high, ``rd_data``, ``rd_valid`` and ``dfl_valid`` low).
+
+================================  ===============================================================  ========
+Capture event                     What happens with both clocks stopped and ``scan_en`` low        Patterns
+================================  ===============================================================  ========
+``clk``                           one ``clk`` pulse (chains 0 to 7 capture, chain 8 holds)         76
+``sns_clk``                       one ``sns_clk`` pulse (chain 8 captures, chains 0 to 7 hold)     64
+``rst_n`` then ``clk``            an ``rst_n`` pulse, then one ``clk`` pulse                       8
+``sns_rst_n`` then ``sns_clk``    an ``sns_rst_n`` pulse, then one ``sns_clk`` pulse               8
+``rst_n`` alone                   an ``rst_n`` pulse                                               8
+``sns_rst_n`` alone               an ``sns_rst_n`` pulse                                           8
+``clk`` in ``sns_rst_n``          ``sns_rst_n`` held low across one ``clk`` pulse                  8
+``sns_clk`` in ``rst_n``          ``rst_n`` held low across one ``sns_clk`` pulse                  8
+================================  ===============================================================  ========
+
+The counts are those of release 1.3 in run r22, with seed 1 (release 1.2's base has one targeted ``clk`` pattern more). Loads are random, from a seed for each pattern that the log records. Twelve of the ``clk`` and ``sns_clk`` patterns have targeted loads, found ahead by evaluating the reference's logic, where random loads left a gate closed, a flop short of a value or the taken spare flop short of a value.
+
+The expected value of every unloaded bit comes from the netlist before scan insertion, simulated beside the block with its registers set by instance name to the load, the same inputs and the same event, ``test_mode`` at 1 and ``scan_en`` at 0. The 71 gates of release 1.0 are then held open, the 65 gates of release 1.1 follow their enables, and the reset bypass multiplexers take the reset pins, as in the block. The order of each chain comes from the stitched placed netlist, never from the netlist under test. The spare flops, which the reference does not have, capture 0 when their clock pulses and keep their load otherwise, and in release 1.3 the taken flop ``spare_c02r2_sdfrbpq_1_0`` is compared with ``u_front_end.late_seen`` of the reference.
+
+=======================================================  =====================  =====================
+Result (run r22, seed 1)                                 Release 1.3            Release 1.2 base
+=======================================================  =====================  =====================
+bits compared (unloads times 9 chains times 1,125)       1,903,500              1,913,625
+mismatches, unknowns outside the mask list               0, 0                   0, 0
+flops that captured an unknown                           the 352 of the list    the 352 of the list
+gates on ``scan_en`` seen open and closed                65 of 65               65 of 65
+flops behind them with both values captured              2,682 of 2,682         2,682 of 2,682
+taken spare flop with both values captured               1 of 1                 none taken
+=======================================================  =====================  =====================
+
+The flops behind the 65 gates on ``scan_en`` captured both 0 and 1 with their gate open, and held their load with it closed. The queue's capture record and the grid record take the macros' read data directly, so their two gates count when their flops capture the unknown with the gate open. Two flops behind these gates can never capture 1: the top bits of the square multiplier's zero-extended operands (``u_datapath.u_settle.u_square_multiplier.a_q[16]`` and ``b_q[16]``), proved by a solver on the pre-scan netlist with every flop and input free. The first stage of each reset copy captured 0 in the events that hold the other domain's reset low.
+
+The simulation was run once on each of two bad copies of the routed netlist of release 1.3 and failed on both (``make capture-faults``): one gate's test pin moved from ``scan_en`` to ``test_mode`` (926 mismatches, the gate never seen closed), and two neighbours of chain 3 exchanged (191 mismatches).
+
+Mask list
+~~~~~~~~~
+
+The flops that can capture an unknown are the 352 whose D input takes a macro's read data, and they do so whenever their gate (the grid's read or the queue's read) is open, so the tester masks them in every unload: ``u_queue.u_grid.record[0]`` to ``[255]`` (the four grid words) and ``u_queue.capture_record[0]`` to ``[95]`` (the queue's three banks), listed by instance in tests/capture/masked_flops.txt. The simulation found exactly these. Positions count from the flop next to ``scan_in`` (0); in an unload, the flop at position p of a chain of length L comes out at shift cycle L - 1 - p.
+
+=====  =======  ================================================================================
+Chain  Masked   Positions
+=====  =======  ================================================================================
+0      73       0-14, 16-30, 564-567, 583-584, 589, 607-608, 1089-1105, 1107-1123
+1      64       0-21, 537, 539, 547, 553-554, 561, 563-564, 567, 570-572, 576-578, 588, 1097-1109,
+                1111-1123
+2      44       0-15, 554, 561, 1095-1107, 1111-1123
+3      53       0-19, 557-561, 563-565, 570-571, 574, 580-582, 597, 1105-1113, 1115-1123
+4      83       0-13, 15-28, 533, 543-544, 547-560, 562-573, 575-576, 1088-1099, 1112-1123
+5      29       1-6, 15-20, 542-547, 549, 551, 559-560, 563-564, 566-570
+6      6        555-559, 561
+7, 8   0
+=====  =======  ================================================================================
+
 Capture coverage
 ~~~~~~~~~~~~~~~~
 
@@ -226,7 +302,7 @@ SRAM contents           Not covered by scan. The macros' outputs are unknown in 
 clock gates             For the 71 gates on ``test_mode``, the enable logic and the latches are not
                         covered, because ``test_mode`` holds them open. The 65 gates on ``scan_en``
                         follow their enables in capture, so their enable logic is observed through the
-                        flops behind them. Capture through them has not been simulated.
+                        flops behind them. The capture simulation saw each open and closed.
 reset synchronizers     Bypassed. The path from each synchronizer's second stage through its multiplexer
                         is not observed, and the synchronized release is not tested.
 asynchronous resets     Reachable from ``rst_n`` and ``sns_rst_n`` with the clocks stopped, and covered
@@ -236,14 +312,32 @@ asynchronous resets     Reachable from ``rst_n`` and ``sns_rst_n`` with the cloc
 delay faults            Not covered. Capture in test mode is not timed at 120 MHz.
 ======================  ==============================================================================
 
-No test patterns have been generated for the block. The fault coverage and the pattern count come from the pattern generation of the chip.
+No test patterns have been generated for the block. The capture simulation's random and targeted loads check the function of capture against the pre-scan netlist, but they were not graded for fault coverage. The fault coverage and the pattern count come from the pattern generation of the chip.
+
+Capture timing
+~~~~~~~~~~~~~~
+
+The functional mode times the logic between flops at 8.333 ns with ``test_mode`` low, and the shift mode times the same logic at 40 ns with ``scan_en`` high, because the D-pin checks of the scan flops do not depend on ``scan_en``. Neither times the reset pins through the bypass multiplexers, which only test mode selects, nor the reset pins into the reset copies' D inputs. A constraint file of the project's own for capture (tests/timing/capture.sdc: ``test_mode`` 1, ``scan_en`` 0, both clocks at 40 ns in phase, the reset pins launched from the falling edge of their clock, which leaves half a period for recovery where the tester leaves a whole one) times them, at the slow and fast corners on the routed layout of release 1.3 with the sign-off's parasitics (``make capture-timing``).
+
+=========================================  ======================  ======================  ======================
+Check in capture (ns)                      Slow corner             Fast corner             Other modes
+=========================================  ======================  ======================  ======================
+setup, worst path (``rst_n`` to a reset    +17.849                 +19.001                 none
+copy through its bypass)
+hold                                       +0.278                  +0.099                  func and shift
+recovery at the flops' RESET_B             +16.565                 +18.565                 none in test mode
+removal at the flops' RESET_B              +18.975                 +19.510                 none in test mode
+setup between flops                        +32.301                 +36.721                 func, shift
+=========================================  ======================  ======================  ======================
+
+The crossings between ``clk`` and ``sns_clk`` are timed for setup at the common 40 ns and have no hold check, because a capture pulses one clock only, so a path between the two clocks is launched by a shift edge a whole period before. Capture is not timed at 120 MHz, so delay faults stay uncovered.
 
 Memory test
 -----------
 
 The seven SRAM macros have their BIST inputs tied low, and scan does not reach inside them. They are tested in production through the functional ports at the functional clock, by packets on the west port and by observing the deflection word and the read port. At 120 MHz the test also checks the access time of the macros into their capture flops at the functional period. At a slower clock it checks contents only.
 
-This section is derived from the RTL of the front end (``gs_front_end``), the shot queue (``gs_shot_queue``), the memory wrappers (``gs_queue_ram``, ``gs_field_grid``, ``gs_grid_ram``) and the users of the head record in the shot datapath (``gs_shot_datapath``), and from the packet and grid record formats of the interface document. The field values in the grid table were evaluated with the reference model's fusion, filter, lane and settle functions over the full range of each coefficient and settling term and over a sample of offsets. No memory-test sequence has been simulated on the RTL or the netlist.
+This section is derived from the RTL of the front end (``gs_front_end``), the shot queue (``gs_shot_queue``), the memory wrappers (``gs_queue_ram``, ``gs_field_grid``, ``gs_grid_ram``) and the users of the head record in the shot datapath (``gs_shot_datapath``), and from the packet and grid record formats of the interface document. The field values in the grid table were evaluated with the reference model's fusion, filter, lane and settle functions over the full range of each coefficient and settling term and over a sample of offsets. The test below (Test as simulated) was run on the RTL and on the routed netlist of release 1.3.
 
 ===========================================  ==================  ======================  ===========
 Instance                                     Holds               Lower-left corner (um)  Orientation
@@ -323,6 +417,25 @@ bank 2  95:92        opcode                             the handling of the reco
 ======  ===========  =================================  ======================================================
 
 No single record type shows all bits, so each address is tested in passes of grid writes, which show record bits 63:0, and passes of shots, which show record bits 91:40. Bits 39:32 of a shot are ignored, as are bits 83:82 and 79:64 of a grid write. Record bits 95:92 hold the opcode in both passes.
+
+Test as simulated
+~~~~~~~~~~~~~~~~~
+
+``make memtest`` (RTL) and ``make memtest-netlist`` (routed netlist, with the kit's SRAM models) run the test as two testbench runs at 120 MHz, written with the reference model by ``tests/memtest/gen_memtest.py``, under the test conditions above. The testbench checks every deflection word and read response. Both runs pass on both models (run r22).
+
+==================  =======  ======  ======  ======================  ==============================================
+Run                 Packets  Shots   Cycles  Tester time at 120 MHz  Method
+==================  =======  ======  ======  ======================  ==============================================
+``memtest_grid``    17,928   8,960   39,077  325.6 us                March C- over the four grid macros
+``memtest_queue``   7,464    3,868   20,591  171.6 us                passes over the three queue macros, held full
+total               25,392   12,828  59,668  497.2 us
+==================  =======  ======  ======  ======================  ==============================================
+
+The grid run is March C- over the 256 subfields, up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with backgrounds of 0 and of all ones. A write is four grid write packets. A read is seven shots at the subfield: (u, v) = (0, 0), (-1.0, 0), (0, -1.0), (-1.0, 32767), and three at (0, 0) after steps of STAGE_REF_X that make main-field jumps for the settling terms. The steps are 2,097,152 and 2,359,296 position LSB on the background of 0, and 321,280 and 583,424 on the background of ones, where s1 = 255 clamps larger jumps at SETTLE_MAX and would hide s2 bits 5:0.
+
+The queue run first writes every grid word with backgrounds that a shot at each subfield shows in full, so that the grid write records show record bits 63:0 at every address, then sets the grid so that each subfield, ``u`` and ``v`` bit of a shot moves the word (c1 = -1.0, d2 = -1.0, offset X = subfield x 4096), and then runs four passes of 519 shots: record bits 91:32 at 0, at all ones, at 0, and a pass that carries each record's queue address in every bank. The first shot of each pass is held by its release time until the macros hold 512 records (QUEUE_LEVEL reads 518 before the last record arrives), so each pass boundary finds the queue full, which an aliased pair of addresses needs to lose a record. Each address is written 14 times or more, in ascending order.
+
+The reach was computed with the model by flipping each record bit and checking that an expected word changes. All 256 bits of a grid record show on both backgrounds. In the queue a stuck-at fault of every bit was detected at the 15 addresses replayed, except record bits 95:94 stuck at 0. Opcode bits 93:92 take only 01, 10 and 11, so they get no clean march, but a stuck bit is still caught. Six copies of the kit's macro models, each with one fault in one instance (for each macro type a bit stuck at 0, a bit stuck at 1, and two aliased addresses), each made the test fail (``make memtest-faults``, run r22). The netlist run has no delays, so the access time of the macros at 120 MHz rests on the sign-off's timing.
 
 Not reachable from the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,7 +560,41 @@ VDD and VSS                      105 TopMetal1 shapes each, equal to the DEF's p
 TopMetal2                        not used
 ===============================  ===================================================================================
 
-The check was run once on a copy of the abstract in which ``dfl_word[5]`` was moved 30 um north, and failed with two faults (the pin's place, and the bit order of ``dfl_word[6]``). The obstruction on each layer also covers the pins on that layer, including the TopMetal1 supply pins. Whether a chip router reaches the pins through it was not tried, and the pins' antenna figures were not checked.
+The check was run once on a copy of the abstract in which ``dfl_word[5]`` was moved 30 um north, and failed with two faults (the pin's place, and the bit order of ``dfl_word[6]``). The obstruction on each layer also covers the pins on that layer, including the TopMetal1 supply pins. The router takes a pin's own shape out of its block's obstruction, so it reaches each pin on the pin's layer (see Routing trial).
+
+Each signal pin carries its antenna figures, taken from the routed database: the gate area of the cell inputs on the pin's net for an input, and the diffusion area of the driver for an output, summed from the cell LEF's pin figures, on the highest layer of the net's wiring inside the block. The check queries the database and fails when a pin lacks a figure, or when a figure differs by more than 0.0005 um2 or stands on another layer. It was run once on each of three bad copies (a gate figure removed, a diffusion figure changed, a layer changed) and failed on each.
+
+==============  ==============  ==================  =====================
+Pins            Figure          Range (um2)         Layer
+==============  ==============  ==================  =====================
+west inputs     gate area       0.1807              Metal3
+west outputs    diffusion area  1.4136              Metal3
+east outputs    diffusion area  0.7086 to 1.4136    Metal3
+south inputs    gate area       0.1807 to 0.7410    Metal2, Metal3, Metal5
+south outputs   diffusion area  1.4136              Metal2
+==============  ==============  ==================  =====================
+
+No input net has a tie or an antenna diode inside the block, so inputs carry no diffusion area. Where an input's gates join on two layers, the upper entry holds the total (``scan_en``: 0.2132 um2 on Metal2 and 0.741 um2 on Metal3). ``sns_clk``'s gate area stands on Metal5, the highest layer of its wiring. The abstract also carries each pin's partial metal areas inside the block, so the chip's antenna check adds them to its own wire. In the routing trial, whose ports have no driver, an input behind an sg13g2_buf_1 (0.1807 um2) came to a ratio of 182.6 against the limit of 200 with 151 um of Metal2, so a driverless wire somewhat over 165 um long on one layer would break the rule. A chip wire that reaches its driver's output below the pin's layer, or a diode at the pin, removes the limit. The antenna checker of the router takes the largest gate-area entry of a pin and ignores its layer, while a tool that reads the layer literally sees ``sns_clk``'s gate only from Metal5.
+
+Routing trial
+~~~~~~~~~~~~~
+
+``make abstract-trial`` places the abstract once, unrotated and fixed, in a trial die 151.2 um larger than the block on every side, lays the chip's TopMetal2 straps across it as the Supply grid section allows them (13 VDD straps at 50 + 100k um and 13 VSS straps at 100 + 100k um above the block's south edge, 12.5 um wide, a six-cut TopVia2 array on each of the 910 crossings with a TopMetal1 strap of the same net), and routes a wire from the trial's die edge to each signal pin on the pin's layer (Metal3 west and east, Metal2 south), in the block's pin order. It fails on an unreached pin, a wiring fault, a router or rule-check violation or an antenna violation.
+
+=====================================  ======================================================
+Figure                                 Run r22
+=====================================  ======================================================
+trial die                              2964.96 x 1640.52 um, block at (151.2, 151.2) R0
+nets routed                            302 of 302, 45,662 um of wire (Metal3 80%, Metal2 19%)
+unreached pins, wiring faults          0, 0
+router violations, fresh rule check    0, 0
+antenna violations                     0, worst cumulative area ratio 182.6 of 200 (``sns_data[2]``)
+=====================================  ======================================================
+
+.. image:: images/abstract_trial.png
+   :width: 700
+
+The trial with one more obstruction over ``pkt_data[40]`` and the 20 um in front of it failed with two router violations on that pin (``make abstract-trial-bad``, which passes only when the trial fails on the closed pin). The trial shows that a router reaches every pin from outside through the abstract with the chip's straps in place. It does not time the boundary, place other blocks beside this one, or use the chip's real drivers, pads and pin positions.
 
 Netlist and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~
