@@ -52,6 +52,11 @@ e5     ECO stage, trial           3        +0.513      0           +0.088    n/a
 e6     ECO stage, trial           3        n/a         n/a         n/a       n/a       n/a    stopped, two neighbours moved
 r20    SIGNOFF PASS, record       3        +0.634      0           +0.099    0         0      56.6%, 44.25 mW, both configurations
 r21    SIGNOFF PASS, release      3        +0.634      0           +0.099    0         0      56.6%, 44.25 mW, release 1.3
+t1     capture simulation         3        n/a         n/a         n/a       n/a       n/a    0 mismatches, 352 masked, 65 gates
+t2     memory test                3        n/a         n/a         n/a       n/a       n/a    25,392 packets, 6 of 6 faults caught
+t3     power and capture timing   3        +17.849     0           +0.099    n/a       n/a    54.59 mW fast, 46.44 mW shift
+t4     routing trial, abstract    3        n/a         n/a         n/a       n/a       0      302 of 302 pins reached
+r22    SIGNOFF PASS, release      3        +0.634      0           +0.099    0         0      56.6%, 44.25 mW, release 1.3.1
 =====  =========================  =======  ==========  ==========  ========  ========  =====  ========================================
 
 Records: s1-first-synthesis.rst (s1, s2), p1-grid-channel.rst (p1, p2), p3-three-lanes.rst (p3), r1-first-route.rst (r1), r2-first-signoff.rst (r2 to r5), r6-closing.rst (r6 to r9), r10-release.rst (r10, release 1.0), with the sign-off report's lines of r4, r5, r9 and r10 in r4-signoff-excerpt.txt, r5-signoff-excerpt.txt, r9-signoff-excerpt.txt and r10-signoff-excerpt.txt. From r6 on every run is a whole ``make signoff`` on a fresh clone, and r7 on use the kit's cell Liberty in place of the flow platform's older copy. From r11 on the overflow is the total of overflowing tracks in the global router's final congestion report (r10 had 207 there, on 160 edges). The power work of release 1.1 (s3, r11 to r14) is recorded in r11-power.rst, with the sign-off report's lines of r14 in r14-signoff-excerpt.txt, and the release run r15 in r15-release.rst and r15-signoff-excerpt.txt. r11 and r12 were judged by the sign-off's slack, clocks, electrical and power checks alone, r13 and r14 by a whole ``make signoff`` in the working checkout.
@@ -59,3 +64,6 @@ Records: s1-first-synthesis.rst (s1, s2), p1-grid-channel.rst (p1, p2), p3-three
 The floorplan and spare work of release 1.2 (trials l1 to l13 and runs r16, r17) is recorded in r16-floorplan.rst, with the sign-off report's lines of r17 in r17-signoff-excerpt.txt, and the release runs r18 (on 64ed9be, whose landing checks failed) and r19 (release 1.2) in r19-release.rst, with their lines in r18-signoff-excerpt.txt and r19-signoff-excerpt.txt. The trials were layouts of the release 1.1 netlist in copies of the flow, judged at global route with the flow's timing estimate (l11 and l13 also routed, with the flow's estimate on routed wires); their overflow is that of the last global route of the stage. From r16 on the overflow is that of the last global route, which in r16 and r17 is the first.
 
 Metal revision 2 (release 1.3) is recorded in e1-late-status.rst: the ECO stage's trials e1 to e6 on the rebuilt routed database of release 1.2, each judged by the stage's report (flow timing on the routed wires, both corners loaded, with the flow's macro hold uncertainty) and e1 and e4 also by the sign-off's frozen check. r20 is a whole ``make signoff --record`` in the working checkout and r21 the release run from a fresh clone; both judged the layout of release 1.2 and that of release 1.3 with their own configurations, and their figures in the table are those of release 1.3's layout. The release run is recorded in r21-release.rst, with the sign-off report's lines in r21-signoff-excerpt.txt.
+
+The test and integration hand-off of release 1.3 (release 1.3.1) changed no layout. Its runs on the layouts of release 1.3 and 1.2 are recorded in t1-capture.rst (the capture simulation), t2-memtest.rst (the memory test through the ports), t3-power.rst (power by corner and mode, the IR drop in shift and capture timing, whose WNS in the table is the worst capture setup slack at the slow corner) and t4-abstract-trial.rst (the routing trial of the abstract). Each was developed on the build of run r21 and repeated in the release run r22, which is recorded in r22-release.rst with the sign-off report's lines in r22-signoff-excerpt.txt.
+
