@@ -157,6 +157,20 @@ E3    The specification's table of spares taken gave centres and    minor     Th
       called them lower-left corners.
 ====  ============================================================  ========  ============================================================  ======================  ========
 
+Reading of release 1.3
+----------------------
+
+Release 1.3 was tried as a new user would, from a fresh clone with an empty build folder, and read in full. Its figures and both GDS hashes were reproduced. One finding concerned the project's files.
+
+====  ============================================================  ========  ============================================================  ======================  ========
+#     Failing case                                                  Severity  Fix                                                           Covered by              Status
+====  ============================================================  ========  ============================================================  ======================  ========
+H1    signoff/gedrite_sec_late_status.toml repeated about 125       minor     Both configurations include                                   r22 (every figure of    fixed
+      lines of signoff/gedrite_sec.toml (corners, modes, port                 signoff/gedrite_sec.common.toml for what                      both reports as in
+      conditions, crossings, scan ports, macros), so a correction             they share.                                                   r21)
+      in one would be missed in the other.
+====  ============================================================  ========  ============================================================  ======================  ========
+
 Capture and memory test review
 ------------------------------
 
