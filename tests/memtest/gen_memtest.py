@@ -369,6 +369,8 @@ def main():
                         help="copy of the sources whose model and generator the runs use")
     parser.add_argument("--out", required=True, help="folder that receives one folder per run")
     parser.add_argument("--coverage", help="file that receives the faults that the runs reach")
+    parser.add_argument("--queue-addresses", metavar="START:STOP:STEP",
+                        help="queue addresses at which the coverage replays each fault (default: every 37th and the last)")
     args = parser.parse_args()
     if os.path.abspath(args.out).startswith(os.path.join(ROOT, "tests", "cases")):
         raise SystemExit("the memory test's runs are built files and never go into tests/cases")
@@ -384,7 +386,13 @@ def main():
     print(f"total: {len(runs)} runs, {packets} packets, {cycles} cycles, {cycles / 120.0:.1f} us at 120 MHz")
     # queue faults are replayed at a sample of addresses, since every address sees the same passes
     if args.coverage:
-        sample = sorted(set(range(0, QUEUE_DEPTH, 37)) | {QUEUE_DEPTH - 1})
+        if args.queue_addresses:
+            start, stop, step = (int(field) for field in args.queue_addresses.split(":"))
+            sample = list(range(start, stop, step))
+            if not sample or min(sample) < 0 or max(sample) >= QUEUE_DEPTH:
+                raise SystemExit(f"no queue addresses in {args.queue_addresses}")
+        else:
+            sample = sorted(set(range(0, QUEUE_DEPTH, 37)) | {QUEUE_DEPTH - 1})
         lines = grid_coverage(jumps) + queue_coverage(runs[1], sample)
         with open(args.coverage, "w") as out:
             out.write("\n".join(lines) + "\n")
