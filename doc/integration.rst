@@ -435,7 +435,7 @@ The grid run is March C- over the 256 subfields, up(w0), up(r0,w1), up(r1,w0), d
 
 The queue run first writes every grid word with backgrounds that a shot at each subfield shows in full, so that the grid write records show record bits 63:0 at every address, then sets the grid so that each subfield, ``u`` and ``v`` bit of a shot moves the word (c1 = -1.0, d2 = -1.0, offset X = subfield x 4096), and then runs four passes of 519 shots: record bits 91:32 at 0, at all ones, at 0, and a pass that carries each record's queue address in every bank. The first shot of each pass is held by its release time until the macros hold 512 records (QUEUE_LEVEL reads 518 before the last record arrives), so each pass boundary finds the queue full, which an aliased pair of addresses needs to lose a record. Each address is written 14 times or more, in ascending order.
 
-The reach was computed with the model by flipping each record bit and checking that an expected word changes. All 256 bits of a grid record show on both backgrounds. In the queue a stuck-at fault of every bit was detected at the 15 addresses replayed, except record bits 95:94 stuck at 0. Opcode bits 93:92 take only 01, 10 and 11, so they get no clean march, but a stuck bit is still caught. Six copies of the kit's macro models, each with one fault in one instance (for each macro type a bit stuck at 0, a bit stuck at 1, and two aliased addresses), each made the test fail (``make memtest-faults``, run r22). The netlist run has no delays, so the access time of the macros at 120 MHz rests on the sign-off's timing.
+The reach was computed with the model by flipping each record bit and checking that an expected word changes. All 256 bits of a grid record show on both backgrounds. In the queue a stuck-at fault of every bit was detected at each of the 512 addresses, except record bits 95:94 stuck at 0. Opcode bits 93:92 take only 01, 10 and 11, so they get no clean march, but a stuck bit is still caught. Six copies of the kit's macro models, each with one fault in one instance (for each macro type a bit stuck at 0, a bit stuck at 1, and two aliased addresses), each made the test fail (``make memtest-faults``, run r22). The netlist run has no delays, so the access time of the macros at 120 MHz rests on the sign-off's timing.
 
 Not reachable from the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -38,6 +38,6 @@ abstract-trial      2 s      trial: PASS, 302 of 302 nets routed, 45,662 um, 0 u
 abstract-trial-bad  1 s      the trial failed on the closed pin ``pkt_data[40]``, as it must
 ==================  =======  ==========================================================================================
 
-The figures equal those of the development runs t1 to t4 on the build of r21. CI (``.ci/run``, which runs ``make check`` with the memory test on the RTL and the capture simulation on the placed netlist) passed on a clean clone of 23745ed with an empty HOME in 372 s.
+The figures equal those of the development runs t1 to t4 on the build of r21. CI (``.ci/run``, which runs ``make check`` with the memory test on the RTL and the capture simulation on the placed netlist) passed on a clean clone of 23745ed with an empty HOME in 372 s, and on 867c369, which adds only records and notes, in 360 s.
 
 Not run: the kit's extra DRC rules, which ran to completion on both GDS files before (r19 and r21) and whose input is unchanged; the density rules (no fill).

@@ -36,6 +36,6 @@ The passes are expected: the queue run's grid backgrounds leave 0x05a at 0 and 0
 Reach
 -----
 
-The generator's ``--coverage`` option flips each record bit in the model and checks that an expected word changes. Every one of the 256 bits of a grid record shows on both backgrounds. In the queue, a stuck-at fault of every bit is detected at the 15 addresses that were replayed, except record bits 95:94 stuck at 0 (bank 2 bits 31:30), which the opcodes 1 to 3 always write 0. Opcode bits 93:92 take only 01, 10 and 11, so they get no clean march, although a stuck bit is still caught. The other limits are those that the integration notes list as not reachable from the ports.
+The generator's ``--coverage`` option flips each record bit in the model and checks that an expected word changes. Every one of the 256 bits of a grid record shows on both backgrounds. In the queue, a stuck-at fault of every bit is detected at every one of the 512 addresses, except record bits 95:94 stuck at 0 (bank 2 bits 31:30), which the opcodes 1 to 3 always write 0. The coverage of ``make memtest-faults`` replays the queue faults at 15 addresses (every 37th and the last); all 512 were replayed once with ``--queue-addresses`` in six processes of 85 or 86 addresses each, on the release's sources after run r22, with the same result at every address. Opcode bits 93:92 take only 01, 10 and 11, so they get no clean march, although a stuck bit is still caught. The other limits are those that the integration notes list as not reachable from the ports.
 
-Not covered here: the queue's reach was replayed at 15 of 512 addresses, not all, and queue aliasing was simulated for one pair (the argument for the others is that a full queue loses a record when two addresses share a row). The netlist run has no delays, so the macros' access time at 120 MHz rests on the sign-off's timing, not on this run.
+Not covered here: queue aliasing was simulated for one pair (the argument for the others is that a full queue loses a record when two addresses share a row). The netlist run has no delays, so the macros' access time at 120 MHz rests on the sign-off's timing, not on this run.
