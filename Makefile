@@ -82,6 +82,9 @@ $(ECO_DIR)/patched: $(ECO_PATCHES) $(ECO_SOURCES)
 	rm -rf $(ECO_DIR)/fresh
 	touch $@
 
+# the compact derivative
+include flow/compact/compact.mk
+
 # memory test of release 1.3 through the functional ports
 include tests/memtest/memtest.mk
 

@@ -208,7 +208,7 @@ set tree_nets [hold_tree_nets [ord::get_db_block]]
 # first placement for the chains and trees, then again on time
 # The first pass is driven by wire length alone, because the unbuffered tree nets would take over the
 # timing weights.
-global_placement -density 0.6
+global_placement -density $place_density
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
@@ -221,7 +221,7 @@ foreach net $tree_nets {
 foreach net $tree_parts {
   $net setDoNotTouch 1
 }
-global_placement -incremental -timing_driven -routability_driven -virtual_cts -density 0.6
+global_placement -incremental -timing_driven -routability_driven -virtual_cts -density $place_density
 foreach net $tree_parts {
   $net setDoNotTouch 0
 }

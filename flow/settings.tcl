@@ -68,6 +68,8 @@ set ::env(MAX_ROUTING_LAYER) $max_routing_layer
 set chip_layer TopMetal2
 
 # placement
+set place_density 0.6
+
 # Outputs get a slew limit in the flow alone, so that repair drives the neighbour's long wire with a sharp
 # edge.
 set port_buffer sg13g2_buf_4
@@ -308,3 +310,9 @@ proc save_stage {name} {
 
 # outline fixed at RTL freeze (run r4: 55,500 cells at 53.0%)
 set frozen_core {2643.36 1323.00}
+
+# A derivative's own settings stand in flow/VARIANT, by stage, and replace the ones above.
+set flow_variant [setting FLOW_VARIANT ""]
+if {$flow_variant ne ""} {
+  source $project/flow/$flow_variant/settings.tcl
+}
