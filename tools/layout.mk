@@ -4,10 +4,12 @@ LAYOUT_THREADS ?= 4
 ROUTE_THREADS ?= 8
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
-LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR)
+FLOW_VARIANT ?=
+LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) FLOW_VARIANT=$(FLOW_VARIANT)
 LAYOUT_RUN = $(LAYOUT_ENV) /usr/bin/time -f '%e s, %M kB' $(LAYOUT_TOOL) -no_splash -exit
 PICTURE_TOOL := openroad
-FLOW_COMMON := flow/settings.tcl $(LAYOUT_SDC) $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/settings.tcl $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT)/settings.tcl) $(LAYOUT_SDC) \
+	$(wildcard constraints/*.sdc)
 
 define layout_stage
 	mkdir -p $(LAYOUT_DIR)
