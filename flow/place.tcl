@@ -202,6 +202,19 @@ puts "port registers: $port_registers beside their pins"
 
 source [file join [file dirname [info script]] spares.tcl]
 
+# soft blockage over the grid channel
+# It keeps global placement from filling the channel with logic that has no pin there, and leaves the
+# channel's tracks to the grid's record. Repair and legalization may still use it.
+if {$channel_blockage} {
+  set channel_y0 [tcl::mathfunc::min {*}[lmap entry $grid_macros {[[lindex $entry 1] getBBox] yMax}]]
+  set channel_y1 $north_row_y0
+  set channel_x1 [tcl::mathfunc::max {*}[lmap entry $grid_macros {[[lindex $entry 1] getBBox] xMax}]]
+  set blockage [odb::dbBlockage_create $block [$core xMin] $channel_y0 $channel_x1 $channel_y1]
+  $blockage setSoft
+  puts [format "grid channel: soft blockage %.1f to %.1f um high, to x %.1f um" [expr {$channel_y0 / double($dbu)}] \
+    [expr {$channel_y1 / double($dbu)}] [expr {$channel_x1 / double($dbu)}]]
+}
+
 source [file join [file dirname [info script]] fanout_tree.tcl]
 set tree_nets [hold_tree_nets [ord::get_db_block]]
 

@@ -78,6 +78,9 @@ set output_slew 0.4
 # The grid's capture flops take two channel rows for each macro row.
 set capture_rows 2
 
+# Global placement may fill the channel between the grid rows with other logic.
+set channel_blockage 0
+
 # The grid head flops stand this far west of the lanes' registers that they load.
 set head_lane_gap 10.0
 

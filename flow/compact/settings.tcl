@@ -11,5 +11,9 @@ set slice_band_rows 5
 # placement
 set place_density 0.65
 
+# At this density the placer drew about 400 cells into the grid channel, which then overflowed beside the
+# gap between the macro columns.
+set channel_blockage 0
+
 # checks of the routed design
 set final_utilization 0.70
