@@ -66,8 +66,10 @@ proc floorplan_area {block path} {
 }
 
 # flow settings against the targets
-if {$target_utilization != 0.53} {
-  fault "the flow aims at $target_utilization utilization, the target is 0.53"
+# A derivative on an outline of its own names its starting utilization.
+set start_utilization [setting CHECK_START_UTILIZATION 0.53]
+if {$target_utilization != $start_utilization} {
+  fault "the flow aims at $target_utilization utilization, the target is $start_utilization"
 }
 if {$max_routing_layer ne "Metal5"} {
   fault "signals may route up to $max_routing_layer, the limit is Metal5"
@@ -140,8 +142,9 @@ if {[catch {
   set aspect [expr {double([$die dx]) / [$die dy]}]
   puts [format "check_floorplan: die %.2f x %.2f um, utilization at the floorplan %.1f%%" \
     [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] [expr {100 * $utilization}]]
-  if {abs($utilization - 0.53) > 0.01} {
-    fault [format "utilization at the floorplan is %.1f%%, the target is 53%% within 1 point" [expr {100 * $utilization}]]
+  if {abs($utilization - $start_utilization) > 0.01} {
+    fault [format "utilization at the floorplan is %.1f%%, the target is %.1f%% within 1 point" \
+      [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
   }
   if {$aspect < 1.9 || $aspect > 2.1} {
     fault [format "the die is %.2f times as wide as tall, the target is 2" $aspect]

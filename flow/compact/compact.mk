@@ -6,7 +6,10 @@ COMPACT_LAYOUT_DIR := $(COMPACT_DIR)/layout
 COMPACT_CONFIG := signoff/gedrite_sec_compact.toml
 COMPACT_VARIANT ?= compact
 COMPACT_VARS = FLOW_VARIANT=$(COMPACT_VARIANT) LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) SYNTH_DIR=$(ECO_DIR)/synth \
-	RTL_FILES="$(ECO_RTL)" SIGNOFF_CONFIG=$(COMPACT_CONFIG)
+	RTL_FILES="$(ECO_RTL)" SIGNOFF_CONFIG=$(COMPACT_CONFIG) CHECK_START_UTILIZATION=$(COMPACT_START_UTILIZATION)
+
+# the starting utilization of the derivative's outline, from the specification's area budget
+COMPACT_START_UTILIZATION := 0.623
 
 compact-%: eco-copy
 	$(MAKE) --no-print-directory $(COMPACT_VARS) $*

@@ -3,6 +3,7 @@
 # floorplan
 # The outline is the specification's, still twice as wide as tall.
 set frozen_core {2430.24 1209.60}
+set target_utilization 0.623
 
 # bit-slice bands
 # Five rows a band, because the middle region between the macro rows is 632 um tall.
