@@ -99,12 +99,16 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   incr index
 }
 
-# field grid in the south-west, every macro's pins facing north
+# field grid in a southern corner, every macro's pins facing north
 # Both rows are mirrored, so that the pins, on the macro's bottom edge, lie on its north edge. The north
 # row's outputs then leave straight into the middle region, and the channel between the rows carries only
 # the south row's. Gaps to the west edge and between the columns let the channel's wires leave northwards.
 set grid_upper_y [expr {$core_y0 + $grid_height + $grid_channel}]
-set grid_x0 [expr {$core_x0 + ceil($grid_west_gap / $site_width) * $site_width}]
+if {$grid_side eq "west"} {
+  set grid_x0 [expr {$core_x0 + ceil($grid_west_gap / $site_width) * $site_width}]
+} else {
+  set grid_x0 [expr {$core_x1 - ceil(($grid_east_gap + $grid_pitch + $grid_width) / $site_width) * $site_width}]
+}
 set index 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $grid_macros] {
   set x [expr {$grid_x0 + ($index / 2) * $grid_pitch}]
@@ -176,7 +180,11 @@ place_edge $east_pins east $middle_y0 $middle_y1 $pin_layer_horizontal
 set scan_width [port_width scan_in]
 set south_pins [concat sns_valid [bus sns_tag [port_width sns_tag]] [bus sns_data [port_width sns_data]] \
   sns_clk sns_rst_n clk rst_n scan_en test_mode [bus scan_in $scan_width] [bus scan_out $scan_width]]
-place_edge $south_pins south [expr {$grid_east + 60}] [expr {$core_x1 - 60}] $pin_layer_vertical
+if {$grid_side eq "west"} {
+  place_edge $south_pins south [expr {$grid_east + 60}] [expr {$core_x1 - 60}] $pin_layer_vertical
+} else {
+  place_edge $south_pins south [expr {$core_x0 + 60}] [expr {$grid_x0 - $macro_halo - 60}] $pin_layer_vertical
+}
 
 # every port on an edge
 set placed 0

@@ -111,7 +111,9 @@ puts "grid capture: $captured flops beside their pins"
 # its north row, so that the south row's wires leave the channel by its east mouth and fan out below the
 # bands. Left to the placer, the whole register stood at the channel's east mouth, where its wires met.
 # Fixed at the lanes' entrance, the south row's bits drew their wires through the gap between the macro
-# columns, which overflowed.
+# columns, which overflowed. With the grid block under the lanes (grid_side east), the gap lies at the
+# lanes' entrance, so a south-row head flop is set as a north-row one, and the south row's wires rise
+# through a wider gap straight to their bands.
 source [file join [file dirname [info script]] sites.tcl]
 site_rows $block
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -141,7 +143,7 @@ foreach capture $captured_flops {
     if {![llength $lane_y]} {
       continue
     }
-    if {$south} {
+    if {$south && $grid_side eq "west"} {
       set y $south_head_y
       set x [lindex [lsort -integer $lane_x] [expr {[llength $lane_x] / 2}]]
     } else {
@@ -204,15 +206,17 @@ source [file join [file dirname [info script]] spares.tcl]
 
 # soft blockage over the grid channel
 # It keeps global placement from filling the channel with logic that has no pin there, and leaves the
-# channel's tracks to the grid's record. Repair and legalization may still use it.
+# channel's tracks to the grid's record. It serves global placement alone and is removed after it, so that
+# repair and legalization may still use the channel's free rows.
 if {$channel_blockage} {
   set channel_y0 [tcl::mathfunc::min {*}[lmap entry $grid_macros {[[lindex $entry 1] getBBox] yMax}]]
   set channel_y1 $north_row_y0
+  set channel_x0 [tcl::mathfunc::min {*}[lmap entry $grid_macros {[[lindex $entry 1] getBBox] xMin}]]
   set channel_x1 [tcl::mathfunc::max {*}[lmap entry $grid_macros {[[lindex $entry 1] getBBox] xMax}]]
-  set blockage [odb::dbBlockage_create $block [$core xMin] $channel_y0 $channel_x1 $channel_y1]
+  set blockage [odb::dbBlockage_create $block $channel_x0 $channel_y0 $channel_x1 $channel_y1]
   $blockage setSoft
-  puts [format "grid channel: soft blockage %.1f to %.1f um high, to x %.1f um" [expr {$channel_y0 / double($dbu)}] \
-    [expr {$channel_y1 / double($dbu)}] [expr {$channel_x1 / double($dbu)}]]
+  puts [format "grid channel: soft blockage from %.1f to %.1f um, x %.1f to %.1f um" [expr {$channel_y0 / double($dbu)}] \
+    [expr {$channel_y1 / double($dbu)}] [expr {$channel_x0 / double($dbu)}] [expr {$channel_x1 / double($dbu)}]]
 }
 
 source [file join [file dirname [info script]] fanout_tree.tcl]
@@ -234,9 +238,17 @@ foreach net $tree_nets {
 foreach net $tree_parts {
   $net setDoNotTouch 1
 }
-global_placement -incremental -timing_driven -routability_driven -virtual_cts -density $place_density
+set routability_options {}
+if {$routability_target ne ""} {
+  set routability_options [list -routability_target_rc_metric $routability_target]
+}
+global_placement -incremental -timing_driven -routability_driven -virtual_cts -density $place_density \
+  {*}$routability_options
 foreach net $tree_parts {
   $net setDoNotTouch 0
+}
+if {$channel_blockage} {
+  odb::dbBlockage_destroy $blockage
 }
 
 # port buffers

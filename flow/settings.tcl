@@ -58,6 +58,9 @@ set core_margin_y 7.56
 set macro_halo 20.0
 set grid_channel 80.0
 set grid_west_gap 40.0
+
+# The grid block stands in the south-west corner (west) or in the south-east corner under the lanes (east).
+set grid_side west
 set grid_column_gap 60.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
@@ -70,6 +73,9 @@ set chip_layer TopMetal2
 # placement
 set place_density 0.6
 
+# ratio of routing demand to capacity that the timed placement swells cells for (empty: the placer's own)
+set routability_target {}
+
 # Outputs get a slew limit in the flow alone, so that repair drives the neighbour's long wire with a sharp
 # edge.
 set port_buffer sg13g2_buf_4
@@ -78,7 +84,7 @@ set output_slew 0.4
 # The grid's capture flops take two channel rows for each macro row.
 set capture_rows 2
 
-# Global placement may fill the channel between the grid rows with other logic.
+# Global placement may fill the channel between the grid rows with other logic (0), or is kept out of it (1).
 set channel_blockage 0
 
 # The grid head flops stand this far west of the lanes' registers that they load.

@@ -203,8 +203,11 @@ if {[catch {
     set upper_x [lsort -integer [lmap inst $upper_row {[$inst getBBox] xMin}]]
     set lower_top [[[lindex $lower_row 0] getBBox] yMax]
     set upper_bottom [[[lindex $upper_row 0] getBBox] yMin]
-    if {$lower_x ne $upper_x || [lindex $lower_x end] > ([$core xMin] + [$core xMax]) / 2 || $upper_bottom <= $lower_top} {
-      fault "the grid macros do not stand as a 2 x 2 block in the south-west with a channel between the rows"
+    set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+    set block_x [expr {([lindex $lower_x 0] + [lindex $lower_x end] + [[[lindex $lower_row 0] getMaster] getWidth]) / 2}]
+    set on_side [expr {$grid_side eq "west" ? [lindex $lower_x end] <= $middle_x : $block_x > $middle_x}]
+    if {$lower_x ne $upper_x || !$on_side || $upper_bottom <= $lower_top} {
+      fault "the grid macros do not stand as a 2 x 2 block in the south-$grid_side with a channel between the rows"
     }
   }
 

@@ -5,16 +5,26 @@
 set frozen_core {2430.24 1209.60}
 set target_utilization 0.623
 
+# The grid block stands under the lanes, so that its 256-bit record rises into their bands, and the south
+# row's record leaves the channel through a wider gap at the lanes' entrance.
+set grid_side east
+set grid_east_gap 40.0
+set grid_column_gap 120.0
+
 # bit-slice bands
 # Five rows a band, because the middle region between the macro rows is 632 um tall.
 set slice_band_rows 5
 
 # placement
+# The channel is left to the grid's wires. The timed placement swells cells where the routes pass 80% of
+# the capacity, so that the rows, 60% full, keep room for the wires.
 set place_density 0.65
+set channel_blockage 1
+set routability_target 0.8
 
-# At this density the placer drew about 400 cells into the grid channel, which then overflowed beside the
-# gap between the macro columns.
-set channel_blockage 0
+# routing
+# Metal3 keeps 45% of its tracks from the global route, not 50%, for the denser rows.
+set layer_adjustments {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.15}
 
 # checks of the routed design
-set final_utilization 0.70
+set final_utilization 0.693
