@@ -612,6 +612,83 @@ Proofs of the change
 
 The patched RTL is synthesized as release 1.2's was, and the change's configuration proves the ECO netlist against that netlist (equiv) and against the patched RTL (rtl). The project's own proof of a layout netlist keeps the taken spares, gives the taken flop the name of the register that it holds (``u_front_end.late_seen``) and ties the spare ties that they read to their constants. The spare check is given the list of taken spares, checks the rest as before, and reports the reach that the free spares leave for each kind.
 
+Compact derivative
+------------------
+
+The compact derivative is a second layout of release 1.3 for a smaller slot in the next controller ASIC. Its RTL is release 1.3's, the frozen sources with the metal revision 2 patch applied, and it is judged by release 1.3's testbench, model and cases. It is synthesized anew from that RTL, as the change's proofs synthesize it, and placed and routed on a die of at most 3,000,000 um2, against release 1.2's 3,562,825 um2. The clocks, modes, port budgets, latencies, scan chains, clock gates, reset bypass, bit-slice bands, pin sides and order, routing layers, supply layers and spare cells are those of release 1.3. Its flow settings stand in a variant of their own (``FLOW_VARIANT=compact``), over the releases' settings, so that releases 1.2 and 1.3 build unchanged beside it.
+
+Area budget
+~~~~~~~~~~~
+
+The budget is taken from the synthesis of release 1.3's RTL and from the release 1.2 layout, which runs r16 to r22 built to the same GDS.
+
+=====================================================  ==============  ====================================================================
+Item                                                   Area (um2)      Source
+=====================================================  ==============  ====================================================================
+standard cells, every flop at its scan flop's area     1,007,193       synthesis of the patched RTL, 52,686 cells, 9,272 registers
+clock tree, repair and port buffers, 13.2% more        133,000         release 1.2: 1,008,899 at the floorplan, 1,142,328 routed
+spare cells (45 groups of 19 cells and two ties)       12,002          see Spare groups below
+tap cells                                              0               the kit's cells carry their own well ties, so no tap cells are placed
+standard cells, routed                                 1,152,000
+macros                                                 824,673         3 x 685.49 x 219.77 um and 4 x 784.48 x 118.78 um
+macro halos, grid channel and gap without rows         about 200,000   core area without rows in the derivative's floorplan, less the macros
+=====================================================  ==============  ====================================================================
+
+The die goal and the aspect of 2:1 give the outline. The largest core of whole rows and sites inside 3,000,000 um2 of die, with the release's margins of 9.6 um and 7.56 um, is 320 rows (1209.60 um) by 5,063 sites (2430.24 um). The die is 2449.44 x 1224.72 um, 2,999,878 um2, 15.8% less than release 1.2, and 2.0 times as wide as tall. Standard cells and macros fill 62.3% of the core at the start ((1,007,193 + 824,673) / 2,939,618). The routed cells bring it to about 67.2%. The routed utilization is held to 69.3%, the start plus the seven points that the releases allow for the tree, repair and port buffers. The rows hold about 1,920,000 um2, so the routed cells fill 60% of them, against 46.7% in release 1.2.
+
+The area comes out of the sparse parts of the release's layout. Release 1.2's rows held 1,155,664 um2 of cells on 2,474,134 um2 (46.7%). East of the queue row (547 x 240 um) its rows held spare groups and a few port registers, and east of the grid block (964 x 338 um) the south row's head flops, the sensor link and spare groups at a low density. The middle region loses 113 um of height, the queue row's east end 213 um, and the grid block moves under the lanes, where the free corner beside it takes the Kalman engine's and the sensor link's cells.
+
+Floorplan
+~~~~~~~~~
+
+::
+
+   north +------------------------------------------------------------------------+
+         | Q0 (R0, pins face S)   | Q1                    | Q2                  |      |
+         +------------------------+-----------------------+---------------------+      |
+   west  | front | Kalman column 0.05 - 0.52    | predictor | lanes column 0.60 - 0.95 | out- | east
+   pkt_  | end   | x axis, then y axis          | and       | settle in its east part  | put  | dfl_word
+   rd_   |       | (32 bands of five rows)      | release   |                          | regs | bit 0
+         |       |                              |           |                          |      | south
+         | Kalman engine, +--------------------------------------------------------------+
+         | sensor link    | G1 (MX), capture rows above    gap | G3 (MX), capture rows above |
+         |                |  channel: G0 and G2 capture rows, closed to other logic         |
+         |                | G0 (MX, pins face N)           gap | G2 (MX)                     |
+   south +-sns_, clk, test+-----------------------------------------------------------------+
+
+The queue macros line the north edge from the west corner, as in release 1.2, with their pins facing south and their capture flops in the rows beside their pins. Their read data goes to the staging registers and from there to dispatch and the lanes. The queue row ends 334 um short of the east edge.
+
+The grid block stands in the south-east corner, under the lanes, 40 um from the core's east edge. The grid's read side is 256 bits wide and goes only to the lanes, through the capture and head registers, while its write and address side is about 80 wires (the 64-bit write word, the 2-bit word select, the 8-bit subfield and the enables) from the front end and the queue. Under the lanes the record rises 100 to 600 um into the lanes' bands. In the release's south-west corner it ran about 1,000 um east under the Kalman column, and in the compact outline that gave overflow at the channel's east end and at the grid block's north-east corner (trials c1 to c12). Only the 80 write and address wires now cross the core. Both rows stay mirrored (MX), so every grid macro has its pins on its north edge. The north row's capture flops take the first two rows above its halo, directly under band 0 of the lanes. Every head flop, of either row, is placed 10 um west of the westmost lane register that it loads, in that register's band, as the north row's were in release 1.2. The free south-west corner (about 680 x 338 um) takes the Kalman engine's cells that its column cannot hold, the sensor link and the south pins.
+
+The channel between the grid rows is 80 um, as in release 1.2. It holds the south row's capture flops in its first two rows and carries the south row's write data and address from its west mouth, about 80 wires on about 190 horizontal tracks of each of Metal3 and Metal5. Global placement is kept out of it by a soft blockage, which is removed after the timed placement, so that repair and legalization may still use its free rows. Without it the placer filled the channel with about 700 cells whose wires left through the gap (trial c15). The south row's 128 record bits leave the channel through the 120 um gap between the macro columns, which lies at the lanes' west end. The gap has about 300 vertical tracks of Metal2 and Metal4 after the router's reserve (250 tracks of each layer, with 35% of Metal2 and 85% of Metal4 available), for the 128 record wires and the south row's clock and scan wires. A gap of 100 um left single tracks of overflow in it (trial c19), one of 140 um moved them to the grid block's north-west corner (trial c21).
+
+The rows are 60% full when routed, against 47% in release 1.2, so the routes get a little more room than the release's. The timed global placement swells cells where the global routes pass 80% of the capacity (the placer's own aim is 100%), and the global route keeps 45% of Metal3's tracks from its estimate for the detailed router, against the release's 50%. With both, the global route has no overflow and its tightest area is at 92% of what the detailed router can fill (trial c30). Without them, one to three single tracks overflowed at the grid block's north-west corner, where the north row's write side meets the wires of the free corner, and in cells under the supply straps (trials c20 to c29).
+
+Bit-slice bands
+~~~~~~~~~~~~~~~
+
+The middle region between the halos of the queue row and the grid block is 632 um tall, so each of the 32 bands is five rows (18.9 um), and the stack takes 604.8 um. Releases 1.0 and 1.1 had bands of five rows too. The columns keep their share of the core's width: the Kalman column from 0.05 to 0.52 (x 131.0 to 1273.4 um) and the lanes' column from 0.60 to 0.95 (x 1467.8 to 2318.4 um). A band holds 106 slots in the Kalman column, 22 slot columns of five rows at 51.84 um, and 84 in the lanes' column, 17 slot columns at 49.92 um. The widest sliced flop is 19.2 um, so flops take at most 37% of a slot row. The most flops are in band 0 (190), the fewest in band 31 (78).
+
+Pins
+~~~~
+
+The pins keep their sides and their order. The west pins (132, the shot stream and the read port) and the east pins (111, the deflection word in bit order and ``dfl_valid``) are spread over the height of the middle region, at a pitch of 4.75 um and 5.65 um (release 1.2: 5.6 um and 6.6 um), on Metal3 with its 0.42 um track pitch. The 59 south pins (sensor link, clocks, resets and test pins) lie between 60 um from the core's west edge and 60 um from the grid block's halo, about 9.3 um apart.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.2's (Power grid): TopMetal1 straps of 3.0 um for each net at a pitch of 75.6 um, the Metal5 straps over the macros and the Metal1 rails, so the chip's straps land on the block as before. The sign-off's drop on release 1.3 is 0.6 mV (0.05%) at 44.25 mW. With the same straps and feed points, the drop follows the current that each strap carries, which grows with the power density. The derivative draws the same power from 16% less area, so its drop is estimated at 0.6 mV x 1.2, about 0.7 mV (0.06%), far inside the 36 mV (3%) limit. Twice the strap pitch was tried to free Metal2 tracks under the straps (each strap is joined to every rail that it crosses by a stack of vias through Metal2 to Metal5), and left the global route's overflow no lower (trials c22, c23, c29).
+
+Spare groups
+~~~~~~~~~~~~
+
+The groups keep their mix and the 265 um pitch, which gives nine columns by five rows over the compact core, 45 groups on 270.0 x 241.9 um. Inside a cell of the pitch no point is more than 256 um (x plus y) from its group, so the reach of 300 um leaves 44 um for groups that a macro or a keep-out pushes aside. The 855 spare logic cells are 1.7% of the 51,172 logic cells of the synthesis (945 cells with the ties). The spare flop of the group nearest the ``sns_clk`` pin hangs on that clock's tree.
+
+Timing at the new distances
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every wire of the derivative is shorter than or as long as the release's, except the grid's write and address side, which has several ns of slack. The grid read path is a full cycle from macro to capture flop beside the pin, a full cycle from capture to head and a full cycle from head to the lanes. Hold at the fast corner is repaired on the routed wires by the ECO stage, as in the releases.
+
 Sign-off figures
 ----------------
 
