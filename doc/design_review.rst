@@ -211,3 +211,38 @@ T11   The plan committed the chain definition and the mask list     minor     Th
                                                                               derived from the netlist's structure, and stays beside the
                                                                               testbench, because tests/cases is frozen with release 1.2.
 ====  ============================================================  ========  ============================================================  ======================  ========
+
+Compact derivative review
+-------------------------
+
+The compact derivative's plan (specification, Compact derivative) was reviewed before its release layout by one reviewer with no part in it, given the requirements, the specification, the job's terms and the trial layout c30 (run records, c1-compact.rst) to measure on, with OpenSTA and the kit's Liberty. On c30 these held: the outline (320 rows by 5,063 sites, a die of 2449.44 x 1224.72 um, 2,999,878 um2, 2.0:1), 62.3% at the start and 67.2% routed; the grid read +2.36 ns at the slow corner; the west pins at 4.62 to 5.04 um and the east pins at 5.46 to 5.88 um on the Metal3 grid in order, the south pins at 9.12 to 9.6 um; the worst spare reach 272.2 um (sg13g2_buf_4, at the west edge); hold +0.10 ns in both modes after the ECO stage; the worst register clock slew 117 ps; no TopMetal2 and no router or antenna violation in the flow's checks. Ten findings were shown. The reviewer's timing ran at 5% derate with propagated clocks on the flow's extraction of c30.
+
+====  ============================================================  ========  ============================================================  ======================  ========
+#     Failing case                                                  Severity  Fix                                                           Covered by              Status
+====  ============================================================  ========  ============================================================  ======================  ========
+D1    The plan put the queue's capture flops beside their pins,     moderate  None in the layout: fixed beside their pins they moved the    trials c32, c33, c35;   open
+      but the flow leaves them to the placer. In c30 they stand a             overflow back to the grid block's north-west corner (15 to    slack in r23
+      median 385 um from their pins (at most 1,090 um), and the               24 tracks). The specification states the distances and the
+      worst queue read keeps +0.408 ns through two repeaters.                 slack, and the sign-off's timing judges the path.
+D2    The gap's budget left out the south row's write side: 227     moderate  The specification counts the gap's nets by kind and states    trial c30               done
+      nets cross it (about 55 into the south row's inputs, 20 hold            its 76%. The global route has no overflow there.
+      buffers), 76% of its 300 tracks.
+D3    "Every wire is as short as the release's" is false: the east  moderate  The sentence is corrected with the lengths. Head flops of     trial c37; slack in     done
+      column's record runs back west to head flops at the lanes'              the east column among their lane registers (trial c37) left   r23
+      west end, and the queue read is longer.                                 7 tracks of overflow and 0.26 ns less setup, so they stay.
+D4    The grid block is not all under the lanes: its west column    minor     Corrected in the specification.                               none needed             done
+      stands under the Kalman column's east part.
+D5    "Several ns of slack" on the write side: the enables keep     minor     The figures are stated.                                       trial c30               done
+      +1.78 ns (grid) and +1.81 ns (queue).
+D6    The widest sliced flop is 17.28 um, not 19.2 um, and the      minor     Corrected in the specification.                               trial c30               done
+      fullest slot row is 33.6% flops.
+D7    The IR estimate assumed the release's 455 feed points; the    minor     The estimate starts from the project's figure and scales by   sign-off IR in r23      done
+      compact die has 384 (32 straps by 12 chip straps), and the              the feed points and the power density (about 1.05 mV).
+      project's own analysis reads 0.706 mV, not 0.6 mV.
+D8    The 53% starting utilization of the requirements and the      minor     The specification derives 62.3% from the die goal, and        compact floorplan       done
+      chains and spares of release 1.3 are not what the derivative            states the derivative's chain lengths and spare groups and    check in CI
+      has, and the plan did not say so.                                       that its mask list is its own.
+D9    The workload power against 48 mW was not estimated.           minor     An estimate is given, and the sign-off read 43.40 mW on c30.  sign-off power in r23   done
+D10   The budget was said to count the spares twice.                none      The release's 1,142,328 um2 excludes its spares (1,155,664    none needed             done
+                                                                              um2 with them), so the budget stands.
+====  ============================================================  ========  ============================================================  ======================  ========

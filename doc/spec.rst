@@ -615,7 +615,7 @@ The patched RTL is synthesized as release 1.2's was, and the change's configurat
 Compact derivative
 ------------------
 
-The compact derivative is a second layout of release 1.3 for a smaller slot in the next controller ASIC. Its RTL is release 1.3's, the frozen sources with the metal revision 2 patch applied, and it is judged by release 1.3's testbench, model and cases. It is synthesized anew from that RTL, as the change's proofs synthesize it, and placed and routed on a die of at most 3,000,000 um2, against release 1.2's 3,562,825 um2. The clocks, modes, port budgets, latencies, scan chains, clock gates, reset bypass, bit-slice bands, pin sides and order, routing layers, supply layers and spare cells are those of release 1.3. Its flow settings stand in a variant of their own (``FLOW_VARIANT=compact``), over the releases' settings, so that releases 1.2 and 1.3 build unchanged beside it.
+The compact derivative is a second layout of release 1.3 for a smaller slot in the next controller ASIC. Its RTL is release 1.3's, the frozen sources with the metal revision 2 patch applied, and it is judged by release 1.3's testbench, model and cases. It is synthesized anew from that RTL, as the change's proofs synthesize it, and placed and routed on a die of at most 3,000,000 um2, against release 1.2's 3,562,825 um2. The clocks, modes, port budgets, latencies, clock gates, reset bypass, bit-slice bands, pin sides and order, routing layers and supply layers are those of release 1.3. Its scan chains and spare groups are built by release 1.3's rules on its own layout, so their lengths and places differ: 45 spare groups, eight ``clk`` chains of 1,123 and 1,124 flops and the ``sns_clk`` chain of 328, and the capture simulation's mask list by position (integration notes). Its flow settings stand in a variant of their own (``FLOW_VARIANT=compact``), over the releases' settings, so that releases 1.2 and 1.3 build unchanged beside it.
 
 Area budget
 ~~~~~~~~~~~
@@ -634,7 +634,7 @@ macros                                                 824,673         3 x 685.4
 macro halos, grid channel and gap without rows         about 200,000   core area without rows in the derivative's floorplan, less the macros
 =====================================================  ==============  ====================================================================
 
-The die goal and the aspect of 2:1 give the outline. The largest core of whole rows and sites inside 3,000,000 um2 of die, with the release's margins of 9.6 um and 7.56 um, is 320 rows (1209.60 um) by 5,063 sites (2430.24 um). The die is 2449.44 x 1224.72 um, 2,999,878 um2, 15.8% less than release 1.2, and 2.0 times as wide as tall. Standard cells and macros fill 62.3% of the core at the start ((1,007,193 + 824,673) / 2,939,618). The routed cells bring it to about 67.2%. The routed utilization is held to 69.3%, the start plus the seven points that the releases allow for the tree, repair and port buffers. The rows hold about 1,920,000 um2, so the routed cells fill 60% of them, against 46.7% in release 1.2.
+The die goal and the aspect of 2:1 give the outline. The requirements' starting utilization of 53% fixed the releases' outline. At 53% the derivative's core alone would be 3.46 mm2, more than its die may be, so the die goal sets its starting utilization, and the derivative's floorplan check holds it to 62.3%. The largest core of whole rows and sites inside 3,000,000 um2 of die, with the release's margins of 9.6 um and 7.56 um, is 320 rows (1209.60 um) by 5,063 sites (2430.24 um). The die is 2449.44 x 1224.72 um, 2,999,878 um2, 15.8% less than release 1.2, and 2.0 times as wide as tall. Standard cells and macros fill 62.3% of the core at the start ((1,007,193 + 824,673) / 2,939,618). The routed cells bring it to about 67.2%. The routed utilization is held to 69.3%, the start plus the seven points that the releases allow for the tree, repair and port buffers. The rows hold about 1,920,000 um2, so the routed cells fill 60% of them, against 46.7% in release 1.2.
 
 The area comes out of the sparse parts of the release's layout. Release 1.2's rows held 1,155,664 um2 of cells on 2,474,134 um2 (46.7%). East of the queue row (547 x 240 um) its rows held spare groups and a few port registers, and east of the grid block (964 x 338 um) the south row's head flops, the sensor link and spare groups at a low density. The middle region loses 113 um of height, the queue row's east end 213 um, and the grid block moves under the lanes, where the free corner beside it takes the Kalman engine's and the sensor link's cells.
 
@@ -656,18 +656,18 @@ Floorplan
          |                | G0 (MX, pins face N)           gap | G2 (MX)                     |
    south +-sns_, clk, test+-----------------------------------------------------------------+
 
-The queue macros line the north edge from the west corner, as in release 1.2, with their pins facing south and their capture flops in the rows beside their pins. Their read data goes to the staging registers and from there to dispatch and the lanes. The queue row ends 334 um short of the east edge.
+The queue macros line the north edge from the west corner, as in release 1.2, with their pins facing south. Their read data goes to the capture record and from there to staging, dispatch and the lanes. The queue row ends 334 um short of the east edge. The queue's 96 capture flops are left to the placer, as in the releases. In the routed trial c30 they stand a median 385 um from their pins (at most 1,090 um, against 52 and 259 um in release 1.3), and the worst queue read keeps +0.41 ns at the slow corner through two repeaters. Fixed in the rows beside their pins, as the grid's are, they moved the global route's overflow back to the grid block's north-west corner (15 to 24 tracks in trials c32, c33 and c35), so they stay with the placer.
 
-The grid block stands in the south-east corner, under the lanes, 40 um from the core's east edge. The grid's read side is 256 bits wide and goes only to the lanes, through the capture and head registers, while its write and address side is about 80 wires (the 64-bit write word, the 2-bit word select, the 8-bit subfield and the enables) from the front end and the queue. Under the lanes the record rises 100 to 600 um into the lanes' bands. In the release's south-west corner it ran about 1,000 um east under the Kalman column, and in the compact outline that gave overflow at the channel's east end and at the grid block's north-east corner (trials c1 to c12). Only the 80 write and address wires now cross the core. Both rows stay mirrored (MX), so every grid macro has its pins on its north edge. The north row's capture flops take the first two rows above its halo, directly under band 0 of the lanes. Every head flop, of either row, is placed 10 um west of the westmost lane register that it loads, in that register's band, as the north row's were in release 1.2. The free south-west corner (about 680 x 338 um) takes the Kalman engine's cells that its column cannot hold, the sensor link and the south pins.
+The grid block stands in the south-east corner, 40 um from the core's east edge, with its east column (words 2 and 3) under the lanes and its west column (words 0 and 1) under the predictor and the east part of the Kalman column. The grid's read side is 256 bits wide and goes only to the lanes, through the capture and head registers, while its write and address side is about 80 wires (the 64-bit write word, the 2-bit word select, the 8-bit subfield and the enables) from the front end and the queue. In the release's south-west corner the record ran about 1,000 um east under the Kalman column, and in the compact outline that gave overflow at the channel's east end and at the grid block's north-east corner (trials c1 to c12). In trial c30 a record bit runs a median 490 to 894 um from its capture flop to its head flop (release 1.3: 551 to 1,732 um by word). The east column's wires are the longer ones for their distance, because every head flop stands at the lanes' west end and their capture flops lie east of it, under the lanes. Capture to head keeps +5.94 ns and head to the lanes +5.59 ns at the slow corner, so the length costs tracks and not time. Both rows stay mirrored (MX), so every grid macro has its pins on its north edge. The north row's capture flops take the first two rows above its halo, directly under band 0 of the lanes. Every head flop, of either row, is placed 10 um west of the westmost lane register that it loads, in that register's band, as the north row's were in release 1.2. The free south-west corner (about 680 x 338 um) takes the Kalman engine's cells that its column cannot hold, the sensor link and the south pins.
 
-The channel between the grid rows is 80 um, as in release 1.2. It holds the south row's capture flops in its first two rows and carries the south row's write data and address from its west mouth, about 80 wires on about 190 horizontal tracks of each of Metal3 and Metal5. Global placement is kept out of it by a soft blockage, which is removed after the timed placement, so that repair and legalization may still use its free rows. Without it the placer filled the channel with about 700 cells whose wires left through the gap (trial c15). The south row's 128 record bits leave the channel through the 120 um gap between the macro columns, which lies at the lanes' west end. The gap has about 300 vertical tracks of Metal2 and Metal4 after the router's reserve (250 tracks of each layer, with 35% of Metal2 and 85% of Metal4 available), for the 128 record wires and the south row's clock and scan wires. A gap of 100 um left single tracks of overflow in it (trial c19), one of 140 um moved them to the grid block's north-west corner (trial c21).
+The channel between the grid rows is 80 um, as in release 1.2. It holds the south row's capture flops in its first two rows and carries the south row's write data, address and record along its length, at most 123 nets across any cut in trial c30, on about 266 horizontal tracks of Metal3 and Metal5 after the router's reserve. Global placement is kept out of it by a soft blockage, which is removed after the timed placement, so that repair and legalization may still use its free rows. Without it the placer filled the channel with about 700 cells whose wires left through the gap (trial c15). The south row's 128 record bits leave the channel through the 120 um gap between the macro columns, which lies at the lanes' west end, and most of the south row's write side enters it there, not at its west mouth. The gap has about 300 vertical tracks of Metal2 and Metal4 after the router's reserve (250 tracks of each layer, with 35% of Metal2 and 85% of Metal4 available). In trial c30 227 nets cross it (92 on Metal2, 135 on Metal4): about 100 of the record, many through repeaters, about 55 into the south row's inputs, about 20 hold buffers' and about 30 of clock and scan, so the gap is 76% full. Only 16 of the south row's input nets enter at the west mouth. A gap of 100 um left single tracks of overflow in it (trial c19), one of 140 um moved them to the grid block's north-west corner (trial c21).
 
 The rows are 60% full when routed, against 47% in release 1.2, so the routes get a little more room than the release's. The timed global placement swells cells where the global routes pass 80% of the capacity (the placer's own aim is 100%), and the global route keeps 45% of Metal3's tracks from its estimate for the detailed router, against the release's 50%. With both, the global route has no overflow and its tightest area is at 92% of what the detailed router can fill (trial c30). Without them, one to three single tracks overflowed at the grid block's north-west corner, where the north row's write side meets the wires of the free corner, and in cells under the supply straps (trials c20 to c29).
 
 Bit-slice bands
 ~~~~~~~~~~~~~~~
 
-The middle region between the halos of the queue row and the grid block is 632 um tall, so each of the 32 bands is five rows (18.9 um), and the stack takes 604.8 um. Releases 1.0 and 1.1 had bands of five rows too. The columns keep their share of the core's width: the Kalman column from 0.05 to 0.52 (x 131.0 to 1273.4 um) and the lanes' column from 0.60 to 0.95 (x 1467.8 to 2318.4 um). A band holds 106 slots in the Kalman column, 22 slot columns of five rows at 51.84 um, and 84 in the lanes' column, 17 slot columns at 49.92 um. The widest sliced flop is 19.2 um, so flops take at most 37% of a slot row. The most flops are in band 0 (190), the fewest in band 31 (78).
+The middle region between the halos of the queue row and the grid block is 632 um tall, so each of the 32 bands is five rows (18.9 um), and the stack takes 604.8 um. Releases 1.0 and 1.1 had bands of five rows too. The columns keep their share of the core's width: the Kalman column from 0.05 to 0.52 (x 131.0 to 1273.4 um) and the lanes' column from 0.60 to 0.95 (x 1467.8 to 2318.4 um). A band holds 106 slots in the Kalman column, 22 slot columns of five rows at 51.84 um, and 84 in the lanes' column, 17 slot columns at 49.92 um. The 106 slots of the Kalman column fill 106 of the 110 places of its 22 slot columns. The sliced flops are sg13g2_sdfrbpq_1 (16.8 um, 4,370 flops) and sg13g2_sdfrbpq_2 (17.28 um, 82 flops), so flops take at most 34% of a slot row (33.6% in trial c30's fullest row). The most flops are in band 0 (190, 31 to 33% of its rows), the fewest in band 31 (78).
 
 Pins
 ~~~~
@@ -677,7 +677,9 @@ The pins keep their sides and their order. The west pins (132, the shot stream a
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The grid is release 1.2's (Power grid): TopMetal1 straps of 3.0 um for each net at a pitch of 75.6 um, the Metal5 straps over the macros and the Metal1 rails, so the chip's straps land on the block as before. The sign-off's drop on release 1.3 is 0.6 mV (0.05%) at 44.25 mW. With the same straps and feed points, the drop follows the current that each strap carries, which grows with the power density. The derivative draws the same power from 16% less area, so its drop is estimated at 0.6 mV x 1.2, about 0.7 mV (0.06%), far inside the 36 mV (3%) limit. Twice the strap pitch was tried to free Metal2 tracks under the straps (each strap is joined to every rail that it crosses by a stack of vias through Metal2 to Metal5), and left the global route's overflow no lower (trials c22, c23, c29).
+The grid is release 1.2's (Power grid): TopMetal1 straps of 3.0 um for each net at a pitch of 75.6 um, the Metal5 straps over the macros and the Metal1 rails, so the chip's straps land on the block as in release 1.2. The compact die holds 32 straps of each net and 12 of the chip's straps of each net (the 13th lies above it), so each net has 384 feed points, against 455. On release 1.3 the project's own analysis reads 0.706 mV on VDD and 0.744 mV on VSS for the workload (run t5 gives the cause of the sign-off's lower 0.575 and 0.596 mV). Scaled by the feed points (455 / 384 = 1.19) and by the power density of 16% less area (1.19), the derivative's drop is estimated at about 1.05 mV (0.09%), far inside the 36 mV (3%) limit. The sign-off read 0.655 mV (0.055%) on trial c30. Twice the strap pitch was tried to free Metal2 tracks under the straps (each strap is joined to every rail that it crosses by a stack of vias through Metal2 to Metal5), and left the global route's overflow no lower (trials c22, c23, c29).
+
+The workload power was estimated at release 1.3's 44.25 mW with a little more in the clock tree and the hold buffers (1,910 clock buffers against 1,788 and 1,580 hold buffers against 1,375 in trial c30), inside the limit of 48 mW. The sign-off read 43.40 mW on trial c30, less than release 1.3, because the shorter wires switch less capacitance.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -687,7 +689,7 @@ The groups keep their mix and the 265 um pitch, which gives nine columns by five
 Timing at the new distances
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every wire of the derivative is shorter than or as long as the release's, except the grid's write and address side, which has several ns of slack. The grid read path is a full cycle from macro to capture flop beside the pin, a full cycle from capture to head and a full cycle from head to the lanes. Hold at the fast corner is repaired on the routed wires by the ECO stage, as in the releases.
+Not every wire of the derivative is shorter than the release's. The queue's read and the grid's record to the east column's head flops are longer (see Floorplan), and so is the grid's write and address side, whose enables keep +1.78 ns (grid ``A_MEN``) and +1.81 ns (queue ``B_MEN``) at the slow corner in trial c30. The grid read path is a full cycle from macro to capture flop beside the pin (+2.36 ns in c30), a full cycle from capture to head and a full cycle from head to the lanes. Hold at the fast corner is repaired on the routed wires by the ECO stage, as in the releases. In c30 the stage added 1,281 hold buffers, and hold then reads +0.10 ns in both modes, its smallest margins on scan data links and staging flops.
 
 Sign-off figures
 ----------------
