@@ -1,4 +1,4 @@
-Trials c1 to c31: the compact derivative's floorplan
+Trials c1 to c38: the compact derivative's floorplan
 =====================================================
 
 The trials laid out release 1.3's netlist (the synthesis of the patched sources) on the derivative's core of 2430.24 x 1209.60 um, each in a build folder of its own with a variant of the derivative's settings, and were judged at global route with the flow's timing estimate (slow corner setup after the global route). Overflow is the total of overflowing tracks in the global router's final congestion report, and for trials whose build was not kept, the router's last pass, which equalled the final report wherever both were read (c20, c28, c29), except c30 (last pass 1, final report 0). The release's flow was unchanged except for the settings named. c1 and c30 were also routed.
@@ -43,9 +43,19 @@ c28    c20, placer aiming at 80%                                                
 c29    c28 with supply straps at 151.2 um                                          3         +0.115       grid's north-west corner
 c30    c28 with 45% of Metal3 kept back (the committed settings)                   0         +0.265       none; tightest area 92%
 c31    c29 with 45% of Metal3 kept back                                            0         +0.137       none; tightest area 92%
+c32    c30 with the queue's capture flops fixed beside their pins                  24        +0.024       grid's north-west corner
+c33    c32 with the east column's head flops among their lane registers            15        +0.233       grid's north-west corner
+c35    c33 with 40% of Metal3 kept back                                            20        +0.227       grid's north-west corner
+c36    c33, placer aiming at 70%                                                   n/a       n/a          stopped before global route
+c37    c30 with the east column's head flops among their lane registers            7         +0.003       grid's north-west corner
+c38    c30 with the macros' antenna gate areas on every layer (release)            0         +0.265       none; tightest area 92%
 =====  ==========================================================================  ========  ===========  =============================================
 
 (1) After the global route's setup repair, which ran where the first global route missed (c3 from -0.772 ns, c9 from -0.028 ns).
+
+The review of the plan (design review, D1 and D3) asked for the queue's capture flops beside their pins and for the east column's head flops among their lane registers. Both brought the overflow back at the grid block's north-west corner and cost setup (c32 to c37), so neither was taken. c34 was not run.
+
+The sign-off's checks of layout and timing on c30 (all but the function, DRC, LVS and project groups) passed but for one antenna violation: ``net20466``, from a repair buffer above grid word 3 round that macro on Metal1 and Metal2 to the address pin ``A_ADDR[3]`` of word 2, at a ratio of 215 against 200 on Metal2. The flow's own check had found none. The SRAMs' LEFs give the gate area of that pin, and of 3 others of the single-port macro and 7 of the two-port one, for Metal3 alone, and the layout tool then counts no gate under the pin's Metal1 and Metal2 wires, where the sign-off does. With copies of the LEFs in which every gate area counts on every layer, the layout tool found the same single violation on c30, and in c38 its repair in the ECO stage (30 nets found at global route) left none. c38 equals c30 up to the global route.
 
 c30 was routed and taken through the ECO stage: 0 violations after detailed routing, setup +0.213 ns at the slow corner and hold +0.070 ns at the fast one after the stage (flow's extraction, both corners loaded), 66,629 cells of 1,150,709 um2, utilization 67.2%, die 2449.44 x 1224.72 um (2,999,878 um2). ``make compact-gds`` with the committed settings rebuilt the same GDS (SHA-256 79dd6a6c...). c1 was routed too, with 0 violations after the detailed route and setup +0.135 ns.
 

@@ -11,6 +11,27 @@ set grid_side east
 set grid_east_gap 40.0
 set grid_column_gap 120.0
 
+# antenna rules of the macros
+# The SRAMs' LEFs give the gate area of some pins (the address of the single-port macro among them) for
+# Metal3 alone, so the layout tool counts no gate under their Metal1 and Metal2 wires, where the sign-off
+# counts one. The flow reads copies in which each gate area counts on every layer, so that its antenna
+# repair sees what the sign-off sees.
+set macro_lef_dir [file join $layout_dir macros]
+file mkdir $macro_lef_dir
+set macro_lefs [lmap lef $macro_lefs {
+  set copy [file join $macro_lef_dir [file tail $lef]]
+  if {![file exists $copy]} {
+    set input [open $lef]
+    set text [regsub -all -line {^(\s*ANTENNAGATEAREA\s+\S+)\s+LAYER\s+\S+\s*;} [read $input] {\1 ;}]
+    close $input
+    set output [open $copy.[pid] w]
+    puts -nonewline $output $text
+    close $output
+    file rename -force $copy.[pid] $copy
+  }
+  set copy
+}]
+
 # bit-slice bands
 # Five rows a band, because the middle region between the macro rows is 632 um tall.
 set slice_band_rows 5
