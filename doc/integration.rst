@@ -119,7 +119,7 @@ leakage, any mode      0.078               0.017                0.038           
 
 (*) The sign-off's figure, which is the signed-off one. The project's script gives 44.04 mW there, 0.47% less, because it reads the kit's SRAM views, whose read-data arcs are clocked, where the sign-off's power run makes them combinational (runs/t3-power.rst). The supply current at the fast corner is 41.4 mA on the workload and 35.2 mA in shift. A capture pattern draws on average the mean of its two captures.
 
-The static IR drop in shift was analyzed at the fast corner, where shift draws most, with each instance's power from the same script and the feed points of the table above: 0.374 mV on VDD (0.028%) and 0.323 mV on VSS (0.024%), run r22. The same analysis of the workload at the typical corner reads 0.706 and 0.744 mV, 23 to 25% more than the sign-off's figures above; the difference lies in how the two analyses feed the grid and was not resolved further. Every figure is far inside 3%.
+The static IR drop in shift was analyzed at the fast corner, where shift draws most, with each instance's power from the same script and the feed points of the table above: 0.374 mV on VDD (0.028%) and 0.323 mV on VSS (0.024%), run r22. The same analysis of the workload at the typical corner reads 0.706 and 0.744 mV, 23 to 25% more than the sign-off's figures below. The feed points and powers are the same in both; the solvers differ, because OpenROAD's, which the sign-off uses, ties every shape of a cell's supply pin to one node and so shorts the rail under each cell, where the layout tool keeps the rail as drawn (run t5). Every figure is far inside 3%.
 
 Static IR drop
 ~~~~~~~~~~~~~~

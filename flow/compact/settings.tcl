@@ -15,8 +15,9 @@ set grid_column_gap 120.0
 # The SRAMs' LEFs give the gate area of some pins (the address of the single-port macro among them) for
 # Metal3 alone, so the layout tool counts no gate under their Metal1 and Metal2 wires, where the sign-off
 # counts one. The flow reads copies in which each gate area counts on every layer, so that its antenna
-# repair sees what the sign-off sees.
-set macro_lef_dir [file join $layout_dir macros]
+# repair sees what the sign-off sees. Their paths are absolute, because the GDS merge reads LEF paths from
+# the DEF's folder.
+set macro_lef_dir [file normalize [file join $layout_dir macros]]
 file mkdir $macro_lef_dir
 set macro_lefs [lmap lef $macro_lefs {
   set copy [file join $macro_lef_dir [file tail $lef]]
