@@ -103,9 +103,10 @@ early: $(LAYOUT_DIR)/5_place.def
 ci:
 	.ci/run
 
-# landing checks: sources, then the flow through placement and its checks
+# landing checks: sources, then the flow through placement and its checks, for release 1.2 and for the
+# derivative
 check: signoff-function eco-function bench memtest model-test reset-x place check-placed check-reset-bypass-placed equivalence-placed early \
-	layout-checks capture-placed
+	layout-checks capture-placed eco-synth compact-place compact-check-floorplan compact-early
 
 check-placed: $(LAYOUT_DIR)/5_place.odb
 	grep -q '^slices:' $(LAYOUT_DIR)/4_slices.log
@@ -126,6 +127,12 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 .PHONY: power-breakdown
 power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py $(POWER_BREAKDOWN_ARGS) $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/layout/final.v
+
+# hand-off views and routing trials of release 1.3, then of the derivative
+.PHONY: views abstract-trial abstract-trial-bad
+views: layout-views compact-views
+abstract-trial: layout-trial compact-abstract-trial
+abstract-trial-bad: layout-trial-bad compact-abstract-trial-bad
 
 # IR feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 signoff/gedrite_sec.power.toml: $(LAYOUT_DIR)/gedrite_sec.def scripts/power_sources.py
@@ -159,7 +166,7 @@ ECO_SIGNOFF_STEPS := eco-command:signoff-run eco-scan-shift:scan-shift eco-reset
 	eco-equivalence:equivalence eco-capture:capture eco-capture-faults:capture-faults \
 	eco-memtest:memtest-netlist eco-memtest-faults:memtest-faults \
 	power-corners:power-corners power-shift:power-shift ir-shift:ir-shift ir-func:ir-func capture-timing:capture-timing \
-	views:views abstract-trial:abstract-trial abstract-trial-bad:abstract-trial-bad
+	views:layout-views abstract-trial:layout-trial abstract-trial-bad:layout-trial-bad
 ECO_STEP_VARS = LAYOUT_DIR=$(ECO_LAYOUT_DIR) SIGNOFF_CONFIG=signoff/gedrite_sec_late_status.toml \
 	SCAN_DIR=$(ECO_DIR)/scan SCAN_STITCH_LOG=$(LAYOUT_DIR)/5_place.log RESET_X_DIR=$(ECO_DIR)/reset_x \
 	RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_DIR)/synth SLICE_RECORD=$(LAYOUT_DIR)/slices.tsv \
@@ -171,6 +178,19 @@ ECO_STEP_VARS = LAYOUT_DIR=$(ECO_LAYOUT_DIR) SIGNOFF_CONFIG=signoff/gedrite_sec_
 ECO_KEEP := -o $(ECO_LAYOUT_DIR)/9_eco.odb -o $(ECO_LAYOUT_DIR)/$(TOP).def -o $(ECO_LAYOUT_DIR)/$(TOP).gds \
 	-o $(ECO_DIR)/synth/$(TOP).v -o $(ECO_DIR)/patched
 
+# The same again on the derivative, with its configuration and the change's patched RTL. Its equivalence
+# proof takes the change's synthesized netlist, and its power, views and trials its own sign-off run.
+COMPACT_SIGNOFF_STEPS := compact-power:$(COMPACT_POWER) compact-command:signoff-run compact-scan-shift:scan-shift \
+	compact-reset-x:reset-x compact-routed-slices:check-routed-slices compact-clock-tree:check-clock-tree \
+	compact-top-metal:check-top-metal compact-utilization:check-utilization compact-spares:check-spares \
+	compact-reset-bypass:check-reset-bypass compact-equivalence:equivalence compact-capture:capture \
+	compact-capture-faults:capture-faults compact-memtest:memtest-netlist compact-memtest-faults:memtest-faults \
+	compact-power-corners:power-corners compact-power-shift:power-shift compact-ir-shift:ir-shift \
+	compact-ir-func:ir-func compact-capture-timing:capture-timing compact-views:layout-views \
+	compact-abstract-trial:layout-trial compact-abstract-trial-bad:layout-trial-bad
+COMPACT_KEEP := -o $(COMPACT_LAYOUT_DIR)/9_eco.odb -o $(COMPACT_LAYOUT_DIR)/$(TOP).def \
+	-o $(COMPACT_LAYOUT_DIR)/$(TOP).gds -o $(ECO_DIR)/synth/$(TOP).v -o $(ECO_DIR)/patched
+
 # With SIGNOFF_REBUILD=0 the layout is judged as it stands and never remade.
 SIGNOFF_KEEP := $(if $(filter 0,$(SIGNOFF_REBUILD)),-o $(LAYOUT_DIR)/9_eco.odb -o $(LAYOUT_DIR)/$(TOP).def \
 	-o $(LAYOUT_DIR)/$(TOP).gds)
@@ -179,8 +199,9 @@ SIGNOFF_KEEP := $(if $(filter 0,$(SIGNOFF_REBUILD)),-o $(LAYOUT_DIR)/9_eco.odb -
 # Lines that call make also run under make -n, so the removals stand on lines of their own.
 signoff:
 	rm -rf $(SIGNOFF_LOG_DIR)
-	if [ "$(SIGNOFF_REBUILD)" != 0 ]; then rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_X_DIR) $(ECO_DIR); fi
+	if [ "$(SIGNOFF_REBUILD)" != 0 ]; then rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_X_DIR) $(ECO_DIR) $(COMPACT_DIR); fi
 	rm -rf $(CAPTURE_DIR) $(MEMTEST_DIR) $(POWER_DIR) $(TRIAL_DIR) $(VIEWS_DIR)
+	rm -rf $(addprefix $(COMPACT_DIR)/,capture memtest power trial views)
 	@mkdir -p $(SIGNOFF_LOG_DIR); \
 	if [ "$(SIGNOFF_REBUILD)" != 0 ]; then \
 		echo "signoff: building $(TOP) to GDS"; \
@@ -189,16 +210,21 @@ signoff:
 		echo "signoff: building metal revision $(ECO) on it"; \
 		$(MAKE) --no-print-directory eco-build >$(SIGNOFF_LOG_DIR)/eco.log 2>&1 \
 			|| { tail -20 $(SIGNOFF_LOG_DIR)/eco.log; echo "signoff: FAIL, the change's build stopped"; exit 1; }; \
+		echo "signoff: building the compact derivative to GDS"; \
+		$(MAKE) --no-print-directory compact-gds >$(SIGNOFF_LOG_DIR)/compact.log 2>&1 \
+			|| { tail -20 $(SIGNOFF_LOG_DIR)/compact.log; echo "signoff: FAIL, the derivative's build stopped before GDS"; exit 1; }; \
 	fi
-	rm -f signoff/gedrite_sec.power.toml
+	rm -f signoff/gedrite_sec.power.toml $(COMPACT_POWER)
 	@mkdir -p $(SIGNOFF_LOG_DIR); \
 	rm -f $(SIGNOFF_LOG_DIR)/summary.txt; \
 	failed=0; \
-	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS); do \
 		name=$${step%%:*}; \
 		start=$$(date +%s); \
 		echo "signoff: $$name"; \
 		case $$name in \
+			compact-power-*|compact-ir-*|compact-capture-timing) arguments='$(COMPACT_KEEP) $(COMPACT_VARS) -j 3' ;; \
+			compact-*) arguments='$(COMPACT_KEEP) $(COMPACT_VARS)' ;; \
 			eco-*) arguments='$(ECO_KEEP) $(ECO_STEP_VARS)' ;; \
 			power-*|ir-*|capture-timing) arguments='$(ECO_KEEP) -j 3' ;; \
 			views|abstract-*) arguments='$(ECO_KEEP)' ;; \

@@ -17,7 +17,6 @@ set strap_layer TopMetal2
 set strap_width 12.5
 set strap_pitch 100.0
 set vdd_first 50.0
-set strap_count 13
 
 proc side_of {box outline} {
   lassign $outline x0 y0 x1 y1
@@ -237,6 +236,13 @@ set block_width [expr {double([$master getWidth]) / $dbu}]
 set block_height [expr {double([$master getHeight]) / $dbu}]
 set die_width [expr {$block_width + 2 * $margin}]
 set die_height [expr {$block_height + 2 * $margin}]
+
+# one VDD and one VSS strap for each pitch whose VSS strap still lies over the block
+set strap_count 0
+while {$vdd_first + $strap_pitch / 2 + $strap_count * $strap_pitch < $block_height} {
+  incr strap_count
+}
+
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $block_width}] [expr {$margin + $block_height}]]
 

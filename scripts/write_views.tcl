@@ -8,6 +8,8 @@ set step [setting VIEW_STEP layout]
 set corner [setting VIEW_CORNER slow]
 set mode [setting VIEW_MODE func]
 set modes {func shift}
+set signoff_timing [setting VIEW_SIGNOFF_TIMING ""]
+set signoff_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set faults 0
 
 proc fault {message} {
@@ -138,6 +140,21 @@ if {[catch {
       set written $views_dir/logs/${mode}_$corner.written.sdc
       write_sdc -digits 4 $written
 
+      # Where a sign-off run is named, each clock's budgets count from the register that it chose. Its timer
+      # and this session can rank two registers within a picosecond of the mean arrival apart, and the
+      # budgets then differ by the gap between their arrivals.
+      set chosen {}
+      if {$signoff_timing ne ""} {
+        set effective $signoff_timing/$mode/[dict get $signoff_corners $corner]/effective.sdc
+        foreach {line clock pin} [regexp -all -inline -line -- \
+            {-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} [read_text $effective]] {
+          if {[dict exists $chosen $clock] && [dict get $chosen $clock] ne $pin} {
+            error "the sign-off counts $clock from two registers, [dict get $chosen $clock] and $pin"
+          }
+          dict set chosen $clock $pin
+        }
+      }
+
       set lines {}
       set arrivals {}
       foreach line [split [read_text $written] \n] {
@@ -156,10 +173,17 @@ if {[catch {
           error "edge options are not handled: $line"
         }
         if {![dict exists $arrivals $clock]} {
-          lassign [clock_arrival $pin $clock] early late
-          dict set arrivals $clock [list $pin $early $late]
+          set reference $pin
+          if {$signoff_timing ne ""} {
+            if {![dict exists $chosen $clock]} {
+              error "the sign-off's constraints name no register for $clock"
+            }
+            set reference [dict get $chosen $clock]
+          }
+          lassign [clock_arrival $reference $clock] early late
+          dict set arrivals $clock [list $pin $reference $early $late]
         }
-        lassign [dict get $arrivals $clock] known early late
+        lassign [dict get $arrivals $clock] known reference early late
         if {$known ne $pin} {
           error "$clock has two reference registers, $known and $pin"
         }
@@ -180,9 +204,9 @@ if {[catch {
 
       set header [list "# mode $mode, $corner corner, on the routed clock tree"]
       dict for {clock arrival} $arrivals {
-        lassign $arrival pin early late
+        lassign $arrival pin reference early late
         lappend header [format "# %s port budgets count from %s, reached at %.4f ns (early) and %.4f ns (late)" \
-          $clock $pin $early $late]
+          $clock $reference $early $late]
       }
       if {![dict size $arrivals]} {
         error "[file tail $sdc_file] gave no port delay with a reference register"
