@@ -146,8 +146,8 @@ routed-picture: $(LAYOUT_DIR)/9_eco.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(TOP) PICTURE=$(LAYOUT_DIR)/$(TOP)_routed.png $(LAYOUT_ENV) \
 		$(PICTURE_TOOL) -no_splash -exit flow/picture.tcl
 
-# Hand-off views of the release's layout, metal revision 2 on the base layers of release 1.2, each corner
-# and mode in a session of its own.
+# Hand-off views of one routed layout, by default the release's (metal revision 2 on the base layers of
+# release 1.2), each corner and mode in a session of its own.
 VIEWS_DIR ?= build/views
 VIEW_LAYOUT ?= $(ECO_LAYOUT_DIR)/$(TOP).odb
 VIEW_DEF = $(basename $(VIEW_LAYOUT)).def
@@ -155,7 +155,9 @@ VIEW_GDS = $(basename $(VIEW_LAYOUT)).gds
 VIEW_MODES := func shift
 VIEW_CORNERS := slow fast
 SIGNOFF_REPORT ?= build/signoff/$(TOP)_late_status/report.json
-VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_DEF=$(VIEW_DEF) $(LAYOUT_ENV)
+VIEW_SIGNOFF_TIMING ?=
+VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_DEF=$(VIEW_DEF) VIEW_SIGNOFF_TIMING=$(VIEW_SIGNOFF_TIMING) \
+	$(LAYOUT_ENV)
 VIEW_RUN = $(VIEW_ENV) $(LAYOUT_TOOL) -no_splash -exit -threads $(LAYOUT_THREADS)
 
 # The layout tool's own extraction gave 64 ps less setup slack than the sign-off's, so the SPEF is
@@ -170,8 +172,8 @@ define view_step
 	@echo "$(1): $$(tail -1 $(VIEWS_DIR)/logs/$(1).log)"
 endef
 
-.PHONY: views check-views
-views: $(VIEW_GDS) scripts/write_views.tcl
+.PHONY: layout-views check-views
+layout-views: $(VIEW_GDS) scripts/write_views.tcl
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/logs
 	cp $(VIEW_GDS) $(VIEWS_DIR)/$(TOP).gds

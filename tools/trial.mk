@@ -6,8 +6,8 @@ TRIAL_CLOSED_PIN ?= pkt_data[40]
 TRIAL_CLOSED_DIR ?= $(TRIAL_DIR)/closed
 TRIAL_RUN = $(LAYOUT_TOOL) -no_splash -exit -threads $(LAYOUT_THREADS) scripts/abstract_trial.tcl
 
-.PHONY: abstract-trial abstract-trial-bad
-abstract-trial: $(TRIAL_LEF) scripts/abstract_trial.tcl
+.PHONY: layout-trial layout-trial-bad
+layout-trial: $(TRIAL_LEF) scripts/abstract_trial.tcl
 	rm -rf $(TRIAL_DIR)/$(TOP)_trial.*
 	mkdir -p $(TRIAL_DIR)
 	TRIAL_LEF=$(TRIAL_LEF) TRIAL_DIR=$(TRIAL_DIR) $(TRIAL_RUN) >$(TRIAL_DIR)/trial.log 2>&1; \
@@ -21,7 +21,7 @@ abstract-trial: $(TRIAL_LEF) scripts/abstract_trial.tcl
 		[ $$result -eq 0 ] && grep -q '^trial: PASS' $(TRIAL_DIR)/trial.log
 
 # The same trial on a copy whose obstruction closes one pin. It must fail, and on that pin.
-abstract-trial-bad: $(TRIAL_LEF) scripts/abstract_trial.tcl
+layout-trial-bad: $(TRIAL_LEF) scripts/abstract_trial.tcl
 	rm -rf $(TRIAL_CLOSED_DIR)
 	mkdir -p $(TRIAL_CLOSED_DIR)
 	TRIAL_STEP=close TRIAL_LEF=$(TRIAL_LEF) TRIAL_DIR=$(TRIAL_CLOSED_DIR) TRIAL_CLOSED_PIN='$(TRIAL_CLOSED_PIN)' \
