@@ -17,6 +17,24 @@ gedrite_sec,shot_rate_per_lane_mshot_s,10.0003
 gedrite_sec,synth_cells,52875
 gedrite_sec,timed_endpoints,39827
 gedrite_sec,wire_length_um,4.72408e+06
+gedrite_sec_compact,bench_kalman_update_cycles,28
+gedrite_sec_compact,bench_lanes,3
+gedrite_sec_compact,bench_shot_latency_cycles,18
+gedrite_sec_compact,bench_shot_rate_mshot_s,30.001
+gedrite_sec_compact,cell_area_um2,1.15071e+06
+gedrite_sec_compact,core_area_um2,2.93962e+06
+gedrite_sec_compact,die_area_um2,2.99988e+06
+gedrite_sec_compact,excepted_endpoints,184
+gedrite_sec_compact,exceptions,12
+gedrite_sec_compact,hold_slack_ns,0.099949
+gedrite_sec_compact,max_delays_ns,8.333
+gedrite_sec_compact,period_ns,8.333
+gedrite_sec_compact,power_mw,43.3991
+gedrite_sec_compact,setup_slack_ns,0.302015
+gedrite_sec_compact,shot_rate_per_lane_mshot_s,10.0003
+gedrite_sec_compact,synth_cells,52679
+gedrite_sec_compact,timed_endpoints,39822
+gedrite_sec_compact,wire_length_um,4.21478e+06
 gedrite_sec_late_status,bench_kalman_update_cycles,28
 gedrite_sec_late_status,bench_lanes,3
 gedrite_sec_late_status,bench_shot_latency_cycles,18
