@@ -524,7 +524,7 @@ The other 1,037 spares are as before, and the spare check of the release run che
 Hand-off views
 --------------
 
-The views are written from the routed database by ``make views``, which ends by running every check of ``make check-views`` and fails if any of them failed. ``VIEW_LAYOUT`` names the database (by default that of metal revision 2 in ``build/eco/late_status/layout``, the release's layout), and the DEF and GDS beside it are used with it. ``VIEWS_DIR`` names the folder (by default ``build/views``). The views are built files and are not kept in the repository. The figures below are from ``make views`` in the release run r21, on the layout of release 1.3, checked against the sign-off report of the same layout (the DEF's SHA-256 must match the one that the report records, or the timing check fails).
+The views are written from the routed database by ``make views``, which runs ``make layout-views`` for release 1.3 and then for the compact derivative (Compact derivative). Each ends by running every check of ``make check-views`` and fails if any of them failed. For ``layout-views``, ``VIEW_LAYOUT`` names the database (by default that of metal revision 2 in ``build/eco/late_status/layout``, the release's layout), and the DEF and GDS beside it are used with it. ``VIEWS_DIR`` names the folder (by default ``build/views``). The views are built files and are not kept in the repository. The figures below are from ``make views`` in the release run r21, on the layout of release 1.3, checked against the sign-off report of the same layout (the DEF's SHA-256 must match the one that the report records, or the timing check fails).
 
 =================================  =====================================================================
 File                               Contents
@@ -579,7 +579,7 @@ No input net has a tie or an antenna diode inside the block, so inputs carry no 
 Routing trial
 ~~~~~~~~~~~~~
 
-``make abstract-trial`` places the abstract once, unrotated and fixed, in a trial die 151.2 um larger than the block on every side, lays the chip's TopMetal2 straps across it as the Supply grid section allows them (13 VDD straps at 50 + 100k um and 13 VSS straps at 100 + 100k um above the block's south edge, 12.5 um wide, a six-cut TopVia2 array on each of the 910 crossings with a TopMetal1 strap of the same net), and routes a wire from the trial's die edge to each signal pin on the pin's layer (Metal3 west and east, Metal2 south), in the block's pin order. It fails on an unreached pin, a wiring fault, a router or rule-check violation or an antenna violation.
+``make abstract-trial`` (``layout-trial`` for one abstract, run for release 1.3 and then for the derivative) places the abstract once, unrotated and fixed, in a trial die 151.2 um larger than the block on every side, lays the chip's TopMetal2 straps across it as the Supply grid section allows them (13 VDD straps at 50 + 100k um and 13 VSS straps at 100 + 100k um above the block's south edge, 12.5 um wide, a six-cut TopVia2 array on each of the 910 crossings with a TopMetal1 strap of the same net), and routes a wire from the trial's die edge to each signal pin on the pin's layer (Metal3 west and east, Metal2 south), in the block's pin order. It fails on an unreached pin, a wiring fault, a router or rule-check violation or an antenna violation.
 
 =====================================  ======================================================
 Figure                                 Run r22
@@ -594,7 +594,7 @@ antenna violations                     0, worst cumulative area ratio 182.6 of 2
 .. image:: images/abstract_trial.png
    :width: 700
 
-The trial with one more obstruction over ``pkt_data[40]`` and the 20 um in front of it failed with two router violations on that pin (``make abstract-trial-bad``, which passes only when the trial fails on the closed pin). The trial shows that a router reaches every pin from outside through the abstract with the chip's straps in place. It does not time the boundary, place other blocks beside this one, or use the chip's real drivers, pads and pin positions.
+The trial with one more obstruction over ``pkt_data[40]`` and the 20 um in front of it failed with two router violations on that pin (``make abstract-trial-bad``, which passes only when each trial fails on the closed pin). The trial shows that a router reaches every pin from outside through the abstract with the chip's straps in place. It does not time the boundary, place other blocks beside this one, or use the chip's real drivers, pads and pin positions.
 
 Netlist and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -661,3 +661,121 @@ Arc                         Corner  Model (ns)  Flat (ns)   Difference
 The model's input setups are up to 7 ps short of the flat figure and its clock-to-output times up to 3 ps long (r21, as in r19). In r15 the clock-to-output times were up to 17 ps long; the deflection word's register now stands beside its pins, so its output wire is short. The check also covers ``pkt_valid``, ``pkt_data[95]``, ``dfl_valid``, ``dfl_word[109]`` and ``sns_valid``, all within the tolerance. In an earlier trial the derates were taken off in the model session and the clock-to-output arcs then failed by 150 to 190 ps, which showed that the model's delay arcs are nominal and take the derates of the constraints.
 
 Hold arcs at the inputs, the arcs of the scan and reset pins, power data and a typical corner were not compared or written.
+
+Compact derivative
+------------------
+
+The compact derivative (release 2.0) is release 1.3's function in a smaller block for the next controller ASIC: the same registers, BUILD value (0x4753_02nn), ports, clocks, resets, modes, port budgets and latencies, laid out anew on a die of 2449.44 x 1224.72 um (2,999,878 um2, 16% less than release 1.3). It is a block of its own, with its own GDS, abstract, views and sign-off (``signoff/gedrite_sec_compact.toml``), and not a metal revision of release 1.2. Everything in the sections above holds for it except what this section gives.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The core is 2430.24 x 1209.60 um, 9.6 um inside the west and east edges and 7.56 um inside the north and south edges, as before. The pins keep their edges, layers and order, at new positions (pin centres in the routed layout, run r23):
+
+=====  ======  ====  =====================  ============  =====================================================
+Edge   Layer   Pins  Span (um)              Pitch (um)    Pins in order
+=====  ======  ====  =====================  ============  =====================================================
+west   Metal3  132   y = 349.86 to 972.72   4.62 to 5.04  as release 1.3, south to north
+east   Metal3  111   y = 350.70 to 971.88   5.46 to 5.88  ``dfl_word`` bits 0 to 109, then ``dfl_valid``, south
+                                                          to north
+south  Metal2  59    x = 78.72 to 621.12    9.12 to 9.60  as release 1.3, west to east
+=====  ======  ====  =====================  ============  =====================================================
+
+The south pins now stand in the west part of the south edge, because the field grid stands in the south-east corner. The shot queue's three SRAMs stand 7.56 um from the north edge between x = 9.6 and 2106.3 um, as before, and the grid's south row 7.56 um from the south edge between x = 710.4 and 2399.7 um. The keep-out band of 20 um around the die and the rule that the chip crosses the block on TopMetal2 alone are as before.
+
+Supply and power
+~~~~~~~~~~~~~~~~
+
+The supply pins are 32 TopMetal1 straps of each net, 3 um wide at a pitch of 75.6 um, VSS at x = 28.5 + 75.6k um and VDD at x = 66.3 + 75.6k um (k = 0 to 31). The chip's TopMetal2 straps follow the Supply grid section, with 12 straps of each net over the block (VDD at y = 50 to 1150 um, VSS at y = 100 to 1200 um), so the IR analysis feeds each net at 384 crossings.
+
+=====================  ==================  ===================  ==================  ========
+Power (mW)             Slow, 1.08 V,       Typical, 1.20 V,     Fast, 1.32 V,       Run
+                       125 C               25 C                 -40 C
+=====================  ==================  ===================  ==================  ========
+workload, 120 MHz      35.99               43.40 (*)            53.52               r23
+scan shift, 25 MHz     31.08               37.23                45.74               r23
+``clk`` capture        30.21               37.21                45.82               r23
+``sns_clk`` capture    3.00                3.59                 4.44                r23
+leakage, any mode      0.078               0.017                0.037               r23
+=====================  ==================  ===================  ==================  ========
+
+(*) The sign-off's figure, the signed-off one (the project's script gives 43.11 mW, 0.67% less, for the reason given under Power by corner and mode). The workload draws 0.85 mW less than release 1.3, because the shorter wires switch less capacitance. The sign-off's static IR drop on the workload is 0.655 mV (0.055%), and the project's analysis in shift at the fast corner 0.332 mV on VDD (0.025%) and 0.421 mV on VSS (0.032%) (run r23).
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+=========  ================================  ================================  ========
+Clock      Mean arrival at port registers    Largest offset from the mean      Run
+           (slow / typical / fast)           (slow corner)
+=========  ================================  ================================  ========
+clk        1.625 / 1.048 / 0.718 ns          0.095 ns (258 port registers)     r23
+sns_clk    0.737 / 0.463 / 0.306 ns          0.016 ns (35 port registers)      r23
+=========  ================================  ================================  ========
+
+The clock arrives earlier than in release 1.3 (1.831 ns for ``clk`` at the slow corner), so a chip that balanced its clock to release 1.3 must take the derivative's Liberty views. The port budgets are those of the Port timing section. At the slow corner the functional setup slack is +0.302 ns (release 1.3: +0.634 ns), the worst path inside the Kalman engine's x-axis multiplier, and the hold slack at the fast corner +0.100 ns in both modes (run r23).
+
+Test
+~~~~
+
+The chains follow the same rules on the derivative's own placement: eight ``clk`` chains of 1,123 flops (chains 0, 2 and 5) and 1,124 flops (chains 1, 3, 4, 6 and 7) and the ``sns_clk`` chain of 328 flops, 9,317 flops in all with the 45 spare flops. A load takes 1,124 shift cycles. The pattern sequence, the capture timing rules and the masked flops are those of release 1.3, and the masked flops stand at these positions (run r23):
+
+=====  =======  ================================================================================
+Chain  Masked   Positions
+=====  =======  ================================================================================
+2      26       1097-1122
+3      53       0-16, 18-34, 563-565, 1108-1123
+4      112      0-16, 18-34, 505-509, 515-516, 518-535, 537-560, 563-573, 1097-1105, 1114-1118,
+                1120-1123
+5      52       0-4, 13-17, 544-547, 549-552, 568, 571-573, 578-580, 583, 585-586, 1098-1109,
+                1111-1122
+6      52       0-19, 556-564, 566-568, 574, 579, 1105-1113, 1115-1123
+7      57       0-25, 547, 1092-1106, 1109-1123
+0, 1,  0
+8
+=====  =======  ================================================================================
+
+The capture simulation of the derivative's routed netlist (188 patterns, 1,901,808 bits) had no mismatch, with exactly the 352 masked flops unknown, and it fails on the two bad copies (run r23). Capture timing in test mode, with the constraints of the Capture timing section, reads setup +18.766 and +19.330 ns, hold +0.334 and +0.100 ns, recovery +15.872 and +18.346 ns and removal +18.619 and +19.311 ns at the slow and fast corners (run r23).
+
+Memory test
+~~~~~~~~~~~
+
+The memory test of the Memory test section applies unchanged: the macros hold the same words and the packets are the same. It passed on the derivative's routed netlist with the kit's SRAM models (25,392 packets in 497.2 us at 120 MHz), and each of the six faulty macro models failed it (run r23). The macros stand at these lower-left corners:
+
+===========================================  ==================  ======================  ===========
+Instance                                     Holds               Lower-left corner (um)  Orientation
+===========================================  ==================  ======================  ===========
+``u_queue.g_bank[0].u_ram.u_macro``          record bits 31:0    (9.60, 997.17)          R0
+``u_queue.g_bank[1].u_ram.u_macro``          record bits 63:32   (715.20, 997.17)        R0
+``u_queue.g_bank[2].u_ram.u_macro``          record bits 95:64   (1420.80, 997.17)       R0
+``u_queue.u_grid.g_word[0].u_ram.u_macro``   grid word 0         (710.40, 7.56)          MX
+``u_queue.u_grid.g_word[1].u_ram.u_macro``   grid word 1         (710.40, 206.34)        MX
+``u_queue.u_grid.g_word[2].u_ram.u_macro``   grid word 2         (1615.20, 7.56)         MX
+``u_queue.u_grid.g_word[3].u_ram.u_macro``   grid word 3         (1615.20, 206.34)       MX
+===========================================  ==================  ======================  ===========
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative holds 45 groups of the same 19 cells and two ties (855 logic cells, 945 with the ties), named and connected as in the Spare cells section, on nine columns (``c00`` to ``c08``) and five rows, centred near x = 9.6 + (CC + 0.5) x 270.03 um and y = 7.56 + (R + 0.5) x 241.92 um. Every point of the standard-cell rows lies within 272.2 um (x plus y) of a spare of every kind (run r23). No spare is taken. The spare flop of ``spare_c01r0``, the group nearest the ``sns_clk`` pin, hangs on that clock's tree. A metal-only change of the derivative takes its spares as described above, on the derivative's own routed database.
+
+Views
+~~~~~
+
+``make views`` writes the derivative's views into ``build/compact/views`` after release 1.3's, with the same files and checks, and ``make abstract-trial`` routes a trial top to the derivative's abstract with the chip's 12 straps of each net. The views passed their checks: a LEF of 2449.44 x 1224.72 um with 304 pins and their antenna figures, and Liberty whose model period of ``clk`` is 8.031 ns at the slow corner and 3.401 ns at the fast one, against 8.333 ns. The trial top (a die of 2751.84 x 1527.12 um, 24 TopMetal2 straps with 768 vias) reached all 302 pins with no violation and no antenna violation (worst ratio 184.3), and failed on the copy with ``pkt_data[40]`` closed (run r23). The derivative's constraints count each clock's port budgets from the register that its sign-off chose as the reference, because the two timers ranked two registers within a picosecond of the mean arrival differently.
+
+What differs for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ========================================  ========================================
+Item                   Release 1.3                               Compact derivative
+=====================  ========================================  ========================================
+die                    2662.56 x 1338.12 um                      2449.44 x 1224.72 um
+west and east pins     y = 350.70 to 1085.28 um                  y = 349.86 to 972.72 um
+south pins             x = 1773.12 to 2579.04 um                 x = 78.72 to 621.12 um
+supply straps          35 of each net                            32 of each net
+chip straps over it    13 of each net                            12 of each net
+``clk`` arrival        1.831 ns at the slow corner               1.625 ns at the slow corner
+workload power         44.25 mW                                  43.40 mW
+spare groups           50, 13 cells taken                        45, none taken
+mask positions         Mask list section                         Test section above
+=====================  ========================================  ========================================

@@ -681,6 +681,11 @@ The grid is release 1.2's (Power grid): TopMetal1 straps of 3.0 um for each net 
 
 The workload power was estimated at release 1.3's 44.25 mW with a little more in the clock tree and the hold buffers (1,910 clock buffers against 1,788 and 1,580 hold buffers against 1,375 in trial c30), inside the limit of 48 mW. The sign-off read 43.40 mW on trial c30, less than release 1.3, because the shorter wires switch less capacitance.
 
+Antenna rules of the macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's SRAM LEFs give the gate area of a few pins for Metal3 alone (4 pins of the single-port macro, the address among them, and 8 of the two-port macro), so the layout tool counts no gate under their Metal1 and Metal2 wires, where the sign-off counts one. In trial c30 a repair buffer above grid word 3 reached the address pin of word 2 round that macro on Metal1 and Metal2, at a ratio of 215 against 200 that only the sign-off saw. The derivative's flow therefore reads copies of the two LEFs, written into its layout folder, in which each gate area counts on every layer, so that the antenna repair of the global route and of the ECO stage sees what the sign-off sees. The releases keep the kit's LEFs, on which their sign-off found no violation.
+
 Spare groups
 ~~~~~~~~~~~~
 

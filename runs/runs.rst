@@ -57,6 +57,45 @@ t2     memory test                3        n/a         n/a         n/a       n/a
 t3     power and capture timing   3        +17.849     0           +0.099    n/a       n/a    54.59 mW fast, 46.44 mW shift
 t4     routing trial, abstract    3        n/a         n/a         n/a       n/a       0      302 of 302 pins reached
 r22    SIGNOFF PASS, release      3        +0.634      0           +0.099    0         0      56.6%, 44.25 mW, release 1.3.1
+c1     GDS, trial                 3        +0.161      0           n/a       45        0      release floorplan shrunk, 0.65
+c2     global route, trial        3        +0.074      0           n/a       167       n/a    soft blockage over the channel
+c3     global route, trial        3        +0.539      0           n/a       730       n/a    channel 90 um, gap 80 um
+c4     global route, trial        3        +0.131      0           n/a       306       n/a    c3 with the soft blockage
+c5     global route, trial        3        +0.093      0           n/a       1767      n/a    density 0.60
+c6     global route, trial        3        +0.183      0           n/a       66        n/a    density 0.70
+c7     placement, failed          3        n/a         n/a         n/a       n/a       n/a    hard partial blockage
+c8     global route, trial        3        +0.091      0           n/a       22        n/a    channel 88 um
+c9     global route, trial        3        +0.439      0           n/a       52        n/a    channel 96 um
+c10    global route, trial        3        +0.161      0           n/a       10        n/a    soft partial blockage (no DEF)
+c11    global route, trial        3        +0.139      0           n/a       32        n/a    partial blockage, removed
+c12    global route, trial        3        +0.170      0           n/a       30        n/a    straps 113.4 um
+c13    global route, trial        3        +0.150      0           n/a       12        n/a    40% of Metal3 kept
+c14    global route, trial        3        +0.216      0           n/a       17        n/a    density 0.68
+c15    global route, trial        3        +0.206      0           n/a       288       n/a    grid under the lanes, gap 100 um
+c16    global route, trial        3        +0.251      0           n/a       1233      n/a    c15, channel 88 um
+c17    global route, trial        3        +0.385      0           n/a       44        n/a    c15, channel closed
+c18    global route, trial        3        +0.097      0           n/a       201       n/a    c8, channel closed
+c19    global route, trial        3        +0.322      0           n/a       8         n/a    c17, south heads in bands
+c20    global route, trial        3        +0.139      0           n/a       9         n/a    c19, gap 120 um
+c21    global route, trial        3        +0.266      0           n/a       18        n/a    c19, gap 140 um
+c22    global route, trial        3        +0.140      0           n/a       15        n/a    c20, straps 113.4 um
+c23    global route, trial        3        +0.274      0           n/a       2         n/a    c20, straps 151.2 um
+c24    global route, trial        3        +0.297      0           n/a       10        n/a    c23, grid 20 um from edge
+c25    global route, trial        3        +0.300      0           n/a       8         n/a    c23, 60% of Metal2 kept
+c26    global route, trial        3        +0.278      0           n/a       3         n/a    c23, placer aims at 90%
+c27    global route, trial        3        +0.258      0           n/a       2         n/a    c20, placer aims at 90%
+c28    global route, trial        3        +0.244      0           n/a       2         n/a    c20, placer aims at 80%
+c29    global route, trial        3        +0.115      0           n/a       3         n/a    c28, straps 151.2 um
+c30    ECO stage, trial           3        +0.265      0           +0.070    0         0      c28, 45% of Metal3 kept, 67.2%
+c31    global route, trial        3        +0.137      0           n/a       0         n/a    c29, 45% of Metal3 kept
+c32    global route, trial        3        +0.024      0           n/a       24        n/a    queue capture flops fixed
+c33    global route, trial        3        +0.233      0           n/a       15        n/a    c32, east heads among lanes
+c35    global route, trial        3        +0.227      0           n/a       20        n/a    c33, 40% of Metal3 kept
+c36    stopped                    3        n/a         n/a         n/a       n/a       n/a    c33, placer aims at 70%
+c37    global route, trial        3        +0.003      0           n/a       7         n/a    east heads among lanes
+c38    GDS, trial                 3        +0.265      0           +0.078    0         0      macro LEF copies, 67.2%
+t5     IR analysis, two solvers   3        n/a         n/a         n/a       n/a       n/a    0.706 against 0.577 mV, cause shown
+r23    SIGNOFF PASS, release      3        +0.302      0           +0.100    0         0      67.2%, 43.40 mW, release 2.0
 =====  =========================  =======  ==========  ==========  ========  ========  =====  ========================================
 
 Records: s1-first-synthesis.rst (s1, s2), p1-grid-channel.rst (p1, p2), p3-three-lanes.rst (p3), r1-first-route.rst (r1), r2-first-signoff.rst (r2 to r5), r6-closing.rst (r6 to r9), r10-release.rst (r10, release 1.0), with the sign-off report's lines of r4, r5, r9 and r10 in r4-signoff-excerpt.txt, r5-signoff-excerpt.txt, r9-signoff-excerpt.txt and r10-signoff-excerpt.txt. From r6 on every run is a whole ``make signoff`` on a fresh clone, and r7 on use the kit's cell Liberty in place of the flow platform's older copy. From r11 on the overflow is the total of overflowing tracks in the global router's final congestion report (r10 had 207 there, on 160 edges). The power work of release 1.1 (s3, r11 to r14) is recorded in r11-power.rst, with the sign-off report's lines of r14 in r14-signoff-excerpt.txt, and the release run r15 in r15-release.rst and r15-signoff-excerpt.txt. r11 and r12 were judged by the sign-off's slack, clocks, electrical and power checks alone, r13 and r14 by a whole ``make signoff`` in the working checkout.
@@ -67,3 +106,4 @@ Metal revision 2 (release 1.3) is recorded in e1-late-status.rst: the ECO stage'
 
 The test and integration hand-off of release 1.3 (release 1.3.1) changed no layout. Its runs on the layouts of release 1.3 and 1.2 are recorded in t1-capture.rst (the capture simulation), t2-memtest.rst (the memory test through the ports), t3-power.rst (power by corner and mode, the IR drop in shift and capture timing, whose WNS in the table is the worst capture setup slack at the slow corner) and t4-abstract-trial.rst (the routing trial of the abstract). Each was developed on the build of run r21 and repeated in the release run r22, which is recorded in r22-release.rst with the sign-off report's lines in r22-signoff-excerpt.txt.
 
+The compact derivative (release 2.0) is recorded in c1-compact.rst: trials c1 to c38 of release 1.3's netlist on the derivative's core, each in a folder of its own with a variant of the derivative's settings, judged at global route with the flow's timing estimate (c1, c30 and c38 also routed, with the flow's extraction; their hold is after the ECO stage). Their overflow is that of the global router's final report, or of its last pass where the build was not kept. The gap between the project's IR analysis and the sign-off's is recorded in t5-ir-solvers.rst. r23 is the release run of release 2.0 from a fresh clone, which judged the layouts of release 1.2, release 1.3 and the derivative with their own configurations; its figures in the table are those of the derivative. It is recorded in r23-release.rst, with the sign-off report's lines in r23-signoff-excerpt.txt.
