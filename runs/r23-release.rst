@@ -84,4 +84,10 @@ CI (``.ci/run``, ``make check`` with the derivative's synthesis, placement, floo
 
 The derivative's layout is in r23-compact-routed.png (and doc/images/compact_routed.png), drawn from its routed DEF by ``make compact-routed-picture PICTURE_RESOLUTION=2.53``.
 
-Not run in this run: the kit's extra DRC rules (see below) and the density rules (no fill).
+The kit's extra DRC rules, which the release bars leave out for a block of over 10,000 cells, were run once to completion on the derivative's GDS (SHA-256 770272fa..., the layout that the working checkout built and r23 rebuilt to the same file), by the sign-off command's drc check alone (``--only drc``) from a scratch copy of the derivative's configuration with ``extra_rules = true``, its own output folder, ``patience = 10`` and two cores, as for the releases. It took 2 hours 8 minutes and passed with no marker in any of the four decks::
+
+    PASS  drc          3 of 3 items passed, 7659 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Not run: the kit's density rules (no metal fill).
