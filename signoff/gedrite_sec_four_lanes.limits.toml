@@ -1,0 +1,93 @@
+# Gedrite-SEC four-lane derivative, specification limits
+kind = "block"
+kit = "ihp-sg13g2"
+
+# ceiling, twice the first estimate of 31,000 cells
+cells = 62000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# core clock, 120 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+# sensor link, asynchronous to clk
+[[timing.clock]]
+name = "sns_clk"
+modes = ["func"]
+period_ns = 25.0
+uncertainty_ns = [0.05, 0.25]
+
+# scan shift, 25 MHz on every clock
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# shot stream and read port, west
+[[timing.port]]
+name = ["pkt_*", "rd_*"]
+modes = ["func"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+# deflection word, east
+[[timing.port]]
+name = ["dfl_*"]
+modes = ["func"]
+output_ns = [0.0, 3.3]
+
+# sensor link, south
+[[timing.port]]
+name = ["sns_*"]
+modes = ["func"]
+input_ns = [0.0, 11.0]
+
+# throughput of the sustained workload: four corrector lanes, 40 Mshot/s over the steady window
+[[goal]]
+figure = "bench_shot_rate_mshot_s"
+min = 40.0
+
+[[goal]]
+figure = "bench_lanes"
+min = 4
+
+[[goal]]
+figure = "shot_rate_per_lane_mshot_s"
+value = "bench_shot_rate_mshot_s / bench_lanes"
+min = 10.0
+
+# fixed latencies
+[[goal]]
+figure = "bench_max_shot_latency_cycles"
+max = 20
+
+[[goal]]
+figure = "bench_max_kalman_update_cycles"
+max = 40
+
+# release 1.2's outline, so that the chip can take either part in the same slot: die 2662.56 x 1338.12 um
+# around a core of 2643.36 x 1323.00 um, with the pins on the same sides and in the same order
+[[goal]]
+figure = "die_area_um2"
+max = 3562825
+
+# workload power with four lanes, measured on the whole of the testbench's sustained workload at the
+# typical corner, against release 1.3's 44.25 mW with three lanes on a run of the same length
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+workload = "test=workload"
+
+[[goal]]
+figure = "power_mw"
+max = 56.0
