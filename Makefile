@@ -2,8 +2,9 @@
 include tools/tools.mk
 
 PYTHON ?= python3
-DESIGN_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_DESIGN ?= design.json
+DESIGN_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['files']))")
+BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['bench']['files']))")
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 	$(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -32,14 +33,14 @@ BENCH_DIR ?= build/bench
 LOAD_RUNS := +test=wrap
 
 bench: $(BENCH_DIR)/Vgedrite_sec_tb
-	{ $(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))"; \
+	{ $(PYTHON) -c "import json; print('\n'.join(json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))"; \
 		echo "$(LOAD_RUNS)"; } | \
 	while read -r run; do $(BENCH_DIR)/Vgedrite_sec_tb $$run +period_ns=8.333 > $(BENCH_DIR)/last.log 2>&1; \
 		result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/last.log | tail -1); echo "$$run: $${result:-no result}"; \
 		grep '^FIGURE' $(BENCH_DIR)/last.log; [ "$$result" = "BENCH PASS" ] || { tail -20 $(BENCH_DIR)/last.log; exit 1; }; done
 
 $(BENCH_DIR)/Vgedrite_sec_tb: $(DESIGN_FILES) $(BENCH_FILES) tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_1.sv \
-		tb/gedrite_sec_timebase_load.sv design.json
+		tb/gedrite_sec_timebase_load.sv $(BENCH_DESIGN)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module gedrite_sec_tb \
 		--Mdir $(BENCH_DIR) $(DESIGN_FILES) tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_1.sv $(SRAM_MODELS) $(BENCH_FILES) \
@@ -85,6 +86,9 @@ $(ECO_DIR)/patched: $(ECO_PATCHES) $(ECO_SOURCES)
 # the compact derivative
 include flow/compact/compact.mk
 
+# the four-lane derivative
+include flow/four_lanes/four_lanes.mk
+
 # memory test of release 1.3 through the functional ports
 include tests/memtest/memtest.mk
 
@@ -121,6 +125,12 @@ check-reset-bypass: $(LAYOUT_DIR)/9_eco.odb
 
 equivalence-placed: $(LAYOUT_DIR)/5_place.odb
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(LAYOUT_DIR)/5_place.v
+
+# how far each macro's read data travels to its capture flops
+.PHONY: macro-reach
+MACRO_REACH_LAYOUT ?= $(LAYOUT_DIR)/$(TOP).def
+macro-reach:
+	CHECK_LAYOUT=$(MACRO_REACH_LAYOUT) $(CHECK_RUN) scripts/macro_reach.tcl
 
 # power of the last sign-off run by class and by unit
 SIGNOFF_OUT ?= build/signoff/$(TOP)
