@@ -427,6 +427,82 @@ if {[catch {
   exit 2
 }
 
+# pins and TopMetal1 straps against a reference layout
+# A derivative that takes the slot of an earlier part names that part's routed DEF. Every pin statement
+# (net, layer, shapes, place and orientation) and every TopMetal1 strap of the supply nets must be equal.
+proc def_pins_and_straps {path} {
+  set input [open $path]
+  set pins {}
+  set straps {}
+  set section ""
+  set statement ""
+  set net ""
+  set units ""
+  while {[gets $input line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+      continue
+    }
+    if {[regexp {^(PINS|SPECIALNETS) } $line -> section]} {
+      continue
+    }
+    if {[regexp {^END (PINS|SPECIALNETS)} $line]} {
+      if {$statement ne ""} {
+        lappend pins $statement
+        set statement ""
+      }
+      set section ""
+      continue
+    }
+    if {$section eq "PINS"} {
+      if {[string match "- *" $line] && $statement ne ""} {
+        lappend pins $statement
+        set statement ""
+      }
+      append statement " " [regsub -all {\s+} $line " "]
+    } elseif {$section eq "SPECIALNETS"} {
+      regexp {^- (\S+)} $line -> net
+      if {[regexp {TopMetal1 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> width x0 y0 x1 y1]} {
+        lappend straps [list $net $width $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  close $input
+  if {$units eq "" || ![llength $pins] || ![llength $straps]} {
+    error "$path has no units, pins or TopMetal1 straps"
+  }
+  return [list $units [lsort $pins] [lsort $straps]]
+}
+
+set pin_reference [setting CHECK_PIN_REFERENCE ""]
+if {$pin_reference ne ""} {
+  if {[catch {
+    lassign [def_pins_and_straps $pin_reference] reference_units reference_pins reference_straps
+    lassign [def_pins_and_straps [file rootname $layout].def] units pins straps
+    if {$units ne $reference_units} {
+      fault "DEF units $units differ from the reference's $reference_units"
+    }
+    set differing 0
+    foreach statement $pins {
+      if {[lsearch -exact -sorted $reference_pins $statement] < 0} {
+        if {[incr differing] <= 5} {
+          fault "pin differs from the reference: [string range $statement 0 120]"
+        }
+      }
+    }
+    if {[llength $pins] != [llength $reference_pins]} {
+      fault "[llength $pins] pins against the reference's [llength $reference_pins]"
+    }
+    if {$straps ne $reference_straps} {
+      fault "TopMetal1 straps differ from the reference ([llength $straps] against [llength $reference_straps])"
+    }
+    puts "check_floorplan: [llength $pins] pins and [llength $straps] TopMetal1 straps against [file tail $pin_reference], $differing pins differ"
+  } message]} {
+    puts "check_floorplan: cannot run: $message"
+    exit 2
+  }
+}
+
 if {$faults} {
   puts "check_floorplan: FAIL, $faults faults"
   exit 1
