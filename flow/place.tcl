@@ -164,6 +164,47 @@ foreach capture $captured_flops {
 }
 puts "grid head: $heads flops beside the lanes"
 
+# queue capture flops at their macro pins
+# A derivative may set each flop that takes a queue macro's read data in the free place nearest to its pin,
+# under the macro's halo, and fix it there, as the grid's are.
+if {$queue_capture} {
+  set halo [expr {round($macro_halo * $dbu)}]
+  set queue_captured 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {[[$inst getMaster] getName] ne $queue_master} {
+      continue
+    }
+    set y [expr {[[$inst getBBox] yMin] - $halo - $row_height}]
+    set flops {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set flop [$load getInst]
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D" &&
+            [string match sg13g2_*df* [[$flop getMaster] getName]] && ![fixed_status $flop]} {
+          lappend flops [list [lindex [iterm_location $iterm] 0] $flop]
+        }
+      }
+    }
+    foreach entry [lsort -integer -index 0 $flops] {
+      lassign $entry pin_x flop
+      set place [site_near $pin_x $y [[$flop getMaster] getWidth] $site_width]
+      if {![llength $place]} {
+        error "no place for [$flop getName] beside [$inst getName]"
+      }
+      lassign $place x row_y orient
+      $flop setOrient $orient
+      $flop setLocation $x $row_y
+      $flop setPlacementStatus FIRM
+      site_take $x [expr {$x + [[$flop getMaster] getWidth]}] $row_y
+      incr queue_captured
+    }
+  }
+  puts "queue capture: $queue_captured flops beside their pins"
+}
+
 # port registers beside their pins
 # Every flop that takes a data input port or drives an output port is set in the free place nearest to its
 # pin, inside the port margin, and fixed there. The deflection word then leaves from the east edge in its

@@ -84,6 +84,9 @@ set output_slew 0.4
 # The grid's capture flops take two channel rows for each macro row.
 set capture_rows 2
 
+# The queue's capture flops are left to the placer (0), or set beside the queue's pins (1).
+set queue_capture 0
+
 # Global placement may fill the channel between the grid rows with other logic (0), or is kept out of it (1).
 set channel_blockage 0
 

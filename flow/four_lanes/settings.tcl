@@ -6,6 +6,10 @@
 set target_utilization 0.541
 
 # placement
+# The queue's read data is captured beside its pins. Left to the placer, the west bank's capture flops
+# stood up to 1,240 um from their pins (trial f2).
+set queue_capture 1
+
 # The timed placement swells cells where the routes pass 80% of the capacity, to clear the Metal2 hot
 # spots of the Kalman column.
 set routability_target 0.8
