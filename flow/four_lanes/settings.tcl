@@ -14,5 +14,11 @@ set queue_capture 1
 # spots of the Kalman column.
 set routability_target 0.8
 
+# clock tree
+# The leaves aim at an edge of 110 ps. The releases' aim of 80 ps allowed for routed edges of 1.68 times the
+# aim, but with the present wire figures they come out about 1.05 times it (84 ps in trial f3), so the
+# tree gets by with fewer and smaller buffers: 54.19 mW against 56.16 mW, 117 ps at the registers (f4).
+set tree_leaf_slew 0.11
+
 # checks of the routed design
 set final_utilization 0.611
