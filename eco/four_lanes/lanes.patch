@@ -22,7 +22,7 @@
      foreach (run_config[i])
 --- a/model/test_gedrite_sec.py
 +++ b/model/test_gedrite_sec.py
-@@ -606,6 +606,29 @@
+@@ -606,6 +606,45 @@
          self.assertEqual([record["late"] for record in result["records"]], [False, False] + [True] * 5)
          self.assertEqual(result["late_count"], 5)
  
@@ -48,6 +48,22 @@
 +        spans = {e - a for a, e in zip(burst_cycles, burst_cycles[4:])}
 +        self.assertEqual(spans, {12})
 +        self.assertEqual(4 * 120 / min(spans), 40.0)
++
++    def test_records_in_a_burst_gap(self):
++        # a burst leaves at 0, 2, 4, 6 with one write in the last gap; a second write there holds the head
++        # for a cycle more, so the fourth shot leaves one cycle late
++        def burst(writes):
++            records = self.shots([100, 102, 104])
++            records += [{"kind": "path", "address": 1, "data": 5}] * writes
++            records += self.shots([106])
++            result = gs.release_schedule(records, lanes=4, lead=24)
++            return [record for record in result["records"] if record["kind"] == "shot"]
++        one = burst(1)
++        self.assertEqual([record["release_cycle"] for record in one], [76, 78, 80, 82])
++        self.assertFalse(any(record["late"] for record in one))
++        two = burst(2)
++        self.assertEqual([record["release_cycle"] for record in two], [76, 78, 80, 83])
++        self.assertEqual([record["late"] for record in two], [False, False, False, True])
 +
      def test_late_count_saturates(self):
          # LATE_COUNT stops at 0xFFFF, and a late shot after a clear of STATUS bit 4 sets it again
