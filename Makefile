@@ -108,9 +108,11 @@ ci:
 	.ci/run
 
 # landing checks: sources, then the flow through placement and its checks, for release 1.2 and for the
-# derivative
+# derivatives
 check: signoff-function eco-function bench memtest model-test reset-x place check-placed check-reset-bypass-placed equivalence-placed early \
-	layout-checks capture-placed eco-synth compact-place compact-check-floorplan compact-early
+	layout-checks capture-placed eco-synth compact-place compact-check-floorplan compact-early \
+	four-lanes-check-cases four-lanes-model-test four-lanes-bench four-lanes-function four-lanes-synth \
+	four-lanes-place four-lanes-check-floorplan four-lanes-early
 
 check-placed: $(LAYOUT_DIR)/5_place.odb
 	grep -q '^slices:' $(LAYOUT_DIR)/4_slices.log
@@ -140,9 +142,9 @@ power-breakdown:
 
 # hand-off views and routing trials of release 1.3, then of the derivative
 .PHONY: views abstract-trial abstract-trial-bad
-views: layout-views compact-views
-abstract-trial: layout-trial compact-abstract-trial
-abstract-trial-bad: layout-trial-bad compact-abstract-trial-bad
+views: layout-views compact-views four-lanes-views
+abstract-trial: layout-trial compact-abstract-trial four-lanes-abstract-trial
+abstract-trial-bad: layout-trial-bad compact-abstract-trial-bad four-lanes-abstract-trial-bad
 
 # IR feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 signoff/gedrite_sec.power.toml: $(LAYOUT_DIR)/gedrite_sec.def scripts/power_sources.py
@@ -165,7 +167,7 @@ SIGNOFF_LOG_DIR ?= build/signoff-steps
 SIGNOFF_STEPS := power:signoff/gedrite_sec.power.toml command:signoff-run scan-shift:scan-shift reset-x:reset-x \
 	routed-slices:check-routed-slices clock-tree:check-clock-tree top-metal:check-top-metal \
 	utilization:check-utilization spares:check-spares reset-bypass:check-reset-bypass capture:capture
-SIGNOFF_RESULT := ^(SIGNOFF [A-Z]+|SCAN SHIFT [A-Z]+|RESET X [A-Z]+|check_[a-z_]+: (PASS|FAIL|cannot run)|equivalence: .*exit [0-9]+|CAPTURE [A-Z]+|MEMTEST [A-Z]+|(gate_on_test_mode|chain_swap|trial|abstract-trial-bad|views|power_corners|power_shift|ir_shift|ir_func|capture_timing): )
+SIGNOFF_RESULT := ^(SIGNOFF [A-Z]+|four-lane cases: [A-Z]+|\+test=wrap: BENCH [A-Z]+|macro reach: u_queue.g_bank.0.*|SCAN SHIFT [A-Z]+|RESET X [A-Z]+|check_[a-z_]+: (PASS|FAIL|cannot run)|equivalence: .*exit [0-9]+|CAPTURE [A-Z]+|MEMTEST [A-Z]+|(gate_on_test_mode|chain_swap|trial|abstract-trial-bad|views|power_corners|power_shift|ir_shift|ir_func|capture_timing): )
 
 # The same steps on the change's layout, with its configuration, its patched RTL and its own proof of
 # equivalence. The chains and slice places are those of release 1.2, which the change keeps.
@@ -201,6 +203,23 @@ COMPACT_SIGNOFF_STEPS := compact-power:$(COMPACT_POWER) compact-command:signoff-
 COMPACT_KEEP := -o $(COMPACT_LAYOUT_DIR)/9_eco.odb -o $(COMPACT_LAYOUT_DIR)/$(TOP).def \
 	-o $(COMPACT_LAYOUT_DIR)/$(TOP).gds -o $(ECO_DIR)/synth/$(TOP).v -o $(ECO_DIR)/patched
 
+# The same again on the four-lane derivative, with its configuration, its own copy of the sources and its
+# synthesis. Before them, its cases as the model writes them, its bench with the wrap run, and its pins and
+# straps against release 1.2's routed DEF.
+FOUR_SIGNOFF_STEPS := four-lanes-cases:four-lanes-check-cases four-lanes-bench:four-lanes-bench \
+	four-lanes-power:$(FOUR_POWER) four-lanes-command:signoff-run four-lanes-floorplan:four-lanes-check-routed-floorplan \
+	four-lanes-macro-reach:macro-reach four-lanes-scan-shift:scan-shift four-lanes-reset-x:reset-x \
+	four-lanes-routed-slices:check-routed-slices four-lanes-clock-tree:check-clock-tree \
+	four-lanes-top-metal:check-top-metal four-lanes-utilization:check-utilization four-lanes-spares:check-spares \
+	four-lanes-reset-bypass:check-reset-bypass four-lanes-equivalence:equivalence four-lanes-capture:capture \
+	four-lanes-capture-faults:capture-faults four-lanes-memtest:memtest-netlist \
+	four-lanes-memtest-faults:memtest-faults four-lanes-power-corners:power-corners \
+	four-lanes-power-shift:power-shift four-lanes-ir-shift:ir-shift four-lanes-ir-func:ir-func \
+	four-lanes-capture-timing:capture-timing four-lanes-views:layout-views \
+	four-lanes-abstract-trial:layout-trial four-lanes-abstract-trial-bad:layout-trial-bad
+FOUR_KEEP := -o $(FOUR_LAYOUT_DIR)/9_eco.odb -o $(FOUR_LAYOUT_DIR)/$(TOP).def -o $(FOUR_LAYOUT_DIR)/$(TOP).gds \
+	-o $(FOUR_DIR)/synth/$(TOP).v -o $(FOUR_DIR)/patched
+
 # With SIGNOFF_REBUILD=0 the layout is judged as it stands and never remade.
 SIGNOFF_KEEP := $(if $(filter 0,$(SIGNOFF_REBUILD)),-o $(LAYOUT_DIR)/9_eco.odb -o $(LAYOUT_DIR)/$(TOP).def \
 	-o $(LAYOUT_DIR)/$(TOP).gds)
@@ -209,9 +228,10 @@ SIGNOFF_KEEP := $(if $(filter 0,$(SIGNOFF_REBUILD)),-o $(LAYOUT_DIR)/9_eco.odb -
 # Lines that call make also run under make -n, so the removals stand on lines of their own.
 signoff:
 	rm -rf $(SIGNOFF_LOG_DIR)
-	if [ "$(SIGNOFF_REBUILD)" != 0 ]; then rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_X_DIR) $(ECO_DIR) $(COMPACT_DIR); fi
+	if [ "$(SIGNOFF_REBUILD)" != 0 ]; then rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_X_DIR) $(ECO_DIR) $(COMPACT_DIR) $(FOUR_DIR); fi
 	rm -rf $(CAPTURE_DIR) $(MEMTEST_DIR) $(POWER_DIR) $(TRIAL_DIR) $(VIEWS_DIR)
 	rm -rf $(addprefix $(COMPACT_DIR)/,capture memtest power trial views)
+	rm -rf $(addprefix $(FOUR_DIR)/,capture memtest power trial views bench cases)
 	@mkdir -p $(SIGNOFF_LOG_DIR); \
 	if [ "$(SIGNOFF_REBUILD)" != 0 ]; then \
 		echo "signoff: building $(TOP) to GDS"; \
@@ -223,18 +243,24 @@ signoff:
 		echo "signoff: building the compact derivative to GDS"; \
 		$(MAKE) --no-print-directory compact-gds >$(SIGNOFF_LOG_DIR)/compact.log 2>&1 \
 			|| { tail -20 $(SIGNOFF_LOG_DIR)/compact.log; echo "signoff: FAIL, the derivative's build stopped before GDS"; exit 1; }; \
+		echo "signoff: building the four-lane derivative to GDS"; \
+		$(MAKE) --no-print-directory four-lanes-gds >$(SIGNOFF_LOG_DIR)/four-lanes.log 2>&1 \
+			|| { tail -20 $(SIGNOFF_LOG_DIR)/four-lanes.log; echo "signoff: FAIL, the four-lane build stopped before GDS"; exit 1; }; \
 	fi
-	rm -f signoff/gedrite_sec.power.toml $(COMPACT_POWER)
+	rm -f signoff/gedrite_sec.power.toml $(COMPACT_POWER) $(FOUR_POWER)
 	@mkdir -p $(SIGNOFF_LOG_DIR); \
 	rm -f $(SIGNOFF_LOG_DIR)/summary.txt; \
 	failed=0; \
-	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS) $(FOUR_SIGNOFF_STEPS); do \
 		name=$${step%%:*}; \
 		start=$$(date +%s); \
 		echo "signoff: $$name"; \
 		case $$name in \
 			compact-power-*|compact-ir-*|compact-capture-timing) arguments='$(COMPACT_KEEP) $(COMPACT_VARS) -j 3' ;; \
 			compact-*) arguments='$(COMPACT_KEEP) $(COMPACT_VARS)' ;; \
+			four-lanes-cases|four-lanes-bench|four-lanes-floorplan) arguments='$(FOUR_KEEP)' ;; \
+			four-lanes-power-*|four-lanes-ir-*|four-lanes-capture-timing) arguments='$(FOUR_KEEP) $(FOUR_VARS) -j 3' ;; \
+			four-lanes-*) arguments='$(FOUR_KEEP) $(FOUR_VARS)' ;; \
 			eco-*) arguments='$(ECO_KEEP) $(ECO_STEP_VARS)' ;; \
 			power-*|ir-*|capture-timing) arguments='$(ECO_KEEP) -j 3' ;; \
 			views|abstract-*) arguments='$(ECO_KEEP)' ;; \

@@ -22,6 +22,7 @@ FOUR_VARS = FLOW_VARIANT=$(FOUR_VARIANT) LAYOUT_DIR=$(FOUR_LAYOUT_DIR) SYNTH_DIR
 FOUR_RESULT_VARS = SCAN_DIR=$(FOUR_DIR)/scan RESET_X_DIR=$(FOUR_DIR)/reset_x \
 	EQUIVALENCE_NETLIST=$(FOUR_LAYOUT_DIR)/9_eco.v EQUIVALENCE_DIR=$(FOUR_DIR)/equivalence \
 	CAPTURE_DIR=$(FOUR_DIR)/capture MEMTEST_DIR=$(FOUR_DIR)/memtest MEMTEST_NETLIST=$(FOUR_LAYOUT_DIR)/9_eco.v \
+	MEMTEST_SOURCE=$(FOUR_DIR) MEMTEST_DESIGN=$(FOUR_DESIGN) MEMTEST_CASES=$(FOUR_DIR)/memtest/tests/cases/four_lanes \
 	POWER_DIR=$(FOUR_DIR)/power POWER_SIGNOFF=$(FOUR_SIGNOFF_DIR) POWER_LAYOUT_DIR=$(FOUR_LAYOUT_DIR) \
 	POWER_STITCH_LOG=$(FOUR_LAYOUT_DIR)/5_place.log IR_SOURCES=$(FOUR_POWER) \
 	VIEWS_DIR=$(FOUR_DIR)/views VIEW_LAYOUT=$(FOUR_LAYOUT_DIR)/$(TOP).odb \
@@ -88,6 +89,11 @@ four-lanes-early: four-lanes-copy
 	$(MAKE) --no-print-directory $(FOUR_VARS) $(FOUR_LAYOUT_DIR)/5_place.odb
 	$(MAKE) --no-print-directory FOUR_POWER_DEF=$(FOUR_LAYOUT_DIR)/5_place.def $(FOUR_POWER)
 	signoff run $(FOUR_CONFIG) --early $(FOUR_LAYOUT_DIR)/5_place.def
+
+# the floorplan check on the routed layout, whose pins and straps must equal release 1.2's
+.PHONY: four-lanes-check-routed-floorplan
+four-lanes-check-routed-floorplan: four-lanes-copy
+	$(MAKE) --no-print-directory $(FOUR_VARS) CHECK_LAYOUT=$(FOUR_LAYOUT_DIR)/$(TOP).odb check-floorplan
 
 # hand-off views and routing trials of the derivative, in build/four_lanes
 .PHONY: four-lanes-views four-lanes-abstract-trial four-lanes-abstract-trial-bad

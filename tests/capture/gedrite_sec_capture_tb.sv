@@ -7,7 +7,7 @@ module gedrite_sec_capture_tb;
   localparam real SNS_CLK_PERIOD = 25.0;
 
   localparam int MAX_CHAINS = 9;
-  localparam int MAX_LENGTH = 1200;
+  localparam int MAX_LENGTH = 1300;
   localparam int MAX_GATES = 80;
 
   typedef enum int {CLK_CAPTURE, SNS_CAPTURE, RESET_CLK_CAPTURE, SNS_RESET_SNS_CAPTURE, RESET_ALONE,

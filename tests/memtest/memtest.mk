@@ -1,6 +1,7 @@
 # memory test of release 1.3 through the functional ports, on the RTL of the patched copy
 MEMTEST_DIR ?= build/memtest
-MEMTEST_SOURCE := build/eco/late_status
+MEMTEST_SOURCE ?= build/eco/late_status
+MEMTEST_DESIGN ?= eco/late_status/design.json
 MEMTEST_PYTHON := $(or $(PYTHON),python3)
 MEMTEST_RUNS := memtest_grid memtest_queue
 MEMTEST_FAULTS := grid_stuck0 grid_stuck1 grid_alias queue_stuck0 queue_stuck1 queue_alias
@@ -9,14 +10,15 @@ MEMTEST_MACROS := $(MEMTEST_KIT)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(MEMTEST_KIT
 MEMTEST_CORES := $(MEMTEST_KIT)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(MEMTEST_KIT)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 MEMTEST_JSON = $(shell $(MEMTEST_PYTHON) -c \
-	"import json; print(' '.join(json.load(open('eco/late_status/design.json'))$(1)))")
+	"import json; print(' '.join(json.load(open('$(MEMTEST_DESIGN)'))$(1)))")
 MEMTEST_RTL = $(call MEMTEST_JSON,['files'])
 MEMTEST_BENCH = $(call MEMTEST_JSON,['bench']['files']) $(MEMTEST_SOURCE)/tb/sg13g2_slgcp_1.sv \
 	$(MEMTEST_SOURCE)/tb/sg13g2_mux2_1.sv
 
 # The patched testbench reads its runs from build/eco/late_status/tests/cases below its working folder, so
-# the runs are written below MEMTEST_DIR at that path and every simulation starts in MEMTEST_DIR.
-MEMTEST_CASES = $(MEMTEST_DIR)/$(MEMTEST_SOURCE)/tests/cases
+# the runs are written below MEMTEST_DIR at that path and every simulation starts in MEMTEST_DIR. The
+# four-lane testbench reads them from tests/cases/four_lanes.
+MEMTEST_CASES ?= $(MEMTEST_DIR)/$(MEMTEST_SOURCE)/tests/cases
 MEMTEST_PLUSARGS := +period_ns=8.333
 
 .PHONY: memtest memtest-cases memtest-faults
