@@ -16,7 +16,11 @@ FOUR_START_UTILIZATION := 0.541
 
 FOUR_VARS = FLOW_VARIANT=$(FOUR_VARIANT) LAYOUT_DIR=$(FOUR_LAYOUT_DIR) SYNTH_DIR=$(FOUR_DIR)/synth \
 	RTL_FILES="$(FOUR_RTL)" SIGNOFF_CONFIG=$(FOUR_CONFIG) CHECK_START_UTILIZATION=$(FOUR_START_UTILIZATION) \
-	CHECK_PIN_REFERENCE=$(LAYOUT_DIR)/$(TOP).def $(FOUR_RESULT_VARS)
+	CHECK_PIN_REFERENCE=$(FOUR_PIN_REFERENCE) $(FOUR_RESULT_VARS)
+
+# Pins and straps are compared with release 1.2's: its routed DEF for the routed layout, and its placed DEF,
+# whose pins and straps the routing keeps, for the placed one.
+FOUR_PIN_REFERENCE ?= $(LAYOUT_DIR)/5_place.def
 
 # Results go beside the layout, so that none of the releases' is overwritten. No spare is taken.
 FOUR_RESULT_VARS = SCAN_DIR=$(FOUR_DIR)/scan RESET_X_DIR=$(FOUR_DIR)/reset_x \
@@ -90,10 +94,14 @@ four-lanes-early: four-lanes-copy
 	$(MAKE) --no-print-directory FOUR_POWER_DEF=$(FOUR_LAYOUT_DIR)/5_place.def $(FOUR_POWER)
 	signoff run $(FOUR_CONFIG) --early $(FOUR_LAYOUT_DIR)/5_place.def
 
-# the floorplan check on the routed layout, whose pins and straps must equal release 1.2's
-.PHONY: four-lanes-check-routed-floorplan
-four-lanes-check-routed-floorplan: four-lanes-copy
-	$(MAKE) --no-print-directory $(FOUR_VARS) CHECK_LAYOUT=$(FOUR_LAYOUT_DIR)/$(TOP).odb check-floorplan
+# the floorplan check on the placed and on the routed layout, whose pins and straps must equal release 1.2's
+.PHONY: four-lanes-check-floorplan four-lanes-check-routed-floorplan
+four-lanes-check-floorplan: four-lanes-copy $(LAYOUT_DIR)/5_place.odb
+	$(MAKE) --no-print-directory $(FOUR_VARS) check-floorplan
+
+four-lanes-check-routed-floorplan: four-lanes-copy $(LAYOUT_DIR)/$(TOP).def
+	$(MAKE) --no-print-directory $(FOUR_VARS) CHECK_PIN_REFERENCE=$(LAYOUT_DIR)/$(TOP).def \
+		CHECK_LAYOUT=$(FOUR_LAYOUT_DIR)/$(TOP).odb check-floorplan
 
 # hand-off views and routing trials of the derivative, in build/four_lanes
 .PHONY: four-lanes-views four-lanes-abstract-trial four-lanes-abstract-trial-bad
