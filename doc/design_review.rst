@@ -246,3 +246,96 @@ D9    The workload power against 48 mW was not estimated.           minor     An
 D10   The budget was said to count the spares twice.                none      The release's 1,142,328 um2 excludes its spares (1,155,664    none needed             done
                                                                               um2 with them), so the budget stands.
 ====  ============================================================  ========  ============================================================  ======================  ========
+
+Reading of release 2.0
+----------------------
+
+Release 2.0 was read in full after its release. Two findings concerned it, and finding D1 of the compact derivative's review stays open.
+
+====  ============================================================  ========  ============================================================  ======================  ========
+#     Failing case                                                  Severity  Fix                                                           Covered by              Status
+====  ============================================================  ========  ============================================================  ======================  ========
+V1    The README was no longer short: it carried the story of       minor     The README opens with the design, one picture, the targets    README at the release   done
+      every release (about 250 lines) ahead of the targets and the            with a column for each part and the run of each column, the   commit
+      use.                                                                    open items of each part in a few lines and the commands. The
+                                                                              history of the releases moved to doc/releases.rst.
+V2    The compact derivative's power grid keeps release 1.2's       minor     Release 2.0 is not changed for it. Every new outline sets     r24 (four-lane          noted
+      strap offset, so its core's east edge falls between straps,             its strap offset from its own width. The four-lane            floorplan step)
+      and the worst VSS drop of the project's own analysis sits at            derivative keeps release 1.2's outline and straps, whose
+      an east output buffer 68 um from the last VSS strap (run                offset was set for that width, and the floorplan check finds
+      r23). The drop is far inside the limit.                                 its 70 TopMetal1 straps equal to release 1.2's.
+D1    The compact derivative's queue capture flops stay with the    moderate  Stays open for the compact derivative as recorded. The four-  r23; four-lane reach    open
+      placer, up to 1,090 um from their pins in trial c30 (1,083              lane derivative sets its queue capture flops beside their     in r24
+      um in its release layout).                                              pins (at most 34.3 um).
+====  ============================================================  ========  ============================================================  ======================  ========
+
+Four-lane derivative's requirements
+-----------------------------------
+
+The requirements set for the four-lane derivative were reviewed before work on it began. Five faults were found, and each is met by a requirement that was added. Each row gives the run that covers it.
+
+====  ============================================================  ========  ============================================================  ======================  ========
+#     Failing case                                                  Severity  Fix                                                           Covered by              Status
+====  ============================================================  ========  ============================================================  ======================  ========
+N1    The plan did not require shots 2 cycles apart and bursts of   serious   The specification's Four-lane schedule gives the cycles of    faults and bench of     done
+      four in 6 cycles to be shown on every shared resource.                  each shared resource for a burst at 0, 2, 4, 6 and at the     r24; four-lanes-model-
+                                                                              average rate, and the records between the shots of a burst.   test in CI
+                                                                              The fault back_to_back_release (no release gap) fails six
+                                                                              runs of the bench, and the model checks the four-lane rule.
+N2    The plan let a listed goal stand beside the release bars,     moderate  A goal missed after three attempts is listed, and the         r24                     done
+      which admit no open item.                                               derivative then runs without the release bars and gives
+                                                                              SIGNOFF OPEN. No goal was missed: the power goal missed on
+                                                                              trial f3 was met on f4 (54.19 mW), so all four
+                                                                              configurations run with the release bars.
+N3    Pin sides and order alone did not make the derivative fit     serious   The floorplan check compares every pin statement (net,        four-lanes-floorplan    done
+      release 1.2's slot: positions, layers and the TopMetal1                 layer, shape, place, orientation) and every TopMetal1 strap   step of r24; CI
+      straps must match too.                                                  with release 1.2's routed DEF, on the placed and on the
+                                                                              routed layout. It fails on the compact derivative's DEF and
+                                                                              on a copy with one strap moved by 0.1 um.
+N4    The power goal could be judged on a window of the workload,   moderate  The limits take the whole sustained workload run at the       power of r24            done
+      which flatters it.                                                      typical corner, against release 1.3's 44.25 mW on a run of
+                                                                              the same length, and the specification compares the shots
+                                                                              (901 against 676) and packets (1,651 against 1,342) of both
+                                                                              runs.
+N5    The wrap run loads the timebase by name into the design,      moderate  The wrap run stays out of the sign-off's run list and runs    four-lanes-bench in CI  done
+      which the sign-off's bench and netlist runs do not allow.               through make bench on the four-lane RTL (four-lanes-bench),   and r24
+                                                                              in CI and as a step of make signoff.
+====  ============================================================  ========  ============================================================  ======================  ========
+
+Four-lane derivative review
+---------------------------
+
+The four-lane derivative's plan (specification, Four-lane derivative) was reviewed by one reviewer with no part in it, given the requirements, the specification, the derivative's requirements and the routed trial f3 (run records, f1-four-lanes.rst). The reviewer worked two shots 2 cycles apart and a burst of four in 6 cycles through every shared resource and the output order (in the RTL and in a simulation of the shot queue and release unit), the band with the least room, the grid record's fan-out to four lanes, the rate figure and the workload behind it, the power at 40 Mshot/s against the sign-off's measurement, hold at the fast corner, and the area, utilization and spare figures. The schedule tables, band counts, pins and straps, area, spares, workload counts and IR estimate were found right.
+
+====  ============================================================  ========  ============================================================  ======================  ========
+#     Failing case                                                  Severity  Fix                                                           Covered by              Status
+====  ============================================================  ========  ============================================================  ======================  ========
+K1    The measured workload power of trial f3 was 56.156 mW, over   serious   The specification gives the measured breakdown and its        trials f3 to f5; power  done
+      the limit of 56 mW, and the plan's estimate of 54.8 mW was              causes. The derivative's clock tree aims its leaves at 110    of r24
+      1.3 mW low: the macros rose by 49% and the clock network by             ps (routed edges now come out about 1.05 times the aim, 117
+      20%, not by the traffic.                                                ps against the limit of 150 ps), which took the workload to
+                                                                              54.19 mW (trial f4). A power recovery of the logic saved
+                                                                              only 0.10 mW (f5). Both breakdowns are in the run records.
+K2    Two records between shots 2 cycles apart make the later shot  moderate  Not a collision: the release rule releases the shot late and  four-lanes-model-test   open (no
+      of a burst leave one cycle late, and the plan's resource                LATE_COUNT counts it. The specification states the bound (at                          bench
+      table left out the grid access point and the staging head.              most g - 1 records between shots g cycles apart) and the                              run)
+                                                                              cause. The model's check test_records_in_a_burst_gap shows
+                                                                              it. No bench run drives it, because release 1.3's bench and
+                                                                              its twelve runs are kept as they are.
+K3    The plan described one placement rule for the grid's head     moderate  Both of release 1.2's rules are stated, with the capture-to-  trial f4                done
+      flops, gave a farthest load that belongs to a flop left to              head distances (median 1,044 um, at most 2,234 um), the
+      the placer, and gave no capture-to-head distance or slack.              farthest lane load among the placed head flops (1,145 um)
+                                                                              and the slack of both hops (+5.06 and +5.58 ns).
+K4    The plan had no timing and hold figures for the four-lane     minor     The specification's section Timing and hold gives the         trial f4; slack of r24  done
+      layout.                                                                 longest paths, the hold misses before repair, the hold
+                                                                              buffers and the final margins.
+K5    The workload does not release four shots in 6 cycles, and     minor     The specification states which runs hold bursts and shots 2   bench of r24            done
+      the rate figure reads 40.002 for an exact 40.                           cycles apart, that every release is checked against the
+                                                                              model so a slower design fails, and why the figure reads
+                                                                              40.002.
+K6    The specification disagreed with itself on the queue capture  minor     Each figure is given with its source and measure.             none needed             done
+      distances of the compact derivative and release 1.3, the
+      cell area after the scan swap and the synthesized cell
+      count.
+====  ============================================================  ========  ============================================================  ======================  ========
+

@@ -696,6 +696,239 @@ Timing at the new distances
 
 Not every wire of the derivative is shorter than the release's. The queue's read and the grid's record to the east column's head flops are longer (see Floorplan), and so is the grid's write and address side, whose enables keep +1.78 ns (grid ``A_MEN``) and +1.81 ns (queue ``B_MEN``) at the slow corner in trial c30. The grid read path is a full cycle from macro to capture flop beside the pin (+2.36 ns in c30), a full cycle from capture to head and a full cycle from head to the lanes. Hold at the fast corner is repaired on the routed wires by the ECO stage, as in the releases. In c30 the stage added 1,281 hold buffers, and hold then reads +0.10 ns in both modes, its smallest margins on scan data links and staging flops.
 
+Four-lane derivative
+--------------------
+
+The four-lane derivative is release 1.3's function with ``LANES`` = 4, for the next mask writer, which needs 40 Mshot/s at 120 MHz on average. Its RTL, model, testbench and cases are release 1.3's (the frozen sources with the metal revision 2 patch), with one more patch (``eco/four_lanes/lanes.patch``) that sets ``LANES`` to 4 in the package, points the testbench at the four-lane cases in ``tests/cases/four_lanes`` and adds the model's check of the four-lane release rule. BUILD reads 0x4753_0204. Every register, the clocks, modes, port budgets and latencies are release 1.3's. The model writes the cases at four lanes from the committed generator, every run of release 1.3's set among them, and ``make four-lanes-check-cases`` fails when it no longer writes exactly the committed files. The patched RTL is synthesized anew and laid out on release 1.2's outline, with every pin and every TopMetal1 strap where release 1.2 has them, so that the chip can take either part in the same slot. Its flow settings stand in their own variant (``FLOW_VARIANT=four_lanes``), over the releases' settings.
+
+Four-lane schedule
+~~~~~~~~~~~~~~~~~~
+
+The four-lane derivative runs release 1.3's RTL with ``LANES`` = 4 in the package. The release rule and the schedule behind the release are release 1.3's. A lane takes a new shot at the earliest ``LANE_CYCLES`` = 12 cycles after its last, and two releases are at least two cycles apart, so any five consecutive releases span at least 12 cycles. The densest pattern is a burst of four shots in cycles 0, 2, 4 and 6 to lanes 0 to 3, with the fifth shot in cycle 12 in lane 0 again.
+
+Cycles are counted from the release cycle of a shot (r = 0), the cycle in which ``gs_release`` drives ``shot_release``, ``head_pop`` and one bit of ``lane_start`` high. A register is said to hold a shot in the cycles in which the shot's value stands in it and is still to be read. From the release on, every step is timed by a shift register (``step_q`` in ``gs_predictor``, ``issue_step_q`` and ``result_step_q`` in ``gs_corrector_lane``, ``valid_q`` in ``gs_settle``) and no unit stalls, so a shot reaches each step at the same cycle whatever the shots around it do.
+
+Release unit
+   ``shot_release`` is the AND of ``shot_due``, ``next_lane_free`` (``busy_count`` of ``next_lane`` at 0), NOT ``released_last`` and both axes ready. At the end of the release cycle ``next_lane`` advances, wrapping after ``LANES`` - 1, ``released_last`` is set, which bars a release in cycle 1, and the lane's ``busy_count`` is loaded with ``LANE_CYCLES`` - 1 = 11. It counts down to 0 in cycle 12, the first cycle in which the lane can take a shot again. The package's ``RELEASE_GAP`` = 2 is not used by the logic, since the single ``released_last`` flop sets the gap.
+
+Shot queue and field grid
+   Before the release the path is elastic and paced by handshakes. A queue read (``read_issue``, port B of the three ``gs_queue_ram`` macros) is captured in ``capture_record`` in the next cycle and enters prefetch. Its uv product (``u_uv_multiplier``) follows three cycles behind the record. The shot's grid read (``grid_read``, all four ``gs_grid_ram`` macros with the subfield as address) is issued at the grid access point once the capture flops are free. The capture flops (``record`` in ``gs_field_grid``) load in the cycle after the read (``read_done``) and hold the record of the one staged shot (``grid_owned``) until that shot moves into the head (``staged_pop``). A shot may not move while its capture is still on the way (``grid_reading``). The head registers (``head_record``, ``head_uv``, ``head_grid``) are read in the release cycle alone, by ``gs_release`` for the release time and by the lane, which loads its input registers at the end of that cycle and issues its first product from ``head_grid[79:64]`` and ``head_record[83:68]`` (a1 and u) directly. The shortest path from a queue read to the release is 8 cycles: read in cycle -8, uv product and grid read in cycle -3, capture at the end of cycle -2, move into the head at the end of cycle -1.
+
+Predictor
+   One instance (``u_predictor``) serves all lanes. Its two multipliers, ``u_first_multiplier`` and ``u_second_multiplier`` (``gs_multiplier``, 24 x 12 bits, gated), are two-cycle pipelines of an operand register (``a_q``, ``b_q``), a partial register (``low_partial_q``, ``high_partial_q``) and a product register (``product``). Each takes the X product of a shot and the Y product in the next cycle. The copies taken at the release pass through slots a to d (``slot_a_clk`` to ``slot_d_clk``), which load at the end of cycles 0, 2, 4 and 6.
+
+Corrector lane
+   Every register of ``gs_corrector_lane``, its multiplier ``u_multiplier`` (16 x 16 bits) included, belongs to one lane. The input registers hold a shot from cycle 1 to cycle 12, where settle reads the settling terms, copies and shape code. The lane reads ``correction_x`` in cycle 8 and ``correction_y`` in cycle 10 (``issue_step_q[8]`` and ``issue_step_q[10]``).
+
+Settle and output
+   ``gs_settle`` takes the lane whose ``settle_select`` (``result_step_q[0]``) is high in cycle 12 and writes ``previous_x_q`` and ``previous_y_q`` at the end of that cycle. Its square multiplier ``u_square_multiplier`` (17 x 17 bits) is loaded once per shot. ``gs_output`` takes the lane whose ``output_select`` (``result_step_q[5]``) is high in cycle 17, with ``settle_valid`` (``valid_q[17]``), and loads ``dfl_word`` and ``dfl_valid`` at the end of that cycle.
+
+The cycles in which one shot holds each resource are:
+
+====================  ===============================================================  ==================  ======
+Resource              Registers or signals (module)                                    Cycles              Scope
+====================  ===============================================================  ==================  ======
+release decision      ``shot_release``, ``lane_start``, ``head_pop`` (gs_release)      0                   shared
+release spacing       ``released_last`` (gs_release)                                   1                   shared
+lane occupancy        ``busy_count`` of the lane (gs_release)                          1 to 11             lane
+queue macro read      ``read_issue`` (gs_shot_queue, gs_queue_ram)                     -8 or earlier       shared
+grid macro read       ``grid_read`` (gs_shot_queue, gs_grid_ram)                       -3 or earlier       shared
+grid capture          ``record`` (gs_field_grid)                                       -1 or earlier       shared
+staging head          ``head_record``, ``head_uv``, ``head_grid`` (gs_shot_queue)      -1 or earlier, 0    shared
+predictor slot a      ``tau_x_a`` to ``ref_y_a`` (gs_predictor)                        1, 2                shared
+first multiplier      operands, partials, product (``u_first_multiplier``)             1, 2 / 2, 3 / 3, 4  shared
+predictor slot b      ``tau_x_b`` to ``ref_y_b``                                       3, 4                shared
+second multiplier     operands, partials, product (``u_second_multiplier``)            4, 5 / 5, 6 / 6, 7  shared
+predictor slot c      ``position_x_c`` to ``ref_y_c``                                  5, 6                shared
+predictor slot d      ``position_y_d``, ``ref_x_d``, ``ref_y_d``                       7, 8                shared
+predicted position    ``position_q`` (X, then Y)                                       7, 8                shared
+stage correction X    ``correction_x``, written at the end of cycle 7                  8                   shared
+stage correction Y    ``correction_y``, written at the end of cycle 8                  9, 10               shared
+lane input registers  ``coefficient_*_q``, ``offset_*_q``, ``u_q``, ``v_q``,           1 to 12             lane
+                      ``uv_q``, ``settle_term_*``, ``settle_*_copy``, ``shape_code``
+lane multiplier       operands, product (``u_multiplier``)                             1 to 12 / 3 to 14   lane
+lane accumulator      ``accumulator_q``                                                4 to 15             lane
+main-field results    ``main_x_q``, ``main_y_q``                                       9 to 17, 11 to 17   lane
+shape results         ``shape_x_q``, ``shape_y_q``                                     13 to 17, 16 to 17  lane
+settle merge          ``lane_select``, ``previous_x_q``, ``previous_y_q`` (gs_settle)  12                  shared
+settle slot a         ``jump_x_q``, ``jump_y_q``, ``term_1_a`` to ``code_a``           13, 14              shared
+square multiplier     operands, partials, product (``u_square_multiplier``)            14 / 15 / 16        shared
+settle slot b         ``linear_b``, ``term_2_b`` to ``code_b``                         15, 16              shared
+settle slot c         ``quadratic_q``, ``base_c`` to ``code_c``                        17                  shared
+output merge          ``lane_select``, ``settle_valid`` (gs_output)                    17                  shared
+deflection port       ``dfl_valid`` high, new ``dfl_word``                             18                  shared
+====================  ===============================================================  ==================  ======
+
+The queue and grid rows give the latest cycles, those of a shot that follows another by two cycles. The staging head is loaded at the end of cycle -1 or earlier and read in cycle 0.
+
+Burst and average rate
+^^^^^^^^^^^^^^^^^^^^^^
+
+The burst of four shots A to D in cycles 0, 2, 4 and 6 and shot E in cycle 12 uses the resources in these cycles. The queue rows assume a queue that holds the shots ahead of time and a burst of the same form 12 cycles earlier.
+
+==========================  =========  =========  =========  =========  =========
+Resource                    A, lane 0  B, lane 1  C, lane 2  D, lane 3  E, lane 0
+==========================  =========  =========  =========  =========  =========
+release                     0          2          4          6          12
+grid macro read             -7         -5         1          3          5
+grid capture                -5         -3 to 0    3          5          7
+staging head                -4 to 0    1, 2       4          6          8 to 12
+lane occupancy              1 to 11    3 to 13    5 to 15    7 to 17    13 to 23
+lane input registers        1 to 12    3 to 14    5 to 16    7 to 18    13 to 24
+predictor slot a, first     1, 2       3, 4       5, 6       7, 8       13, 14
+multiplier operands
+first multiplier product,   3, 4       5, 6       7, 8       9, 10      15, 16
+slot b
+second multiplier product   6, 7       8, 9       10, 11     12, 13     18, 19
+slot d, ``position_q``      7, 8       9, 10      11, 12     13, 14     19, 20
+``correction_y``            9, 10      11, 12     13, 14     15, 16     21, 22
+settle merge                12         14         16         18         24
+settle slot a               13, 14     15, 16     17, 18     19, 20     25, 26
+square multiplier operands  14         16         18         20         26
+settle slot b               15, 16     17, 18     19, 20     21, 22     27, 28
+output merge                17         19         21         23         29
+``dfl_valid``               18         20         22         24         30
+==========================  =========  =========  =========  =========  =========
+
+At the average rate of one release every three cycles (shots A to E in cycles 0, 3, 6, 9 and 12), each shared resource is free for one cycle between two shots:
+
+==========================  =========  =========  =========  =========  =========
+Resource                    A, lane 0  B, lane 1  C, lane 2  D, lane 3  E, lane 0
+==========================  =========  =========  =========  =========  =========
+release                     0          3          6          9          12
+grid macro read             -5         -2         1          4          7
+grid capture                -3         0          3          6          9
+staging head                -2 to 0    1 to 3     4 to 6     7 to 9     10 to 12
+lane occupancy              1 to 11    4 to 14    7 to 17    10 to 20   13 to 23
+lane input registers        1 to 12    4 to 15    7 to 18    10 to 21   13 to 24
+predictor slot a, first     1, 2       4, 5       7, 8       10, 11     13, 14
+multiplier operands
+first multiplier product,   3, 4       6, 7       9, 10      12, 13     15, 16
+slot b
+second multiplier product   6, 7       9, 10      12, 13     15, 16     18, 19
+slot d, ``position_q``      7, 8       10, 11     13, 14     16, 17     19, 20
+``correction_y``            9, 10      12, 13     15, 16     18, 19     21, 22
+settle merge                12         15         18         21         24
+settle slot a               13, 14     16, 17     19, 20     22, 23     25, 26
+square multiplier operands  14         17         20         23         26
+settle slot b               15, 16     18, 19     21, 22     24, 25     27, 28
+output merge                17         20         23         26         29
+``dfl_valid``               18         21         24         27         30
+==========================  =========  =========  =========  =========  =========
+
+In both tables no cycle appears twice in a row of a shared resource, and in the lane rows lane 0's cycles for A end before those for E begin. The rows left out (the multipliers' other stages, the predictor's slot c, ``correction_x`` and settle's slot c) follow a row shown by a fixed shift and hold a shot for no longer.
+
+A gap of two cycles suffices because no shared resource holds a shot for more than two cycles. The predictor handles the X and Y values of a shot in two consecutive cycles, so each of its slots, multiplier stages and ``position_q`` holds a shot for two cycles, and ``correction_y``, written at the end of cycle 8 and read by the lane in cycle 10, holds it for two as well. Settle's slots a and b hold a shot for two cycles, its square multiplier stages and slot c for one, and the output merge for one. A shot released two cycles after another therefore reaches every stage in the cycle after the earlier shot has left it, and the next shot overwrites ``correction_y`` at the same edge at which the lane takes the earlier value. Before the release, the grid capture and the head hold one shot each and pass a shot on at most every second cycle, which matches the gap. A shot whose record is late is released late, as the release rule states. The lane's own registers hold a shot for 12 cycles, from the load of the input registers to the settle merge in cycle 12, and ``busy_count`` keeps the lane from a new shot for exactly that time. The RTL states these bounds as assertions: in ``gs_predictor`` no release in the cycle after a release and no overlap of the second multiplier's two loads, in ``gs_corrector_lane`` no ``lane_start`` while products are issued, and in ``gs_settle`` and ``gs_output`` one lane selected at a time. They hold in the testbench's runs on the four-lane RTL.
+
+Records between the shots of a burst
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Grid writes and path writes travel through staging between the shots. The grid access point passes one record a cycle (a shot's grid read, a grid write or a push into staging), and a path write holds the head for one cycle, as the release rule states. A shot's grid read comes at the earliest in cycle -3 of its release, because ``grid_free`` does not count the pop in the release cycle of the shot ahead. So between two shots released ``g`` cycles apart at most ``g - 1`` records can pass without delay: one in a 2-cycle gap of a burst, three in a 4-cycle gap. A second record in a 2-cycle gap makes the later shot leave one cycle late, and LATE_COUNT counts it, which is the release rule's behaviour and not a collision. A burst of four has three 2-cycle gaps in 12 cycles, against two for three lanes. The model's check ``test_records_in_a_burst_gap`` gives the late release for two path writes in the last gap, and the testbench's generator keeps to the bound in its workload (one record in a 2-cycle gap, up to three in a 4-cycle gap). No testbench run drives two records into a 2-cycle gap, because release 1.3's testbench and its twelve runs are kept as they are.
+
+The testbench's workload releases its shots at the full rate of ``full_rate``, with gaps of 4, 2, 4 and 2 cycles, and prints ``FIGURE shot_rate_mshot_s`` over a steady window of 1,200 cycles holding 400 words, divided by the period of 8.333 ns, so the figure reads 40.002 for exactly 40 Mshot/s. Every release of the workload is checked against the model's cycle, and LATE_COUNT reads 0, so a design that sustained less would fail the run and not print a lower rate. A burst of four in 6 cycles comes in the review run, where eight shots are due at once. Shots 2 cycles apart come in six runs: with the release rule's gap removed (fault ``back_to_back_release`` of the derivative's configuration), the reset_core, reset_sensor, collisions, saturation, review and sample_timing runs fail on the predictor's assertion that no release follows a release.
+
+Latency and rate
+^^^^^^^^^^^^^^^^
+
+The output merge takes a shot in cycle 17 and loads ``dfl_word`` and ``dfl_valid`` at the end of that cycle, so ``dfl_valid`` is high 18 cycles after the release, within the requirement of 20. The number of registers on the path does not depend on ``LANES``, so the latency is release 1.3's. The package's ``SHOT_LATENCY`` = 18 is not used by the logic, and the testbench measures the figure (``FIGURE shot_latency_cycles 18`` in every run).
+
+A lane takes a shot every ``LANE_CYCLES`` = 12 cycles, so four lanes deliver 4 x 120 MHz / 12 = 40 Mshot/s. The release gap alone would allow 60 Mshot/s, the rate of six lanes. The workload run measures 40.002 Mshot/s (``FIGURE shot_rate_mshot_s``).
+
+The Kalman update is unchanged. The Kalman engine (``gs_kalman_engine``, ``gs_kalman_axis``) has no lane parameter and shares no register with the shot path, so its timing (see Kalman engine) is release 1.3's. The single predictor copies both snapshots in the release cycle of every shot, whichever lane takes it. The workload run measures 28 cycles (``FIGURE kalman_update_cycles``) at both of its sensor phases, within the requirement of 40.
+
+Lane count in the RTL
+^^^^^^^^^^^^^^^^^^^^^
+
+``gs_release``, ``gs_shot_datapath``, ``gs_settle`` and ``gs_output`` are written for any ``LANES``, and ``gs_front_end`` reports it in BUILD. ``gs_corrector_lane``, ``gs_predictor``, ``gs_shot_queue``, ``gs_field_grid`` and the Kalman engine do not depend on it. The four-lane build is therefore release 1.3's logic with a fourth lane instance (``u_lane[3].u_corrector``), a fourth busy counter, and selects and merges one lane wider. ``LANES`` enters the RTL in these places:
+
+================  ==================================================================  =========================================
+Module            Use of ``LANES``                                                    With ``LANES`` = 4
+================  ==================================================================  =========================================
+gedrite_sec_pkg   ``localparam int LANES``                                            4 (release 1.3: 3)
+gs_front_end      ``BUILD_ID = {16'h4753, 8'h02, 8'(LANES)}``                         BUILD reads 0x4753_0204
+gs_release        ``lane_start[LANES-1:0]``, ``LANE_INDEX_WIDTH = $clog2(LANES)``     ``next_lane`` 2 bits as with three lanes,
+                  for ``next_lane``, ``busy_count[LANES]``, the loops that form       wrapping after 3, so no code is unused,
+                  ``next_lane_free`` and ``lane_start`` and count the busy counters,  four 4-bit busy counters, 4-bit
+                  the wrap at ``LANES - 1``                                           ``lane_start``
+gs_shot_datapath  ``lane_start``, ``settle_select``, ``output_select`` and the lane   4-bit selects, lanes ``u_lane[0]`` to
+                  result buses, the generate loop ``u_lane``                          ``u_lane[3]``
+gs_settle         ``lane_select`` and eight lane buses, their AND-OR merge and the    merge of four lanes, 106 bits
+                  one-hot assertion
+gs_output         ``lane_select`` and four lane buses, their AND-OR merge and the     merge of four lanes, 88 bits
+                  one-hot assertion
+================  ==================================================================  =========================================
+
+Size
+~~~~
+
+The synthesis of the four-lane RTL has 55,628 cells (54,062 logic cells, 1,564 buffers and 2 ties; the sign-off's own synthesis counts 55,621) with 9,889 registers and 924,459 um2 of cells before scan, against 52,686 cells, 9,272 registers and 872,415 um2 for release 1.3's RTL. The fourth lane adds 2,942 cells and 617 registers (538 of them the lane's sliced datapath flops), and the selects and merges grow by one lane. The planned size of about 56,000 cells (RTL freeze) holds, and the count is under the ceiling of 62,000.
+
+=====================================================  ==============  ====================================================================
+Item                                                   Area (um2)      Source
+=====================================================  ==============  ====================================================================
+standard cells, every flop at its scan flop's area     1,068,206       synthesis of the four-lane RTL after the scan swap (floorplan stage)
+macros                                                 824,673         as release 1.2
+cells and macros at the floorplan                      1,892,000       54.1% of release 1.2's core of 3,497,165 um2
+clock tree, repair, port buffers and spares            156,300         trial f4, routed: 1,224,515 um2 of cells
+cells and macros, routed                               2,049,188       58.6% of the core (utilization check, trial f4)
+=====================================================  ==============  ====================================================================
+
+The outline is release 1.2's, so the starting utilization is what the four lanes need of it: 54.1% (release 1.2: 53.0%). The routed utilization is held to 61.1%, the start plus the seven points that the releases allow for the tree, repair and port buffers. Trial f4, the derivative's layout, routed at 58.6% (release 1.3: 56.6%). The trials are recorded in the run records (f1 to f5).
+
+Floorplan
+~~~~~~~~~
+
+The floorplan, macro places, pins, power grid, Kalman column and bands are release 1.2's (Floorplan, Columns and placement, Bit-slice bands). The floorplan check reads release 1.2's routed DEF and finds every pin statement (net, layer, shape, place and orientation) and every TopMetal1 strap equal: 304 pins and 70 straps in trials f3 and f4.
+
+The lanes' column keeps its span from 0.60 to 0.95 of the core's width (x 1595.5 to 2521.0 um) and holds four lanes in the 32 bands of six rows. Each lane has 27 sliced registers with 538 flops, so a band holds 112 slots (release 1.2: 84), in 19 slot columns of six rows at 48.48 um (release 1.2: 14 at 65.76 um). The 114 places of a band take its 112 slots. Bands 0 to 15 hold 108 to 112 lane flops, band 16 to 23 36 to 44, and bands 24 to 31 12 to 16, 2,152 in all. The sliced flops are sg13g2_sdfrbpq_1 (16.8 um), so a slot row of 48.48 um is at most 35% flops, which leaves the rest of each row to the lane's logic. With the Kalman column's 2,838 flops, 4,990 flops are sliced (release 1.2: 4,452).
+
+The grid's 256-bit record reaches the lanes by release 1.2's rules (Macros and their registers). Each bit is captured in a flop beside its macro pin (at most 34.7 um away) and passes to a head flop. A north-row bit's head flop (words 1 and 3) is set 10 um west of the westmost lane register that it loads, in that register's band. A south-row bit's head flop (words 0 and 2) is set under the lanes at the median x of its loads, in the free rows east of the grid block at the height of its north row (y 223 to 306 um), so that the south row's wires leave the channel by its east mouth. 224 head flops are placed so, and 32 that feed no lane register are left to the placer. Each placed head flop now loads the registers of four lanes, spread over the column's 925 um. In trial f4 a record bit runs a median 1,044 um and at most 2,234 um from its capture flop to its head flop (release 1.3: 551 to 1,732 um by word), and a head flop's farthest lane register lies a median 697 um and at most 1,145 um away (1,341 um for one of the flops left to the placer, ``head_grid[52]``, which loads a settling term). Capture to head and head to lanes are full cycles, with +5.06 ns and +5.58 ns of setup slack at the slow corner (routed parasitics of the flow, trial f4), so the length costs tracks and not time.
+
+The queue's read data is captured beside the queue's pins. Release 1.2 leaves the 96 capture flops to the placer, which set them at most 252 um from their pins. In the four-lane trial f2 the timed placement drew the west bank's flops east towards the lanes, up to 1,240 um from their pins (median 296 um, two repeaters), against the Memories section's rule that every read bit is captured beside its pin. The derivative therefore sets each capture flop in the free place nearest to its pin in the two rows under the queue's halo, which lie above band 31, and fixes it there before global placement. The read data of every macro then travels at most these distances (``make four-lanes-macro-reach``, pin to flop in x plus y, routed trial f3):
+
+==============================  ==========  ==============  ==============  ==========================================
+Macro                           Flops       Median (um)     Most (um)       Repeaters
+==============================  ==========  ==============  ==============  ==========================================
+queue banks 0, 1, 2             32 each     30.2 to 30.3    34.3            none
+grid words 0 to 3               64 each     32.3 to 34.3    34.7            none
+==============================  ==========  ==============  ==============  ==========================================
+
+For comparison, the same report reads at most 1,083 um for the compact derivative's queue capture flops in its release layout (finding D1, 1,090 um in its trial c30) and at most 252 um for release 1.2's. The compact derivative's section, from the records of its trial c30, gives 259 um for release 1.3.
+
+The deflection word's register stands beside the east pins, as the port registers do in release 1.2, and the output merge, one lane wider, is drawn towards it. The merge takes one lane's 88 result bits by a one-hot AND-OR, whose select comes from the lane's own result step.
+
+Placement aims at 80% of the global routes' capacity (the placer's own aim is 100%). With release 1.2's settings the global route left single tracks of Metal2 overflow on three edges in the Kalman column (trial f1), where release 1.2 had its tightest area at 104% of what the detailed router can fill. With the lower aim the global route has no overflow and its tightest area is at 90% (trials f2 and f3).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The workload run has the same length as release 1.3's (3,257 cycles), and at four lanes its cases carry 901 shots and 1,651 packets, against 676 and 1,342 (1.333 and 1.230 times). The estimate scales release 1.3's power breakdown by unit (sign-off power of the release 1.3 layout, 44.25 mW at the typical corner, ``make power-breakdown``) by these counts:
+
+=====================================================================  ==========  ==========  ==========
+Units                                                                  1.3 (mW)    Scale       Estimate
+=====================================================================  ==========  ==========  ==========
+predictor, settle, output, release, grid, uv multiplier, staging       12.46       1.333       16.61
+lanes 0 to 2, and lane 3 (each lane's shots unchanged)                 11.26       4 / 3       15.01
+front end, queue, queue macros, prefetch, skid buffers, gates          11.83       1.230       14.55
+Kalman engine, sensor link, timebase, resets, top                      8.67        1           8.67
+=====================================================================  ==========  ==========  ==========
+
+The estimate was 54.8 mW. The measurement on trial f3 read 56.16 mW, 1.3 mW more and over the limit of 56 mW. The run records (f1 to f5) give both breakdowns by unit and by class. The macros rose by 49% (7.25 to 10.81 mW), more than the traffic, because their Liberty also charges the address and data pins, whose toggle rates rose more than the enables' duty (queue enables high in 50.4% of the cycles against 40.9%, the grid's read enable in 27.7% against 20.7%). The clock network rose by 20% (9.07 to 10.89 mW), with the fourth lane's 617 flops and their clock gates on the tree.
+
+The derivative's clock tree therefore aims its leaves at an edge of 110 ps, not the releases' 80 ps. The releases' aim allowed for routed edges of up to 1.68 times the aim, measured with release 1.0's wire figures, but with the present figures the routed edges come out about 1.05 times the aim (84 ps at the registers for an aim of 80 ps in trial f3). With the higher aim the tree has 1,802 buffers against 1,932, the clock network takes 8.98 mW, and the workload power is 54.19 mW (trial f4), 3.2% under the limit. The registers' clock slew is then 117 ps against the limit of 150 ps, the skew 0.321 ns and the port registers' spread 0.181 ns against 0.300 ns. A power recovery that resized the logic after the global route saved only 0.10 mW (trial f5) and is not used.
+
+The grid and its feed points are release 1.2's, so the drop scales with the current: release 1.3's 0.60 mV (0.050%, sign-off) becomes about 0.74 mV at 54 mW, and the project's own 0.71 and 0.74 mV on VDD and VSS become about 0.87 and 0.91 mV, far inside the 36 mV (3%) limit. On trial f3 the sign-off read 0.553 mV on VDD and 0.725 mV on VSS.
+
+Timing and hold
+~~~~~~~~~~~~~~~
+
+The longest paths of trial f4 run from the release unit's LEAD register into the predictor's first slot and inside the lanes' multipliers, with +0.295 ns of setup at the slow corner on the routed wires and +0.290 ns after the ECO stage (the flow's estimate). The ECO stage finds hold misses of up to 0.101 ns at the fast corner on the routed wires, most of them into the queue macros' write data and address, and repairs them with 1,687 hold buffers (1,401 in trial f3, where the tree's skew was 0.223 ns against 0.321 ns), leaving +0.077 ns. The repair reads the functional constraints with the scan enable free, so shift paths are repaired too.
+
+Spare groups
+~~~~~~~~~~~~
+
+The spare groups are release 1.2's by rule: 50 groups of the same mix on 264.3 x 264.6 um, 1,050 cells, on the same pitch over the same core. The 950 spare logic cells are 1.8% of the 54,062 logic cells of the synthesis (1.9% with the ties).
+
 Sign-off figures
 ----------------
 
