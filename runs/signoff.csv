@@ -35,6 +35,24 @@ gedrite_sec_compact,shot_rate_per_lane_mshot_s,10.0003
 gedrite_sec_compact,synth_cells,52679
 gedrite_sec_compact,timed_endpoints,39822
 gedrite_sec_compact,wire_length_um,4.21478e+06
+gedrite_sec_four_lanes,bench_kalman_update_cycles,28
+gedrite_sec_four_lanes,bench_lanes,4
+gedrite_sec_four_lanes,bench_shot_latency_cycles,18
+gedrite_sec_four_lanes,bench_shot_rate_mshot_s,40.002
+gedrite_sec_four_lanes,cell_area_um2,1.22451e+06
+gedrite_sec_four_lanes,core_area_um2,3.49717e+06
+gedrite_sec_four_lanes,die_area_um2,3.56282e+06
+gedrite_sec_four_lanes,excepted_endpoints,184
+gedrite_sec_four_lanes,exceptions,12
+gedrite_sec_four_lanes,hold_slack_ns,0.080072
+gedrite_sec_four_lanes,max_delays_ns,8.333
+gedrite_sec_four_lanes,period_ns,8.333
+gedrite_sec_four_lanes,power_mw,54.1934
+gedrite_sec_four_lanes,setup_slack_ns,0.340104
+gedrite_sec_four_lanes,shot_rate_per_lane_mshot_s,10.0005
+gedrite_sec_four_lanes,synth_cells,55621
+gedrite_sec_four_lanes,timed_endpoints,42335
+gedrite_sec_four_lanes,wire_length_um,4.81076e+06
 gedrite_sec_late_status,bench_kalman_update_cycles,28
 gedrite_sec_late_status,bench_lanes,3
 gedrite_sec_late_status,bench_shot_latency_cycles,18
