@@ -346,9 +346,9 @@ Instance                                     Holds               Lower-left corn
 ``u_queue.g_bank[1].u_ram.u_macro``          record bits 63:32   (715.20, 1110.79)       R0
 ``u_queue.g_bank[2].u_ram.u_macro``          record bits 95:64   (1420.80, 1110.79)      R0
 ``u_queue.u_grid.g_word[0].u_ram.u_macro``   grid word 0         (49.92, 7.56)           MX
-``u_queue.u_grid.g_word[1].u_ram.u_macro``   grid word 1         (49.92, 206.34)         R0
+``u_queue.u_grid.g_word[1].u_ram.u_macro``   grid word 1         (49.92, 206.34)         MX
 ``u_queue.u_grid.g_word[2].u_ram.u_macro``   grid word 2         (894.72, 7.56)          MX
-``u_queue.u_grid.g_word[3].u_ram.u_macro``   grid word 3         (894.72, 206.34)        R0
+``u_queue.u_grid.g_word[3].u_ram.u_macro``   grid word 3         (894.72, 206.34)        MX
 ===========================================  ==================  ======================  ===========
 
 Test conditions
@@ -524,7 +524,7 @@ The other 1,037 spares are as before, and the spare check of the release run che
 Hand-off views
 --------------
 
-The views are written from the routed database by ``make views``, which runs ``make layout-views`` for release 1.3 and then for the compact derivative (Compact derivative). Each ends by running every check of ``make check-views`` and fails if any of them failed. For ``layout-views``, ``VIEW_LAYOUT`` names the database (by default that of metal revision 2 in ``build/eco/late_status/layout``, the release's layout), and the DEF and GDS beside it are used with it. ``VIEWS_DIR`` names the folder (by default ``build/views``). The views are built files and are not kept in the repository. The figures below are from ``make views`` in the release run r21, on the layout of release 1.3, checked against the sign-off report of the same layout (the DEF's SHA-256 must match the one that the report records, or the timing check fails).
+The views are written from the routed database by ``make views``, which runs ``make layout-views`` for release 1.3 and then for the compact and four-lane derivatives (Compact derivative, Four-lane derivative). Each ends by running every check of ``make check-views`` and fails if any of them failed. For ``layout-views``, ``VIEW_LAYOUT`` names the database (by default that of metal revision 2 in ``build/eco/late_status/layout``, the release's layout), and the DEF and GDS beside it are used with it. ``VIEWS_DIR`` names the folder (by default ``build/views``). The views are built files and are not kept in the repository. The figures below are from ``make views`` in the release run r21, on the layout of release 1.3, checked against the sign-off report of the same layout (the DEF's SHA-256 must match the one that the report records, or the timing check fails).
 
 =================================  =====================================================================
 File                               Contents
@@ -779,3 +779,123 @@ workload power         44.25 mW                                  43.40 mW
 spare groups           50, 13 cells taken                        45, none taken
 mask positions         Mask list section                         Test section above
 =====================  ========================================  ========================================
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative (release 2.1) is release 1.3's function with four corrector lanes instead of three, for the next mask writer, which needs 40 Mshot/s at 120 MHz. The registers, ports, clocks, resets, modes, port budgets and latencies are release 1.3's, and BUILD reads 0x4753_0204 (the lane count in bits 7:0). The patched RTL is synthesized anew and laid out on release 1.2's outline. The derivative is a block of its own, with its own GDS, abstract, views and sign-off (``signoff/gedrite_sec_four_lanes.toml``), and not a metal revision of release 1.2. Everything in the sections above holds for it except what this section gives.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 2662.56 x 1338.12 um with release 1.2's core. Every pin stands at the same place, on the same layer and in the same order as in releases 1.2 and 1.3 (Interfaces), and the TopMetal1 supply straps stand where those releases have them (Supply grid), so the chip can take either part in the same slot. The floorplan check compared all 304 pins and all 70 TopMetal1 straps of the derivative's routed layout with release 1.2's routed DEF and found them equal (run r24). The seven SRAMs stand at release 1.2's places (see Memory test below). The keep-out, the band of 20 um around the die, the chip's 13 TopMetal2 straps of each net and the 455 feed points of each net are as before.
+
+Throughput
+~~~~~~~~~~
+
+Each lane takes a new shot at the earliest 12 cycles after its last, and two releases are at least two cycles apart (specification, Four-lane schedule). The deflection port therefore carries bursts of up to four words two cycles apart and sustains one word every three cycles. A word still leaves 18 cycles after its release, and a sensor word's update still completes in 28 cycles. On the testbench's sustained workload the derivative delivered 40.002 Mshot/s, 10.0 Mshot/s per lane (run r24). The workload carries 1,651 packets in its 3,257 cycles, against 1,342 for release 1.3, so the pattern data path must deliver about a quarter more packets to keep the queue filled.
+
+Supply and power
+~~~~~~~~~~~~~~~~
+
+The supply pins, the chip's straps and the feed points are those of the Supply grid section. The derivative draws more than release 1.3 in every mode, because the fourth lane adds 617 registers and the shots switch the macros and the datapath more often.
+
+=====================  ==================  ===================  ==================  ========
+Power (mW)             Slow, 1.08 V,       Typical, 1.20 V,     Fast, 1.32 V,       Run
+                       125 C               25 C                 -40 C
+=====================  ==================  ===================  ==================  ========
+workload, 120 MHz      45.13               54.19 (*)            66.96               r24
+scan shift, 25 MHz     32.50               38.87                47.63               r24
+``clk`` capture        31.92               39.26                48.20               r24
+``sns_clk`` capture    3.04                3.63                 4.49                r24
+leakage, any mode      0.081 to 0.082      0.018                0.039               r24
+=====================  ==================  ===================  ==================  ========
+
+(*) The sign-off's figure, the signed-off one, under the derivative's limit of 56 mW (the project's script gives 53.95 mW, 0.46% less, for the reason given under Power by corner and mode). Of the workload power, the SRAM macros take 10.81 mW (release 1.3: 7.25 mW), the sequential cells 21.30 mW (17.53 mW), the combinational cells 13.11 mW (10.40 mW) and the clock tree and gates 8.98 mW (9.07 mW). The clock network draws no more than release 1.3's, since the derivative's tree aims its leaves at slower edges (specification, Four-lane derivative). The supply current on the workload is 45.2 mA at the typical corner and 50.7 mA at the fast corner, and in shift at the fast corner 36.1 mA.
+
+The sign-off's static IR drop on the workload is 0.752 mV on VDD (0.063%) and 0.628 mV on VSS (0.052%). The project's analysis reads 0.709 mV on VDD and 0.752 mV on VSS for the workload at the typical corner, and 0.330 mV (0.025%) on VDD and 0.400 mV (0.030%) on VSS in shift at the fast corner (run r24). The chip's own drop down to its TopMetal2 straps must therefore stay within 36 mV less 0.752 mV.
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+=========  ================================  ================================  ========
+Clock      Mean arrival at port registers    Largest offset from the mean      Run
+           (slow / typical / fast)           (slow corner)
+=========  ================================  ================================  ========
+clk        1.773 / 1.143 / 0.783 ns          0.212 ns (258 port registers)     r24
+sns_clk    0.847 / 0.534 / 0.356 ns          0.050 ns (35 port registers)      r24
+=========  ================================  ================================  ========
+
+At the slow corner ``clk`` arrives 0.058 ns earlier than in release 1.3 and ``sns_clk`` 0.010 ns later, so a chip that balanced its clocks to release 1.3 must take the derivative's Liberty views. The skew of ``clk`` over all its registers is 0.344 ns at the slow corner (release 1.3: 0.256 ns). The port budgets are those of the Port timing section, counted from the mean arrival above.
+
+At the slow corner the functional setup slack is +0.340 ns (release 1.3: +0.634 ns), on the path from the release unit's LEAD register (``path_lead``) into the predictor's first slot (``tau_y_a``), and the shift setup slack is +6.745 ns. The hold slack at the fast corner is +0.080 ns in both modes (release 1.3: +0.099 ns), its smallest margins on the ``sns_data`` inputs into the sensor link's capture registers. The layout's ECO stage repaired hold on the routed wires with 1,687 buffers (run r24).
+
+Test
+~~~~
+
+The chains follow the same rules on the derivative's own placement: eight ``clk`` chains of 1,201 flops (chains 0, 1, 3, 4 and 6) and 1,202 flops (chains 2, 5 and 7) and the ``sns_clk`` chain of 328 flops, 9,939 flops in all with the 50 spare flops. A load takes 1,202 shift cycles, or 48.1 us at 25 MHz. The scan-shift simulation of the routed netlist shifted through all nine chains and lost no bit. The derivative has 70 clock gates whose test pin takes ``scan_en`` (release 1.3: 65). The pattern sequence, the capture timing rules and the masked flops (the 352 of the Mask list section) are those of release 1.3, and the masked flops stand at these positions (run r24):
+
+=====  =======  ================================================================================
+Chain  Masked   Positions
+=====  =======  ================================================================================
+0      80       0-14, 16-30, 588-603, 1166-1182, 1184-1200
+1      71       0-13, 16-29, 588-606, 1176-1187, 1189-1200
+2      63       0-11, 593-605, 1163-1181, 1183-1201
+3      65       0-11, 13-24, 593-609, 1177-1200
+4      57       0-10, 20-30, 593-607, 1173-1182, 1191-1200
+5      7        599, 601-606
+6      9        593-599, 602-603
+7, 8   0
+=====  =======  ================================================================================
+
+The capture simulation of the derivative's routed netlist (192 patterns, 2,077,056 bits) had no mismatch, with exactly the 352 masked flops unknown. Each of the 70 gates on ``scan_en`` was seen open and closed, and the 2,795 flops behind them captured both values. The simulation fails on the two bad copies, with 963 mismatches for the gate on ``test_mode`` and 123 for the exchanged chain neighbours (run r24). Capture timing in test mode, with the constraints of the Capture timing section, reads setup +18.478 and +19.220 ns, hold +0.278 and +0.080 ns, recovery +16.197 and +18.447 ns and removal +18.525 and +19.277 ns at the slow and fast corners (run r24).
+
+Memory test
+~~~~~~~~~~~
+
+The memory test of the Memory test section applies unchanged: the macros hold the same words and the packets are the same. It passed on the derivative's routed netlist with the kit's SRAM models (25,392 packets in 497.2 us at 120 MHz), and each of the six faulty macro models failed it (run r24). The macros stand at release 1.2's places and orientations:
+
+===========================================  ==================  ======================  ===========
+Instance                                     Holds               Lower-left corner (um)  Orientation
+===========================================  ==================  ======================  ===========
+``u_queue.g_bank[0].u_ram.u_macro``          record bits 31:0    (9.60, 1110.79)         R0
+``u_queue.g_bank[1].u_ram.u_macro``          record bits 63:32   (715.20, 1110.79)       R0
+``u_queue.g_bank[2].u_ram.u_macro``          record bits 95:64   (1420.80, 1110.79)      R0
+``u_queue.u_grid.g_word[0].u_ram.u_macro``   grid word 0         (49.92, 7.56)           MX
+``u_queue.u_grid.g_word[1].u_ram.u_macro``   grid word 1         (49.92, 206.34)         MX
+``u_queue.u_grid.g_word[2].u_ram.u_macro``   grid word 2         (894.72, 7.56)          MX
+``u_queue.u_grid.g_word[3].u_ram.u_macro``   grid word 3         (894.72, 206.34)        MX
+===========================================  ==================  ======================  ===========
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers hold release 1.2's 50 groups of the same 19 cells and two ties (1,050 cells), named and connected as in the Spare cells section and centred on the same pitch over the same core. No spare is taken, because the derivative's RTL already holds release 1.3's late bit. Every point of the standard-cell rows lies within 275.6 um (x plus y) of a spare of every kind (run r24). The spare flop of ``spare_c08r0`` hangs on the ``sns_clk`` tree, as in the releases. A metal-only change of the derivative takes its spares as described in that section, on the derivative's own routed database, and a register of the shot path then needs a copy in each of the four lanes.
+
+Views
+~~~~~
+
+``make views`` writes the derivative's views into ``build/four_lanes/views`` after those of release 1.3 and the compact derivative, with the same files and checks as release 1.3's, and ``make abstract-trial`` routes a trial top to the derivative's abstract in the same way.
+
+What differs for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================  ========================================  ========================================
+Item                       Release 1.3                               Four-lane derivative
+=========================  ========================================  ========================================
+die, pins, supply straps   2662.56 x 1338.12 um, Interfaces and      the same
+                           Supply grid sections
+BUILD                      0x4753_0203                               0x4753_0204
+shot rate on the workload  30.001 Mshot/s                            40.002 Mshot/s
+workload power             44.25 mW                                  54.19 mW
+workload, fast corner      54.59 mW                                  66.96 mW
+static IR drop             0.596 mV (VSS)                            0.752 mV (VDD)
+``clk`` arrival            1.831 ns at the slow corner               1.773 ns at the slow corner
+``clk`` port registers     0.147 ns from the mean                    0.212 ns from the mean
+setup slack, func          +0.634 ns                                 +0.340 ns
+hold slack                 +0.099 ns                                 +0.080 ns
+scan chains                1,124 and 1,125 flops, 9,321 in all       1,201 and 1,202 flops, 9,939 in all
+gates on ``scan_en``       65                                        70
+spare groups               50, 13 cells taken                        50, none taken
+mask positions             Mask list section                         Test section above
+=========================  ========================================  ========================================
