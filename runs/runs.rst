@@ -96,6 +96,12 @@ c37    global route, trial        3        +0.003      0           n/a       7  
 c38    GDS, trial                 3        +0.265      0           +0.078    0         0      macro LEF copies, 67.2%
 t5     IR analysis, two solvers   3        n/a         n/a         n/a       n/a       n/a    0.706 against 0.577 mV, cause shown
 r23    SIGNOFF PASS, release      3        +0.302      0           +0.100    0         0      67.2%, 43.40 mW, release 2.0
+f1     global route, trial        4        +0.560      0           n/a       3         n/a    release 1.2's settings, 59%
+f2     GDS, trial                 4        +0.462      0           +0.068    0         0      placer aims at 80%, queue capture 1,240 um
+f3     SIGNOFF FAIL, trial        4        +0.322      0           +0.073    0         0      queue capture beside pins, 56.16 mW
+f4     SIGNOFF PASS, record       4        +0.340      0           +0.080    0         0      leaves aim at 110 ps, 54.19 mW, 58.6%
+f5     power, trial               4        +0.151      0           +0.072    0         0      f3 with power recovery, 56.05 mW
+r24    SIGNOFF PASS, release      4        +0.340      0           +0.080    0         0      58.6%, 54.19 mW, release 2.1
 =====  =========================  =======  ==========  ==========  ========  ========  =====  ========================================
 
 Records: s1-first-synthesis.rst (s1, s2), p1-grid-channel.rst (p1, p2), p3-three-lanes.rst (p3), r1-first-route.rst (r1), r2-first-signoff.rst (r2 to r5), r6-closing.rst (r6 to r9), r10-release.rst (r10, release 1.0), with the sign-off report's lines of r4, r5, r9 and r10 in r4-signoff-excerpt.txt, r5-signoff-excerpt.txt, r9-signoff-excerpt.txt and r10-signoff-excerpt.txt. From r6 on every run is a whole ``make signoff`` on a fresh clone, and r7 on use the kit's cell Liberty in place of the flow platform's older copy. From r11 on the overflow is the total of overflowing tracks in the global router's final congestion report (r10 had 207 there, on 160 edges). The power work of release 1.1 (s3, r11 to r14) is recorded in r11-power.rst, with the sign-off report's lines of r14 in r14-signoff-excerpt.txt, and the release run r15 in r15-release.rst and r15-signoff-excerpt.txt. r11 and r12 were judged by the sign-off's slack, clocks, electrical and power checks alone, r13 and r14 by a whole ``make signoff`` in the working checkout.
@@ -107,3 +113,5 @@ Metal revision 2 (release 1.3) is recorded in e1-late-status.rst: the ECO stage'
 The test and integration hand-off of release 1.3 (release 1.3.1) changed no layout. Its runs on the layouts of release 1.3 and 1.2 are recorded in t1-capture.rst (the capture simulation), t2-memtest.rst (the memory test through the ports), t3-power.rst (power by corner and mode, the IR drop in shift and capture timing, whose WNS in the table is the worst capture setup slack at the slow corner) and t4-abstract-trial.rst (the routing trial of the abstract). Each was developed on the build of run r21 and repeated in the release run r22, which is recorded in r22-release.rst with the sign-off report's lines in r22-signoff-excerpt.txt.
 
 The compact derivative (release 2.0) is recorded in c1-compact.rst: trials c1 to c38 of release 1.3's netlist on the derivative's core, each in a folder of its own with a variant of the derivative's settings, judged at global route with the flow's timing estimate (c1, c30 and c38 also routed, with the flow's extraction; their hold is after the ECO stage). Their overflow is that of the global router's final report, or of its last pass where the build was not kept. The gap between the project's IR analysis and the sign-off's is recorded in t5-ir-solvers.rst. r23 is the release run of release 2.0 from a fresh clone, which judged the layouts of release 1.2, release 1.3 and the derivative with their own configurations; its figures in the table are those of the derivative. It is recorded in r23-release.rst, with the sign-off report's lines in r23-signoff-excerpt.txt.
+
+The four-lane derivative (release 2.1) is recorded in f1-four-lanes.rst: trials f1 to f5 of the four-lane synthesis on release 1.2's outline, each in a folder of its own, judged at global route and, from f2 on, after routing; f3 and f4 were signed off in the checkout (f3 failed only on the power goal, f4 passed with ``--record``). The release run r24 is recorded in r24-release.rst, with the sign-off report's lines in r24-signoff-excerpt.txt.

@@ -1,0 +1,198 @@
+Gedrite-SEC releases
+====================
+
+Gedrite-SEC is released as a flat block on IHP SG13G2 at 120 MHz. Releases 1.0 to 1.2 lay the block out anew, release 1.3 changes release 1.2 in the metal layers alone, and release 1.3.1 hands the layouts of release 1.3 to the chip's test and power teams. Release 2.0 adds the compact derivative and release 2.1 the four-lane derivative. Each release builds from its own commit.
+
+Every release run is a whole ``make signoff`` with the sign-off command's release bars, from a fresh clone with an empty build folder, followed by ``make views``. The sign-off command measured every figure except those that the project's own scripts measured in the same run. In every release run no target stood pending in the sign-off. The table of runs and a record of each run that decided something are in runs/.
+
+=======  =======  ====================================================================================
+Release  Commit   Main figures (sign-off of the release run)
+=======  =======  ====================================================================================
+1.0      bbedf7c  run r10: 56.9 mW, setup +0.163 ns, hold +0.095 ns, 55,688 cells, utilization 56.4%
+1.1      15f7e3b  run r15: 43.3 mW, setup +0.336 ns, hold +0.083 ns, 52,875 cells, utilization 56.5%
+1.2      46d0639  run r19: 44.3 mW, setup +0.634 ns, hold +0.099 ns, 52,875 cells and 1,050 spare cells,
+                  utilization 56.6%, final global route with no overflow
+1.3      a817445  run r21: metal revision 2 of release 1.2, 44.3 mW, setup +0.634 ns, hold +0.099 ns,
+                  13 spare cells taken, 29 nets routed again, base layers unchanged
+1.3.1    23745ed  run r22: the layouts of release 1.3 unchanged (same GDS), capture simulated with 0
+                  mismatches, memory test 497 us at 120 MHz, 54.6 mW at the fast corner, 46.4 mW in
+                  shift, IR drop in shift 0.028%, 302 of 302 pins routed to from outside
+2.0      4cd2829  run r23: compact derivative of release 1.3, die 2,999,878 um2 (16% less), 43.4 mW,
+                  setup +0.302 ns, hold +0.100 ns, utilization 67.2%, releases 1.2 and 1.3 unchanged
+2.1      b3832e8  run r24: four-lane derivative of release 1.3 on release 1.2's outline, 40.002 Mshot/s,
+                  54.2 mW, setup +0.340 ns, hold +0.080 ns, utilization 58.6%, releases 1.2, 1.3 and
+                  2.0 unchanged
+=======  =======  ====================================================================================
+
+Release 1.0
+-----------
+
+Release 1.0 is commit bbedf7c, with the release run r10. It is the first release of the block, with three corrector lanes (30 Mshot/s), 55,688 cells and seven SRAM macros. The shot queue's three macros stand on the north edge and the field grid's four macros in the south-west around their capture channel. The datapath lies between them, with the Kalman engine and the lanes in 32 bit-slice bands. The deflection pins leave on the east edge, the pattern data path's on the west, and the sensor link, clocks and test pins on the south.
+
+The release run ended in SIGNOFF PASS with 31 checks passed, the locked limits and the recorded figures among them (frozen, rebuilt and levels not applicable). Every project script passed on the same layout, and ``make views`` built the hand-off views and passed their checks. The closing run r9 (commit 8941afe, the same layout) had passed without the release bars. The records are runs/r6-closing.rst and runs/r10-release.rst, with the sign-off report's lines in runs/r9-signoff-excerpt.txt and runs/r10-signoff-excerpt.txt.
+
+Closed in release 1.0:
+
+* Timing in both modes at the slow, typical and fast corners with the kit's cell Liberty, the port budgets, and the electrical and clock checks.
+* DRC, the kit's extra rules included (run to completion on the release GDS with no marker), and LVS.
+* The timebase wrap. The ``wrap`` run of ``make bench`` crosses 2^32 with shots, snapshots and sensor words in flight and passes.
+* The reset bypass of each synchronizer is one kit multiplexer cell, checked in the routed netlist.
+* Hand-off views with their checks, and integration notes for supply, clocks, resets, ports, placement, power, test and memory test.
+
+Open after release 1.0, each with its reason:
+
+* The kit's density rules were not run, since the block has no metal fill. The chip's fill and density check cover it.
+* Two mutants survive the sign-off's mutant check. One is the reset of the sensor read-pointer synchronizer, which no input can tell apart when both clocks run through a reset of the minimum length. The other is bit 31 of the timebase, which only the ``wrap`` run reaches, because the sign-off's testbench cannot load the timebase (tests/README.rst).
+* The sign-off's equivalence of the RTL with the final netlist rests 596 of 29,965 compare points on 20,000 random cycles rather than a proof, and compares with ``scan_en`` at 0.
+* Not checked at chip level: the block with the chip's TopMetal2 straps in place, a router reaching the pins through the abstract's obstructions, and the pins' antenna figures.
+* The memory test through the ports is described but not simulated, and no scan patterns were generated.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 15f7e3b, with the release run r15. It has the function, clock, outline and targets of release 1.0 at a quarter less power (43.3 mW against 56.9 mW). About 2,700 flops that load in few cycles were moved behind 65 new clock gates with their existing load conditions. The layout flow builds a shallower clock tree from routed wire figures, limits the slew of data nets to 0.8 ns and places the grid capture flops in the grid channel (specification, Clock gating, Clock tree and Data-net slew). The locked limits gained the workload power goal, at most 48 mW at the typical corner on the whole ``workload`` run.
+
+The release run ended in SIGNOFF PASS with 31 checks passed, the locked limits with the workload power goal and the recorded figures among them (frozen, rebuilt and levels not applicable). Every project script and ``make views`` passed. The records are runs/r11-power.rst (the power work, runs r11 to r14) and runs/r15-release.rst, with the sign-off report's lines in runs/r14-signoff-excerpt.txt and runs/r15-signoff-excerpt.txt.
+
+Closed in release 1.1, beside the items closed in release 1.0:
+
+* Workload power of at most 48 mW at the typical corner (43.3 mW).
+* DRC with the kit's extra rules, run to completion on the release GDS in a separate run (runs/r15-release.rst).
+
+Open after release 1.1, beside the items left open in release 1.0:
+
+* Global routing still overflows on about 250 tracks at the exits of the grid channel, although detailed routing ends with no violation (runs/r11-power.rst, P3).
+* Capture through the new clock gates, whose test pins follow ``scan_en``, was not simulated.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 46d0639, with the release run r19. It has the RTL, function, clock, outline and targets of release 1.1, and is ready for changes in the metal layers alone. Its base layers hold 50 groups of 19 spare cells and two ties each (1,050 cells) on a pitch of 264 um, so that every point of the standard-cell area lies within 300 um of a spare of every kind. The spare flops are already on the clock tree and in the scan chains (specification, Spare cells; integration notes, Spare cells). The floorplan was laid out again from the data flow, so that the logic uses the whole core and the final global route has no overflow, where release 1.1 had 245 tracks. Both grid macro rows face north, the grid's head register stands beside the lanes, every port register beside its pin, and the Kalman column is wider and in data-flow order, with bands of six rows (specification, Floorplan).
+
+An earlier release run, r18 on commit 64ed9be, passed in the same way, but the landing checks of that commit failed. The project's equivalence proof of the placed netlist found the 50 spare flops without a partner in the synthesized netlist. The fix left the spares out of the proof's copy of the netlist and changed nothing that synthesis, the layout or the sign-off reads, so r19 repeated r18 on the commit whose landing checks pass, with the same GDS and figures. The release run ended in SIGNOFF PASS with 31 checks passed (frozen, rebuilt and levels not applicable), and every project script, the new spare check among them, and ``make views`` passed. The records are runs/r16-floorplan.rst (trials l1 to l13 and runs r16 and r17) and runs/r19-release.rst, with the sign-off report's lines in runs/r17-signoff-excerpt.txt, runs/r18-signoff-excerpt.txt and runs/r19-signoff-excerpt.txt.
+
+Closed in release 1.2, beside the items closed before:
+
+* Workload power of at most 48 mW at the typical corner (44.3 mW).
+* DRC with the kit's extra rules, run to completion on the release GDS (runs/r19-release.rst).
+* Spare cells for metal-only changes, each fixed and under dont_touch, checked on the routed layout by the project's spare check (presence, connections, reach). The integration notes gained a section on them.
+* The final global route has no overflow (0 tracks, with the layer adjustments of release 1.1), and detailed routing ends with no violation.
+
+Open after release 1.2, beside the items of release 1.0 that stayed open (density rules, mutants, equivalence, the chip-level checks and the memory test):
+
+* Capture through the clock gates of release 1.1, whose test pins follow ``scan_en``, was not simulated, and no scan patterns were generated.
+* The procedure for taking a spare was tried on the release layout with one spare nand2 (base layers unchanged in the sign-off's frozen check, three nets routed again with no violation). It was not tried with a spare flop, and no timing or equivalence was run on it (runs/r16-floorplan.rst).
+
+Release 1.3
+-----------
+
+Release 1.3 is commit a817445, with the release run r21. It is metal revision 2 of release 1.2, the first change in the metal layers alone. It changes two registers and nothing else of the function (interface document, Changes from release 1.2). STATUS bit 4 (late) is set whenever LATE_COUNT counts a late shot, also at 0xFFFF, is cleared by writing 1 to it, and wins over a clear in the same cycle (collision C14), so firmware learns of a late shot by polling STATUS. BUILD reads 0x4753_02nn.
+
+The base layers of release 1.2 are taken as taped out, so the frozen RTL, flow, constraints, testbench and cases are unchanged and ``make`` still builds release 1.2. The change is a patch to a copy of the sources (``eco/late_status``: RTL, model, testbench and cases) and an ECO stage on the routed database of release 1.2 (``eco/late_status/eco.tcl``). The stage finds the nets of the change by query and takes 13 named spares from four groups. The flop ``spare_c02r2_sdfrbpq_1_0`` holds the late bit, with its reset from the core reset tree. The stage then routes the 29 nets whose pins changed, and no other, again in the metal layers (specification, Metal revision 2). The sign-off's frozen check finds no cell added, removed, moved or resized, and the base layers, clock tree, pins and outline unchanged. The change's netlist is proved against the patched RTL by the sign-off (equiv, rtl) and by the project's own proof. 1,037 spares remain for the next change. Beside the read port the nearest free or2_1, mux2_1 and and2_1 now stand 330 to 370 um away, so a further read-back leg there needs a buffer (integration notes, Metal revision 2). Release 1.2's layout also builds from the commit of release 1.3 and from every later one.
+
+The release run rebuilt release 1.2 from synthesis to GDS (the same GDS as release 1.2, SHA-256 6afbb692...), applied the ECO stage to its routed database, and ran the sign-off command with both configurations, ``signoff/gedrite_sec.toml`` on the layout of release 1.2 and ``signoff/gedrite_sec_late_status.toml`` on that of release 1.3. Both ended in SIGNOFF PASS. Every project script passed on both layouts: scan shift, reset simulation, routed slices, clock tree at both corners, TopMetal2, utilization, the spare check, the reset bypass, and on the change's layout the project's own equivalence proof against the patched RTL. ``make views`` then built the hand-off views of the release 1.3 layout and passed their checks. The records are runs/e1-late-status.rst (the ECO, trials e1 to e6) and runs/r21-release.rst, with the sign-off report's lines in runs/r21-signoff-excerpt.txt.
+
+Closed in release 1.3:
+
+* Metal revision 2 in the metal layers alone. The frozen check covers base_layers, clock_tree, pins, pin_order and outline, with cells added, removed, moved and resized 0 and nets routed again 29 (the plan's count).
+* The new tests fail on the RTL of release 1.2 and on an RTL whose clear wins over a late shot (the change's sign-off faults).
+* Review finding L5 of release 1.2. A spare flop was taken as a new register bit with its reset and a read-back leg, with timing and equivalence (doc/design_review.rst). The review of the change's plan found three faults, E1 to E3, each fixed or stated.
+* Timing in both modes at the slow, typical and fast corners with the kit's cell Liberty, the port budgets, and the electrical and clock checks, on both layouts.
+* Workload power of at most 48 mW at the typical corner (44.3 mW).
+* DRC, the kit's extra rules included (run to completion on the release 1.3 GDS, see runs/r21-release.rst), and LVS.
+* The timebase wrap. The ``wrap`` run of ``make bench`` crosses 2^32 with shots, snapshots and sensor words in flight and passes, with release 1.2's testbench and with that of the change.
+* The reset bypass of each synchronizer is one kit multiplexer cell, checked in the routed netlist, the late bit's reset among them.
+* Hand-off views of the release 1.3 layout with their checks, and integration notes for supply, clocks, resets, ports, placement, power, test, memory test, spare cells and the change (doc/integration.rst).
+* The final global route of the base has no overflow, and detailed routing of both layouts ends with no violation.
+
+Open after release 1.3, each with its reason:
+
+* The density rules, the two surviving mutants (now on both configurations) and the sign-off's partly random equivalence, as in release 1.0.
+* Capture through the clock gates of release 1.1 was not simulated, and no scan patterns were generated, for release 1.2 or 1.3.
+* A register of the shot path with a copy in each lane was not tried as a metal-only change (review finding L5).
+* Not checked at chip level: the block with the chip's TopMetal2 straps in place, a router reaching the pins through the abstract's obstructions, and the pins' antenna figures.
+* The memory test through the ports is described but not simulated.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is commit 23745ed, with the release run r22. It is the test and integration hand-off of the layouts of release 1.3, which it does not change (integration notes, Test, Memory test, Power and Hand-off views). It adds:
+
+* Capture simulated in test mode on both routed netlists through the integration notes' pattern sequence. On release 1.3, 188 patterns ran with every unloaded bit compared with the pre-scan netlist set to the same load by name. There were 0 mismatches and exactly the 352 masked flops unknown. Every one of the 65 gates on ``scan_en`` was seen open and closed, every flop behind them with both values (two proved constant), and the taken spare flop with both values. The simulation fails on a netlist with one gate's test pin moved and on one with two chain neighbours exchanged.
+* Capture timing in test mode at the slow and fast corners with a constraint file of the project's own, including recovery and removal from the reset pins through the bypass multiplexers (+16.565 ns and +18.975 ns at the slow corner).
+* The memory test through the ports at 120 MHz on the RTL and the routed netlist of release 1.3. March C- runs over the four grid macros and held full passes over the three queue macros, 25,392 packets in 497.2 us. Six faulty macro models (a bit stuck at 0, a bit stuck at 1 and aliased addresses, for each macro type) each fail it.
+* Power at the slow, typical and fast corners on the workload (36.78, 44.25, 54.59 mW), in scan shift (31.65, 37.88, 46.44 mW) and in capture, with leakage, and the IR drop in shift at the fast corner (0.374 mV on VDD, 0.028%).
+* Each signal pin of the abstract carries its antenna figures from the routed database, checked by ``make views``. A trial top with the chip's TopMetal2 straps routes to all 302 pins from its die edge with no violation, no open and no antenna violation.
+* Finding H1 of the reading of release 1.3. The two sign-off configurations share their corners, modes, port conditions, crossings, scan ports, macros and decks in ``signoff/gedrite_sec.common.toml``, with every figure as before. The review of the capture and memory test plan found eleven faults, T1 to T11, each fixed before the runs (doc/design_review.rst).
+
+The release run rebuilt release 1.2 from synthesis to GDS (SHA-256 6afbb692..., as before), applied metal revision 2 to it (release 1.3, SHA-256 fecff037..., as before), and gave SIGNOFF PASS for both configurations. Every project script passed on both layouts, the new ones among them: the capture simulation of both routed netlists and its two bad copies, the memory test on the routed netlist of release 1.3 and its six faulty macro models, power by corner and mode, the IR drop in shift, capture timing, the views and the routing trial of the abstract with its closed-pin copy. ``make views`` then passed. The records are runs/t1-capture.rst, runs/t2-memtest.rst, runs/t3-power.rst, runs/t4-abstract-trial.rst and runs/r22-release.rst, with the sign-off report's lines in runs/r22-signoff-excerpt.txt.
+
+Release 1.3.1 closed the capture simulation, the memory test and the chip-level checks of the straps, the abstract and the pins' antenna figures. Open after release 1.3.1, each with its reason:
+
+* The density rules, the two surviving mutants and the sign-off's partly random equivalence, as before.
+* No production scan patterns were generated and the capture simulation's patterns were not graded for fault coverage. That comes from the chip's pattern generation. Capture is not timed at 120 MHz, so delay faults are not covered.
+* A register of the shot path with a copy in each lane was not tried as a metal-only change (review finding L5).
+* Not checked at chip level: timing across the block's boundary in the chip, the block beside other blocks and the chip's pads, and the IR drop of the block with the chip's own supply network (the block is analyzed with ideal supplies at the chip straps' crossings). The routing trial shows only that a router reaches every pin from outside through the abstract with the straps in place.
+* The project's IR analysis reads 0.706 and 0.744 mV on the workload where the sign-off reads 0.575 and 0.596 mV. The difference lies in how the two feed the grid and was not resolved (runs/t3-power.rst).
+* The memory test's reach in the queue was replayed by the model at 15 of 512 addresses, aliasing was simulated for one pair of addresses in each macro type, and the memory test on the netlist has no delays, so the macros' access time rests on the sign-off's timing.
+* The free or2_1, mux2_1, and2_1 and buf_4 spares leave 375.4 to 396.5 um of reach after metal revision 2, beyond 300 um, longest near the read port (review finding E1).
+
+After the release, all 512 queue addresses were replayed once, with the same result at every address (runs/t2-memtest.rst).
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 4cd2829, with the release run r23. It adds the compact derivative for the next controller ASIC, release 1.3's function laid out anew on a die of 3.0 mm2, 16% smaller, and signed off beside releases 1.2 and 1.3 (specification, Compact derivative; integration notes, Compact derivative). The release brings:
+
+* Release 1.3's patched sources, testbench, model and cases, synthesized anew (52,686 cells) and laid out on a core of 2430.24 x 1209.60 um, 62.3% full at the start and 67.2% routed. The derivative has its own settings in flow/compact and its own build folder (build/compact), while releases 1.2 and 1.3 build with unchanged hashes.
+* A floorplan from the data flow. The queue stays on the north edge, and the field grid moves under the lanes in the south-east, so that its 256-bit record rises into their bands. The free south-west corner takes the Kalman engine and the sensor link. The bands have five rows, the grid channel is closed to global placement, and a 120 um gap between the grid's columns carries the south row's record. The routes are given room, with the placer aiming at 80% of route capacity and 45% of Metal3 kept from the global route. The global route has no overflow and detailed routing no violation.
+* The area budget, outline, utilization, channel and gap tracks, band fill, pin pitch, grid and IR estimate and spare pitch, derived in the specification, and a review of that plan on trial c30 with findings D1 to D10, each a row in doc/design_review.rst.
+* 37 recorded trials at placement and global route (c1 to c38), among them fifteen with the grid block in the release's place (c1 to c14, c18) that did not remove the overflow.
+* The flow reads the SRAM LEFs with each pin's gate area on every layer, so that its antenna repair counts the Metal2 wire into an address pin as the sign-off does.
+* Every project script on the derivative: scan shift, the reset simulation, routed slices, clock tree, TopMetal2, utilization against its own 69.3%, spares (45 groups, reach 272.2 um), reset bypass, equivalence, capture (0 mismatches) and its bad copies, the memory test on its netlist and six faulty models, power by corner and mode, both IR drops, capture timing, views and the routing trial of its abstract. CI takes the derivative through placement, its floorplan check and the early sign-off.
+* DRC with the kit's extra rules, run to completion on the derivative's GDS by the sign-off's drc check alone (2 hours 8 minutes, no marker, runs/r23-release.rst), and LVS clean.
+* Run t5 found why the project's IR analysis reads about 23% above the sign-off's on the workload. OpenROAD's solver, which the sign-off uses, ties every shape of a cell's supply pin to one node and so shorts the rail under the cell, where the layout tool keeps the rail as drawn.
+
+The release run rebuilt release 1.2 from synthesis to GDS (SHA-256 6afbb692..., as before), applied metal revision 2 to it (release 1.3, SHA-256 fecff037..., as before), and built the derivative from the same patched sources to GDS (SHA-256 770272fa...). It gave SIGNOFF PASS for all three configurations: ``signoff/gedrite_sec.toml`` on release 1.2, ``signoff/gedrite_sec_late_status.toml`` on release 1.3 and ``signoff/gedrite_sec_compact.toml`` on the derivative, whose die is 2,999,878 um2 against the goal of at most 3,000,000 um2. Every project script passed on all three layouts, and ``make views`` then passed for release 1.3 and the derivative (107 min 20 s and 6 min 6 s). The layout of release 1.2 passed with the figures of release 1.2. The records are runs/c1-compact.rst (the derivative's trials), runs/t5-ir-solvers.rst and runs/r23-release.rst, with the sign-off report's lines in runs/r23-signoff-excerpt.txt.
+
+Open for releases 1.2 and 1.3 after release 2.0, each with its reason:
+
+* The kit's density rules were not run, since the block has no metal fill. The chip's fill and density check cover it.
+* Two mutants survive the sign-off's mutant check, on both configurations. One is the reset of the sensor read-pointer synchronizer, which no input can tell apart when both clocks run through a reset of the minimum length. The other is bit 31 of the timebase, which only the ``wrap`` run reaches, because the sign-off's testbench cannot load the timebase (tests/README.rst).
+* The sign-off's equivalence of the RTL with the final netlist rests about 600 of 30,000 compare points on 20,000 random cycles rather than a proof, and compares with ``scan_en`` at 0.
+* No production scan patterns were generated and the capture simulation's patterns were not graded for fault coverage. That comes from the chip's pattern generation. Capture is not timed at 120 MHz, so delay faults are not covered.
+* A register of the shot path with a copy in each lane was not tried as a metal-only change (review finding L5).
+* Not checked at chip level: timing across the block's boundary in the chip, the block beside other blocks and the chip's pads, and the IR drop of the block with the chip's own supply network (the block is analyzed with ideal supplies at the chip straps' crossings). The routing trial shows only that a router reaches every pin from outside through the abstract with the straps in place.
+* The project's IR analysis reads 0.706 and 0.744 mV on the workload where the sign-off reads 0.575 and 0.596 mV. The cause is shown (run t5, the two solvers model a cell's supply pin on the rail differently), but a remainder of 0.018 mV on VDD and 0.040 mV on VSS between the two networks is not separated, and no measurement decides which model is right.
+* Aliasing in the memory test was simulated for one pair of addresses in each macro type, and the memory test on the netlist has no delays, so the macros' access time rests on the sign-off's timing.
+* The free or2_1, mux2_1, and2_1 and buf_4 spares leave 375.4 to 396.5 um of reach after metal revision 2, beyond 300 um, longest near the read port (review finding E1).
+
+Open for the compact derivative, each with its reason:
+
+* The queue's capture flops are left to the placer and stand up to 1,090 um from their pins, so the worst queue read keeps about 0.4 ns at the slow corner through repeaters (review finding D1). Fixed beside their pins they brought the overflow back (trials c32 to c35).
+* Its setup slack at the slow corner is +0.302 ns, half of release 1.3's, with the worst path inside the Kalman engine's x-axis multiplier (release 1.3 has it inside the y axis).
+* Its own IR analysis reads 0.808 mV on VDD and 1.014 mV on VSS on the workload against the sign-off's 0.655 mV, for the reason found in run t5.
+* Everything open for release 1.3 that concerns the design rather than its layout holds for the derivative too: density rules, the two mutant survivors, the sign-off's partly random equivalence of the RTL, no production scan patterns and no fault grading, capture not timed at 120 MHz, the memory test's aliasing and delays, and the chip-level checks.
+
+Release 2.1
+-----------
+
+Release 2.1 is commit b3832e8, with the release run r24. It adds the four-lane derivative for the next mask writer: release 1.3's function with four corrector lanes, 40 Mshot/s at 120 MHz, laid out on release 1.2's outline with every pin and TopMetal1 strap in place, so that the chip can take either part in the same slot, and signed off beside releases 1.2, 1.3 and 2.0 (specification, Four-lane derivative; integration notes, Four-lane derivative). The release brings:
+
+* Release 1.3's patched sources, testbench, model and generator with ``LANES`` = 4 (``eco/four_lanes/lanes.patch``), so that BUILD reads 0x4753_0204, and every run of release 1.3's set written by the model at four lanes into tests/cases/four_lanes. CI fails when the model no longer writes exactly those files. The sign-off's bench passes its twelve runs on the RTL and both netlists, the wrap run passes through ``make four-lanes-bench``, and the workload sustains 40.002 Mshot/s.
+* The schedule of every shared resource derived in the specification for a burst of four in 6 cycles and at the average rate, with the bound on records between burst shots, a fault of the configuration that removes the release gap (six runs fail on the predictor's assertion) and two model checks of the four-lane rule.
+* A synthesis of 55,628 cells with 9,889 registers, laid out with release 1.2's floorplan, 54.1% full at the start and 58.6% routed (own limit 61.1%). The placer aims at 80% of route capacity, the queue's capture flops stand beside their pins (at most 34.3 um, against up to 1,240 um left to the placer), and the clock tree's leaves aim at 110 ps. The global route has no overflow and detailed routing no violation.
+* Five recorded trials at global route and after routing (f1 to f5). Trial f3 met every goal but the workload power (56.16 mW against at most 56 mW). The clock tree's aim took it to 54.19 mW (f4), and a power recovery of the logic (f5) saved only 0.10 mW.
+* The floorplan check compares every pin statement and every TopMetal1 strap with release 1.2's DEF, placed and routed, and a report gives how far each macro's read data travels to its capture flop.
+* A review of the plan with findings K1 to K6, the rows V1, V2 and N1 to N5, each in doc/design_review.rst with its covering run, and the README shortened, with this history moved here.
+* Every project script on the derivative: scan shift, the reset simulation, routed slices, clock tree, TopMetal2, utilization, spares (50 groups, reach 275.6 um), reset bypass, equivalence, capture (0 mismatches) and its bad copies, the memory test on its netlist and six faulty models, power by corner and mode, both IR drops, capture timing, views and the routing trial of its abstract. CI takes it through its cases, the model's checks, its bench, the sign-off's bench, synthesis, placement, the floorplan check and the early sign-off.
+
+The release run rebuilt release 1.2 from synthesis to GDS (SHA-256 6afbb692..., as before), applied metal revision 2 to it (release 1.3, SHA-256 fecff037..., as before), built the compact derivative (SHA-256 770272fa..., as before) and the four-lane derivative (SHA-256 6df3b1b0..., the layout of trial f4) from their sources, and gave SIGNOFF PASS for all four configurations with the release bars: ``signoff/gedrite_sec.toml``, ``signoff/gedrite_sec_late_status.toml``, ``signoff/gedrite_sec_compact.toml`` and ``signoff/gedrite_sec_four_lanes.toml``. The three earlier reports gave every figure of r23, but the simulator's run time. The four-lane derivative's throughput is 40.002 Mshot/s, its workload power 54.19 mW against at most 56 mW and its die 3,562,825 um2, release 1.2's. Every project script passed on all four layouts, and ``make views`` then passed (runs/r24-release.rst, with the verdict lines in runs/r24-signoff-excerpt.txt). signoff/pending has no row.
+
+Open for the four-lane derivative, each with its reason:
+
+* Two grid or path writes between burst shots 2 cycles apart make the later shot leave one cycle late and count as late (review finding K2). This is the release rule's behaviour, stated in the specification and checked by the model, but no testbench run drives it, because release 1.3's testbench and its twelve runs are kept as they are.
+* A third mutant survives the control group (19 of 20): ``operand_load`` of lane 3's multiplier stuck at 1. The product pipeline reads the operand registers only in the cycle after an issue, so by reasoning the mutant changes no output, but the sign-off's proof did not decide it within its time, and release 1.3's testbench cannot be extended for it.
+* Its setup slack at the slow corner is +0.340 ns, about half of release 1.3's, on the path from the release unit's LEAD register into the predictor. The tree's leaf aim of 110 ps raises the skew of ``clk`` to 0.344 ns and the hold buffers to 1,687.
+* The workload power keeps 1.81 mW (3.2%) to the limit.
+* Everything open for release 1.3 that concerns the design rather than its layout holds for the derivative too: density rules, the two mutant survivors, the sign-off's partly random equivalence of the RTL, no production scan patterns and no fault grading, capture not timed at 120 MHz, the memory test's aliasing and delays, the project's IR analysis against the sign-off's (run t5), and the chip-level checks.
