@@ -26,7 +26,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top $top $rtl_files
-read_sdc -read_dir /opt/signoff $sdc
+# A mode's file may stand in a folder below constraints/ and read the shared files there.
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $sdc
 
 synthesize -stages $out_dir/stages
 write_netlist $out_dir/$top.v

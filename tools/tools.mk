@@ -20,7 +20,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
+$(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) $(wildcard constraints/*.sdc)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(SYNTH_SDC) $(RTL_FILES) >$(SYNTH_DIR)/synth.log 2>&1 \
