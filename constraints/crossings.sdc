@@ -1,4 +1,4 @@
-set crossing_bound 8.333
+# The mode's file sets crossing_bound to one functional core period.
 
 # Sensor words reach the core through a FIFO whose Gray-coded write pointer and the copy of sns_rst_n
 # cross in synchronizers, and a word is read only after its pointer has crossed. Bound every path to one

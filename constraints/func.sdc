@@ -2,6 +2,8 @@ set constraints [file dirname [info script]]
 
 set core_period 8.333
 set sensor_period 25.0
+# crossings and reset pins, one core period
+set crossing_bound 8.333
 source [file join $constraints clocks.sdc]
 
 # scan is off and the clock gates follow their enables

@@ -4,6 +4,8 @@ set constraints [file dirname [info script]]
 # together at the same period and phase, so each chain's pins are timed against its own clock.
 set core_period 40.0
 set sensor_period 40.0
+# crossings and reset pins, one functional core period in every mode
+set crossing_bound 8.333
 source [file join $constraints clocks.sdc]
 
 # scan muxes select the chains and the clock gates are forced on

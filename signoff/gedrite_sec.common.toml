@@ -1,4 +1,5 @@
-# corners, modes, port conditions, crossings, scan ports, macros and decks of both configurations
+# corners, port conditions, crossings, scan ports, macros and decks of every configuration; the modes and
+# what depends on the core period stand in each part's own file
 
 # the kit's cell Liberty, revision 0.1.4, in place of the flow platform's older copy (0.1.3), so that the
 # block is timed with the views that an integrator has
@@ -13,14 +14,6 @@ lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V
 [[corner]]
 name = "fast_1p32V_m40C"
 lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # neighbouring port buffers 200 um away, and the functional budgets kept while the tester shifts
 [[timing.port]]
@@ -58,13 +51,6 @@ input_ns = [0.0, 11.0]
 name = ["clk", "rst_n"]
 driver = "sg13g2_buf_4"
 load_ff = 40
-
-# scan pins in func mode, where scan_en holds them off the flops; a clk period on the clk chains
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 3.333]
-output_ns = [0.0, 3.333]
 
 # scan pins at 40% of the shift period
 [[timing.port]]

@@ -1,5 +1,5 @@
 include = ["signoff/gedrite_sec.limits.toml", "signoff/gedrite_sec.power.toml",
-  "signoff/gedrite_sec.common.toml"]
+  "signoff/gedrite_sec.common.toml", "signoff/gedrite_sec.120mhz.toml"]
 design = "design.json"
 
 # build folders, which a trial layout may point elsewhere with -D

@@ -1,5 +1,5 @@
 include = ["signoff/gedrite_sec_compact.limits.toml", "signoff/gedrite_sec_compact.power.toml",
-  "signoff/gedrite_sec.common.toml"]
+  "signoff/gedrite_sec.common.toml", "signoff/gedrite_sec.120mhz.toml"]
 design = "eco/late_status/design.json"
 
 # release 1.3's patched sources, their synthesis, and the derivative's own layout

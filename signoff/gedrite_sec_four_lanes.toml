@@ -1,5 +1,5 @@
 include = ["signoff/gedrite_sec_four_lanes.limits.toml", "signoff/gedrite_sec_four_lanes.power.toml",
-  "signoff/gedrite_sec.common.toml"]
+  "signoff/gedrite_sec.common.toml", "signoff/gedrite_sec.120mhz.toml"]
 design = "eco/four_lanes/design.json"
 
 # release 1.3's patched sources with four lanes, their synthesis, and the derivative's own layout

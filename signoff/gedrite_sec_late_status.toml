@@ -1,5 +1,5 @@
 include = ["signoff/gedrite_sec.limits.toml", "signoff/gedrite_sec.power.toml",
-  "signoff/gedrite_sec.common.toml"]
+  "signoff/gedrite_sec.common.toml", "signoff/gedrite_sec.120mhz.toml"]
 design = "eco/late_status/design.json"
 
 # Metal revision 2: the patched copy of the sources, its synthesis, and the layout that the ECO stage
