@@ -31,11 +31,12 @@ BENCH_DIR ?= build/bench
 # The wrap run loads the timebase through a module bound into the bench, which reaches inside the design.
 # Sign-off allows no such bench and builds its own from design.json, so the run is listed only here.
 LOAD_RUNS := +test=wrap
+BENCH_PERIOD_NS ?= 8.333
 
 bench: $(BENCH_DIR)/Vgedrite_sec_tb
 	{ $(PYTHON) -c "import json; print('\n'.join(json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))"; \
 		echo "$(LOAD_RUNS)"; } | \
-	while read -r run; do $(BENCH_DIR)/Vgedrite_sec_tb $$run +period_ns=8.333 > $(BENCH_DIR)/last.log 2>&1; \
+	while read -r run; do $(BENCH_DIR)/Vgedrite_sec_tb $$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/last.log 2>&1; \
 		result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/last.log | tail -1); echo "$$run: $${result:-no result}"; \
 		grep '^FIGURE' $(BENCH_DIR)/last.log; [ "$$result" = "BENCH PASS" ] || { tail -20 $(BENCH_DIR)/last.log; exit 1; }; done
 
@@ -53,6 +54,10 @@ ECO := late_status
 ECO_DIR := build/eco/$(ECO)
 ECO_PATCHES := eco/$(ECO)/rtl.patch $(wildcard eco/$(ECO)/bench.patch)
 ECO_SOURCES := $(shell find rtl tb model tests -type f -not -name '*.pyc')
+
+# The case generator of release 1.3 with the clock period as an argument, for the copies that write
+# cases of their own (the four-lane derivative and the speed grade).
+CASE_PATCHES :=
 
 ECO_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('eco/$(ECO)/design.json'))['files']))")
 
@@ -88,6 +93,9 @@ include flow/compact/compact.mk
 
 # the four-lane derivative
 include flow/four_lanes/four_lanes.mk
+
+# the 133 MHz speed grade
+include flow/133mhz/133mhz.mk
 
 # memory test of release 1.3 through the functional ports
 include tests/memtest/memtest.mk
@@ -247,7 +255,7 @@ signoff:
 		$(MAKE) --no-print-directory four-lanes-gds >$(SIGNOFF_LOG_DIR)/four-lanes.log 2>&1 \
 			|| { tail -20 $(SIGNOFF_LOG_DIR)/four-lanes.log; echo "signoff: FAIL, the four-lane build stopped before GDS"; exit 1; }; \
 	fi
-	rm -f signoff/gedrite_sec.power.toml $(COMPACT_POWER) $(FOUR_POWER)
+	rm -f signoff/gedrite_sec.power.toml $(COMPACT_POWER) $(FOUR_POWER) $(GRADE_POWER)
 	@mkdir -p $(SIGNOFF_LOG_DIR); \
 	rm -f $(SIGNOFF_LOG_DIR)/summary.txt; \
 	failed=0; \

@@ -1,0 +1,19 @@
+# 133 MHz speed grade: release 1.3's function with the core clock at 7.5 ns on release 1.2's outline
+
+# floorplan
+# Release 1.2's outline, macro places, pins and grid, so that the chip can take the grade in the same
+# slot. The synthesis at 7.5 ns fills 52.6% of it at the floorplan.
+set target_utilization 0.526
+
+# placement
+# Every macro's read data is captured beside its pins. The two-port macro's read leaves about 0.3 ns at
+# 7.5 ns, too little for a wire across the die.
+set queue_capture 1
+
+# The timed placement swells cells where the routes pass 80% of the capacity, to clear the Metal2 and
+# Metal3 hot spots of the Kalman column (109% of what the detailed router can fill at (374, 504) um in
+# trial g1, with 5 tracks of overflow after the repair).
+set routability_target 0.8
+
+# checks of the routed design
+set final_utilization 0.596
