@@ -120,7 +120,9 @@ ci:
 check: signoff-function eco-function bench memtest model-test reset-x place check-placed check-reset-bypass-placed equivalence-placed early \
 	layout-checks capture-placed eco-synth compact-place compact-check-floorplan compact-early \
 	four-lanes-check-cases four-lanes-model-test four-lanes-bench four-lanes-function four-lanes-synth \
-	four-lanes-place four-lanes-check-floorplan four-lanes-early
+	four-lanes-place four-lanes-check-floorplan four-lanes-early \
+	133mhz-check-cases 133mhz-model-test 133mhz-bench 133mhz-function 133mhz-synth 133mhz-place \
+	133mhz-check-floorplan 133mhz-early
 
 check-placed: $(LAYOUT_DIR)/5_place.odb
 	grep -q '^slices:' $(LAYOUT_DIR)/4_slices.log
@@ -139,8 +141,13 @@ equivalence-placed: $(LAYOUT_DIR)/5_place.odb
 # how far each macro's read data travels to its capture flops
 .PHONY: macro-reach
 MACRO_REACH_LAYOUT ?= $(LAYOUT_DIR)/$(TOP).def
+MACRO_REACH_LIMIT ?=
+
+# Read data captured beside the pins, in the two rows under the macro's halo, travels at most this far
+# (pin to flop, x plus y). Releases 1.2 to 2.0 leave the queue's capture flops to the placer.
+MACRO_CAPTURE_REACH := 50
 macro-reach:
-	CHECK_LAYOUT=$(MACRO_REACH_LAYOUT) $(CHECK_RUN) scripts/macro_reach.tcl
+	CHECK_LAYOUT=$(MACRO_REACH_LAYOUT) MACRO_REACH_LIMIT=$(MACRO_REACH_LIMIT) $(CHECK_RUN) scripts/macro_reach.tcl
 
 # power of the last sign-off run by class and by unit
 SIGNOFF_OUT ?= build/signoff/$(TOP)
@@ -175,7 +182,7 @@ SIGNOFF_LOG_DIR ?= build/signoff-steps
 SIGNOFF_STEPS := power:signoff/gedrite_sec.power.toml command:signoff-run scan-shift:scan-shift reset-x:reset-x \
 	routed-slices:check-routed-slices clock-tree:check-clock-tree top-metal:check-top-metal \
 	utilization:check-utilization spares:check-spares reset-bypass:check-reset-bypass capture:capture
-SIGNOFF_RESULT := ^(SIGNOFF [A-Z]+|four-lane cases: [A-Z]+|\+test=wrap: BENCH [A-Z]+|macro reach: u_queue.g_bank.0.*|SCAN SHIFT [A-Z]+|RESET X [A-Z]+|check_[a-z_]+: (PASS|FAIL|cannot run)|equivalence: .*exit [0-9]+|CAPTURE [A-Z]+|MEMTEST [A-Z]+|(gate_on_test_mode|chain_swap|trial|abstract-trial-bad|views|power_corners|power_shift|ir_shift|ir_func|capture_timing): )
+SIGNOFF_RESULT := ^(SIGNOFF [A-Z]+|four-lane cases: [A-Z]+|\+test=wrap: BENCH [A-Z]+|macro reach: (PASS|FAIL|cannot run).*|133 MHz cases: [A-Z]+|SCAN SHIFT [A-Z]+|RESET X [A-Z]+|check_[a-z_]+: (PASS|FAIL|cannot run)|equivalence: .*exit [0-9]+|CAPTURE [A-Z]+|MEMTEST [A-Z]+|(gate_on_test_mode|chain_swap|trial|abstract-trial-bad|views|power_corners|power_shift|ir_shift|ir_func|capture_timing): )
 
 # The same steps on the change's layout, with its configuration, its patched RTL and its own proof of
 # equivalence. The chains and slice places are those of release 1.2, which the change keeps.
@@ -228,6 +235,22 @@ FOUR_SIGNOFF_STEPS := four-lanes-cases:four-lanes-check-cases four-lanes-bench:f
 FOUR_KEEP := -o $(FOUR_LAYOUT_DIR)/9_eco.odb -o $(FOUR_LAYOUT_DIR)/$(TOP).def -o $(FOUR_LAYOUT_DIR)/$(TOP).gds \
 	-o $(FOUR_DIR)/synth/$(TOP).v -o $(FOUR_DIR)/patched
 
+# The same again on the 133 MHz speed grade, with its configuration, its own copy of the sources, its
+# synthesis at 7.5 ns and its constraints in both modes.
+GRADE_SIGNOFF_STEPS := 133mhz-cases:133mhz-check-cases 133mhz-bench:133mhz-bench \
+	133mhz-power:$(GRADE_POWER) 133mhz-command:signoff-run 133mhz-floorplan:133mhz-check-routed-floorplan \
+	133mhz-macro-reach:macro-reach 133mhz-scan-shift:scan-shift 133mhz-reset-x:reset-x \
+	133mhz-routed-slices:check-routed-slices 133mhz-clock-tree:check-clock-tree \
+	133mhz-top-metal:check-top-metal 133mhz-utilization:check-utilization 133mhz-spares:check-spares \
+	133mhz-reset-bypass:check-reset-bypass 133mhz-equivalence:equivalence 133mhz-capture:capture \
+	133mhz-capture-faults:capture-faults 133mhz-memtest:memtest-netlist \
+	133mhz-memtest-faults:memtest-faults 133mhz-power-corners:power-corners \
+	133mhz-power-shift:power-shift 133mhz-ir-shift:ir-shift 133mhz-ir-func:ir-func \
+	133mhz-capture-timing:capture-timing 133mhz-views:layout-views \
+	133mhz-abstract-trial:layout-trial 133mhz-abstract-trial-bad:layout-trial-bad
+GRADE_KEEP := -o $(GRADE_LAYOUT_DIR)/9_eco.odb -o $(GRADE_LAYOUT_DIR)/$(TOP).def -o $(GRADE_LAYOUT_DIR)/$(TOP).gds \
+	-o $(GRADE_DIR)/synth/$(TOP).v -o $(GRADE_DIR)/patched
+
 # With SIGNOFF_REBUILD=0 the layout is judged as it stands and never remade.
 SIGNOFF_KEEP := $(if $(filter 0,$(SIGNOFF_REBUILD)),-o $(LAYOUT_DIR)/9_eco.odb -o $(LAYOUT_DIR)/$(TOP).def \
 	-o $(LAYOUT_DIR)/$(TOP).gds)
@@ -236,10 +259,11 @@ SIGNOFF_KEEP := $(if $(filter 0,$(SIGNOFF_REBUILD)),-o $(LAYOUT_DIR)/9_eco.odb -
 # Lines that call make also run under make -n, so the removals stand on lines of their own.
 signoff:
 	rm -rf $(SIGNOFF_LOG_DIR)
-	if [ "$(SIGNOFF_REBUILD)" != 0 ]; then rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_X_DIR) $(ECO_DIR) $(COMPACT_DIR) $(FOUR_DIR); fi
+	if [ "$(SIGNOFF_REBUILD)" != 0 ]; then rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_X_DIR) $(ECO_DIR) $(COMPACT_DIR) $(FOUR_DIR) $(GRADE_DIR); fi
 	rm -rf $(CAPTURE_DIR) $(MEMTEST_DIR) $(POWER_DIR) $(TRIAL_DIR) $(VIEWS_DIR)
 	rm -rf $(addprefix $(COMPACT_DIR)/,capture memtest power trial views)
 	rm -rf $(addprefix $(FOUR_DIR)/,capture memtest power trial views bench cases)
+	rm -rf $(addprefix $(GRADE_DIR)/,capture memtest power trial views bench cases cases_release)
 	@mkdir -p $(SIGNOFF_LOG_DIR); \
 	if [ "$(SIGNOFF_REBUILD)" != 0 ]; then \
 		echo "signoff: building $(TOP) to GDS"; \
@@ -254,12 +278,15 @@ signoff:
 		echo "signoff: building the four-lane derivative to GDS"; \
 		$(MAKE) --no-print-directory four-lanes-gds >$(SIGNOFF_LOG_DIR)/four-lanes.log 2>&1 \
 			|| { tail -20 $(SIGNOFF_LOG_DIR)/four-lanes.log; echo "signoff: FAIL, the four-lane build stopped before GDS"; exit 1; }; \
+		echo "signoff: building the 133 MHz speed grade to GDS"; \
+		$(MAKE) --no-print-directory 133mhz-gds >$(SIGNOFF_LOG_DIR)/133mhz.log 2>&1 \
+			|| { tail -20 $(SIGNOFF_LOG_DIR)/133mhz.log; echo "signoff: FAIL, the speed grade's build stopped before GDS"; exit 1; }; \
 	fi
 	rm -f signoff/gedrite_sec.power.toml $(COMPACT_POWER) $(FOUR_POWER) $(GRADE_POWER)
 	@mkdir -p $(SIGNOFF_LOG_DIR); \
 	rm -f $(SIGNOFF_LOG_DIR)/summary.txt; \
 	failed=0; \
-	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS) $(FOUR_SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS) $(FOUR_SIGNOFF_STEPS) $(GRADE_SIGNOFF_STEPS); do \
 		name=$${step%%:*}; \
 		start=$$(date +%s); \
 		echo "signoff: $$name"; \
@@ -269,6 +296,9 @@ signoff:
 			four-lanes-cases|four-lanes-bench|four-lanes-floorplan) arguments='$(FOUR_KEEP)' ;; \
 			four-lanes-power-*|four-lanes-ir-*|four-lanes-capture-timing) arguments='$(FOUR_KEEP) $(FOUR_VARS) -j 3' ;; \
 			four-lanes-*) arguments='$(FOUR_KEEP) $(FOUR_VARS)' ;; \
+			133mhz-cases|133mhz-bench|133mhz-floorplan) arguments='$(GRADE_KEEP)' ;; \
+			133mhz-power-*|133mhz-ir-*|133mhz-capture-timing) arguments='$(GRADE_KEEP) $(GRADE_VARS) -j 3' ;; \
+			133mhz-*) arguments='$(GRADE_KEEP) $(GRADE_VARS)' ;; \
 			eco-*) arguments='$(ECO_KEEP) $(ECO_STEP_VARS)' ;; \
 			power-*|ir-*|capture-timing) arguments='$(ECO_KEEP) -j 3' ;; \
 			views|abstract-*) arguments='$(ECO_KEEP)' ;; \

@@ -1,7 +1,14 @@
 set project [file normalize [file join [file dirname [info script]] ..]]
 set corner $env(TIMING_CORNER)
 set mode $env(TIMING_MODE)
-set mode_sdc {func constraints/func.sdc shift constraints/shift.sdc capture tests/timing/capture.sdc}
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set mode_sdc [list func [setting TIMING_FUNC_SDC constraints/func.sdc] shift [setting TIMING_SHIFT_SDC constraints/shift.sdc] \
+  capture tests/timing/capture.sdc]
 set cell_views {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set macro_views {slow slow_1p08V_125C fast fast_1p32V_m55C}
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref

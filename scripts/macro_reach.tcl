@@ -3,6 +3,7 @@ source $flow/settings.tcl
 source $flow/read_layout.tcl
 
 set layout [setting CHECK_LAYOUT $layout_dir/$design.def]
+set limit [setting MACRO_REACH_LIMIT ""]
 
 proc box_center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -48,6 +49,8 @@ if {[catch {
   set block [read_layout $layout]
   set dbu [$block getDefUnits]
   set macros 0
+  set farthest 0.0
+  set repeated 0
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -77,6 +80,8 @@ if {[catch {
       error "[$inst getName] drives no capture flop"
     }
     set reaches [lsort -real $reaches]
+    set farthest [expr {max($farthest, [lindex $reaches end])}]
+    set repeated [expr {max($repeated, $most_repeaters)}]
     puts [format "macro reach: %s, %d flops capture its read data, %.1f um median, %.1f um most (pin to flop, x plus y), up to %d repeaters, %d outputs drive no flop" \
       [$inst getName] [llength $reaches] [lindex $reaches [expr {[llength $reaches] / 2}]] [lindex $reaches end] \
       $most_repeaters $uncaptured]
@@ -87,5 +92,20 @@ if {[catch {
 } message]} {
   puts "macro reach: cannot run: $message"
   exit 2
+}
+
+# the worst read of all macros, against the limit where one is given
+set verdict PASS
+set bound ""
+if {$limit ne ""} {
+  set bound [format ", limit %.1f um" $limit]
+  if {$farthest > $limit} {
+    set verdict FAIL
+  }
+}
+puts [format "macro reach: %s, %d macros, read data at most %.1f um from its pin%s, up to %d repeaters" \
+  $verdict $macros $farthest $bound $repeated]
+if {$verdict ne "PASS"} {
+  exit 1
 }
 exit 0

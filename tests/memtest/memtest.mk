@@ -19,7 +19,8 @@ MEMTEST_BENCH = $(call MEMTEST_JSON,['bench']['files']) $(MEMTEST_SOURCE)/tb/sg1
 # the runs are written below MEMTEST_DIR at that path and every simulation starts in MEMTEST_DIR. The
 # four-lane testbench reads them from tests/cases/four_lanes.
 MEMTEST_CASES ?= $(MEMTEST_DIR)/$(MEMTEST_SOURCE)/tests/cases
-MEMTEST_PLUSARGS := +period_ns=8.333
+MEMTEST_PERIOD_NS ?= 8.333
+MEMTEST_PLUSARGS := +period_ns=$(MEMTEST_PERIOD_NS)
 
 .PHONY: memtest memtest-cases memtest-faults
 

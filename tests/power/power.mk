@@ -10,6 +10,10 @@ POWER_SIGNOFF_REPORT ?= $(POWER_SIGNOFF)/report.json
 POWER_CORNERS := slow typical fast
 POWER_TIMING_TOOL := sta
 POWER_SCRIPTS := scripts/power_corners.tcl scripts/power_activity.tcl
+POWER_FUNC_SDC ?= constraints/func.sdc
+POWER_SHIFT_SDC ?= constraints/shift.sdc
+TIMING_FUNC_SDC ?= constraints/func.sdc
+TIMING_SHIFT_SDC ?= constraints/shift.sdc
 
 # one timer run for each mode and corner
 define power_run
@@ -20,11 +24,11 @@ define power_run
 		|| tail -5 $(POWER_DIR)/power_$(1)_$(2).log; exit 1; }
 endef
 
-$(POWER_DIR)/power_func_%.tsv: $(POWER_WORKLOAD) $(POWER_SCRIPTS) constraints/func.sdc
-	$(call power_run,func,$*,$(POWER_WORKLOAD),constraints/func.sdc)
+$(POWER_DIR)/power_func_%.tsv: $(POWER_WORKLOAD) $(POWER_SCRIPTS) $(POWER_FUNC_SDC)
+	$(call power_run,func,$*,$(POWER_WORKLOAD),$(POWER_FUNC_SDC))
 
-$(POWER_DIR)/power_shift_%.tsv: $(POWER_DIR)/shift.activity $(POWER_SCRIPTS) constraints/shift.sdc
-	$(call power_run,shift,$*,$<,constraints/shift.sdc)
+$(POWER_DIR)/power_shift_%.tsv: $(POWER_DIR)/shift.activity $(POWER_SCRIPTS) $(POWER_SHIFT_SDC)
+	$(call power_run,shift,$*,$<,$(POWER_SHIFT_SDC))
 
 # capture on each clock apart, as the pattern sequence pulses them
 $(POWER_DIR)/power_capture_clk_%.tsv: $(POWER_DIR)/capture_clk.activity $(POWER_SCRIPTS) tests/timing/capture.sdc
@@ -57,9 +61,11 @@ power-shift: $(foreach mode,shift capture_clk capture_sns_clk,$(foreach corner,$
 CAPTURE_TIMING_MODES := capture func shift
 CAPTURE_TIMING_RESULTS := $(foreach mode,$(CAPTURE_TIMING_MODES),$(foreach corner,slow fast,$(POWER_DIR)/timing_$(mode)_$(corner).tsv))
 
-$(POWER_DIR)/timing_%.tsv: scripts/capture_timing.tcl tests/timing/capture.sdc $(wildcard constraints/*.sdc)
+$(POWER_DIR)/timing_%.tsv: scripts/capture_timing.tcl tests/timing/capture.sdc $(wildcard constraints/*.sdc) \
+		$(TIMING_FUNC_SDC) $(TIMING_SHIFT_SDC)
 	@mkdir -p $(POWER_DIR)
 	TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) TIMING_RESULT=$@ \
+		TIMING_FUNC_SDC=$(TIMING_FUNC_SDC) TIMING_SHIFT_SDC=$(TIMING_SHIFT_SDC) \
 		TIMING_NETLIST=$(POWER_NETLIST) TIMING_PARASITICS=$(POWER_PARASITICS) \
 		$(POWER_TIMING_TOOL) -no_splash -exit -threads 1 scripts/capture_timing.tcl >$(POWER_DIR)/timing_$*.log 2>&1 \
 		|| { rm -f $@; grep -E '^(capture_timing|Error)' $(POWER_DIR)/timing_$*.log || tail -5 $(POWER_DIR)/timing_$*.log; exit 1; }
