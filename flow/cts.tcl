@@ -197,6 +197,8 @@ for {set round 1} {$round <= 4} {incr round} {
     set miss [expr {abs($arrival - $macro_target)}]
     puts [format "macro clock: round %d, %s from %s, %.3f ns for %.3f" $round $group \
       [[dict get $entry source] getName] $arrival $macro_target]
+    set history [expr {[dict exists $entry history] ? [dict get $entry history] : {}}]
+    dict set macro_buffers $group history [linsert $history end [list $miss [dict get $entry source]]]
     if {[dict get $entry best] eq "" || $miss < [lindex [dict get $entry best] 0]} {
       dict set macro_buffers $group best [list $miss [dict get $entry source]]
     }
@@ -212,9 +214,18 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
+# Another group may have taken the last free load of a group's best net in a later round, so a group
+# goes back to the best net of its rounds that still has room, or stays where it is.
 dict for {group entry} $macro_buffers {
-  if {[dict get $entry source] ne [lindex [dict get $entry best] 1]} {
-    connect_source $group [lindex [dict get $entry best] 1]
+  foreach tried [lsort -real -index 0 [dict get $entry history]] {
+    set net [lindex $tried 1]
+    if {$net eq [dict get $entry source]} {
+      break
+    }
+    if {[llength [$net getITerms]] <= $tree_cluster_size} {
+      connect_source $group $net
+      break
+    }
   }
 }
 detailed_placement
