@@ -48,7 +48,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design
+if {$repair_slew_margin ne ""} {
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -170,6 +170,9 @@ set gate_slew_share 0.85
 # to a margin. It also runs where hold is under the hold margin of the tree stage.
 set setup_margin 0.1
 
+# The ECO's repair of slew and capacitance may keep a margin under the limits, in percent (empty: none).
+set repair_slew_margin {}
+
 # routing
 # Metal2 and Metal3 lose most capacity in the global route, because crowding them slows the detailed
 # route. Fill cells leave out the decap cells, which break rule M1.b.

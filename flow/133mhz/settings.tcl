@@ -15,5 +15,10 @@ set queue_capture 1
 # trial g1, with 5 tracks of overflow after the repair).
 set routability_target 0.8
 
+# routing
+# The ECO's repair keeps 5% under the slew and capacitance limits. The flow's extraction read the slew at a
+# grid macro's data pin under the macro's limit of 0.595 ns where the sign-off read 0.599 ns (trial g3).
+set repair_slew_margin 5
+
 # checks of the routed design
 set final_utilization 0.596
