@@ -57,7 +57,7 @@ ECO_SOURCES := $(shell find rtl tb model tests -type f -not -name '*.pyc')
 
 # The case generator of release 1.3 with the clock period as an argument, for the copies that write
 # cases of their own (the four-lane derivative and the speed grade).
-CASE_PATCHES :=
+CASE_PATCHES := eco/cases/generator.patch
 
 ECO_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('eco/$(ECO)/design.json'))['files']))")
 

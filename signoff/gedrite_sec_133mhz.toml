@@ -28,6 +28,13 @@ modes = ["func"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# A pairing window counted at the 120 MHz clock ratio (four link periods of three cycles, plus one) drops
+# the axis words that the source sends 4 periods apart at 7.5 ns.
+[[fault]]
+name = "pairing_window_120mhz"
+build = "make 133mhz-copy && patch -s -d build/133mhz -p1 <eco/133mhz/faults/pairing_window_120mhz.patch"
+fails = "bench"
+
 # review finding R8, on the grade's copy: a background chain that runs late must fail the testbench
 [[fault]]
 name = "slow_background_chain"

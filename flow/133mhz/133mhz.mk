@@ -79,9 +79,9 @@ $(GRADE_DIR)/patched: $(GRADE_PATCHES) $(ECO_SOURCES)
 	diff -r $(GRADE_DIR)/cases tests/cases/133mhz >$(GRADE_DIR)/cases.diff \
 		|| { head -20 $(GRADE_DIR)/cases.diff; echo "133 MHz cases: FAIL, the model no longer writes the committed cases"; exit 1; }
 	$(PYTHON) $(GRADE_DIR)/tests/gen_cases.py --period-ps 8333 --out $(GRADE_DIR)/cases_release >>$(GRADE_DIR)/cases.log
-	diff -r $(GRADE_DIR)/cases_release $(ECO_DIR)/tests/cases >$(GRADE_DIR)/cases_release.diff \
+	diff -r -x four_lanes -x 133mhz $(GRADE_DIR)/cases_release $(ECO_DIR)/tests/cases >$(GRADE_DIR)/cases_release.diff \
 		|| { head -20 $(GRADE_DIR)/cases_release.diff; echo "133 MHz cases: FAIL, at 8,333 ps the generator no longer writes release 1.3's cases"; exit 1; }
-	echo "133 MHz cases: PASS, $$(find tests/cases/133mhz -type f | wc -l) files as committed, release 1.3's $$(find $(ECO_DIR)/tests/cases -type f | wc -l) at 8,333 ps"
+	echo "133 MHz cases: PASS, $$(find tests/cases/133mhz -type f | wc -l) files as committed, release 1.3's $$(find $(GRADE_DIR)/cases_release -type f | wc -l) at 8,333 ps"
 
 133mhz-model-test: 133mhz-copy
 	$(PYTHON) -m unittest discover -s $(GRADE_DIR)/model

@@ -8,7 +8,7 @@ FOUR_DESIGN := eco/four_lanes/design.json
 FOUR_SIGNOFF_DIR := build/signoff/$(TOP)_four_lanes
 FOUR_POWER := signoff/gedrite_sec_four_lanes.power.toml
 FOUR_VARIANT ?= four_lanes
-FOUR_PATCHES := $(ECO_PATCHES) eco/four_lanes/lanes.patch
+FOUR_PATCHES := $(ECO_PATCHES) $(CASE_PATCHES) eco/four_lanes/lanes.patch
 FOUR_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(FOUR_DESIGN)'))['files']))")
 
 # the starting utilization on release 1.2's outline, from the specification's area budget
