@@ -823,7 +823,7 @@ A gap of two cycles suffices because no shared resource holds a shot for more th
 Records between the shots of a burst
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Grid writes and path writes travel through staging between the shots. The grid access point passes one record a cycle (a shot's grid read, a grid write or a push into staging), and a path write holds the head for one cycle, as the release rule states. A shot's grid read comes at the earliest in cycle -3 of its release, because ``grid_free`` does not count the pop in the release cycle of the shot ahead. So between two shots released ``g`` cycles apart at most ``g - 1`` records can pass without delay: one in a 2-cycle gap of a burst, three in a 4-cycle gap. A second record in a 2-cycle gap makes the later shot leave one cycle late, and LATE_COUNT counts it, which is the release rule's behaviour and not a collision. A burst of four has three 2-cycle gaps in 12 cycles, against two for three lanes. The model's check ``test_records_in_a_burst_gap`` gives the late release for two path writes in the last gap, and the testbench's generator keeps to the bound in its workload (one record in a 2-cycle gap, up to three in a 4-cycle gap). No testbench run drives two records into a 2-cycle gap, because release 1.3's testbench and its twelve runs are kept as they are.
+Grid writes and path writes travel through staging between the shots. The grid access point passes one record a cycle (a shot's grid read, a grid write or a push into staging), and a path write holds the head for one cycle, as the release rule states. A shot's grid read comes at the earliest in cycle -3 of its release, because ``grid_free`` does not count the pop in the release cycle of the shot ahead. So between two shots released ``g`` cycles apart at most ``g - 1`` records can pass without delay: one in a 2-cycle gap of a burst, three in a 4-cycle gap. A second record in a 2-cycle gap makes the later shot leave one cycle late, and LATE_COUNT counts it, which is the release rule's behaviour and not a collision. A burst of four has three 2-cycle gaps in 12 cycles, against two for three lanes. The model's check ``test_records_in_a_burst_gap`` gives the late release for two path writes in the last gap, and the testbench's generator keeps to the bound in its workload (one record in a 2-cycle gap, up to three in a 4-cycle gap). The review run drives that case: two path writes go into the last 2-cycle gap of a burst of four that is due on time, the fourth shot leaves one cycle late, and LATE_COUNT and STATUS bit 4, cleared before the burst, are read against the model. The run takes the place of none of the twelve, since the records are written into the review run's stimulus by the case generator with four lanes alone.
 
 The testbench's workload releases its shots at the full rate of ``full_rate``, with gaps of 4, 2, 4 and 2 cycles, and prints ``FIGURE shot_rate_mshot_s`` over a steady window of 1,200 cycles holding 400 words, divided by the period of 8.333 ns, so the figure reads 40.002 for exactly 40 Mshot/s. Every release of the workload is checked against the model's cycle, and LATE_COUNT reads 0, so a design that sustained less would fail the run and not print a lower rate. A burst of four in 6 cycles comes in the review run, where eight shots are due at once. Shots 2 cycles apart come in six runs: with the release rule's gap removed (fault ``back_to_back_release`` of the derivative's configuration), the reset_core, reset_sensor, collisions, saturation, review and sample_timing runs fail on the predictor's assertion that no release follows a release.
 

@@ -10,10 +10,11 @@ set target_utilization 0.526
 # 7.5 ns, too little for a wire across the die.
 set queue_capture 1
 
-# The timed placement swells cells where the routes pass 80% of the capacity, to clear the Metal2 and
-# Metal3 hot spots of the Kalman column (109% of what the detailed router can fill at (374, 504) um in
-# trial g1, with 5 tracks of overflow after the repair).
-set routability_target 0.8
+# The timed placement swells cells where the routes pass 75% of the capacity. With release 1.2's aim the
+# Kalman column's hot spot at (374, 504) um stood at 109% of what the detailed router can fill, with 5
+# tracks of overflow after the repair at global route (trial g1). At 80% it fell to 97%, but the repair's
+# cells in the y axis's multiplier left 2 tracks over at (1,190, 440) um (g3).
+set routability_target 0.75
 
 # routing
 # The ECO's repair keeps 5% under the slew and capacitance limits. The flow's extraction read the slew at a
