@@ -113,6 +113,8 @@ Bit  Access  Meaning
 
 Bits 0 and 4 are sticky. Bit 4 is set at the rising edge of clk at which LATE_COUNT counts a late shot, and also at each such edge while LATE_COUNT stands at 0xFFFF, so the firmware can poll STATUS once per stripe instead of reading the counters. A control write to STATUS clears bit 0 when its data bit 0 is 1 and bit 4 when its data bit 4 is 1, each independently of the other; the write takes effect in the cycle after it is processed, like any control write. Both bits are cleared by ``rst_n``. The counters saturate at 0xFFFF and are cleared only by ``rst_n``.
 
+In the 133 MHz speed grade the settling registers and terms count cycles of 7.5 ns, and their range is given in the section 133 MHz speed grade.
+
 Deflection word
 ---------------
 
@@ -161,6 +163,8 @@ Tag  Channel
 
 ``sns_data`` is the channel's position, signed, in position LSB (0.25 nm). The sensor source samples all four channels at one instant every 40 core cycles (3 MHz) and sends the four words of that instant in any order. The first word leaves at the first rising edge of ``sns_clk`` after the instant and the other three within the next four edges, so the two words of one axis are at most 4 ``sns_clk`` periods apart on the link, and words of one channel are at least 12 periods apart. These phase limits set the pairing window and the missed-sample ages in the specification. Words taken at the first two rising edges of ``sns_clk`` after ``sns_rst_n`` rises are lost without being counted. So are words taken while the core is in reset and until the copy of ``rst_n`` has reached the sensor side, at most three ``sns_clk`` cycles after ``rst_n`` rises.
 
+In the 133 MHz speed grade the source samples every 300 ns and keeps a channel's words 10 periods apart, as the section 133 MHz speed grade states.
+
 Collisions
 ----------
 
@@ -189,3 +193,25 @@ Changes from release 1.2
 ------------------------
 
 Release 1.3 (metal revision 2) changes two registers and nothing else of the function. STATUS bit 4 is new, and STATUS is read as 5 bits, where releases 1.0 to 1.2 read bit 4 as 0. BUILD reads version 2 (0x4753_02nn) instead of version 1 (0x4753_01nn). Collision C14 is new. Every port, timing budget, latency and the other registers are as in release 1.2.
+
+133 MHz speed grade
+-------------------
+
+The 133 MHz speed grade has release 1.3's ports, registers, packet formats and collisions, and BUILD reads 0x4753_0203 as in release 1.3, so the grade cannot be read from the block. Its ``clk`` runs at 133.33 MHz (7.5 ns). Every figure of this document that counts core cycles keeps its value in cycles, which are now 7.5 ns long. Release times, LEAD and TIMEBASE count these cycles, and the timebase wraps after 2^32 cycles, 32.21 s. The sensor link stays at 40 MHz and the port budgets keep their values in ns.
+
+=========================================  ==================================  ==================================
+Figure                                     Release 1.3                         133 MHz grade
+=========================================  ==================================  ==================================
+``clk``                                    120 MHz (8.333 ns)                  133.33 MHz (7.5 ns)
+sensor sample instant                      every 40 cycles, 333.3 ns (3 MHz)   every 40 cycles, 300 ns (3.33 MHz)
+an axis's two words, at most               4 ``sns_clk`` periods apart         4 ``sns_clk`` periods apart
+a channel's words, at least                12 periods apart                    10 periods apart
+shortest pulse of either reset             100 ns                              100 ns
+longest settling delay                     1,023 cycles, 8.52 us               1,023 cycles, 7.67 us
+=========================================  ==================================  ==================================
+
+The source samples all four channels at one instant every 40 core cycles, which is 12 ``sns_clk`` periods, and sends the four words of that instant as the Sensor link section states. The first word leaves at the first rising edge of ``sns_clk`` after the instant and the other three within the next four edges, so the two words of one axis are at most 4 periods apart. Words of one channel are at least 10 periods (250 ns) apart. The source's clock is asynchronous to ``sns_clk``, so its instant drifts against the link's edges, and the first edges of two samples come 12 periods apart, or 11 or 13 in the sample in which the instant crosses an edge. A source that sends the words of every sample in one order keeps each channel at least 11 periods apart. A source that changes the order keeps the rule as long as no channel's word moves more than one edge earlier, counted from its sample's first edge, than in the previous sample. Words taken at the first two rising edges of ``sns_clk`` after ``sns_rst_n`` rises are lost, and so are words taken while the core is in reset and at most three ``sns_clk`` cycles after ``rst_n`` rises, as in release 1.3.
+
+Each reset must last at least 12 ``clk`` cycles (90 ns) and at least 4 ``sns_clk`` cycles (100 ns), with both clocks running. A pulse of 100 ns, 13.33 ``clk`` cycles, meets both, while a pulse of 12 ``clk`` cycles is too short for the sensor side.
+
+SETTLE_BASE, SETTLE_MIN, SETTLE_MAX, the settling delay of the deflection word and the settling terms s1 and s2 of the field grid record count cycles of 7.5 ns. The delay of a release 1.3 setting in time is kept by writing each of these values times 10/9, rounded. A register value up to 921 and a term up to 229 have such an equal. Register values from 922 to 1,023 and terms from 230 to 255 have none, and the largest term, 255, stands for 229.5 of release 1.3. The delay field and SETTLE_MAX hold at most 1,023 cycles, so the longest delay is 7.67 us instead of 8.52 us. The reset values of the settling registers stay 16, 8 and 1,023 cycles (120 ns, 60 ns and 7.67 us), so the chip's software writes the scaled values before the first shot. The function of the settling delay is unchanged, and only its range in time is smaller.

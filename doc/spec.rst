@@ -929,6 +929,365 @@ Spare groups
 
 The spare groups are release 1.2's by rule: 50 groups of the same mix on 264.3 x 264.6 um, 1,050 cells, on the same pitch over the same core. The 950 spare logic cells are 1.8% of the 54,062 logic cells of the synthesis (1.9% with the ties).
 
+133 MHz speed grade
+-------------------
+
+The 133 MHz speed grade is release 1.3's function closed at a core clock period of 7.5 ns (133.33 MHz) on release 1.2's outline, for a faster controller ASIC. Its RTL is release 1.3's, with every register and every cycle unchanged, and BUILD reads 0x4753_0203. The sensor link stays at 40 MHz and scan shift at 25 MHz. The port budgets keep their values in ns and the latencies keep theirs in cycles. Three lanes deliver 3 x 133.33 MHz / 12 = 33.33 Mshot/s.
+
+Clocking and function at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function counts core cycles, so a sensor sample is 40 cycles at either period. The chip's sensor source therefore samples every 300 ns (3.33 MHz a channel), which is 12 ``sns_clk`` periods, where release 1.3's source samples every 333.3 ns, 13.33 periods. A link period is 3 core cycles at 8.333 ns and 3.33 at 7.5 ns. Each rule below counts the edges of one clock and is given at both core periods.
+
+=============  =====  ============  =============  ================================================
+Clock (port)   Mode   Release 1.3   133 MHz grade  Notes
+=============  =====  ============  =============  ================================================
+clk            func   8.333 ns      7.5 ns         core
+sns_clk        func   25 ns         25 ns          sensor link, asynchronous to clk
+clk, sns_clk   shift  40 ns         40 ns          scan shift, 25 MHz, from the tester's one source
+=============  =====  ============  =============  ================================================
+
+The crossings and the reset pins keep their bound of one clk period, which is now 7.5 ns. Uncertainty, derates, input drive and output load are release 1.3's.
+
+Sensor source
+^^^^^^^^^^^^^
+
+The source's clock is asynchronous to ``sns_clk``, so its sample instant moves slowly against the link's edges. The first word of a sample leaves at the first rising edge of ``sns_clk`` after the instant (interface, Sensor link), so the first edges of consecutive samples lie as far apart as the instants, rounded to whole periods one way or the other.
+
+=========================================  =============================  ====================================================
+Rule                                       8.333 ns                       7.5 ns
+=========================================  =============================  ====================================================
+samples apart                              40 cycles, 13.33 periods       40 cycles, 12 periods
+first edges of consecutive samples         13 or 14 periods               12 periods, 11 or 13 where the instant crosses an edge
+an axis's two words apart, at most         4 periods, 12 cycles           4 periods, 13.33 cycles
+a channel's words apart, at least          12 periods, 36 cycles          10 periods, 33.33 cycles
+=========================================  =============================  ====================================================
+
+The rule for a channel comes from the background chain. After a measurement arrives from fusion, its axis's sequencer runs steps 1 to 28 in the following cycles, so a measurement that arrives 29 or more cycles after the previous one finds it free. The engine's assertion checks this for measurements 32 or more cycles apart, which leaves 3 cycles in hand. A measurement arrives 4 cycles after the read of its second word at either period, so the bound applies to the reads of the later words of an axis in consecutive samples. Two words m periods apart are read at least m x 25 ns / T - 1 cycles apart, where the one cycle is the read delay's variation (see Sensor crossing at 7.5 ns). The bound of 32 cycles therefore needs m >= 33 T / 25 ns, which is 11 periods at 8.333 ns and 9.9 periods at 7.5 ns.
+
+===========================  ==================  ==================
+Channel's words apart        Reads, 8.333 ns     Reads, 7.5 ns
+===========================  ==================  ==================
+9 periods                    27 (26 to 28)       30 (29 to 31)
+10 periods                   30 (29 to 31)       33 or 34
+11 periods                   33 (32 to 34)       36 or 37
+12 periods                   36 (35 to 37)       40 (39 to 41)
+===========================  ==================  ==================
+
+The values in parentheses occur only where a write falls in the first synchronizer stage's setup and hold window. The grade's rule is therefore 10 periods (250 ns), and release 1.3's 12 periods keep one period above its bound of 11. When each channel keeps its words 10 periods apart, the later word of an axis does too, because it is the later of two words that have each moved by at least 10 periods.
+
+The rule of 12 periods cannot be kept at 7.5 ns. Where the source's sample period is a little shorter than 12 link periods, the first edges come 11 periods apart each time the instant crosses an edge and never 13. A channel held 12 periods apart must then move one edge later in its sample at each crossing and cannot move back, so it leaves the window of four edges after at most four crossings. A source that sends the four words of every sample in one order keeps each channel as far apart as the first edges, 11 periods or more, and meets the rule of 10. A source that reorders them meets it as long as no channel's word moves more than one edge earlier, counted from its sample's first edge, than in the previous sample.
+
+Sensor crossing at 7.5 ns
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A word taken at a rising edge of ``sns_clk`` is written into the FIFO at the next one, together with its new write pointer. The pointer's first synchronizer stage takes it at the first clk edge after the write, three more stages follow, and the read register loads the word at the fifth clk edge after the write. The word is read, with ``word_valid`` high for pairing, in the cycle that begins at that edge. With the taking edge at time t and the clk edges at multiples of T, this is the cycle that begins at edge ``floor((t + 25 ns) / T) + 5``. A write that falls in the first stage's setup and hold window can move the read by one cycle.
+
+Counted from the port cycle, which is the clk cycle in which the taking edge falls, with φ the time from the start of that cycle to the taking edge:
+
+================================  ==================  ================================
+Read of a sensor word             8.333 ns            7.5 ns
+================================  ==================  ================================
+write after the taking edge       3 cycles            3.33 cycles
+read after the port cycle         8 cycles            8 cycles for φ < 5 ns, 9 for φ >= 5 ns
+read after the taking edge        58.3 to 66.7 ns     55.0 to 62.5 ns
+with a write on a clk edge        7, 8 or 9 cycles    8 or 9 cycles
+================================  ==================  ================================
+
+At 8.333 ns a link period is three cycles, so the write falls at the phase of its taking edge and the count is 8 at any phase. At 7.5 ns the write falls a third of a cycle later in phase than the taking edge, so the count depends on the phase. Each link edge advances the phase by 2.5 ns, so of the words taken at three consecutive edges, one is read after 9 cycles and two after 8. The first stage's window lies where the count changes from 8 to 9 and adds no third value. A case or a model that times words at 7.5 ns takes each word's read from its edge time by the formula above, not from a constant delay.
+
+A FIFO entry can be written again at most six link edges after its own write, because its word is read within 5 clk cycles and its read pointer passes the two-stage synchronizer within 4 link periods (37.5 + 100 ns at 7.5 ns and 41.7 + 100 ns at 8.333 ns, both under 150 ns). Six consecutive link edges carry the words of one sample at most, so the FIFO holds no more than four words at either period and its eight entries do not fill.
+
+Pairing and missed samples at 7.5 ns
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The pairing window of 16 cycles is 133.3 ns (5.33 link periods) at 8.333 ns and 120 ns (4.8 periods) at 7.5 ns. Two words of one axis taken some link periods apart are read this many cycles apart:
+
+============  ==============  ==============  ==========================================
+Periods       8.333 ns        7.5 ns          Outcome at 7.5 ns
+============  ==============  ==============  ==========================================
+1             3 (2 to 4)      3 or 4          paired
+2             6 (5 to 7)      6 or 7          paired
+3             9 (8 to 10)     10 (9 to 11)    paired
+4             12 (11 to 13)   13 or 14        paired
+5             15 (14 to 16)   16 or 17        paired at 16 (a third of the phases), dropped at 17
+6             18 (17 to 19)   20 (19 to 21)   dropped
+7             21 (20 to 22)   23 or 24        dropped
+============  ==============  ==============  ==========================================
+
+The source's two words of an axis, at most 4 periods apart, are read at most 14 cycles apart and pair with 2 cycles to spare (3 at 8.333 ns). The nearest words of one axis from two samples are the last word of a sample, at most 4 edges after its first edge, and the first word of the next sample, 11 or more edges after that first edge. They are 7 periods apart and read at least 23 cycles apart (9 periods and 26 cycles at 8.333 ns), so words of different samples do not pair. A channel's words 10 periods apart are read 33 or more cycles apart, after the earlier one has expired, so no word is replaced in normal traffic. Beyond the source's limit, words 5 periods apart pair at 8.333 ns at any phase, but at 7.5 ns only where they are read 16 cycles apart. Cases that send an axis's words beyond the limit keep them 6 or more periods apart, where they are dropped at either period.
+
+The ages count cycles, and so does the sample period, so in sample periods they are unchanged:
+
+==================================  =============  =======================  =======================  ==============
+Age                                 Cycles         8.333 ns                 7.5 ns                   Sample periods
+==================================  =============  =======================  =======================  ==============
+pairing window                      16             133.3 ns                 120 ns                   0.4
+prediction-only steps               60, 100, 140   500, 833.3, 1,166.7 ns   450, 750, 1,050 ns       1.5, 2.5, 3.5
+axis ready below                    80             666.7 ns                 600 ns                   2
+outage                              160            1,333.3 ns               1,200 ns                 4
+==================================  =============  =======================  =======================  ==============
+
+The source's instants are 40 cycles apart. An axis's first word of a sample leaves after the sample's instant, and its second word of the next sample at most 5 link periods after the next instant, so the two are taken less than 40 cycles plus 5 periods apart, which is 55 cycles at 8.333 ns and 56.67 cycles at 7.5 ns. With the read delay's variation of one cycle, the next measurement is paired at an age of at most 55 cycles at 8.333 ns, inside the bound of 56 in Missed samples and outage, and at most 57 cycles at 7.5 ns. The first prediction-only step, at 60, is therefore not taken in normal traffic, with 3 cycles to spare at 7.5 ns. A lost sample puts the next pairing 40 cycles later, at an age of 70 to 97 cycles (71 to 95 at 8.333 ns), so each lost sample takes one step and the step at 100 follows only a second loss. The snapshot is replaced in the tenth cycle after the pairing, at an age of at most 67 cycles (65 at 8.333 ns), below the ready limit of 80.
+
+The Budget is restated for the grade, for an axis's words at the source's largest spacing of 4 periods:
+
+====================================================  ========  ======
+Step                                                  8.333 ns  7.5 ns
+====================================================  ========  ======
+second word read, from the first word's port cycle    20        22
+fusion                                                3         3
+innovation, gain products, state update, snapshot     7         7
+total for the state                                   30        32
+first release that uses the state                     31        33
+====================================================  ========  ======
+
+The second word is taken 100 ns after the first, so it is read in the cycle that begins at edge ``floor((t + 125 ns) / T) + 5``, with t less than T in the first word's port cycle. That is at most 15 + 5 = 20 at 8.333 ns and 17 + 5 = 22 at 7.5 ns. Release 1.3's rows for the second word at the port (12 cycles) and its crossing (8 cycles) become 13 or 14 and 8 or 9 at 7.5 ns, but the two larger values do not occur together. At 8.333 ns a write on a clk edge can add one cycle, which gives 21 and a state in cycle 31. Both periods keep within the requirement of 40 cycles. The engine's assertion counts 40 cycles from the first word's read, and the state is written at most 16 + 10 = 26 cycles after it at either period.
+
+Resets
+^^^^^^
+
+Each step of a reset counts the edges of one clock, so the minimum lengths hold as cycle counts:
+
+============  ==========  ==============  ====================  ================================
+Reset         clk cycles  sns_clk cycles  Pulse, 8.333 ns       Pulse, 7.5 ns
+============  ==========  ==============  ====================  ================================
+rst_n         12          4               100 ns                100 ns (13.33 clk cycles)
+sns_rst_n     12          4               100 ns                100 ns (13.33 clk cycles)
+============  ==========  ==============  ====================  ================================
+
+At 8.333 ns both lengths are 100 ns. At 7.5 ns twelve clk cycles are 90 ns, less than the four ``sns_clk`` cycles, so the shortest pulse that meets both is 100 ns, set by ``sns_clk`` alone. A test at the minimum length holds each reset for 100 ns, or 14 clk cycles where it counts clk edges.
+
+Each reset clears the other domain through its copy. The times below are the latest after the reset edge, and the values in parentheses apply where a crossing's first stage resolves late.
+
+===============================================  =======  ===============  =================  =================
+Step                                             Clock    Edges            8.333 ns           7.5 ns
+===============================================  =======  ===============  =================  =================
+``rst_n`` falls: core domain and read side       none     at once          0                  0
+copy of ``rst_n`` low                            sns_clk  2 (3)            50 (75) ns         50 (75) ns
+writing stopped, write pointer at 0              sns_clk  3 (4)            75 (100) ns        75 (100) ns
+``rst_n`` rises: core leaves reset, T = 0        clk      2                16.7 ns            15 ns
+copy of ``rst_n`` high, writing resumes          sns_clk  2 (3) more       66.7 (91.7) ns     65 (90) ns
+``sns_rst_n`` falls: sensor domain               none     at once          0                  0
+copy of ``sns_rst_n`` low, reading stops         clk      2 (3)            16.7 (25) ns       15 (22.5) ns
+read pointer at 0                                clk      3 (4)            25 (33.3) ns       22.5 (30) ns
+write pointer 0 reaches the read side            clk      4 (5)            33.3 (41.7) ns     30 (37.5) ns
+``sns_rst_n`` rises: sensor domain leaves reset  sns_clk  2                50 ns              50 ns
+copy of ``sns_rst_n`` high, reading resumes      clk      2 (3) more       66.7 (75) ns       65 (72.5) ns
+===============================================  =======  ===============  =================  =================
+
+The order that the crossing relies on holds at 7.5 ns. Reading stops at least one clk edge before the zeroed write pointer reaches the read side, and the write pointer is 0 within four ``sns_clk`` cycles, before the core leaves a reset of the minimum length. The core leaves reset within 15 ns (16.7 ns at 8.333 ns), less than a link period, so the words lost are still those taken at the first three link edges after ``rst_n`` rises at most, and those at the first two edges after ``sns_rst_n`` rises.
+
+Read port and other cycle counts
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The read port counts cycles only. ``rd_valid`` rises at least one cycle after the read packet is accepted and holds ``rd_data`` until an edge with ``rd_ready`` high, and ``pkt_ready`` falls with room for two more packets, so both hold unchanged. The port budgets keep their values in ns, so the part of the cycle left inside the block shrinks. Before the 250 ps of uncertainty it is 7.5 - 3.8 = 3.7 ns on the west ports (4.53 ns at 8.333 ns) and 7.5 - 3.3 = 4.2 ns on the deflection word (5.03 ns). The sensor link keeps 25 - 11 = 14 ns.
+
+The other rules that count core cycles mean these times:
+
+=========================================  ==============  ========================  ========================
+Rule                                       Cycles          8.333 ns                  7.5 ns
+=========================================  ==============  ========================  ========================
+shot latency, requirement                  18, 20          150 ns, 166.7 ns          135 ns, 150 ns
+Kalman update, requirement                 40              333.3 ns                  300 ns
+lane occupancy, rate of one lane           12              100 ns, 10 Mshot/s        90 ns, 11.11 Mshot/s
+release gap                                2               16.7 ns                   15 ns
+LEAD at reset, largest LEAD                24, 65,535      200 ns, 546.1 us          180 ns, 491.5 us
+predictor interval clamp                   2,047           17.06 us                  15.35 us
+timebase wrap                              2^32            35.79 s                   32.21 s
+settling delay step, longest delay         1, 1,023        8.33 ns, 8.52 us          7.5 ns, 7.67 us
+=========================================  ==============  ========================  ========================
+
+The pattern source writes release times and LEAD in cycles of 7.5 ns. The filter's units are the sample period, which is 300 ns, so a velocity per sample period stands for a speed 10/9 as high as in release 1.3 and an acceleration per sample period squared for one 100/81 as high. Values of KAL_P1, KAL_P2 and KAL_Q tuned for a stage in release 1.3 therefore describe a different motion at 7.5 ns. BUILD reads as in release 1.3, so the grade cannot be read from the block, and the chip's software that scales these values and the settling values must know the grade from the part that it runs on.
+
+Interface figures
+^^^^^^^^^^^^^^^^^
+
+=================================================  ================================  ================================
+Interface figure                                   Release 1.3                       133 MHz grade
+=================================================  ================================  ================================
+``clk``                                            120 MHz                           133.33 MHz
+sensor sample instant                              every 40 cycles, 333.3 ns, 3 MHz  every 40 cycles, 300 ns, 3.33 MHz
+an axis's two words, at most                       4 periods apart                   4 periods apart
+a channel's words, at least                        12 periods apart                  10 periods apart
+words lost after ``sns_rst_n`` rises               first two link edges              first two link edges
+words lost after ``rst_n`` rises, at most          first three link edges            first three link edges
+shortest pulse of either reset                     100 ns                            100 ns
+longest settling delay                             1,023 cycles, 8.52 us             1,023 cycles, 7.67 us
+=================================================  ================================  ================================
+
+Settling delay
+~~~~~~~~~~~~~~
+
+The settling delay counts cycles (see Settle). For the same delay in time at 7.5 ns, the three settling registers SETTLE_BASE, SETTLE_MIN and SETTLE_MAX and the two settling terms ``s1`` and ``s2`` of every grid record are multiplied by 8.333 / 7.5 = 10/9 and rounded. In ::
+
+    settle = min(max(SETTLE_BASE + ((s1 * Jq + s2 * sq) >> 10), SETTLE_MIN), SETTLE_MAX)
+
+each term then grows by 10/9, and the delay in time is release 1.3's within the rounding of the scaled values. That is half a cycle for each register and half a step of each settling term, ``Jq / 2048`` cycles for ``s1`` and ``sq / 2048`` for ``s2``.
+
+The registers are 10 bits wide (0 to 1,023 cycles), the terms are unsigned 8-bit fields (word 0, bits 55:48 and 63:56), and the delay field of the deflection word (``dfl_word[21:12]``) is 10 bits wide. The widths give the range that has an equal at 7.5 ns:
+
+===================================  =====  ===================================  ======================================
+Values                               Bits   Scaled value fits                    No equal at 7.5 ns
+===================================  =====  ===================================  ======================================
+SETTLE_BASE, SETTLE_MIN, SETTLE_MAX  10     up to 921 (1,023.3 rounds to 1,023)  922 to 1,023 (922 gives 1,024.4)
+``s1``, ``s2``                       8      up to 229 (254.4 rounds to 254)      230 to 255 (230 gives 255.6)
+===================================  =====  ===================================  ======================================
+
+The largest term, 255, stands for 229.5 at 8.333 ns. For example, Jq = 1,024 and s1 = 240 give 240 cycles, which is 2.00 us at 8.333 ns and 1.80 us at 7.5 ns. The equal term, 266.7, does not fit in 8 bits, and 255 gives 255 cycles (1.91 us). SETTLE_MAX and the delay field hold at most 1,023 cycles, so the longest delay is 1,023 x 7.5 ns = 7.67 us against 1,023 x 8.333 ns = 8.52 us. A delay between 7.67 and 8.52 us cannot be given. The delay's step is one cycle, 7.5 ns instead of 8.33 ns.
+
+The scaled values do not change the arithmetic. The quadratic is at most 255 x 65,535 + 255 x 65,534 = 33,422,595, below 2^25, its shifted value at most 32,639, below 2^15, and the sum with SETTLE_BASE below 2^16, so no intermediate of ``gs_settle`` wraps for any value of the fields. The reset values stay release 1.3's cycle counts, 16, 8 and 1,023, which stand for 120 ns, 60 ns and 7.67 us at 7.5 ns. Their equals are 18, 9 and none, and the chip's software writes the scaled values before the first shot.
+
+The grade therefore changes the range of the settling delay, not its function. Every register value and term that has an equal gives release 1.3's delay in time, and the logic, widths and clamps are release 1.3's.
+
+Timing at 7.5 ns
+~~~~~~~~~~~~~~~~
+
+The grade's paths were first timed on release 1.3's routed layout of run r24, the sign-off's netlist with its extracted parasitics, under the grade's functional constraints (``constraints/133mhz/func.sdc``), in which the core clock and the bound of the crossings and reset pins are 7.5 ns. Each corner was timed in OpenSTA in a session of its own, with propagated clocks, the 5% derates and the port budgets counted from the registers' mean clock arrival, as the sign-off times it. Under release 1.3's functional constraints the same sessions give the sign-off's figures endpoint for endpoint, +0.634 ns of setup at the slow corner and +0.099 ns of hold at the fast corner.
+
+At 7.5 ns the slow corner reads -0.199 ns of setup, and 223 of the 20,496 setup endpoints fail, with a total of -13.96 ns. A path between two ``clk`` registers loses exactly the 0.833 ns by which the period shrinks, and every class keeps its rank. The 200 worst endpoints fall into the first ten classes of the table, all of them inside the arithmetic of one unit, launched and captured by ``clk``, and 21 to 41 cells deep. Seven of the ten end in the first stage of a multiplier or in the Kalman engine's state and snapshot registers. The other classes are listed for the limits that they bind. The cells are those of the class's worst path after its launch register, with the range over the class's endpoints among the 200. The synthesis gain is the difference in the class's worst slack between the grade's synthesis (878,888 um2) and release 1.3's (872,415 um2), both timed at the slow corner at 7.5 ns with ideal clocks and without wires.
+
+========================================  ================  ========  ======  =============  ==============  ===================================
+Class                                     In the worst 200  8.333 ns  7.5 ns  Cells          Synthesis gain  Closed by
+========================================  ================  ========  ======  =============  ==============  ===================================
+Kalman multiplier, operand selection      9                 +0.634    -0.199  22 (21 to 29)  +1.04           synthesis
+Kalman snapshot                           57                +0.635    -0.198  34 (28 to 38)  +0.36           synthesis, sizing
+Kalman state update                       73                +0.657    -0.176  32 (29 to 41)  +1.15           synthesis
+predictor multipliers, first stage        11                +0.718    -0.115  35 (32 to 36)  +0.73           synthesis
+lanes' corrector, multiplier first stage  18                +0.727    -0.106  33 (28 to 36)  +0.51           synthesis
+queue uv multiplier, first stage          8                 +0.742    -0.091  32             +0.47           synthesis
+fusion                                    9                 +0.747    -0.086  35 (32 to 35)  +0.76           synthesis
+predictor interval                        7                 +0.750    -0.083  37 (37 to 38)  +0.44           synthesis
+Kalman multiplier, Booth stages           2                 +0.780    -0.053  28 (27 to 28)  +0.39           synthesis
+settle square multiplier, first stage     6                 +0.792    -0.041  30             +0.79           synthesis
+queue macro reads                         0                 +0.869    +0.036  1              0               macro lead, capture beside the pins
+Kalman measurement time                   0                 +0.890    +0.058  27             +0.49           synthesis
+output merge                              0                 +0.996    +0.163  29             -0.19           sizing in placement
+grid macro writes                         0                 +1.330    +0.497  22             +0.18           none needed
+queue macro writes                        0                 +1.410    +0.577  23             -0.12           none needed
+grid macro reads                          0                 +2.503    +1.670  0              0               none needed
+port paths (see below)                    0                 +2.925    +2.092  2 to 4         0               none needed
+reset tree, recovery                      0                 +3.577    +2.744  18             n/a             none needed
+crossings (clk to sns_clk)                0                 +6.230    +5.397  6              0               none needed
+========================================  ================  ========  ======  =============  ==============  ===================================
+
+The worst path of each class on release 1.3's routed layout at 7.5 ns runs between these registers:
+
+====================================  ========================================================  ===================================================================
+Class                                 Startpoint                                                Endpoint
+====================================  ========================================================  ===================================================================
+Kalman multiplier, operand selection  ``u_kalman.u_axis_y.noise_sum[24]``                       ``u_kalman.u_axis_y.u_multiplier.multiplier[1]``
+Kalman snapshot                       ``u_kalman.u_axis_y.state_accel[3]``                      ``u_kalman.u_axis_y.snapshot_half_accel[22]``
+Kalman state update                   ``u_kalman.u_axis_y.state_accel[8]``                      ``u_kalman.u_axis_y.state_velocity[1]``
+predictor multipliers                 ``u_datapath.u_predictor.u_first_multiplier.a_q[0]``      ``u_datapath.u_predictor.u_first_multiplier.low_partial_q[33]``
+lanes' corrector                      ``u_datapath.u_lane[1].u_corrector.u_multiplier.b_q[3]``  ``u_datapath.u_lane[1].u_corrector.u_multiplier.low_partial_q[31]``
+queue uv multiplier                   ``u_queue.u_uv_multiplier.b_q[4]``                        ``u_queue.u_uv_multiplier.low_partial_q[23]``
+fusion                                ``u_kalman.u_fusion_y.difference[0]``                     ``u_kalman.u_fusion_y.g_weight_y.weighted[38]``
+predictor interval                    ``u_timebase.timebase[1]``                                ``u_datapath.u_predictor.tau_y_a[0]``
+Kalman multiplier, Booth stages       ``u_kalman.u_axis_x.u_multiplier.multiplicand[3]``        ``u_kalman.u_axis_x.u_multiplier.sum_row[27]``
+settle square multiplier              ``u_datapath.u_settle.u_square_multiplier.b_q[2]``        ``u_datapath.u_settle.u_square_multiplier.low_partial_q[31]``
+queue macro reads                     ``u_queue.g_bank[2].u_ram.u_macro`` (``B_DOUT[2]``)       ``u_queue.capture_record[66]``
+Kalman measurement time               ``u_timebase.timebase[1]``                                ``u_kalman.measurement_time_y[31]``
+output merge                          ``u_datapath.u_settle.quadratic_q[0]``                    ``u_datapath.u_output.dfl_word[21]``
+grid macro writes                     ``u_queue.prefetch_head[2]``                              ``u_queue.u_grid.g_word[1].u_ram.u_macro`` (``A_MEN``)
+reset tree, recovery                  ``u_core_reset_sync.second_stage``                        ``u_kalman.u_axis_x.step[0]`` (``RESET_B``)
+crossings                             ``u_core_reset_sync.second_stage``                        ``u_sensor_link.u_core_reset_copy.stage[0]``
+====================================  ========================================================  ===================================================================
+
+Each failing class must recover its slack at 7.5 ns, 0.041 to 0.199 ns. Synthesis at 7.5 ns closes all ten. It gains 0.36 to 1.15 ns on the worst path of each, more than any of them lacks, for 1.6% more logic area. If wires, the tree and the scan flops cost the grade's paths what they cost the release's (1.22 ns on the worst path of the Kalman operand selection), every failing class ends above +0.3 ns except the Kalman snapshot, at about +0.16 ns. The snapshot converts the filtered velocity and half acceleration to core-cycle units by the products with 26214 and 5243 of the Measurement update section and saturates them, 28 to 38 cells after the state registers. Placement sizes these paths like the rest. Should the snapshot still fail on the grade's routed layout, the two converted terms get a register of their own and the snapshot loads one cycle later. That lengthens the Kalman update by one cycle, from the 28 that the workload run measures, against the limit of 40.
+
+The output merge, from settle's slot c to the deflection word register beside the east pins, keeps +0.163 ns, and the grade's synthesis reads 0.19 ns less on it than release 1.3's. It had 1.0 ns of margin at 8.333 ns and was never worked on by release 1.3's repair. Sizing and buffering in placement close it.
+
+The queue's two-port macros take 6.99 ns from ``B_CLK`` to ``B_DOUT`` at the slow corner with the late derate. Their reads keep +0.036 ns at 7.5 ns only because the tree clocks the macros 0.32 ns ahead of the registers' mean arrival (1.515 against 1.831 ns). Synthesis gains nothing there. The grade keeps the releases' macro lead and places every queue capture flop beside its pin, as the four-lane derivative does, which removes the 0.16 ns repeater of the worst bit. A larger lead moves slack from the writes to the reads. The queue's writes keep +0.577 ns at 7.5 ns and the grid's +0.497 ns, which bounds the growth of the queue's lead to about 0.5 ns. The grid's reads keep +1.670 ns.
+
+The tree's insertion of 1.83 ns costs every path its derate. On the classes' worst paths the launch edge arrives at 1.90 to 2.02 ns and the capture edge at 1.68 to 1.77 ns, and after the credit for the common part of the tree each path loses about 0.1 ns to it. A shorter tree would return part of that, but no class needs it.
+
+The port budgets stay at 3.8 ns and 3.3 ns, which at 7.5 ns leaves the block 3.7 ns of the cycle for the west ports and 4.2 ns for the deflection word. Every port path runs between its pin and a port register beside it through two to four cells and keeps more than 2 ns (release 1.3's routed layout of run r24, slow corner):
+
+=========================================  ===========================  =========  ========  =======  ========================================================
+Ports                                      Budget                       Endpoints  8.333 ns  7.5 ns   Worst path
+=========================================  ===========================  =========  ========  =======  ========================================================
+``pkt_valid``, ``pkt_data``, ``rd_ready``  input delay 3.8 ns           98         +2.925    +2.092   ``pkt_data[27]`` to ``u_front_end.capture_data[27]``
+``pkt_ready``, ``rd_valid``, ``rd_data``   output delay 3.8 ns          34         +3.403    +2.570   ``u_front_end.rd_valid`` to ``rd_valid``
+``dfl_valid``, ``dfl_word``                output delay 3.3 ns          111        +3.797    +2.964   ``u_datapath.u_output.dfl_word[86]`` to ``dfl_word[86]``
+``sns_valid``, ``sns_tag``, ``sns_data``   input delay 11 ns (sns_clk)  35         +12.963   +12.963  ``sns_data[30]`` to ``u_sensor_link.capture_word[30]``
+=========================================  ===========================  =========  ========  =======  ========================================================
+
+The crossings and the reset pins are bound to one core period, 7.5 ns. The worst crossing, the core reset copy into the ``sns_clk`` domain, keeps +5.397 ns, and the sensor words into the core keep +5.956 ns. The reset pins keep +6.255 ns to their synchronizers, and the core reset tree keeps +2.744 ns of recovery at its worst flop.
+
+Hold does not depend on the period. At the fast corner the grade's constraints give every endpoint of release 1.3's layout the hold slack of the release's constraints. The worst is +0.099 ns (``u_kalman.u_fusion_y.balance[8]`` to ``u_kalman.u_fusion_y.balance_delayed[8]``), and two endpoints lie under +0.100 ns. The slow corner keeps +0.278 ns of hold, and setup at the fast corner keeps +2.860 ns. The grade's own layout is repaired for hold on its routed wires by the ECO stage, as in the releases.
+
+RTL
+~~~
+
+The grade's RTL is release 1.3's patched RTL, unchanged. Every class that fails on release 1.3's layout at 7.5 ns is inside the arithmetic of one unit and lacks at most 0.199 ns, and the synthesis at 7.5 ns gains more than that on each (Timing at 7.5 ns). The grade's layout closed with no path that placement, sizing and synthesis could not close (Timing of the grade's layout), so no RTL change was needed and no patch of the RTL exists. The grade's copy of the sources differs from release 1.3's only in the testbench's case folder (``tests/cases/133mhz``) and in the case generator, which takes the clock period as an argument (Testbench at 7.5 ns).
+
+Size
+~~~~
+
+The synthesis at 7.5 ns has 53,524 cells (52,160 logic cells, 1,362 buffers and 2 ties) with 9,272 registers and 878,888 um2 of cells before scan, against 52,686 cells and 872,415 um2 at 8.333 ns. The registers are the same, and the logic is 1.6% larger, mostly in the Kalman engine's and the multipliers' first stages. The planned size of about 56,000 cells (RTL freeze) holds, and the count is under the ceiling of 62,000.
+
+=====================================================  ==============  ====================================================================
+Item                                                   Area (um2)      Source
+=====================================================  ==============  ====================================================================
+standard cells, every flop at its scan flop's area     1,013,658       synthesis at 7.5 ns after the scan swap (floorplan stage)
+macros                                                 824,673         as release 1.2
+cells and macros at the floorplan                      1,838,331       52.6% of release 1.2's core of 3,497,165 um2
+clock tree, repair, port buffers and spares            156,821         trial g5, routed: 1,170,479 um2 of cells
+cells and macros, routed                               1,995,152       57.1% of the core (utilization check, trial g5)
+=====================================================  ==============  ====================================================================
+
+The outline is release 1.2's, so the starting utilization is what the synthesis at 7.5 ns needs of it, 52.6% (release 1.2: 52.4% in its floorplan stage, 53.0% at the RTL freeze). The routed utilization is held to 59.6%, the start plus the seven points that the releases allow for the tree, repair and port buffers. Trial g5, the grade's layout, routed at 57.1% (release 1.3: 56.6%).
+
+Floorplan and placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan, macro places, pins, power grid, spare pitch, Kalman and lanes' columns and the bands are release 1.2's (Floorplan, Columns and placement, Bit-slice bands), with the same 4,452 sliced flops. The floorplan check reads release 1.2's routed DEF and finds every pin statement (net, layer, shape, place and orientation) and every TopMetal1 strap equal: 304 pins and 70 straps in trial g5.
+
+The queue's two-port macros give their read data 6.99 ns after ``B_CLK`` at the slow corner with the late derate, which leaves about 0.3 ns of the 7.5 ns period (0.04 ns on release 1.3's layout timed at 7.5 ns). Each queue capture flop is therefore set in the free place nearest to its pin in the two rows under the queue's halo and fixed there before global placement, as in the four-lane derivative, and the grid's are set beside their pins as in release 1.2. The read data of every macro then travels at most 34.7 um from its pin to its flop, with no repeater (``make 133mhz-macro-reach``, trial g5). The step holds every part whose read data is captured beside the pins to 50 um, which the two rows under a halo of 20 um allow with room.
+
+Placement aims at 75% of the global routes' capacity (the placer's own aim is 100%). With release 1.2's settings the Kalman column's tightest area stood at 109% of what the detailed router can fill and the global route left 5 tracks of overflow after its repair (trial g1). At 80%, the four-lane derivative's aim, the tightest area fell to 97% (g2), but with the clock tree of trial g3 the repair's cells in the y axis's multiplier left 2 tracks of overflow at (1,190, 440) um. At 75% the global route has no overflow and its tightest area is at 96% (g5). The trials are recorded in the run records (g1 to g5).
+
+The clock tree keeps the releases' settings (leaves aimed at 80 ps, the macros clocked 0.35 ns ahead of the registers' mean). The ECO stage's repair keeps 5% under the slew and capacitance limits. The flow's extraction read the slew at one grid macro's data pin under the macro's limit of 0.595 ns where the sign-off read 0.599 ns (trial g3).
+
+Spare groups
+~~~~~~~~~~~~
+
+The spare groups are release 1.2's by rule: 50 groups of the same mix on 264.3 x 264.6 um, 1,050 cells, on the same pitch over the same core, with every kind within 275.6 um of every row point (spare check, trial g5). The 950 spare logic cells are 1.8% of the 52,160 logic cells of the synthesis.
+
+Testbench at 7.5 ns
+~~~~~~~~~~~~~~~~~~~
+
+The grade is judged by release 1.3's testbench, at its clock period argument of 7.5 ns, on cases that the model writes for 7,500 ps (``tests/cases/133mhz``, every run of release 1.3's set and the wrap run). The case generator takes the period as an argument. At 8,333 ps it writes release 1.3's cases exactly and, with four lanes, the four-lane cases, and CI fails when any committed set differs from what it writes. At 7.5 ns it reads each sensor word at the cycle that the word's edge time gives (Sensor crossing at 7.5 ns), keeps a channel's words 10 periods apart, and runs the source 1 ns short of 12 link periods a sample, so that the sample instant crosses a link edge every 25 samples in the long runs. Words that test the pairing window's edges are kept a cycle off it: the source's words 4 periods apart read at most 15 cycles apart, and the sample_timing run's words beyond the source's limit go 6 periods (at least 18 cycles) apart instead of release 1.3's 5. The testbench's README gives the constants that the generator derives anew from the period.
+
+The fault ``pairing_window_120mhz`` sets the pairing window to 13 cycles, four link periods counted at release 1.3's three cycles a period plus one for the crossing. At 7.5 ns the source's words 4 periods apart read 13 or 14 cycles apart and no longer always pair, and the sample_timing run fails. Windows from 14 to 17 cycles give the same results at 7.5 ns, so only a window 3 or more cycles short is caught there, against 2 at 8.333 ns.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The estimate starts from release 1.3's workload power, 44.25 mW at the typical corner at 8.333 ns, which the sign-off measured on the routed layout of run r24. The power breakdown (``make power-breakdown``) splits it by unit and class, and a cell without a unit in its name counts to the unit of most of its loads. The workload is counted in core cycles, which at 7.5 ns take 10% less time. Every unit's dynamic power is scaled by 8.333 / 7.5 = 1.111, and the leakage (16.7 uW) is kept. The grade's synthesis has 1.6% more logic area than release 1.3's (420,213 against 413,753 um2), while its flops and clock gates stay as they were (454,465 against 454,453 um2 of flops, 4,195 um2 of clock gates). The resizing allowance scales each unit's logic power at 7.5 ns by that unit's own growth of logic area, where it grew (up to 2.7%, in the predictor). The class columns are release 1.3's, in mW:
+
+====================================================  =============  ===========  ==========  ======  =====  ============  ========  ======  ========  ========
+Unit                                                  Clock network  Gated flops  Free flops  Macros  Logic  Leakage (uW)  8.333 ns  7.5 ns  Resizing  Estimate
+====================================================  =============  ===========  ==========  ======  =====  ============  ========  ======  ========  ========
+Kalman engine (both axes, fusion, pairing)            1.84           2.26         0.88        0.00    2.51   5.8           7.50      8.33    0.05      8.38
+predictor                                             1.35           1.80         0.11        0.00    0.92   1.6           4.18      4.65    0.03      4.67
+corrector lanes 0 to 2                                2.26           4.96         0.35        0.00    3.68   2.6           11.26     12.51   0.05      12.56
+settle                                                0.43           0.69         0.07        0.00    0.50   0.8           1.69      1.87    0.00      1.87
+output                                                0.37           0.00         0.57        0.00    0.31   0.2           1.25      1.39    0.00      1.39
+release                                               0.08           0.06         0.13        0.00    0.06   0.2           0.33      0.37    0.00      0.37
+field grid and its four macros                        0.38           0.51         0.04        2.26    0.57   1.2           3.76      4.18    0.00      4.18
+shot queue, its three macros, staging, uv multiplier  1.23           2.39         0.53        4.99    1.35   2.8           10.49     11.65   0.02      11.68
+front end                                             0.82           0.87         0.59        0.00    0.32   0.8           2.60      2.89    0.01      2.90
+sensor link                                           0.23           0.29         0.25        0.00    0.07   0.4           0.85      0.94    0.00      0.94
+timebase, resets and top                              0.08           0.00         0.18        0.00    0.09   0.2           0.35      0.38    0.00      0.38
+total                                                 9.07           13.83        3.69        7.25    10.39  16.7          44.25     49.16   0.17      49.33
+====================================================  =============  ===========  ==========  ======  =====  ============  ========  ======  ========  ========
+
+The estimate is 49.33 mW, 3.97 mW (7.4%) under the grade's limit of 53.3 mW. The logic would have to take a third more power than the estimate allows (11.71 mW at 7.5 ns) before the limit is reached. The ``sns_clk`` tree and flops (0.51 mW) keep their 25 ns period but are scaled with the rest, which puts about 0.06 mW too much in the estimate.
+
+The grid and its feed points are release 1.2's, and the drop follows the current. Release 1.3's sign-off on run r24 read 0.575 mV on VDD and 0.596 mV on VSS (0.050%) for its workload. Scaled by the power (49.33 / 44.25 = 1.115), the grade's drop is about 0.64 mV on VDD and 0.66 mV on VSS (0.055%), far inside the 36 mV (3%) limit.
+
 Sign-off figures
 ----------------
 
