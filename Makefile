@@ -155,11 +155,11 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py $(POWER_BREAKDOWN_ARGS) $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/layout/final.v
 
-# hand-off views and routing trials of release 1.3, then of the derivative
+# hand-off views and routing trials of release 1.3, then of the derivatives and the speed grade
 .PHONY: views abstract-trial abstract-trial-bad
-views: layout-views compact-views four-lanes-views
-abstract-trial: layout-trial compact-abstract-trial four-lanes-abstract-trial
-abstract-trial-bad: layout-trial-bad compact-abstract-trial-bad four-lanes-abstract-trial-bad
+views: layout-views compact-views four-lanes-views 133mhz-views
+abstract-trial: layout-trial compact-abstract-trial four-lanes-abstract-trial 133mhz-abstract-trial
+abstract-trial-bad: layout-trial-bad compact-abstract-trial-bad four-lanes-abstract-trial-bad 133mhz-abstract-trial-bad
 
 # IR feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 signoff/gedrite_sec.power.toml: $(LAYOUT_DIR)/gedrite_sec.def scripts/power_sources.py

@@ -368,6 +368,7 @@ def main():
     parser.add_argument("--source", default=os.path.join(ROOT, "build", "eco", "late_status"),
                         help="copy of the sources whose model and generator the runs use")
     parser.add_argument("--out", required=True, help="folder that receives one folder per run")
+    parser.add_argument("--period-ps", type=int, default=8333, help="core clock period that the runs are timed for")
     parser.add_argument("--coverage", help="file that receives the faults that the runs reach")
     parser.add_argument("--queue-addresses", metavar="START:STOP:STEP",
                         help="queue addresses at which the coverage replays each fault (default: every 37th and the last)")
@@ -375,15 +376,20 @@ def main():
     if os.path.abspath(args.out).startswith(os.path.join(ROOT, "tests", "cases")):
         raise SystemExit("the memory test's runs are built files and never go into tests/cases")
     load(os.path.abspath(args.source))
+    if hasattr(cases, "set_period"):
+        cases.set_period(args.period_ps)
+    elif args.period_ps != cases.PERIOD_PS:
+        raise SystemExit(f"the generator of {args.source} writes cases for {cases.PERIOD_PS} ps alone")
+    megahertz = 1e6 / args.period_ps
 
     jumps = {background: choose_jumps(background) for background in (0, 1)}
     runs = [grid_run(jumps), queue_run(jumps)]
     for case in runs:
         case.write(os.path.join(args.out, case.name))
-        print(f"{case.summary()}, {case.end_cycle / 120.0:.1f} us at 120 MHz")
+        print(f"{case.summary()}, {case.end_cycle / megahertz:.1f} us at {megahertz:.0f} MHz")
     packets = sum(len(case.packets) for case in runs)
     cycles = sum(case.end_cycle for case in runs)
-    print(f"total: {len(runs)} runs, {packets} packets, {cycles} cycles, {cycles / 120.0:.1f} us at 120 MHz")
+    print(f"total: {len(runs)} runs, {packets} packets, {cycles} cycles, {cycles / megahertz:.1f} us at {megahertz:.0f} MHz")
     # queue faults are replayed at a sample of addresses, since every address sees the same passes
     if args.coverage:
         if args.queue_addresses:

@@ -20,6 +20,7 @@ MEMTEST_BENCH = $(call MEMTEST_JSON,['bench']['files']) $(MEMTEST_SOURCE)/tb/sg1
 # four-lane testbench reads them from tests/cases/four_lanes.
 MEMTEST_CASES ?= $(MEMTEST_DIR)/$(MEMTEST_SOURCE)/tests/cases
 MEMTEST_PERIOD_NS ?= 8.333
+MEMTEST_PERIOD_PS ?= 8333
 MEMTEST_PLUSARGS := +period_ns=$(MEMTEST_PERIOD_NS)
 
 .PHONY: memtest memtest-cases memtest-faults
@@ -29,7 +30,7 @@ memtest-cases: $(MEMTEST_DIR)/cases.log
 $(MEMTEST_DIR)/cases.log: tests/memtest/gen_memtest.py $(MEMTEST_SOURCE)/patched
 	mkdir -p $(MEMTEST_DIR)
 	rm -rf $(MEMTEST_CASES)
-	$(MEMTEST_PYTHON) tests/memtest/gen_memtest.py --source $(MEMTEST_SOURCE) --out $(MEMTEST_CASES) >$@.part 2>&1 \
+	$(MEMTEST_PYTHON) tests/memtest/gen_memtest.py --source $(MEMTEST_SOURCE) --period-ps $(MEMTEST_PERIOD_PS) --out $(MEMTEST_CASES) >$@.part 2>&1 \
 		|| { cat $@.part; exit 1; }
 	mv $@.part $@
 
@@ -92,6 +93,6 @@ memtest-faults: $(MEMTEST_DIR)/cases.log $(MEMTEST_DIR)/coverage.txt \
 
 # faults that the runs reach, from the model with each record bit flipped
 $(MEMTEST_DIR)/coverage.txt: tests/memtest/gen_memtest.py $(MEMTEST_SOURCE)/patched
-	$(MEMTEST_PYTHON) tests/memtest/gen_memtest.py --source $(MEMTEST_SOURCE) --out $(MEMTEST_DIR)/coverage \
+	$(MEMTEST_PYTHON) tests/memtest/gen_memtest.py --source $(MEMTEST_SOURCE) --period-ps $(MEMTEST_PERIOD_PS) --out $(MEMTEST_DIR)/coverage \
 		--coverage $@.part >/dev/null
 	mv $@.part $@
