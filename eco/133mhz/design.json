@@ -66,7 +66,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=workload +sns_phase_ns=4.2",
+      "+test=workload +sns_phase_ns=3.784",
       "+test=reset_core",
       "+test=reset_sensor",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+1",
