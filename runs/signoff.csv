@@ -17,6 +17,24 @@ gedrite_sec,shot_rate_per_lane_mshot_s,10.0003
 gedrite_sec,synth_cells,52875
 gedrite_sec,timed_endpoints,39827
 gedrite_sec,wire_length_um,4.72408e+06
+gedrite_sec_133mhz,bench_kalman_update_cycles,29
+gedrite_sec_133mhz,bench_lanes,3
+gedrite_sec_133mhz,bench_shot_latency_cycles,18
+gedrite_sec_133mhz,bench_shot_rate_mshot_s,33.333
+gedrite_sec_133mhz,cell_area_um2,1.17048e+06
+gedrite_sec_133mhz,core_area_um2,3.49717e+06
+gedrite_sec_133mhz,die_area_um2,3.56282e+06
+gedrite_sec_133mhz,excepted_endpoints,184
+gedrite_sec_133mhz,exceptions,12
+gedrite_sec_133mhz,hold_slack_ns,0.068963
+gedrite_sec_133mhz,max_delays_ns,7.5
+gedrite_sec_133mhz,period_ns,7.5
+gedrite_sec_133mhz,power_mw,49.9976
+gedrite_sec_133mhz,setup_slack_ns,0.158168
+gedrite_sec_133mhz,shot_rate_per_lane_mshot_s,11.111
+gedrite_sec_133mhz,synth_cells,53517
+gedrite_sec_133mhz,timed_endpoints,39832
+gedrite_sec_133mhz,wire_length_um,4.7491e+06
 gedrite_sec_compact,bench_kalman_update_cycles,28
 gedrite_sec_compact,bench_lanes,3
 gedrite_sec_compact,bench_shot_latency_cycles,18
