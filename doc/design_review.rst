@@ -316,12 +316,14 @@ K1    The measured workload power of trial f3 was 56.156 mW, over   serious   Th
       20%, not by the traffic.                                                ps against the limit of 150 ps), which took the workload to
                                                                               54.19 mW (trial f4). A power recovery of the logic saved
                                                                               only 0.10 mW (f5). Both breakdowns are in the run records.
-K2    Two records between shots 2 cycles apart make the later shot  moderate  Not a collision: the release rule releases the shot late and  four-lanes-model-test   open (no
-      of a burst leave one cycle late, and the plan's resource                LATE_COUNT counts it. The specification states the bound (at                          bench
-      table left out the grid access point and the staging head.              most g - 1 records between shots g cycles apart) and the                              run)
-                                                                              cause. The model's check test_records_in_a_burst_gap shows
-                                                                              it. No bench run drives it, because release 1.3's bench and
-                                                                              its twelve runs are kept as they are.
+K2    Two records between shots 2 cycles apart make the later shot  moderate  Not a collision: the release rule releases the shot late and  four-lanes-model-test   done
+      of a burst leave one cycle late, and the plan's resource                LATE_COUNT counts it. The specification states the bound (at  and four-lanes-bench
+      table left out the grid access point and the staging head.              most g - 1 records between shots g cycles apart) and the      in CI; four-lane
+                                                                              cause. The model's check test_records_in_a_burst_gap shows    record run; r25
+                                                                              it. The four-lane review run drives two path writes into a
+                                                                              burst's 2-cycle gap, written by the model, and the bench
+                                                                              reads the late shot, LATE_COUNT and STATUS bit 4 against the
+                                                                              model.
 K3    The plan described one placement rule for the grid's head     moderate  Both of release 1.2's rules are stated, with the capture-to-  trial f4                done
       flops, gave a farthest load that belongs to a flop left to              head distances (median 1,044 um, at most 2,234 um), the
       the placer, and gave no capture-to-head distance or slack.              farthest lane load among the placed head flops (1,145 um)
@@ -339,3 +341,94 @@ K6    The specification disagreed with itself on the queue capture  minor     Ea
       count.
 ====  ============================================================  ========  ============================================================  ======================  ========
 
+
+Reading of release 2.1
+----------------------
+
+Release 2.1 was read in full after its release. Finding K2 of the four-lane derivative's review was closed (see its row above), and the finding below concerned the release.
+
+====  ============================================================  ========  ============================================================  ======================  ========
+#     Failing case                                                  Severity  Fix                                                           Covered by              Status
+====  ============================================================  ========  ============================================================  ======================  ========
+W2    The macro-reach step's line in the summary of make signoff    minor     The report ends with one summary line, macro reach: PASS or   g7 and r25 summaries;   done
+      was empty in run r24: the summary's pattern did not match               FAIL with the number of macros, the farthest flop and the     bad inputs in g7
+      the report's lines, which begin with the escaped instance               limit, or macro reach: cannot run with the cause, and the
+      name.                                                                   summary's pattern takes that line. The step fails on a limit
+                                                                              of 30 um (FAIL line) and on a missing layout (cannot run
+                                                                              line).
+====  ============================================================  ========  ============================================================  ======================  ========
+
+133 MHz speed grade's plan
+--------------------------
+
+The plan for the 133 MHz speed grade was reviewed before work on it began. Five faults were found, and each is met by a requirement that was added. The rows S1 to S5 below are this review's, not those of the second review.
+
+====  ============================================================  ========  ============================================================  ======================  ========
+#     Failing case                                                  Severity  Fix                                                           Covered by              Status
+====  ============================================================  ========  ============================================================  ======================  ========
+S1    At 7.5 ns a link period is 3.33 core cycles, so cases that    serious   The case generator takes the clock period, reads each word    133mhz-check-cases in   done
+      time sensor words by release 1.3's constant read delay of 8             at the cycle that its edge time gives (Sensor crossing at     CI; bench and faults
+      cycles would read some words a cycle early, and words at the            7.5 ns), derives anew each constant counted in link periods   of r25
+      pairing window's edges could pair or drop by the phase. A               that means cycles, and keeps window-edge words a cycle off
+      window one cycle short is not caught by words within the                the edge. The grade's fault pairing_window_120mhz (13
+      source's limits.                                                        cycles) fails the sample_timing run.
+S2    The settling delay counts cycles, so the chip's settling      moderate  The specification (Settling delay) and the interface give     none needed             done
+      values must scale by 10/9 for the same delay in time, and               the scaling, the values with no equal (terms 230 to 255,
+      the largest terms and SETTLE_MAX have no equal at 7.5 ns.               registers 922 to 1,023), the longest delay of 7.67 us
+                                                                              against 8.52 us and the truncation, as a change of range,
+                                                                              not of function.
+S3    With samples exactly 12 link periods apart, the first edges   moderate  The specification (Sensor source) sets the grade's rule at    133mhz-check-cases and  done
+      of two samples come 11 periods apart whenever the sample                10 periods, derived from the chain's bound, and shows why 12  133mhz-model-test in
+      instant drifts across an edge, so a channel cannot keep 12              cannot be kept. The generator's source runs 1 ns short of 12  CI; bench of r25
+      periods. About 10 periods keeps the Kalman chain's bound of             periods a sample, so the instant crosses an edge every 25
+      32 cycles.                                                              samples in the long runs, and its source check takes its
+                                                                              limits from the period.
+S4    The common sign-off file declared the functional mode with    moderate  The modes, the scan ports' functional budget and the          hash runs h1 to h3;     done
+      the SDC that sets 8.333 ns and bound the scan ports'                    crossing bound moved from the common file into                r25
+      functional budget to that period. An included mode cannot be            signoff/gedrite_sec.120mhz.toml, which the four earlier
+      overridden, so the grade could not set its own period.                  configurations include, and into the grade's own
+                                                                              configuration. The crossing bound is one functional core
+                                                                              period in every mode.
+S5    The four-lane bench already has the twelve runs that the      minor     The two path writes go into the four-lane review run, which   four-lanes-bench in     done
+      sign-off allows, so K2's records cannot go into a run of                holds a burst, and the model writes them (K2).                CI; four-lane record
+      their own.                                                                                                                            run; r25
+====  ============================================================  ========  ============================================================  ======================  ========
+
+133 MHz speed grade review
+--------------------------
+
+The grade's plan (specification, 133 MHz speed grade) was reviewed by one reviewer with no part in it, given the requirements, the specification and the plan, on trial g5. The reviewer worked the sensor source at its phase limits at 7.5 ns against the pairing window and the crossing FIFO, the reset minimum lengths against both clocks, a port path at 7.5 ns against its budget of 3.8 ns, the Kalman engine's longest recurrence stage and the predictor's interval path with OCV, hold at the fast corner after the repair, the power at 133 MHz, and the cases' timing near the clock edges, in the model, the generator, the testbench and runs of it at swept sensor phases. Seven findings were shown (M1 to M7).
+
+====  ============================================================  ========  ============================================================  ======================  ========
+#     Failing case                                                  Severity  Fix                                                           Covered by              Status
+====  ============================================================  ========  ============================================================  ======================  ========
+M1    The workload's Kalman figure of 35 cycles was not the update  moderate  The generator finds the first release after each state write  phase sweep g6;         done
+      time. The testbench takes the figure from the first release             at every sensor phase and offsets the measurement's words by  133mhz-check-cases in
+      whose correction matches the new snapshot, and where the                at most 16 LSB where it would be ambiguous, and stops if      CI; bench of g7 and
+      first release after a state write gives the same correction             none tells the snapshots apart. The workload prints 28 to 30  r25
+      under both snapshots it counts to a later one. For the same             cycles at every phase (29 at both runs' phases). The
+      design the run printed 40 to 42 cycles at sensor phases from            testbench is unchanged.
+      13.75 to 24.75 ns, over the limit of 40.
+M2    The reset_min run at 7.5 ns did not release each reset at     moderate  The offsets are counted from three cycles before the FIFO     133mhz-check-cases in   done
+      every offset it was meant to cover around the lone word's               pops the word, each reset kind takes every offset from -5 to  CI; bench of g7 and
+      read (the core resets missed offsets 1 and 4).                          +5, and the generator stops if one is missed. At 8,333 ps     r25
+                                                                              the cycles are release 1.3's.
+M3    The model's read_cycle was the cycle in which the crossing    minor     Named pop_cycle, with the three cycles stated, and a model    133mhz-model-test in    done
+      FIFO pops the word, one before the core reads it with                   test pins the core read at 8 and 9 cycles after the port      CI
+      word_valid, and two after the model takes it, and neither               cycle at the phase limits of 7,500 ps.
+      its name nor its comment said so.
+M4    The settling delay's bound left out the truncation of the     minor     The specification (Settling delay) and the interface add up   none needed             done
+      quadratic's 10-bit shift, whose remainders do not scale                 to one further cycle below or 10/9 of a cycle above, with an
+      together at the two periods.                                            example.
+M5    The wrap run failed at sensor phases from 0 to 1.25 ns. The   minor     At 7.5 ns the generator puts the three shots one cycle        phase sweep g6;         done
+      sample before the wrap is read a cycle earlier there, so the            earlier, which changes nothing at 8,333 ps. The wrap run      133mhz-bench in CI
+      second of the three shots at the state-age limit was held               passes at every phase.
+      and the third went unchecked.
+M6    The second workload run kept release 1.3's sensor phase of    minor     The second run takes phase 3.784 ns, which puts every third   bench of g7 and r25     done
+      4.2 ns, which at 7.5 ns puts no link edge near a clk edge,              link edge 34 ps after a clk edge, as 4.2 ns did at 8.333 ns.
+      so neither workload run wrote a word just after a clk edge.             The specification (Testbench at 7.5 ns) gives the edges of
+                                                                              both runs.
+M7    The power estimate of 49.33 mW left out the buffers that the  minor     The specification (Power and IR drop) gives the measured      power of g7 and r25     done
+      repair adds at 7.5 ns. The sign-off measured 49.995 mW on               figure by class beside the estimate and the cause of the
+      trial g5.                                                               difference. The limit of 53.3 mW keeps its margin.
+====  ============================================================  ========  ============================================================  ======================  ========

@@ -899,3 +899,135 @@ gates on ``scan_en``       65                                        70
 spare groups               50, 13 cells taken                        50, none taken
 mask positions             Mask list section                         Test section above
 =========================  ========================================  ========================================
+
+133 MHz speed grade
+-------------------
+
+The 133 MHz speed grade (release 2.2) is release 1.3's function closed at a core clock period of 7.5 ns (133.33 MHz) for a faster controller ASIC. Its RTL, registers, ports, resets, modes and BUILD value (0x4753_0203) are release 1.3's, and every register takes the same value in every cycle. The sources are synthesized anew at 7.5 ns and laid out on release 1.2's outline. The grade is a block of its own, with its own GDS, abstract, views and sign-off (``signoff/gedrite_sec_133mhz.toml``). Everything in the sections above holds for it except what this section gives.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 2662.56 x 1338.12 um with release 1.2's core. Every pin stands at the same place, on the same layer and in the same order as in releases 1.2 and 1.3, and the TopMetal1 supply straps stand where those releases have them, so the chip can take the grade in release 1.2's slot. The floorplan check compared all 304 pins and all 70 TopMetal1 straps of the grade's routed layout with release 1.2's routed DEF and found them equal (run g7). The seven SRAMs stand at release 1.2's places and orientations (see Four-lane derivative, Memory test). The keep-out, the chip's TopMetal2 straps and the 455 feed points of each net are as before.
+
+Clocks and sensor source
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 133.33 MHz (7.5 ns) in the functional mode. ``sns_clk`` stays at 40 MHz, and both clocks shift at 25 MHz. The uncertainty, derates and port budgets of the Clocks and resets and Port timing sections are unchanged in ns. The function counts 40 core cycles a sensor sample, so the chip's sensor source must sample every 300 ns (3.33 MHz a channel, 12 ``sns_clk`` periods). An axis's two words stay at most 4 link periods apart, and a channel's words must come at least 10 link periods apart, where release 1.3 needs 12 (specification, 133 MHz speed grade, Sensor source). The shortest pulse of either reset is 100 ns, as before, which is 14 ``clk`` cycles at 7.5 ns. The latencies keep their cycle counts and so become shorter in time:
+
+=============================  ==================  ==============================
+Figure (workload, run g7)      Cycles              At 7.5 ns
+=============================  ==================  ==============================
+shot rate                      12 cycles a lane    33.333 Mshot/s, 11.111 a lane
+shot latency                   18                  135 ns
+Kalman update                  29                  217.5 ns
+=============================  ==================  ==============================
+
+Settling values
+~~~~~~~~~~~~~~~
+
+The settling delay counts cycles. For release 1.3's delay in time, the chip's software writes SETTLE_BASE, SETTLE_MIN and SETTLE_MAX and the two settling terms of every grid record (``s1`` and ``s2``, word 0 bits 55:48 and 63:56) at 10/9 of release 1.3's values, rounded. Registers above 921 and terms above 229 have no equal at 7.5 ns, and the longest delay is 1,023 cycles, 7.67 us against 8.52 us (specification, Settling delay). The reset values stay release 1.3's cycle counts, so the software writes the scaled values before the first shot:
+
+===========  =============  ===================  ====================
+Register     Reset value    Time at 7.5 ns       Value for release
+                                                 1.3's time
+===========  =============  ===================  ====================
+SETTLE_BASE  16             120 ns               18
+SETTLE_MIN   8              60 ns                9
+SETTLE_MAX   1,023          7.67 us              none (8.52 us)
+===========  =============  ===================  ====================
+
+The filter's units are the sample period, so the software scales KAL_P1, KAL_P2 and KAL_Q for the same motion as well. BUILD reads as in release 1.3, so the software must tell the grade from release 1.3 by the part that it runs on.
+
+Supply and power
+~~~~~~~~~~~~~~~~
+
+The supply pins, the chip's straps and the feed points are those of the Supply grid section. The grade draws more than release 1.3 on the workload because it runs the same cycles in 10% less time.
+
+=====================  ==================  ===================  ==================  ========
+Power (mW)             Slow, 1.08 V,       Typical, 1.20 V,     Fast, 1.32 V,       Run
+                       125 C               25 C                 -40 C
+=====================  ==================  ===================  ==================  ========
+workload, 133 MHz      41.55               50.00 (*)            61.68               g7
+scan shift, 25 MHz     31.70               37.94                46.51               g7
+``clk`` capture        30.61               37.64                46.24               g7
+``sns_clk`` capture    2.81                3.35                 4.14                g7
+leakage, any mode      0.079 to 0.080      0.017                0.038               g7
+=====================  ==================  ===================  ==================  ========
+
+(*) The sign-off's figure, 49.998 mW, the signed-off one, under the grade's limit of 53.3 mW (the project's script gives 49.781 mW, 0.43% less, for the reason given under Power by corner and mode). The supply current on the workload is 41.7 mA at the typical corner and 46.7 mA at the fast corner, and in shift at the fast corner 35.2 mA. The sign-off's static IR drop on the workload is 0.651 mV on VDD and 0.673 mV on VSS (0.056%). The project's analysis reads 0.899 mV on VDD and 0.939 mV on VSS for the workload at the typical corner, and 0.381 mV (0.029%) on VDD and 0.390 mV (0.030%) on VSS in shift at the fast corner (run g7).
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+=========  ================================  ================================  ========
+Clock      Mean arrival at port registers    Largest offset from the mean      Run
+           (slow / typical / fast)           (slow corner)
+=========  ================================  ================================  ========
+clk        1.852 / 1.189 / 0.812 ns          0.125 ns (258 port registers)     g7
+sns_clk    0.815 / 0.515 / 0.345 ns          0.016 ns (35 port registers)      g7
+=========  ================================  ================================  ========
+
+At the slow corner ``clk`` arrives 0.021 ns later than in release 1.3, so a chip that balanced its clocks to release 1.3 must take the grade's Liberty views, which are written at 7.5 ns and carry the port timing. The skew of ``clk`` over all its registers is 0.247 ns at the slow corner. At the slow corner the functional setup slack is +0.158 ns, on the queue macros' read data into their capture flops, the sensor clock's +12.981 ns and the shift setup slack +5.799 ns. The hold slack at the fast corner is +0.069 ns in both modes, its smallest margins on the ``sns_data`` inputs into the sensor link's capture registers. The layout's ECO stage repaired hold on the routed wires with 928 buffers (trial g5, rebuilt in run g7).
+
+Test
+~~~~
+
+The chains follow the same rules on the grade's own placement: eight ``clk`` chains of 1,124 flops (chains 0, 1, 2, 4, 5 and 6) and 1,125 flops (chains 3 and 7) and the ``sns_clk`` chain of 328 flops, 9,322 flops in all with the 50 spare flops. A load takes 1,125 shift cycles, or 45.0 us at 25 MHz. The scan-shift simulation of the routed netlist shifted through all nine chains and lost no bit. The grade has 65 clock gates whose test pin takes ``scan_en``, as release 1.3. The pattern sequence, the capture timing rules and the masked flops (the 352 of the Mask list section) are those of release 1.3, and the masked flops stand at these positions (run g7):
+
+=====  =======  ================================================================================
+Chain  Masked   Positions
+=====  =======  ================================================================================
+0      80       0-14, 16-30, 550-565, 1089-1105, 1107-1123
+1      68       0-9, 11-20, 553-570, 1093-1107, 1109-1123
+2      54       0-13, 554-567, 1096-1108, 1111-1123
+3      49       0-13, 15-28, 558-568, 1115-1124
+4      68       0-15, 17-32, 553-568, 1091-1100, 1114-1123
+5      20       1-6, 22-27, 557-564
+6      13       557-569
+7, 8   0
+=====  =======  ================================================================================
+
+The capture simulation of the grade's routed netlist (187 patterns, 1,893,375 bits) had no mismatch, with exactly the 352 masked flops unknown. Each of the 65 gates on ``scan_en`` was seen open and closed, and the 2,682 flops behind them captured both values. The simulation fails on the two bad copies, with 763 mismatches for the gate on ``test_mode`` and 183 for the exchanged chain neighbours (run g7). Capture timing in test mode, with the constraints of the Capture timing section, reads setup +18.248 and +19.148 ns, hold +0.259 and +0.069 ns, recovery +15.165 and +18.036 ns and removal +18.913 and +19.440 ns at the slow and fast corners (run g7).
+
+Memory test
+~~~~~~~~~~~
+
+The memory test of the Memory test section applies unchanged: the macros hold the same words and the packets are the same. At 133 MHz its 25,392 packets take 59,668 cycles, 447.5 us. It passed on the grade's routed netlist with the kit's SRAM models, and each of the six faulty macro models failed it (run g7).
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers hold release 1.2's 50 groups of the same 19 cells and two ties (1,050 cells), named and connected as in the Spare cells section and centred on the same pitch over the same core. No spare is taken, because the grade's RTL already holds release 1.3's late bit. Every point of the standard-cell rows lies within 275.6 um (x plus y) of a spare of every kind (run g7).
+
+Views
+~~~~~
+
+``make views`` writes the grade's views into ``build/133mhz/views`` after those of the other parts, with the same files and checks as release 1.3's, all at 7.5 ns, and ``make abstract-trial`` routes a trial top to the grade's abstract in the same way.
+
+What differs for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================  ========================================  ========================================
+Item                       Release 1.3                               133 MHz grade
+=========================  ========================================  ========================================
+die, pins, supply straps   2662.56 x 1338.12 um, Interfaces and      the same
+                           Supply grid sections
+BUILD                      0x4753_0203                               the same
+``clk``                    120 MHz                                   133.33 MHz
+sensor sample              every 333.3 ns (13.33 link periods),      every 300 ns (12 link periods), channel
+                           channel words 12 periods apart            words 10 periods apart
+settling values            cycles of 8.333 ns                        cycles of 7.5 ns, 10/9 of release 1.3's
+shot rate on the workload  30.001 Mshot/s                            33.333 Mshot/s
+workload power             44.25 mW                                  50.00 mW
+workload, fast corner      54.59 mW                                  61.68 mW
+static IR drop             0.596 mV (VSS)                            0.673 mV (VSS)
+``clk`` arrival            1.831 ns at the slow corner               1.852 ns at the slow corner
+``clk`` port registers     0.147 ns from the mean                    0.125 ns from the mean
+setup slack, func          +0.634 ns at 8.333 ns                     +0.158 ns at 7.5 ns
+hold slack                 +0.099 ns                                 +0.069 ns
+scan chains                1,124 and 1,125 flops, 9,321 in all       1,124 and 1,125 flops, 9,322 in all
+spare groups               50, 13 cells taken                        50, none taken
+memory test                497.2 us at 120 MHz                       447.5 us at 133 MHz
+mask positions             Mask list section                         Test section above
+=========================  ========================================  ========================================

@@ -214,4 +214,4 @@ The source samples all four channels at one instant every 40 core cycles, which 
 
 Each reset must last at least 12 ``clk`` cycles (90 ns) and at least 4 ``sns_clk`` cycles (100 ns), with both clocks running. A pulse of 100 ns, 13.33 ``clk`` cycles, meets both, while a pulse of 12 ``clk`` cycles is too short for the sensor side.
 
-SETTLE_BASE, SETTLE_MIN, SETTLE_MAX, the settling delay of the deflection word and the settling terms s1 and s2 of the field grid record count cycles of 7.5 ns. The delay of a release 1.3 setting in time is kept by writing each of these values times 10/9, rounded. A register value up to 921 and a term up to 229 have such an equal. Register values from 922 to 1,023 and terms from 230 to 255 have none, and the largest term, 255, stands for 229.5 of release 1.3. The delay field and SETTLE_MAX hold at most 1,023 cycles, so the longest delay is 7.67 us instead of 8.52 us. The reset values of the settling registers stay 16, 8 and 1,023 cycles (120 ns, 60 ns and 7.67 us), so the chip's software writes the scaled values before the first shot. The function of the settling delay is unchanged, and only its range in time is smaller.
+SETTLE_BASE, SETTLE_MIN, SETTLE_MAX, the settling delay of the deflection word and the settling terms s1 and s2 of the field grid record count cycles of 7.5 ns. The delay of a release 1.3 setting in time is kept by writing each of these values times 10/9, rounded, to within the rounding of the values and one cycle of the quadratic term's truncation (specification, Settling delay). A register value up to 921 and a term up to 229 have such an equal. Register values from 922 to 1,023 and terms from 230 to 255 have none, and the largest term, 255, stands for 229.5 of release 1.3. The delay field and SETTLE_MAX hold at most 1,023 cycles, so the longest delay is 7.67 us instead of 8.52 us. The reset values of the settling registers stay 16, 8 and 1,023 cycles (120 ns, 60 ns and 7.67 us), so the chip's software writes the scaled values before the first shot. The function of the settling delay is unchanged, and only its range in time is smaller.

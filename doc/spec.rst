@@ -1123,7 +1123,7 @@ The settling delay counts cycles (see Settle). For the same delay in time at 7.5
 
     settle = min(max(SETTLE_BASE + ((s1 * Jq + s2 * sq) >> 10), SETTLE_MIN), SETTLE_MAX)
 
-each term then grows by 10/9, and the delay in time is release 1.3's within the rounding of the scaled values. That is half a cycle for each register and half a step of each settling term, ``Jq / 2048`` cycles for ``s1`` and ``sq / 2048`` for ``s2``.
+each term then grows by 10/9, and the delay in time is release 1.3's within the rounding of the scaled values. That is half a cycle for each register and half a step of each settling term, ``Jq / 2048`` cycles for ``s1`` and ``sq / 2048`` for ``s2``. The shift by 10 bits also truncates the quadratic at both periods, and the two remainders do not scale together, so the grade's count can lie a further cycle below or 10/9 of a cycle above 10/9 of release 1.3's. For example, SETTLE_BASE and SETTLE_MIN at 0, ``s2`` at 0, ``s1`` = 9 (scaled to 10) and Jq = 1,137 give 9 cycles (75.0 ns) at 8.333 ns and 11 cycles (82.5 ns) at 7.5 ns, where the ideal is 10.
 
 The registers are 10 bits wide (0 to 1,023 cycles), the terms are unsigned 8-bit fields (word 0, bits 55:48 and 63:56), and the delay field of the deflection word (``dfl_word[21:12]``) is 10 bits wide. The widths give the range that has an equal at 7.5 ns:
 
@@ -1194,7 +1194,7 @@ reset tree, recovery                  ``u_core_reset_sync.second_stage``        
 crossings                             ``u_core_reset_sync.second_stage``                        ``u_sensor_link.u_core_reset_copy.stage[0]``
 ====================================  ========================================================  ===================================================================
 
-Each failing class must recover its slack at 7.5 ns, 0.041 to 0.199 ns. Synthesis at 7.5 ns closes all ten. It gains 0.36 to 1.15 ns on the worst path of each, more than any of them lacks, for 1.6% more logic area. If wires, the tree and the scan flops cost the grade's paths what they cost the release's (1.22 ns on the worst path of the Kalman operand selection), every failing class ends above +0.3 ns except the Kalman snapshot, at about +0.16 ns. The snapshot converts the filtered velocity and half acceleration to core-cycle units by the products with 26214 and 5243 of the Measurement update section and saturates them, 28 to 38 cells after the state registers. Placement sizes these paths like the rest. Should the snapshot still fail on the grade's routed layout, the two converted terms get a register of their own and the snapshot loads one cycle later. That lengthens the Kalman update by one cycle, from the 28 that the workload run measures, against the limit of 40.
+Each failing class must recover its slack at 7.5 ns, 0.041 to 0.199 ns. Synthesis at 7.5 ns closes all ten. It gains 0.36 to 1.15 ns on the worst path of each, more than any of them lacks, for 1.6% more logic area. If wires, the tree and the scan flops cost the grade's paths what they cost the release's (1.22 ns on the worst path of the Kalman operand selection), every failing class ends above +0.3 ns except the Kalman snapshot, at about +0.16 ns. The snapshot converts the filtered velocity and half acceleration to core-cycle units by the products with 26214 and 5243 of the Measurement update section and saturates them, 28 to 38 cells after the state registers. Placement sizes these paths like the rest. Should the snapshot still fail on the grade's routed layout, the two converted terms get a register of their own and the snapshot loads one cycle later. That would lengthen the Kalman update by one cycle, against the limit of 40. It was not needed (Timing of the grade's layout).
 
 The output merge, from settle's slot c to the deflection word register beside the east pins, keeps +0.163 ns, and the grade's synthesis reads 0.19 ns less on it than release 1.3's. It had 1.0 ns of margin at 8.333 ns and was never worked on by release 1.3's repair. Sizing and buffering in placement close it.
 
@@ -1213,9 +1213,55 @@ Ports                                      Budget                       Endpoint
 ``sns_valid``, ``sns_tag``, ``sns_data``   input delay 11 ns (sns_clk)  35         +12.963   +12.963  ``sns_data[30]`` to ``u_sensor_link.capture_word[30]``
 =========================================  ===========================  =========  ========  =======  ========================================================
 
-The crossings and the reset pins are bound to one core period, 7.5 ns. The worst crossing, the core reset copy into the ``sns_clk`` domain, keeps +5.397 ns, and the sensor words into the core keep +5.956 ns. The reset pins keep +6.255 ns to their synchronizers, and the core reset tree keeps +2.744 ns of recovery at its worst flop.
+The crossings and the reset pins are bound to one core period, 7.5 ns. The worst crossing, the core reset copy into the ``sns_clk`` domain, keeps +5.397 ns, and the paths from ``sns_clk`` into the core keep at least +5.956 ns. The reset pins keep +6.255 ns to their synchronizers, and the core reset tree keeps +2.744 ns of recovery at its worst flop.
 
 Hold does not depend on the period. At the fast corner the grade's constraints give every endpoint of release 1.3's layout the hold slack of the release's constraints. The worst is +0.099 ns (``u_kalman.u_fusion_y.balance[8]`` to ``u_kalman.u_fusion_y.balance_delayed[8]``), and two endpoints lie under +0.100 ns. The slow corner keeps +0.278 ns of hold, and setup at the fast corner keeps +2.860 ns. The grade's own layout is repaired for hold on its routed wires by the ECO stage, as in the releases.
+
+Timing of the grade's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's routed layout of trial g5 was timed as release 1.3's was, on the sign-off's netlist and extracted parasitics under ``constraints/133mhz/func.sdc``, with each corner in an OpenSTA session of its own. These sessions give the sign-off's figures for trial g5 endpoint for endpoint, +0.158 ns of setup at the slow corner and +0.069 ns of hold at the fast corner. At 7.5 ns no endpoint of trial g5 fails, and 654 of its 20,497 setup endpoints lie under +0.5 ns, against 1,692 on release 1.3's layout. The ten classes that failed on release 1.3's layout gain 0.27 to 0.47 ns and keep +0.187 to +0.357 ns, so the Kalman snapshot (+0.187 ns) needs no register of its own for the converted terms. The ten worst endpoints of trial g5 are queue macro reads at +0.158 to +0.162 ns, the capture flops ``u_queue.capture_record[68]`` to ``u_queue.capture_record[78]`` (all but bit 72) on ``B_DOUT[4]`` to ``B_DOUT[14]`` of ``u_queue.g_bank[2].u_ram.u_macro``. The table gives each class's worst setup slack on trial g5 at the slow corner and its move from release 1.3's routed layout of run r24, both at 7.5 ns, with the cells of the worst path after its launch register:
+
+========================================  =============  ======  ======  =========================================================================================================================================
+Class                                     1.3 at 7.5 ns  grade   move    grade's worst path
+========================================  =============  ======  ======  =========================================================================================================================================
+Kalman multiplier, operand selection      -0.199         +0.275  +0.475  ``u_kalman.u_axis_x.noise_sum[26]`` to ``u_kalman.u_axis_x.u_multiplier.multiplier[3]``, 28 cells
+Kalman snapshot                           -0.198         +0.187  +0.385  ``u_kalman.u_axis_y.state_accel[4]`` to ``u_kalman.u_axis_y.snapshot_half_accel[2]``, 30 cells
+Kalman state update                       -0.176         +0.249  +0.425  ``u_kalman.u_axis_x.u_multiplier.product[27]`` to ``u_kalman.u_axis_x.state_position[5]``, 29 cells
+predictor multipliers                     -0.115         +0.298  +0.413  ``u_datapath.u_predictor.step_q[3]`` to ``u_datapath.u_predictor.u_second_multiplier.a_q[11]``, 32 cells
+lanes' corrector, multiplier first stage  -0.106         +0.239  +0.345  ``u_datapath.u_lane[1].u_corrector.u_multiplier.a_q[0]`` to ``u_datapath.u_lane[1].u_corrector.u_multiplier.low_partial_q[28]``, 33 cells
+queue uv multiplier, first stage          -0.091         +0.357  +0.448  ``u_queue.u_uv_multiplier.b_q[2]`` to ``u_queue.u_uv_multiplier.low_partial_q[30]``, 37 cells
+fusion                                    -0.086         +0.216  +0.301  ``u_kalman.u_pairing_y.encoder_word[0]`` to ``u_kalman.u_fusion_y.difference[31]``, 36 cells
+predictor interval                        -0.083         +0.261  +0.344  ``u_datapath.u_release.path_lead[1]`` to ``u_datapath.u_predictor.tau_y_a[9]``, 33 cells
+Kalman multiplier, Booth stages           -0.053         +0.213  +0.266  ``u_kalman.u_axis_x.u_multiplier.multiplier[23]`` to ``u_kalman.u_axis_x.u_multiplier.sum_row[22]``, 21 cells
+settle                                    -0.041         +0.261  +0.302  ``u_datapath.u_lane[1].u_corrector.result_step_q[0]`` to ``u_datapath.u_settle.jump_x_q[8]``, 33 cells
+queue macro reads                         +0.036         +0.158  +0.122  ``u_queue.g_bank[2].u_ram.u_macro`` (``B_DOUT[12]``) to ``u_queue.capture_record[76]``, 0 cells
+Kalman measurement time                   +0.058         +0.556  +0.499  ``u_timebase.timebase[1]`` to ``u_kalman.measurement_time_y[31]``, 26 cells
+output merge                              +0.163         +0.639  +0.476  ``u_datapath.u_settle.quadratic_q[0]`` to ``u_datapath.u_output.dfl_word[21]``, 33 cells
+grid macro writes                         +0.497         +0.634  +0.137  ``u_queue.prefetch_head[0]`` to ``u_queue.u_grid.g_word[1].u_ram.u_macro`` (``A_DIN[12]``), 21 cells
+queue macro writes                        +0.577         +1.013  +0.436  ``u_queue.prefetch_head[1]`` to ``u_queue.g_bank[0].u_ram.u_macro`` (``B_MEN``), 20 cells
+grid macro reads                          +1.670         +1.540  -0.130  ``u_queue.u_grid.g_word[0].u_ram.u_macro`` (``A_DOUT[11]``) to ``u_queue.u_grid.record[11]``, 0 cells
+port paths (see below)                    +2.092         +2.102  +0.010  ``pkt_data[81]`` to ``u_front_end.capture_data[81]``, 2 cells
+reset tree, recovery                      +2.744         +1.367  -1.377  ``u_core_reset_sync.second_stage`` to ``u_kalman.u_axis_x.snapshot_time[29]`` (``RESET_B``), 28 cells
+crossings (clk to sns_clk)                +5.397         +5.766  +0.370  ``u_core_reset_sync.second_stage`` to ``u_sensor_link.u_core_reset_copy.stage[0]``, 6 cells
+========================================  =============  ======  ======  =========================================================================================================================================
+
+The queue macro reads gain 0.122 ns on their worst path. Every capture flop now sits on its pin, which removes the 0.161 ns repeater of release 1.3's worst bit, and the access from ``B_CLK`` to ``B_DOUT`` takes 6.918 ns against 6.988 ns. The tree takes back 0.118 ns of that, since on trial g5 it launches the read 0.080 ns later and captures it 0.038 ns earlier, and the credit for the common part of the tree and the setup time return 0.008 ns. At the slow corner the late edge at ``B_CLK`` of ``u_queue.g_bank[2].u_ram.u_macro`` arrives at 1.595 ns against the registers' mean of 1.852 ns, 0.257 ns ahead, where release 1.3's layout had 0.316 ns (1.515 against 1.831 ns). Measured the same way, the three queue macros lead the mean by 0.257 to 0.289 ns on trial g5 (0.273 to 0.322 ns on release 1.3's layout), and the four grid macros by 0.139 to 0.319 ns (0.184 to 0.345 ns). The reset tree loses 1.377 ns of recovery. On trial g5 the core reset reaches ``u_kalman.u_axis_x.snapshot_time[29]`` through the bypass mux and 27 buffers in 5.245 ns, where release 1.3's worst flop was 17 buffers and 3.655 ns away. In two classes the worst path has left the first stage of the multipliers. The predictor's worst now ends at an operand register of its second multiplier, and its first stage keeps +0.310 ns. Settle's worst now ends at the jump register, and the first stage of its square multiplier keeps +0.394 ns.
+
+The port paths of trial g5 keep their margins within 0.07 ns of release 1.3's layout, while the scan ports, which the functional mode also times, lose 0.44 to 0.71 ns (slow corner):
+
+=========================================  ======================================  =========  =============  =======  =================================================================
+Ports                                      Budget                                  Endpoints  1.3 at 7.5 ns  grade    grade's worst path
+=========================================  ======================================  =========  =============  =======  =================================================================
+``pkt_valid``, ``pkt_data``, ``rd_ready``  input delay 3.8 ns                      98         +2.092         +2.102   ``pkt_data[81]`` to ``u_front_end.capture_data[81]``, 2 cells
+``pkt_ready``, ``rd_valid``, ``rd_data``   output delay 3.8 ns                     34         +2.570         +2.563   ``u_front_end.pkt_ready`` to ``pkt_ready``, 3 cells
+``dfl_valid``, ``dfl_word``                output delay 3.3 ns                     111        +2.964         +2.902   ``u_datapath.u_output.dfl_word[88]`` to ``dfl_word[88]``, 4 cells
+``sns_valid``, ``sns_tag``, ``sns_data``   input delay 11 ns (sns_clk)             35         +12.963        +12.980  ``sns_data[26]`` to ``u_sensor_link.capture_word[26]``, 3 cells
+``scan_out``                               output delay 3.0 ns (10 ns on chain 8)  9          +2.344         +1.636   ``u_queue.u_grid.record[30]`` to ``scan_out[0]``, 6 cells
+``scan_in``                                input delay 3.0 ns (10 ns on chain 8)   9          +2.633         +2.190   ``scan_in[0]`` to ``u_queue.u_grid.record[0]``, 5 cells
+=========================================  ======================================  =========  =============  =======  =================================================================
+
+The core reset copy into the ``sns_clk`` domain keeps +5.766 ns, the sensor reset copy into the core +5.779 ns, and the reset pins +6.506 ns to their synchronizers. Trial g5 was repaired for hold on its routed wires by the ECO stage. At the fast corner its worst five hold endpoints are sensor inputs into their capture flops in ``u_sensor_link``, ``sns_data[0]`` at +0.069 ns, then ``sns_tag[0]``, ``sns_data[11]``, ``sns_data[12]`` and ``sns_valid`` at +0.071 ns, where release 1.3's layout kept +0.110 to +0.114 ns on the same endpoints. Under +0.100 ns lie 34 endpoints (31 sensor inputs, two scan inputs and one predictor register), against two on release 1.3's layout. The slow corner keeps +0.259 ns of hold, and setup at the fast corner keeps +2.893 ns.
 
 RTL
 ~~~
@@ -1260,6 +1306,12 @@ Testbench at 7.5 ns
 
 The grade is judged by release 1.3's testbench, at its clock period argument of 7.5 ns, on cases that the model writes for 7,500 ps (``tests/cases/133mhz``, every run of release 1.3's set and the wrap run). The case generator takes the period as an argument. At 8,333 ps it writes release 1.3's cases exactly and, with four lanes, the four-lane cases, and CI fails when any committed set differs from what it writes. At 7.5 ns it reads each sensor word at the cycle that the word's edge time gives (Sensor crossing at 7.5 ns), keeps a channel's words 10 periods apart, and runs the source 1 ns short of 12 link periods a sample, so that the sample instant crosses a link edge every 25 samples in the long runs. Words that test the pairing window's edges are kept a cycle off it: the source's words 4 periods apart read at most 15 cycles apart, and the sample_timing run's words beyond the source's limit go 6 periods (at least 18 cycles) apart instead of release 1.3's 5. The testbench's README gives the constants that the generator derives anew from the period.
 
+At 7.5 ns a link period is 10/3 clk cycles, so the link edges fall at three clk phases 2.5 ns apart. The first workload run (phase 8 ns) puts them 1.75, 4.25 and 6.75 ns after a rising clk edge, clear of the clk edges and of the 5 ns point at which a word's read moves from 8 to 9 cycles after its port cycle. The second (phase 3.784 ns) puts every third edge 34 ps after a clk edge, as 4.2 ns did in release 1.3, and the other two just after 2.5 ns and just after 5 ns.
+
+The testbench takes the Kalman update from the first release whose correction matches the new snapshot and not the old one. Where the first release after a state write gives the same correction under both, the figure comes from a later release. On the first cases at 7.5 ns it read 35 cycles at phase 8 ns and up to 42 at phases from 13.75 to 24.75 ns, for the same design. The generator therefore finds that first release for every measurement of the workload's window at every sensor phase, and where it is ambiguous it offsets both words of the measurement by at most 16 LSB. It stops if no offset tells the snapshots apart. The workload now prints 28 to 30 cycles at every phase from 0 to 25 ns, the true update time: 29 at both runs' phases, and 30 only where a link edge falls exactly on a clk edge. At 8,333 ps the check runs only at each run's own phase, so that release 1.3's cases stay as they are, and its workload has a few ambiguous phases about 12 ps wide (near 3.48 ns).
+
+The reset_min run releases each reset at every offset from -5 to +5 cycles around the cycle three cycles before the FIFO pops the lone word, and the generator stops if an offset is missed. At 8,333 ps these are release 1.3's cycles. At 7.5 ns the wrap run's three shots at the state-age limit go one cycle earlier than at 8,333 ps, because at phases under 1.25 ns the sample before the wrap is read a cycle earlier and the second shot would be held. The wrap run then passes at every phase.
+
 The fault ``pairing_window_120mhz`` sets the pairing window to 13 cycles, four link periods counted at release 1.3's three cycles a period plus one for the crossing. At 7.5 ns the source's words 4 periods apart read 13 or 14 cycles apart and no longer always pair, and the sample_timing run fails. Windows from 14 to 17 cycles give the same results at 7.5 ns, so only a window 3 or more cycles short is caught there, against 2 at 8.333 ns.
 
 Power and IR drop
@@ -1287,6 +1339,22 @@ total                                                 9.07           13.83      
 The estimate is 49.33 mW, 3.97 mW (7.4%) under the grade's limit of 53.3 mW. The logic would have to take a third more power than the estimate allows (11.71 mW at 7.5 ns) before the limit is reached. The ``sns_clk`` tree and flops (0.51 mW) keep their 25 ns period but are scaled with the rest, which puts about 0.06 mW too much in the estimate.
 
 The grid and its feed points are release 1.2's, and the drop follows the current. Release 1.3's sign-off on run r24 read 0.575 mV on VDD and 0.596 mV on VSS (0.050%) for its workload. Scaled by the power (49.33 / 44.25 = 1.115), the grade's drop is about 0.64 mV on VDD and 0.66 mV on VSS (0.055%), far inside the 36 mV (3%) limit.
+
+The sign-off measured 49.998 mW on the grade's routed layout (run g7), 0.67 mW (1.4%) above the estimate and 3.30 mW (6.2%) under the limit. By class, in mW:
+
+=============  ========  ================  ==========
+Class          Estimate  Measured, g7      Difference
+=============  ========  ================  ==========
+clock network  10.08     10.476            +0.40
+gated flops    15.37     15.315            -0.05
+free flops     4.10      4.072             -0.03
+macros         8.06      8.049             -0.01
+logic          11.71     12.085            +0.37
+leakage        0.017     in each class
+total          49.33     49.998            +0.67
+=============  ========  ================  ==========
+
+The flops and macros come out as scaled, so the workload switches them as the estimate assumed. The difference lies in the clock network and the logic, which the grade builds anew for 7.5 ns. The estimate scaled release 1.3's tree and repair buffers by the clock alone, and its resizing allowance counted only the synthesis's growth of logic area, not the buffers that placement and the ECO stage add to close setup and hold at 7.5 ns (928 hold buffers in the ECO stage of trial g5). The sign-off's static IR drop on the workload is 0.651 mV on VDD and 0.673 mV on VSS (0.056%, run g7), as estimated.
 
 Sign-off figures
 ----------------
