@@ -119,8 +119,8 @@ ci:
 # derivatives
 check: signoff-function eco-function bench memtest model-test reset-x place check-placed check-reset-bypass-placed equivalence-placed early \
 	layout-checks capture-placed eco-synth compact-place compact-check-floorplan compact-early \
-	four-lanes-check-cases four-lanes-model-test four-lanes-bench four-lanes-function four-lanes-synth \
-	four-lanes-place four-lanes-check-floorplan four-lanes-early \
+	four-lanes-check-cases four-lanes-model-test four-lanes-bench four-lanes-function four-lanes-mutant-induction-check \
+	four-lanes-synth four-lanes-place four-lanes-check-floorplan four-lanes-early \
 	133mhz-check-cases 133mhz-model-test 133mhz-bench 133mhz-function 133mhz-synth 133mhz-place \
 	133mhz-check-floorplan 133mhz-early
 

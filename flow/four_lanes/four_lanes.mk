@@ -108,3 +108,31 @@ four-lanes-check-routed-floorplan: four-lanes-copy $(LAYOUT_DIR)/$(TOP).def
 four-lanes-views: four-lanes-layout-views
 four-lanes-abstract-trial: four-lanes-layout-trial
 four-lanes-abstract-trial-bad: four-lanes-layout-trial-bad
+
+# Induction proof that mutant 103, where a_q in the multiplier of lane 3 loads in every cycle of the work
+# clock, changes no output of the lane while scan_en is low. The patch goes on a further copy of the
+# derivative's sources. The bad mutant must fail the same proof.
+MUTANT_INDUCTION_DIR := $(FOUR_DIR)/mutant_induction
+MUTANT_INDUCTION_TIMEOUT_S := 300
+
+MUTANT_INDUCTION = rm -rf $(MUTANT_INDUCTION_DIR)/$(1) && mkdir -p $(MUTANT_INDUCTION_DIR)/$(1) \
+	&& cp -r $(FOUR_DIR)/rtl $(MUTANT_INDUCTION_DIR)/$(1)/ \
+	&& patch -s -d $(MUTANT_INDUCTION_DIR)/$(1) -p1 --no-backup-if-mismatch <eco/four_lanes/faults/$(1).patch \
+	&& $(PYTHON) tests/formal/mutant_103/prove.py --rtl $(MUTANT_INDUCTION_DIR)/$(1)/rtl \
+		--work $(MUTANT_INDUCTION_DIR)/$(1) --label "$(2)" --timeout $(MUTANT_INDUCTION_TIMEOUT_S)
+
+.PHONY: four-lanes-mutant-induction four-lanes-mutant-induction-bad four-lanes-mutant-induction-check
+four-lanes-mutant-induction: four-lanes-copy
+	$(call MUTANT_INDUCTION,mutant_103,mutant 103 induction)
+
+four-lanes-mutant-induction-bad: four-lanes-copy
+	$(call MUTANT_INDUCTION,mutant_103_bad,bad mutant 103 induction)
+
+# the bad mutant must fail in the base case, not on a time-out or an error
+four-lanes-mutant-induction-check: four-lanes-mutant-induction
+	if $(MAKE) --no-print-directory four-lanes-mutant-induction-bad; then \
+		echo "mutant 103 induction check: FAIL, the bad mutant passed"; exit 1; fi
+	grep -q '^bad mutant 103 induction: FAIL, a state reached from zeros' \
+		$(MUTANT_INDUCTION_DIR)/mutant_103_bad/verdict.txt \
+		|| { echo "mutant 103 induction check: FAIL, the bad mutant ended without a difference"; exit 1; }
+	echo "mutant 103 induction check: PASS, the bad mutant breaks the proof"
