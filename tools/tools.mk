@@ -88,3 +88,4 @@ scan-shift: $(LAYOUT_DIR)/9_eco.odb $(SCAN_DIR)/cells.v scripts/scan_shift.tcl t
 -include $(dir $(lastword $(MAKEFILE_LIST)))memtest.mk
 -include $(dir $(lastword $(MAKEFILE_LIST)))power.mk
 -include $(dir $(lastword $(MAKEFILE_LIST)))trial.mk
+-include $(dir $(lastword $(MAKEFILE_LIST)))mutant.mk
