@@ -345,11 +345,20 @@ K6    The specification disagreed with itself on the queue capture  minor     Ea
 Reading of release 2.1
 ----------------------
 
-Release 2.1 was read in full after its release. Finding K2 of the four-lane derivative's review was closed (see its row above), and the finding below concerned the release.
+Release 2.1 was read in full after its release. Finding K2 of the four-lane derivative's review was closed (see its row above), and two more findings concerned the release.
 
 ====  ============================================================  ========  ============================================================  ======================  ========
 #     Failing case                                                  Severity  Fix                                                           Covered by              Status
 ====  ============================================================  ========  ============================================================  ======================  ========
+W1    A control mutant of the four-lane derivative survived (19 of  moderate  The mutant changes the outputs only with scan_en high, where  mutant induction check  proven,
+      20 caught): lane 3's multiplier loads a_q in every cycle of             the gates open in every cycle. With scan_en low it is proven  in CI (make check)      tool
+      the work clock. The sign-off's proof did not decide it, and             equal to the design on the corrector lane by k-induction                              open
+      release 1.3's testbench holds scan_en low, so no run can                with the pipeline's invariants stated
+      reach it.                                                               (tests/formal/mutant_103), and the proof fails on a mutant
+                                                                              with the load inverted. The equivalence tool's own proof of
+                                                                              it stays undecided (exit 2) in every set-up tried and is
+                                                                              kept as a failing step. The design and the draw are
+                                                                              unchanged.
 W2    The macro-reach step's line in the summary of make signoff    minor     The report ends with one summary line, macro reach: PASS or   g7 and r25 summaries;   done
       was empty in run r24: the summary's pattern did not match               FAIL with the number of macros, the farthest flop and the     bad inputs in g7
       the report's lines, which begin with the escaped instance               limit, or macro reach: cannot run with the cause, and the

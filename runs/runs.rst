@@ -102,6 +102,18 @@ f3     SIGNOFF FAIL, trial        4        +0.322      0           +0.073    0  
 f4     SIGNOFF PASS, record       4        +0.340      0           +0.080    0         0      leaves aim at 110 ps, 54.19 mW, 58.6%
 f5     power, trial               4        +0.151      0           +0.072    0         0      f3 with power recovery, 56.05 mW
 r24    SIGNOFF PASS, release      4        +0.340      0           +0.080    0         0      58.6%, 54.19 mW, release 2.1
+f6     SIGNOFF PASS, record       4        +0.340      0           +0.080    0         0      review run with K2's two path writes
+h1     GDS, hash run              3, 4     n/a         n/a         n/a       n/a       n/a    four GDS unchanged, 962762f
+h2     GDS, hash run              3, 4     n/a         n/a         n/a       n/a       n/a    four GDS unchanged, 907a610
+h3     GDS, hash run              3, 4     n/a         n/a         n/a       n/a       n/a    four GDS unchanged, 94af83e
+g1     global route, 7.5 ns       3        +0.083      0           n/a       5         n/a    release 1.2's settings, 52.6% at start
+g2     ECO stage, 7.5 ns          3        +0.096      0           +0.075    0         0      placer aims at 80%, flow timing
+g3     ECO stage, 7.5 ns          3        +0.118      0           +0.028    2         0      macro clock buffers within fanout
+g4     ECO stage, 7.5 ns          3        +0.118      0           +0.051    2         0      ECO repair 5% under slew limits
+g5     SIGNOFF PASS, 7.5 ns       3        +0.158      0           +0.069    0         0      placer aims at 75%, 57.1%, 49.995 mW
+h4     GDS, hash run              3, 4     n/a         n/a         n/a       n/a       n/a    four GDS unchanged, 46697b0
+g6     bench, phase sweep         3        n/a         n/a         n/a       n/a       n/a    Kalman 28 to 42 before, 28 to 30 after
+g7     SIGNOFF PASS, record       3        +0.158      0           +0.069    0         0      final cases, 57.1%, 49.998 mW
 =====  =========================  =======  ==========  ==========  ========  ========  =====  ========================================
 
 Records: s1-first-synthesis.rst (s1, s2), p1-grid-channel.rst (p1, p2), p3-three-lanes.rst (p3), r1-first-route.rst (r1), r2-first-signoff.rst (r2 to r5), r6-closing.rst (r6 to r9), r10-release.rst (r10, release 1.0), with the sign-off report's lines of r4, r5, r9 and r10 in r4-signoff-excerpt.txt, r5-signoff-excerpt.txt, r9-signoff-excerpt.txt and r10-signoff-excerpt.txt. From r6 on every run is a whole ``make signoff`` on a fresh clone, and r7 on use the kit's cell Liberty in place of the flow platform's older copy. From r11 on the overflow is the total of overflowing tracks in the global router's final congestion report (r10 had 207 there, on 160 edges). The power work of release 1.1 (s3, r11 to r14) is recorded in r11-power.rst, with the sign-off report's lines of r14 in r14-signoff-excerpt.txt, and the release run r15 in r15-release.rst and r15-signoff-excerpt.txt. r11 and r12 were judged by the sign-off's slack, clocks, electrical and power checks alone, r13 and r14 by a whole ``make signoff`` in the working checkout.
