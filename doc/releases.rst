@@ -1,7 +1,7 @@
 Gedrite-SEC releases
 ====================
 
-Gedrite-SEC is released as a flat block on IHP SG13G2 at 120 MHz. Releases 1.0 to 1.2 lay the block out anew, release 1.3 changes release 1.2 in the metal layers alone, and release 1.3.1 hands the layouts of release 1.3 to the chip's test and power teams. Release 2.0 adds the compact derivative and release 2.1 the four-lane derivative. Each release builds from its own commit.
+Gedrite-SEC is released as a flat block on IHP SG13G2 at 120 MHz, and as a speed grade at 133 MHz. Releases 1.0 to 1.2 lay the block out anew, release 1.3 changes release 1.2 in the metal layers alone, and release 1.3.1 hands the layouts of release 1.3 to the chip's test and power teams. Release 2.0 adds the compact derivative, release 2.1 the four-lane derivative and release 2.2 the 133 MHz speed grade. Each release builds from its own commit.
 
 Every release run is a whole ``make signoff`` with the sign-off command's release bars, from a fresh clone with an empty build folder, followed by ``make views``. The sign-off command measured every figure except those that the project's own scripts measured in the same run. In every release run no target stood pending in the sign-off. The table of runs and a record of each run that decided something are in runs/.
 
@@ -22,6 +22,9 @@ Release  Commit   Main figures (sign-off of the release run)
 2.1      b3832e8  run r24: four-lane derivative of release 1.3 on release 1.2's outline, 40.002 Mshot/s,
                   54.2 mW, setup +0.340 ns, hold +0.080 ns, utilization 58.6%, releases 1.2, 1.3 and
                   2.0 unchanged
+2.2      6e2cedb  run r25: 133 MHz speed grade of release 1.3 on release 1.2's outline, 33.333 Mshot/s,
+                  50.0 mW, setup +0.158 ns at 7.5 ns, hold +0.069 ns, utilization 57.1%, releases 1.2,
+                  1.3, 2.0 and 2.1 unchanged
 =======  =======  ====================================================================================
 
 Release 1.0
@@ -196,3 +199,26 @@ Open for the four-lane derivative, each with its reason:
 * Its setup slack at the slow corner is +0.340 ns, about half of release 1.3's, on the path from the release unit's LEAD register into the predictor. The tree's leaf aim of 110 ps raises the skew of ``clk`` to 0.344 ns and the hold buffers to 1,687.
 * The workload power keeps 1.81 mW (3.2%) to the limit.
 * Everything open for release 1.3 that concerns the design rather than its layout holds for the derivative too: density rules, the two mutant survivors, the sign-off's partly random equivalence of the RTL, no production scan patterns and no fault grading, capture not timed at 120 MHz, the memory test's aliasing and delays, the project's IR analysis against the sign-off's (run t5), and the chip-level checks.
+
+Release 2.2
+-----------
+
+Release 2.2 is commit 6e2cedb, with the release run r25. It adds the 133 MHz speed grade for a faster controller ASIC: release 1.3's function, with every register and every cycle as in release 1.3 and BUILD 0x4753_0203, synthesized anew and closed at a core clock of 7.5 ns on release 1.2's outline with every pin and TopMetal1 strap in place, and signed off beside releases 1.2, 1.3, 2.0 and 2.1 (specification, 133 MHz speed grade; integration notes, 133 MHz speed grade). The release brings:
+
+* The grade's clocking and function at 7.5 ns derived in the specification: the sensor source's rules in core cycles (samples 40 cycles and 12 link periods apart, a channel's words at least 10 periods apart), the crossing's read at 8 or 9 cycles by phase, the pairing window and ages, the resets, the read port and the settling delay, whose registers and terms scale by 10/9 for the same delay in time (a change of range, not of function). No RTL change was needed.
+* The sign-off configurations split by clock: modes, the scan ports' functional budget and the crossing bound of one core period now stand in each configuration's own file (``signoff/gedrite_sec.120mhz.toml`` for the four earlier parts). The grade has its own constraints at 7.5 ns, settings, limits and configuration, with the fault ``pairing_window_120mhz``.
+* The case generator takes the clock period. At 8,333 ps it writes release 1.3's cases and the four-lane cases exactly, and at 7,500 ps the grade's cases in tests/cases/133mhz, reading each sensor word at the cycle its edge time gives, keeping a channel's words 10 periods apart, drifting the sample instant across link edges and telling the new snapshot from the old at the first release after each state write at every sensor phase. CI fails when the model no longer writes exactly any committed set.
+* A synthesis of 53,517 cells at 7.5 ns, laid out in five recorded trials (g1 to g5) with the queue's capture flops beside their pins, the macros' clock buffers kept within the tree's fanout, the ECO stage's repair 5% under the slew limits and the placer aiming at 75% of route capacity. The global route has no overflow and detailed routing no violation. The specification records how each timing class moved from release 1.3's layout timed at 7.5 ns.
+* The four-lane derivative's review run now drives two path writes into a burst's 2-cycle gap (finding K2), and the macro-reach step prints a summary line that ``make signoff`` shows (W2). The four-lane derivative's surviving control mutant (lane 3's multiplier loading its operand in every cycle) is proven equal to the design with ``scan_en`` low, by k-induction on the corrector lane with the pipeline's invariants stated, in CI (W1). It changes the outputs only with ``scan_en`` high. The equivalence tool's own proof of it stays undecided.
+* A review of the grade's plan (S1 to S5) and of the grade (M1 to M7), each with its covering run in doc/design_review.rst, and a sweep of the sensor phase over the workload, wrap and review runs (run g6).
+* Every project script on the grade, and CI takes it through its cases, model checks, bench, the sign-off's bench, synthesis, placement, the floorplan check and the early sign-off.
+
+The release run rebuilt release 1.2 from synthesis to GDS (SHA-256 6afbb692..., as before), applied metal revision 2 to it (release 1.3, SHA-256 fecff037..., as before), built the compact derivative (SHA-256 770272fa..., as before), the four-lane derivative (SHA-256 6df3b1b0..., as before) and the speed grade (SHA-256 d6504ade..., the layout of trial g5) from their sources, and gave SIGNOFF PASS for all five configurations with the release bars. Each configuration's recorded figures equal runs/signoff.csv. The grade's throughput is 33.333 Mshot/s, its workload power 50.00 mW against at most 53.3 mW, its setup slack +0.158 ns at 7.5 ns and its die release 1.2's. Every project script passed on all five layouts, and ``make views`` then passed (runs/r25-release.rst, with the verdict lines in runs/r25-signoff-excerpt.txt). The kit's extra DRC rules ran to completion on the grade's GDS with no marker, in a separate run. signoff/pending has no row.
+
+Open for the 133 MHz speed grade, each with its reason:
+
+* Its setup slack at the slow corner is +0.158 ns, on the queue macros' read data into their capture flops, and its hold slack at the fast corner +0.069 ns, on the sensor inputs, with 34 endpoints under +0.1 ns. The core reset tree keeps +1.367 ns of recovery through 27 buffers, and the scan ports lost 0.44 to 0.71 ns of their margin in the functional mode.
+* A pairing window 1 or 2 cycles short is not caught at 7.5 ns, only one 3 or more cycles short, because the source's words 4 periods apart read 13 or 14 cycles apart. A channel's spacing of 10 periods keeps the Kalman chain's bound of 32 cycles with one cycle to spare.
+* The testbench looks for a sensor word's sample time from 3 to 9 cycles after its port cycle, and the read at 9 cycles at 7.5 ns lies at the edge of that window.
+* The cases drift the sample instant by 1 ns a sample, far faster than a source on a free crystal, so that the long runs cross link edges. The reset runs were not swept over the sensor phase. At 8,333 ps the generator's check of the first release after a state write runs only at each run's own phase, and release 1.3's workload has phases about 12 ps wide at which its Kalman figure is ambiguous (near 3.48 ns).
+* Everything open for release 1.3 that concerns the design rather than its layout holds for the grade too: density rules, the two mutant survivors, the sign-off's partly random equivalence of the RTL, no production scan patterns and no fault grading, capture not timed at speed, the memory test's aliasing and delays, the project's IR analysis against the sign-off's (run t5), and the chip-level checks.
