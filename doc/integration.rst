@@ -177,7 +177,7 @@ Each port is registered at the block boundary, so no combinational path crosses 
 Sensor source
 -------------
 
-The sensor source must send the four words of one sampling instant every 40 core cycles (3 MHz), with the two words of one axis at most four ``sns_clk`` periods apart and the words of one channel at least 12 periods apart. The pairing window of the block relies on these limits.
+The sensor source must send the four words of one sampling instant every 40 core cycles (3 MHz), with the two words of one axis at most four ``sns_clk`` periods apart and the words of one channel at least 12 periods apart. The source keeps its sampling instants 40 core cycles apart, and a lost sample leaves its place empty. A source that starts again at another instant stays silent for at least 160 cycles first. The pairing window of the block relies on these limits.
 
 Test
 ----

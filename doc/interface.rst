@@ -111,7 +111,7 @@ Bit  Access  Meaning
 4    w1c     late: a shot was released late (sticky)
 ===  ======  ==================================================================================
 
-Bits 0 and 4 are sticky. Bit 4 is set at the rising edge of clk at which LATE_COUNT counts a late shot, and also at each such edge while LATE_COUNT stands at 0xFFFF, so the firmware can poll STATUS once per stripe instead of reading the counters. A control write to STATUS clears bit 0 when its data bit 0 is 1 and bit 4 when its data bit 4 is 1, each independently of the other; the write takes effect in the cycle after it is processed, like any control write. Both bits are cleared by ``rst_n``. The counters saturate at 0xFFFF and are cleared only by ``rst_n``.
+Bits 0 and 4 are sticky. Bit 4 is set at the rising edge of clk at which LATE_COUNT counts a late shot, and also at each such edge while LATE_COUNT stands at 0xFFFF, so the firmware can poll STATUS once per stripe instead of reading the counters. A control write to STATUS clears bit 0 when its data bit 0 is 1 and bit 4 when its data bit 4 is 1, each independently of the other; the write takes effect in the cycle after it is processed, like any control write. Both bits are cleared by ``rst_n``. The counters saturate at 0xFFFF and are cleared only by ``rst_n``. LATE_COUNT and HOLD_COUNT count at the end of the cycle after the late release or the held cycle, DROP_COUNT and MISS_COUNT at the end of the second cycle after the drop or the step (later when more than two words drop in one cycle), and bits 0 and 4 are set at the edges at which their counters count.
 
 In the 133 MHz speed grade the settling registers and terms count cycles of 7.5 ns, and their range is given in the section 133 MHz speed grade.
 
@@ -145,7 +145,7 @@ Word  Fields (bits)
 3     c3 (15:0), d1 (31:16), d2 (47:32), d3 (63:48)
 ====  ===========================================================================================
 
-The coefficients a, b, c and d belong to main-field X, main-field Y, shape X and shape Y, and multiply u, v and the product uv in that order. The grid keeps its contents through either reset. A record that was never written gives an undefined word, so the pattern source writes every subfield before it is used.
+The coefficients a, b, c and d belong to main-field X, main-field Y, shape X and shape Y, and multiply u, v and the product uv in that order. The grid keeps its contents through either reset. A grid write that has not reached the grid access point when ``rst_n`` falls is lost. One at the access point in that cycle may or may not be written, and no other grid word changes. A record that was never written gives an undefined word, so the pattern source writes every subfield before it is used.
 
 Sensor link
 -----------
@@ -161,7 +161,7 @@ Tag  Channel
 3    encoder Y
 ===  ======================
 
-``sns_data`` is the channel's position, signed, in position LSB (0.25 nm). The sensor source samples all four channels at one instant every 40 core cycles (3 MHz) and sends the four words of that instant in any order. The first word leaves at the first rising edge of ``sns_clk`` after the instant and the other three within the next four edges, so the two words of one axis are at most 4 ``sns_clk`` periods apart on the link, and words of one channel are at least 12 periods apart. These phase limits set the pairing window and the missed-sample ages in the specification. Words taken at the first two rising edges of ``sns_clk`` after ``sns_rst_n`` rises are lost without being counted. So are words taken while the core is in reset and until the copy of ``rst_n`` has reached the sensor side, at most three ``sns_clk`` cycles after ``rst_n`` rises.
+``sns_data`` is the channel's position, signed, in position LSB (0.25 nm). The sensor source samples all four channels at one instant every 40 core cycles (3 MHz) and sends the four words of that instant in any order. The first word leaves at the first rising edge of ``sns_clk`` after the instant and the other three within the next four edges, so the two words of one axis are at most 4 ``sns_clk`` periods apart on the link, and words of one channel are at least 12 periods apart. The source keeps its sampling instants 40 core cycles apart, and a lost sample leaves its place empty. A source that starts again at another instant stays silent for at least 160 cycles first. These phase limits set the pairing window and the missed-sample ages in the specification. Words taken at the first two rising edges of ``sns_clk`` after ``sns_rst_n`` rises are lost without being counted. So are words taken while the core is in reset and until the copy of ``rst_n`` has reached the sensor side, at most three ``sns_clk`` cycles after ``rst_n`` rises.
 
 In the 133 MHz speed grade the source samples every 300 ns and keeps a channel's words 10 periods apart, as the section 133 MHz speed grade states.
 

@@ -32,7 +32,7 @@ Shot path
 Queue and staging
 ~~~~~~~~~~~~~~~~~
 
-Shots, grid writes and path writes enter the shot queue as 96-bit records in stream order. One address spans the three queue macros, which hold record bits 31:0, 63:32 and 95:64. The queue reads records ahead into a staging FIFO of flops. For each staged shot the grid record of its subfield is read and the product of its subfield coordinates is formed. A grid write is applied to the grid at the same access point, in order with the staged shots' grid reads, so that earlier shots read the old word and later ones the new. A path write passes through staging and is applied when it reaches the release point, in the cycle in which it is at the head. The queue moves one record per cycle, and a shot reaches the head of an empty queue at most 16 cycles after it was accepted.
+Shots, grid writes and path writes enter the shot queue as 96-bit records in stream order. One address spans the three queue macros, which hold record bits 31:0, 63:32 and 95:64. The queue reads records ahead into a staging FIFO of flops. For each staged shot the grid record of its subfield is read and the product of its subfield coordinates is formed. A grid write is applied to the grid at the same access point, in order with the staged shots' grid reads, so that earlier shots read the old word and later ones the new. A grid write leaves the queue at the grid access point. Shots and path writes pass through staging and leave at the head, where a path write is applied in the cycle in which it arrives. A record reaches the head at most one cycle after the record ahead of it leaves, and a shot that directly follows a shot at most two cycles after that shot's release. A shot reaches the head of an empty queue at most 16 cycles after it was accepted.
 
 Release rule
 ~~~~~~~~~~~~
@@ -44,7 +44,7 @@ The timebase ``T`` is a 32-bit free-running count of clk cycles. It is 0 in the 
 - no shot was released in the previous cycle;
 - both axes are ready (see Kalman engine).
 
-A shot released in a cycle with ``T != R - LEAD`` is late and counted in LATE_COUNT. A due shot that is held only or partly because an axis is not ready counts one cycle in HOLD_COUNT for each cycle held and sets STATUS bit 0. From the release on nothing stalls a shot, so every word leaves exactly 18 cycles after its release and in release order. Lanes are used in the order 0, 1, ..., LANES-1, 0, and so on, from lane 0 after reset.
+A shot released in a cycle with ``T != R - LEAD`` is late and counted in LATE_COUNT. A due shot at the head that is held only or partly because an axis is not ready counts one cycle in HOLD_COUNT for each cycle held and sets STATUS bit 0. From the release on nothing stalls a shot, so every word leaves exactly 18 cycles after its release and in release order. Lanes are used in the order 0, 1, ..., LANES-1, 0, and so on, from lane 0 after reset.
 
 The pattern source keeps any LANES + 1 consecutive release times at least 12 cycles apart and two consecutive ones at least 2 apart. Shots that break this rule are released late, never lost.
 
@@ -113,7 +113,7 @@ An axis is idle after ``rst_n`` and after an outage. Its first measurement start
 Missed samples and outage
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-If no measurement of a started axis has been paired by the cycle in which its snapshot age reaches 60, 100 or 140 cycles, the engine performs a prediction-only step (a measurement paired in that very cycle prevents the step): the predicted state advances by the constant transition once more, ``P`` takes the value of ``M``, and the background chain restarts. MISS_COUNT counts these steps. The snapshot and its sample time are not changed, so its age still counts from the last real measurement and the predictor extrapolates from it. At an age of 160 cycles with no measurement paired the axis becomes idle, and its next measurement starts it again with a new warm-up. With the source's timing (interface, Sensor link) the next measurement of an axis is paired at an age of at most 56 cycles, so the first step is never taken in normal traffic.
+If no measurement of a started axis has been paired by the cycle in which its snapshot age reaches 60, 100 or 140 cycles, the engine performs a prediction-only step (a measurement paired in that very cycle prevents the step): the predicted state advances by the constant transition once more, ``P`` takes the value of ``M``, and the background chain restarts. A step that falls while the chain runs waits for it to end, as a measurement does (C10). After a step the chain starts, and reads KAL_R and KAL_Q, in the seventh cycle after the cycle in which the age is reached, or once a running chain has ended. MISS_COUNT counts these steps. The snapshot and its sample time are not changed, so its age still counts from the last real measurement and the predictor extrapolates from it. At an age of 160 cycles with no measurement paired the axis becomes idle, and its next measurement starts it again with a new warm-up. With the source's timing (interface, Sensor link) the next measurement of an axis is paired at an age of at most 56 cycles, so the first step is never taken in normal traffic.
 
 Budget
 ~~~~~~
@@ -130,7 +130,7 @@ innovation, gain products, state update, snapshot  7
 total for the state                                30
 =================================================  ======
 
-The background chain needs 13 products, of which the four Newton products depend on each other and the others follow the gains, and ends within 30 cycles of its start, so it ends before the axis's next measurement, which comes 40 cycles after the previous one. An assertion in the engine checks both bounds in every simulation: a measurement that finds its axis free has its state written no later than 40 cycles after its first word was read from the crossing, and a measurement that arrives 32 or more cycles after the previous one of its axis, with no prediction-only step between them, never finds the chain running.
+The background chain needs 13 products, of which the four Newton products depend on each other and the others follow the gains, and ends within 30 cycles of its start, so it ends before the axis's next measurement, which comes 40 cycles after the previous one. An assertion in the engine checks both bounds in every simulation: a measurement that finds its axis free has its state written no later than 40 cycles after its first word was read from the crossing, and a measurement that arrives 32 or more cycles after the previous one of its axis, with no prediction-only step between them and the earlier one did not wait for a chain, never finds the chain running. A measurement that waits for the chain of a prediction-only step after a lost sample is in use at most 36 cycles after its first word at the port (39 at 7.5 ns).
 
 Arithmetic
 ----------
@@ -823,7 +823,7 @@ A gap of two cycles suffices because no shared resource holds a shot for more th
 Records between the shots of a burst
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Grid writes and path writes travel through staging between the shots. The grid access point passes one record a cycle (a shot's grid read, a grid write or a push into staging), and a path write holds the head for one cycle, as the release rule states. A shot's grid read comes at the earliest in cycle -3 of its release, because ``grid_free`` does not count the pop in the release cycle of the shot ahead. So between two shots released ``g`` cycles apart at most ``g - 1`` records can pass without delay: one in a 2-cycle gap of a burst, three in a 4-cycle gap. A second record in a 2-cycle gap makes the later shot leave one cycle late, and LATE_COUNT counts it, which is the release rule's behaviour and not a collision. A burst of four has three 2-cycle gaps in 12 cycles, against two for three lanes. The model's check ``test_records_in_a_burst_gap`` gives the late release for two path writes in the last gap, and the testbench's generator keeps to the bound in its workload (one record in a 2-cycle gap, up to three in a 4-cycle gap). The review run drives that case: two path writes go into the last 2-cycle gap of a burst of four that is due on time, the fourth shot leaves one cycle late, and LATE_COUNT and STATUS bit 4, cleared before the burst, are read against the model. The run takes the place of none of the twelve, since the records are written into the review run's stimulus by the case generator with four lanes alone.
+Between the shots, a grid write leaves the queue at the grid access point, and a path write passes through staging and leaves at the head. The grid access point passes one record a cycle (a shot's grid read, a grid write or a push into staging), and a path write holds the head for one cycle, as the release rule states. A shot's grid read comes at the earliest in cycle -3 of its release, because ``grid_free`` does not count the pop in the release cycle of the shot ahead. So between two shots released ``g`` cycles apart at most ``g - 1`` records can pass without delay: one in a 2-cycle gap of a burst, three in a 4-cycle gap. A second record in a 2-cycle gap makes the later shot leave one cycle late, and LATE_COUNT counts it, which is the release rule's behaviour and not a collision. A burst of four has three 2-cycle gaps in 12 cycles, against two for three lanes. The model's check ``test_records_in_a_burst_gap`` gives the late release for two path writes in the last gap, and the testbench's generator keeps to the bound in its workload (one record in a 2-cycle gap, up to three in a 4-cycle gap). The review run drives that case: two path writes go into the last 2-cycle gap of a burst of four that is due on time, the fourth shot leaves one cycle late, and LATE_COUNT and STATUS bit 4, cleared before the burst, are read against the model. The run takes the place of none of the twelve, since the records are written into the review run's stimulus by the case generator with four lanes alone.
 
 The testbench's workload releases its shots at the full rate of ``full_rate``, with gaps of 4, 2, 4 and 2 cycles, and prints ``FIGURE shot_rate_mshot_s`` over a steady window of 1,200 cycles holding 400 words, divided by the period of 8.333 ns, so the figure reads 40.002 for exactly 40 Mshot/s. Every release of the workload is checked against the model's cycle, and LATE_COUNT reads 0, so a design that sustained less would fail the run and not print a lower rate. A burst of four in 6 cycles comes in the review run, where eight shots are due at once. Shots 2 cycles apart come in six runs: with the release rule's gap removed (fault ``back_to_back_release`` of the derivative's configuration), the reset_core, reset_sensor, collisions, saturation, review and sample_timing runs fail on the predictor's assertion that no release follows a release.
 
@@ -963,7 +963,7 @@ an axis's two words apart, at most         4 periods, 12 cycles           4 peri
 a channel's words apart, at least          12 periods, 36 cycles          10 periods, 33.33 cycles
 =========================================  =============================  ====================================================
 
-The rule for a channel comes from the background chain. After a measurement arrives from fusion, its axis's sequencer runs steps 1 to 28 in the following cycles, so a measurement that arrives 29 or more cycles after the previous one finds it free. The engine's assertion checks this for measurements 32 or more cycles apart, which leaves 3 cycles in hand. A measurement arrives 4 cycles after the read of its second word at either period, so the bound applies to the reads of the later words of an axis in consecutive samples. Two words m periods apart are read at least m x 25 ns / T - 1 cycles apart, where the one cycle is the read delay's variation (see Sensor crossing at 7.5 ns). The bound of 32 cycles therefore needs m >= 33 T / 25 ns, which is 11 periods at 8.333 ns and 9.9 periods at 7.5 ns.
+The rule for a channel comes from the background chain. After a measurement arrives from fusion, its axis's sequencer runs steps 1 to 28 in the following cycles, so a measurement that arrives 29 or more cycles after the previous one, with no prediction-only step between them and the earlier one did not wait for a chain, finds it free. The engine's assertion checks this for measurements 32 or more cycles apart, which leaves 3 cycles in hand. A measurement arrives 4 cycles after the read of its second word at either period, so the bound applies to the reads of the later words of an axis in consecutive samples. Two words m periods apart are read at least m x 25 ns / T - 1 cycles apart, where the one cycle is the read delay's variation (see Sensor crossing at 7.5 ns). The bound of 32 cycles therefore needs m >= 33 T / 25 ns, which is 11 periods at 8.333 ns and 9.9 periods at 7.5 ns.
 
 ===========================  ==================  ==================
 Channel's words apart        Reads, 8.333 ns     Reads, 7.5 ns
