@@ -1,9 +1,9 @@
 Gedrite-SEC releases
 ====================
 
-Gedrite-SEC is released as a flat block on IHP SG13G2 at 120 MHz, and as a speed grade at 133 MHz. Releases 1.0 to 1.2 lay the block out anew, release 1.3 changes release 1.2 in the metal layers alone, and release 1.3.1 hands the layouts of release 1.3 to the chip's test and power teams. Release 2.0 adds the compact derivative, release 2.1 the four-lane derivative and release 2.2 the 133 MHz speed grade. Each release builds from its own commit.
+Gedrite-SEC is released as a flat block on IHP SG13G2 at 120 MHz, and as a speed grade at 133 MHz. Releases 1.0 to 1.2 lay the block out anew, release 1.3 changes release 1.2 in the metal layers alone, and release 1.3.1 hands the layouts of release 1.3 to the chip's test and power teams. Release 2.0 adds the compact derivative, release 2.1 the four-lane derivative and release 2.2 the 133 MHz speed grade. Release 2.2.1 corrects the documents. Each release builds from its own commit.
 
-Every release run is a whole ``make signoff`` with the sign-off command's release bars, from a fresh clone with an empty build folder, followed by ``make views``. The sign-off command measured every figure except those that the project's own scripts measured in the same run. In every release run no target stood pending in the sign-off. The table of runs and a record of each run that decided something are in runs/.
+Every release that changes a source or script has a release run, a whole ``make signoff`` with the sign-off command's release bars, from a fresh clone with an empty build folder, followed by ``make views``. The sign-off command measured every figure except those that the project's own scripts measured in the same run. In every release run no target stood pending in the sign-off. The table of runs and a record of each run that decided something are in runs/.
 
 =======  =======  ====================================================================================
 Release  Commit   Main figures (sign-off of the release run)
@@ -25,6 +25,7 @@ Release  Commit   Main figures (sign-off of the release run)
 2.2      6e2cedb  run r25: 133 MHz speed grade of release 1.3 on release 1.2's outline, 33.333 Mshot/s,
                   50.0 mW, setup +0.158 ns at 7.5 ns, hold +0.069 ns, utilization 57.1%, releases 1.2,
                   1.3, 2.0 and 2.1 unchanged
+2.2.1    dfc0a6f  no release run: documents only, the figures of release 2.2 (run r25)
 =======  =======  ====================================================================================
 
 Release 1.0
@@ -222,3 +223,20 @@ Open for the 133 MHz speed grade, each with its reason:
 * The testbench looks for a sensor word's sample time from 3 to 9 cycles after its port cycle, and the read at 9 cycles at 7.5 ns lies at the edge of that window.
 * The cases drift the sample instant by 1 ns a sample, far faster than a source on a free crystal, so that the long runs cross link edges. The reset runs were not swept over the sensor phase. At 8,333 ps the generator's check of the first release after a state write runs only at each run's own phase, and release 1.3's workload has phases about 12 ps wide at which its Kalman figure is ambiguous (near 3.48 ns).
 * Everything open for release 1.3 that concerns the design rather than its layout holds for the grade too: density rules, the two mutant survivors, the sign-off's partly random equivalence of the RTL, no production scan patterns and no fault grading, capture not timed at speed, the memory test's aliasing and delays, the project's IR analysis against the sign-off's (run t5), and the chip-level checks.
+
+Release 2.2.1
+-------------
+
+Release 2.2.1 is commit dfc0a6f. It changes the README, the specification, the interface and the integration notes, and no file that the build or the sign-off reads (``git diff --stat 6e2cedb dfc0a6f`` lists README.rst, doc/ and runs/ alone), so its layouts and figures are those of release 2.2 and no release run was made for it.
+
+Closed in release 2.2.1:
+
+* Specification, Kalman engine: the bounds on a measurement's arrival hold when the earlier measurement did not wait for a chain, as the engine's assertion states; a measurement that waits for the chain of a prediction-only step after a lost sample is in use at most 36 cycles after its first word at the port (39 at 7.5 ns); a step that falls while the chain runs waits for it, and the chain after a step reads KAL_R and KAL_Q in the seventh cycle after the age is reached.
+* Specification, Queue and staging and the four-lane section: a grid write leaves the queue at the grid access point, shots and path writes leave at the head; the head's bounds for any record and for a shot behind a shot; HOLD_COUNT counts a due shot at the head.
+* Interface: the source's sampling instants and its restart after 160 silent cycles (also in the integration notes), the counters' and sticky bits' latencies, and a grid write at a core reset.
+* README: the Kalman update's worst case over the traffic that the interface allows (36 cycles, 39 at 7.5 ns, from the specification's cycle counts) beside the workload's figure, and the shot rates at 120 MHz.
+
+Open after release 2.2.1, besides those of release 2.2:
+
+* A core reset that meets a grid write at the grid access point, or an old grid write in prefetch entry 0, can write a grid word that no packet sent, which the interface's Field grid record rules out.
+* The engine's assertion bounds the Kalman update only for a measurement that finds its axis free, and no run loses a sample, so the worst case of 36 cycles (39 at 7.5 ns) has not been measured.
