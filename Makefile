@@ -16,7 +16,7 @@ all: bench place
 # lint
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module gedrite_sec $(DESIGN_FILES) \
-		tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_1.sv $(SRAM_MODELS) -Wno-fatal 2>&1 | grep -E '%(Error|Warning)' | grep -v sg13g2_sram || true
+		tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_1.sv tb/sg13g2_or2_1.sv $(SRAM_MODELS) -Wno-fatal 2>&1 | grep -E '%(Error|Warning)' | grep -v sg13g2_sram || true
 
 # model and cases
 model-test:
@@ -31,20 +31,24 @@ BENCH_DIR ?= build/bench
 # The wrap run loads the timebase through a module bound into the bench, which reaches inside the design.
 # Sign-off allows no such bench and builds its own from design.json, so the run is listed only here.
 LOAD_RUNS := +test=wrap
+# Sign-off's bench takes twelve runs, so the run with lost samples and a third random start state of the
+# shortest resets are also listed only here.
+MORE_RUNS := +test=lost_sample,+test=reset_min +verilator+rand+reset+2 +verilator+seed+3
 BENCH_PERIOD_NS ?= 8.333
 
 bench: $(BENCH_DIR)/Vgedrite_sec_tb
 	{ $(PYTHON) -c "import json; print('\n'.join(json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))"; \
-		echo "$(LOAD_RUNS)"; } | \
+		echo "$(LOAD_RUNS)"; echo "$(MORE_RUNS)" | tr ',' '\n'; } | \
 	while read -r run; do $(BENCH_DIR)/Vgedrite_sec_tb $$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/last.log 2>&1; \
 		result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/last.log | tail -1); echo "$$run: $${result:-no result}"; \
 		grep '^FIGURE' $(BENCH_DIR)/last.log; [ "$$result" = "BENCH PASS" ] || { tail -20 $(BENCH_DIR)/last.log; exit 1; }; done
 
-$(BENCH_DIR)/Vgedrite_sec_tb: $(DESIGN_FILES) $(BENCH_FILES) tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_1.sv \
+$(BENCH_DIR)/Vgedrite_sec_tb: $(DESIGN_FILES) $(BENCH_FILES) tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_1.sv tb/sg13g2_or2_1.sv \
 		tb/gedrite_sec_timebase_load.sv $(BENCH_DESIGN)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module gedrite_sec_tb \
-		--Mdir $(BENCH_DIR) $(DESIGN_FILES) tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_1.sv $(SRAM_MODELS) $(BENCH_FILES) \
+		--Mdir $(BENCH_DIR) $(DESIGN_FILES) tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_1.sv tb/sg13g2_or2_1.sv $(SRAM_MODELS) \
+		$(BENCH_FILES) \
 		tb/gedrite_sec_timebase_load.sv > $(BENCH_DIR).log 2>&1 \
 		|| { tail -20 $(BENCH_DIR).log; exit 1; }
 
@@ -88,6 +92,73 @@ $(ECO_DIR)/patched: $(ECO_PATCHES) $(ECO_SOURCES)
 	rm -rf $(ECO_DIR)/fresh
 	touch $@
 
+# Metal revision 3 of release 1.2's base (the shot queue's reset copy), a patch on release 1.3's copy
+QUEUE_RESET_DIR := build/eco/queue_reset
+QUEUE_RESET_DESIGN := eco/queue_reset/design.json
+QUEUE_RESET_PATCHES := $(ECO_PATCHES) eco/queue_reset/rtl.patch
+QUEUE_RESET_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(QUEUE_RESET_DESIGN)'))['files']))")
+
+.PHONY: queue-reset-copy queue-reset-synth queue-reset-bench queue-reset-function
+queue-reset-copy: $(QUEUE_RESET_DIR)/patched
+
+$(QUEUE_RESET_DIR)/patched: $(QUEUE_RESET_PATCHES) $(ECO_SOURCES)
+	rm -rf $(QUEUE_RESET_DIR)/fresh $@
+	mkdir -p $(QUEUE_RESET_DIR)/fresh
+	cp -r rtl tb model tests $(QUEUE_RESET_DIR)/fresh/
+	for patch in $(QUEUE_RESET_PATCHES); do patch -s -d $(QUEUE_RESET_DIR)/fresh -p1 --no-backup-if-mismatch <$$patch || exit 1; done
+	for folder in rtl tb model tests; do rsync -rc --delete $(QUEUE_RESET_DIR)/fresh/$$folder/ $(QUEUE_RESET_DIR)/$$folder/ || exit 1; done
+	rm -rf $(QUEUE_RESET_DIR)/fresh
+	touch $@
+
+queue-reset-synth: queue-reset-copy
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(QUEUE_RESET_DIR)/synth RTL_FILES="$(QUEUE_RESET_RTL)"
+
+# every testbench run on the mended copy
+queue-reset-bench: queue-reset-copy
+	$(MAKE) --no-print-directory bench BENCH_DESIGN=$(QUEUE_RESET_DESIGN) BENCH_DIR=$(QUEUE_RESET_DIR)/bench
+
+# the revision's lock, design and bench groups, on its mended copy
+queue-reset-function: queue-reset-copy
+	signoff run signoff/gedrite_sec_queue_reset.toml --only lock,design,bench
+
+# its layout on the routed database of release 1.3
+include eco/queue_reset/queue_reset.mk
+
+# The engine's bound on the Kalman update, set one cycle under what a measurement that waits for a
+# prediction-only step's chain takes, must fail the run with lost samples.
+KALMAN_FAULT_DIR := $(QUEUE_RESET_DIR)/kalman_fault
+
+.PHONY: kalman-bound-fault
+kalman-bound-fault: queue-reset-copy
+	rm -rf $(KALMAN_FAULT_DIR)
+	mkdir -p $(KALMAN_FAULT_DIR)
+	cp -r $(QUEUE_RESET_DIR)/rtl $(QUEUE_RESET_DIR)/tb $(KALMAN_FAULT_DIR)/
+	patch -s -d $(KALMAN_FAULT_DIR) -p1 <eco/queue_reset/faults/kalman_bound.patch
+	sed 's#$(QUEUE_RESET_DIR)/#$(KALMAN_FAULT_DIR)/#g' $(QUEUE_RESET_DESIGN) >$(KALMAN_FAULT_DIR)/design.json
+	$(MAKE) --no-print-directory BENCH_DESIGN=$(KALMAN_FAULT_DIR)/design.json BENCH_DIR=$(KALMAN_FAULT_DIR)/bench \
+		$(KALMAN_FAULT_DIR)/bench/Vgedrite_sec_tb
+	$(KALMAN_FAULT_DIR)/bench/Vgedrite_sec_tb +test=lost_sample +period_ns=$(BENCH_PERIOD_NS) >$(KALMAN_FAULT_DIR)/run.log 2>&1; \
+	if grep -q 'gs_kalman_axis.sv:[0-9]*: Assertion failed' $(KALMAN_FAULT_DIR)/run.log; then \
+		echo "kalman bound fault: PASS, the run with lost samples fails on the engine's bound"; \
+	else echo "kalman bound fault: FAIL, the run with lost samples did not fail on the bound"; \
+		tail -3 $(KALMAN_FAULT_DIR)/run.log; exit 1; fi
+
+# The queue's reset copy at the macros, on the sign-off's netlist and parasitics: the run gate must reach
+# the enables within the cycle, and the clear must keep hold at the edge that launches it.
+ARRIVAL_REGISTERS ?=
+
+.PHONY: reset-arrival
+reset-arrival:
+	@mkdir -p $(POWER_DIR)
+	@status=0; for corner in slow fast; do \
+		ARRIVAL_CORNER=$$corner ARRIVAL_PARASITICS=$(POWER_PARASITICS) ARRIVAL_SDC=$(TIMING_FUNC_SDC) \
+			ARRIVAL_NETLIST=$(POWER_NETLIST) ARRIVAL_REGISTERS=$(ARRIVAL_REGISTERS) \
+			sta -no_splash -exit -threads 1 scripts/reset_arrival.tcl >$(POWER_DIR)/reset_arrival_$$corner.log 2>&1 \
+			|| status=1; \
+		grep '^reset_arrival' $(POWER_DIR)/reset_arrival_$$corner.log || { tail -3 $(POWER_DIR)/reset_arrival_$$corner.log; \
+			echo "reset_arrival: FAIL $$corner, no result"; status=1; }; \
+	done; exit $$status
+
 # the compact derivative
 include flow/compact/compact.mk
 
@@ -99,6 +170,9 @@ include flow/133mhz/133mhz.mk
 
 # memory test of release 1.3 through the functional ports
 include tests/memtest/memtest.mk
+
+# macro pins and grid contents across core resets
+include tests/reset_grid/reset_grid.mk
 
 # power by corner and mode, and capture timing, on the layout of release 1.3
 include tests/power/power.mk
@@ -117,7 +191,7 @@ ci:
 
 # landing checks: sources, then the flow through placement and its checks, for release 1.2 and for the
 # derivatives
-check: signoff-function eco-function bench memtest model-test reset-x place check-placed check-reset-bypass-placed equivalence-placed early \
+check: signoff-function eco-function queue-reset-function bench memtest queue-reset-bench kalman-bound-fault reset-grid-check model-test reset-x place check-placed check-reset-bypass-placed equivalence-placed early \
 	layout-checks capture-placed eco-synth compact-place compact-check-floorplan compact-early \
 	four-lanes-check-cases four-lanes-model-test four-lanes-bench four-lanes-function four-lanes-mutant-induction-check \
 	four-lanes-synth four-lanes-place four-lanes-check-floorplan four-lanes-early \
@@ -155,11 +229,19 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py $(POWER_BREAKDOWN_ARGS) $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/layout/final.v
 
-# hand-off views and routing trials of release 1.3, then of the derivatives and the speed grade
-.PHONY: views abstract-trial abstract-trial-bad
-views: layout-views compact-views four-lanes-views 133mhz-views
-abstract-trial: layout-trial compact-abstract-trial four-lanes-abstract-trial 133mhz-abstract-trial
-abstract-trial-bad: layout-trial-bad compact-abstract-trial-bad four-lanes-abstract-trial-bad 133mhz-abstract-trial-bad
+# hand-off views and routing trials of metal revision 3, then of the derivatives and the speed grade
+.PHONY: views abstract-trial abstract-trial-bad queue-reset-views queue-reset-abstract-trial queue-reset-abstract-trial-bad
+queue-reset-views:
+	$(MAKE) --no-print-directory $(QUEUE_RESET_KEEP) $(QUEUE_RESET_STEP_VARS) layout-views
+queue-reset-abstract-trial:
+	$(MAKE) --no-print-directory $(QUEUE_RESET_KEEP) $(QUEUE_RESET_STEP_VARS) layout-trial
+queue-reset-abstract-trial-bad:
+	$(MAKE) --no-print-directory $(QUEUE_RESET_KEEP) $(QUEUE_RESET_STEP_VARS) layout-trial-bad
+
+views: queue-reset-views compact-views four-lanes-views 133mhz-views
+abstract-trial: queue-reset-abstract-trial compact-abstract-trial four-lanes-abstract-trial 133mhz-abstract-trial
+abstract-trial-bad: queue-reset-abstract-trial-bad compact-abstract-trial-bad four-lanes-abstract-trial-bad \
+	133mhz-abstract-trial-bad
 
 # IR feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 signoff/gedrite_sec.power.toml: $(LAYOUT_DIR)/gedrite_sec.def scripts/power_sources.py
@@ -182,7 +264,12 @@ SIGNOFF_LOG_DIR ?= build/signoff-steps
 SIGNOFF_STEPS := power:signoff/gedrite_sec.power.toml command:signoff-run scan-shift:scan-shift reset-x:reset-x \
 	routed-slices:check-routed-slices clock-tree:check-clock-tree top-metal:check-top-metal \
 	utilization:check-utilization spares:check-spares reset-bypass:check-reset-bypass capture:capture
-SIGNOFF_RESULT := ^(SIGNOFF [A-Z]+|four-lane cases: [A-Z]+|\+test=wrap: BENCH [A-Z]+|macro reach: (PASS|FAIL|cannot run).*|133 MHz cases: [A-Z]+|SCAN SHIFT [A-Z]+|RESET X [A-Z]+|check_[a-z_]+: (PASS|FAIL|cannot run)|equivalence: .*exit [0-9]+|CAPTURE [A-Z]+|MEMTEST [A-Z]+|(gate_on_test_mode|chain_swap|trial|abstract-trial-bad|views|power_corners|power_shift|ir_shift|ir_func|capture_timing): )
+# Releases 1.2 and 1.3 are rebuilt as the revision's base, and judged only with SIGNOFF_EARLIER=1, since
+# metal revision 3 replaces them and their GDS must come out unchanged.
+SIGNOFF_EARLIER ?= 0
+SIGNOFF_PARTS = power:signoff/gedrite_sec.power.toml $(if $(filter 1,$(SIGNOFF_EARLIER)),$(filter-out power:%,$(SIGNOFF_STEPS)) \
+	$(ECO_SIGNOFF_STEPS)) $(QUEUE_RESET_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS) $(FOUR_SIGNOFF_STEPS) $(GRADE_SIGNOFF_STEPS)
+SIGNOFF_RESULT := ^(SIGNOFF [A-Z]+|reset_arrival: [A-Z]+ [a-z]+|RESET GRID CHECK [A-Z]+|kalman bound fault: [A-Z]+|four-lane cases: [A-Z]+|\+test=wrap: BENCH [A-Z]+|macro reach: (PASS|FAIL|cannot run).*|133 MHz cases: [A-Z]+|SCAN SHIFT [A-Z]+|RESET X [A-Z]+|check_[a-z_]+: (PASS|FAIL|cannot run)|equivalence: .*exit [0-9]+|CAPTURE [A-Z]+|MEMTEST [A-Z]+|(gate_on_test_mode|chain_swap|trial|abstract-trial-bad|views|power_corners|power_shift|ir_shift|ir_func|capture_timing): )
 
 # The same steps on the change's layout, with its configuration, its patched RTL and its own proof of
 # equivalence. The chains and slice places are those of release 1.2, which the change keeps.
@@ -205,6 +292,39 @@ ECO_STEP_VARS = LAYOUT_DIR=$(ECO_LAYOUT_DIR) SIGNOFF_CONFIG=signoff/gedrite_sec_
 ECO_KEEP := -o $(ECO_LAYOUT_DIR)/9_eco.odb -o $(ECO_LAYOUT_DIR)/$(TOP).def -o $(ECO_LAYOUT_DIR)/$(TOP).gds \
 	-o $(ECO_DIR)/synth/$(TOP).v -o $(ECO_DIR)/patched
 
+# The same on metal revision 3, with its configuration, its mended RTL and its own proof of equivalence,
+# and the hand-off steps, since the revision is the base layers' current part. The chains and slice places
+# are those of release 1.2, which both revisions keep. Before them, the mended copy's bench with the runs
+# that sign-off leaves out, and the core reset runs on the macro pins.
+QUEUE_RESET_SIGNOFF_STEPS := queue-reset-bench:queue-reset-bench queue-reset-grid:reset-grid-check \
+	queue-reset-kalman-fault:kalman-bound-fault queue-reset-command:signoff-run \
+	queue-reset-scan-shift:scan-shift queue-reset-reset-x:reset-x queue-reset-routed-slices:check-routed-slices \
+	queue-reset-clock-tree:check-clock-tree queue-reset-top-metal:check-top-metal \
+	queue-reset-utilization:check-utilization queue-reset-spares:check-spares \
+	queue-reset-reset-bypass:check-reset-bypass queue-reset-equivalence:equivalence queue-reset-capture:capture \
+	queue-reset-capture-faults:capture-faults queue-reset-memtest:memtest-netlist \
+	queue-reset-memtest-faults:memtest-faults queue-reset-power-corners:power-corners \
+	queue-reset-power-shift:power-shift queue-reset-ir-shift:ir-shift queue-reset-ir-func:ir-func \
+	queue-reset-capture-timing:capture-timing queue-reset-reset-arrival:reset-arrival queue-reset-views:layout-views \
+	queue-reset-abstract-trial:layout-trial queue-reset-abstract-trial-bad:layout-trial-bad
+QUEUE_RESET_SIGNOFF_DIR := build/signoff/$(TOP)_queue_reset
+QUEUE_RESET_STEP_VARS = LAYOUT_DIR=$(QUEUE_RESET_LAYOUT_DIR) SIGNOFF_CONFIG=signoff/gedrite_sec_queue_reset.toml \
+	SCAN_DIR=$(QUEUE_RESET_DIR)/scan SCAN_STITCH_LOG=$(LAYOUT_DIR)/5_place.log RESET_X_DIR=$(QUEUE_RESET_DIR)/reset_x \
+	RTL_FILES="$(QUEUE_RESET_RTL)" SYNTH_DIR=$(QUEUE_RESET_DIR)/synth SLICE_RECORD=$(LAYOUT_DIR)/slices.tsv \
+	SPARES_TAKEN=$(QUEUE_RESET_LAYOUT_DIR)/spares_taken.txt EQUIVALENCE_NETLIST=$(QUEUE_RESET_LAYOUT_DIR)/9_eco.v \
+	EQUIVALENCE_DIR=$(QUEUE_RESET_DIR)/equivalence EQUIVALENCE_SPARES_TAKEN=$(QUEUE_RESET_LAYOUT_DIR)/spares_taken.txt \
+	EQUIVALENCE_REGISTERS=$(QUEUE_RESET_LAYOUT_DIR)/registers.txt CAPTURE_CHAINS_FROM=$(LAYOUT_DIR)/5_place.v \
+	CAPTURE_DIR=$(QUEUE_RESET_DIR)/capture CAPTURE_REGISTERS=$(QUEUE_RESET_LAYOUT_DIR)/registers.txt \
+	CAPTURE_SPARES_TAKEN=$(QUEUE_RESET_LAYOUT_DIR)/spares_taken.txt MEMTEST_DIR=$(QUEUE_RESET_DIR)/memtest \
+	MEMTEST_NETLIST=$(QUEUE_RESET_LAYOUT_DIR)/9_eco.v MEMTEST_SOURCE=$(QUEUE_RESET_DIR) \
+	MEMTEST_DESIGN=$(QUEUE_RESET_DESIGN) POWER_DIR=$(QUEUE_RESET_DIR)/power POWER_SIGNOFF=$(QUEUE_RESET_SIGNOFF_DIR) \
+	POWER_LAYOUT_DIR=$(QUEUE_RESET_LAYOUT_DIR) VIEWS_DIR=$(QUEUE_RESET_DIR)/views \
+	VIEW_LAYOUT=$(QUEUE_RESET_LAYOUT_DIR)/$(TOP).odb SIGNOFF_REPORT=$(QUEUE_RESET_SIGNOFF_DIR)/report.json \
+	VIEW_SIGNOFF_TIMING=$(QUEUE_RESET_SIGNOFF_DIR)/timing TRIAL_DIR=$(QUEUE_RESET_DIR)/trial \
+	ARRIVAL_REGISTERS=$(QUEUE_RESET_LAYOUT_DIR)/registers.txt
+QUEUE_RESET_KEEP = -o $(QUEUE_RESET_LAYOUT_DIR)/9_eco.odb -o $(QUEUE_RESET_LAYOUT_DIR)/$(TOP).def \
+	-o $(QUEUE_RESET_LAYOUT_DIR)/$(TOP).gds -o $(QUEUE_RESET_DIR)/synth/$(TOP).v -o $(QUEUE_RESET_DIR)/patched
+
 # The same again on the derivative, with its configuration and the change's patched RTL. Its equivalence
 # proof takes the change's synthesized netlist, and its power, views and trials its own sign-off run.
 COMPACT_SIGNOFF_STEPS := compact-power:$(COMPACT_POWER) compact-command:signoff-run compact-scan-shift:scan-shift \
@@ -213,10 +333,11 @@ COMPACT_SIGNOFF_STEPS := compact-power:$(COMPACT_POWER) compact-command:signoff-
 	compact-reset-bypass:check-reset-bypass compact-equivalence:equivalence compact-capture:capture \
 	compact-capture-faults:capture-faults compact-memtest:memtest-netlist compact-memtest-faults:memtest-faults \
 	compact-power-corners:power-corners compact-power-shift:power-shift compact-ir-shift:ir-shift \
-	compact-ir-func:ir-func compact-capture-timing:capture-timing compact-views:layout-views \
+	compact-ir-func:ir-func compact-capture-timing:capture-timing compact-reset-arrival:reset-arrival \
+	compact-views:layout-views \
 	compact-abstract-trial:layout-trial compact-abstract-trial-bad:layout-trial-bad
 COMPACT_KEEP := -o $(COMPACT_LAYOUT_DIR)/9_eco.odb -o $(COMPACT_LAYOUT_DIR)/$(TOP).def \
-	-o $(COMPACT_LAYOUT_DIR)/$(TOP).gds -o $(ECO_DIR)/synth/$(TOP).v -o $(ECO_DIR)/patched
+	-o $(COMPACT_LAYOUT_DIR)/$(TOP).gds -o $(QUEUE_RESET_DIR)/synth/$(TOP).v -o $(QUEUE_RESET_DIR)/patched
 
 # The same again on the four-lane derivative, with its configuration, its own copy of the sources and its
 # synthesis. Before them, its cases as the model writes them, its bench with the wrap run, and its pins and
@@ -230,7 +351,7 @@ FOUR_SIGNOFF_STEPS := four-lanes-cases:four-lanes-check-cases four-lanes-bench:f
 	four-lanes-capture-faults:capture-faults four-lanes-memtest:memtest-netlist \
 	four-lanes-memtest-faults:memtest-faults four-lanes-power-corners:power-corners \
 	four-lanes-power-shift:power-shift four-lanes-ir-shift:ir-shift four-lanes-ir-func:ir-func \
-	four-lanes-capture-timing:capture-timing four-lanes-views:layout-views \
+	four-lanes-capture-timing:capture-timing four-lanes-reset-arrival:reset-arrival four-lanes-views:layout-views \
 	four-lanes-abstract-trial:layout-trial four-lanes-abstract-trial-bad:layout-trial-bad
 FOUR_KEEP := -o $(FOUR_LAYOUT_DIR)/9_eco.odb -o $(FOUR_LAYOUT_DIR)/$(TOP).def -o $(FOUR_LAYOUT_DIR)/$(TOP).gds \
 	-o $(FOUR_DIR)/synth/$(TOP).v -o $(FOUR_DIR)/patched
@@ -246,7 +367,7 @@ GRADE_SIGNOFF_STEPS := 133mhz-cases:133mhz-check-cases 133mhz-bench:133mhz-bench
 	133mhz-capture-faults:capture-faults 133mhz-memtest:memtest-netlist \
 	133mhz-memtest-faults:memtest-faults 133mhz-power-corners:power-corners \
 	133mhz-power-shift:power-shift 133mhz-ir-shift:ir-shift 133mhz-ir-func:ir-func \
-	133mhz-capture-timing:capture-timing 133mhz-views:layout-views \
+	133mhz-capture-timing:capture-timing 133mhz-reset-arrival:reset-arrival 133mhz-views:layout-views \
 	133mhz-abstract-trial:layout-trial 133mhz-abstract-trial-bad:layout-trial-bad
 GRADE_KEEP := -o $(GRADE_LAYOUT_DIR)/9_eco.odb -o $(GRADE_LAYOUT_DIR)/$(TOP).def -o $(GRADE_LAYOUT_DIR)/$(TOP).gds \
 	-o $(GRADE_DIR)/synth/$(TOP).v -o $(GRADE_DIR)/patched
@@ -259,8 +380,9 @@ SIGNOFF_KEEP := $(if $(filter 0,$(SIGNOFF_REBUILD)),-o $(LAYOUT_DIR)/9_eco.odb -
 # Lines that call make also run under make -n, so the removals stand on lines of their own.
 signoff:
 	rm -rf $(SIGNOFF_LOG_DIR)
-	if [ "$(SIGNOFF_REBUILD)" != 0 ]; then rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_X_DIR) $(ECO_DIR) $(COMPACT_DIR) $(FOUR_DIR) $(GRADE_DIR); fi
+	if [ "$(SIGNOFF_REBUILD)" != 0 ]; then rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_X_DIR) $(ECO_DIR) $(QUEUE_RESET_DIR) $(COMPACT_DIR) $(FOUR_DIR) $(GRADE_DIR); fi
 	rm -rf $(CAPTURE_DIR) $(MEMTEST_DIR) $(POWER_DIR) $(TRIAL_DIR) $(VIEWS_DIR)
+	rm -rf $(addprefix $(QUEUE_RESET_DIR)/,capture memtest power trial views reset_x scan equivalence)
 	rm -rf $(addprefix $(COMPACT_DIR)/,capture memtest power trial views)
 	rm -rf $(addprefix $(FOUR_DIR)/,capture memtest power trial views bench cases)
 	rm -rf $(addprefix $(GRADE_DIR)/,capture memtest power trial views bench cases cases_release)
@@ -272,6 +394,9 @@ signoff:
 		echo "signoff: building metal revision $(ECO) on it"; \
 		$(MAKE) --no-print-directory eco-build >$(SIGNOFF_LOG_DIR)/eco.log 2>&1 \
 			|| { tail -20 $(SIGNOFF_LOG_DIR)/eco.log; echo "signoff: FAIL, the change's build stopped"; exit 1; }; \
+		echo "signoff: building metal revision 3 on it"; \
+		$(MAKE) --no-print-directory queue-reset-build >$(SIGNOFF_LOG_DIR)/queue-reset.log 2>&1 \
+			|| { tail -20 $(SIGNOFF_LOG_DIR)/queue-reset.log; echo "signoff: FAIL, the revision's build stopped"; exit 1; }; \
 		echo "signoff: building the compact derivative to GDS"; \
 		$(MAKE) --no-print-directory compact-gds >$(SIGNOFF_LOG_DIR)/compact.log 2>&1 \
 			|| { tail -20 $(SIGNOFF_LOG_DIR)/compact.log; echo "signoff: FAIL, the derivative's build stopped before GDS"; exit 1; }; \
@@ -286,20 +411,24 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOG_DIR); \
 	rm -f $(SIGNOFF_LOG_DIR)/summary.txt; \
 	failed=0; \
-	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS) $(FOUR_SIGNOFF_STEPS) $(GRADE_SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_PARTS); do \
 		name=$${step%%:*}; \
 		start=$$(date +%s); \
 		echo "signoff: $$name"; \
 		case $$name in \
-			compact-power-*|compact-ir-*|compact-capture-timing) arguments='$(COMPACT_KEEP) $(COMPACT_VARS) -j 3' ;; \
+			compact-power-*|compact-ir-*|compact-capture-timing|compact-reset-arrival) arguments='$(COMPACT_KEEP) $(COMPACT_VARS) -j 3' ;; \
 			compact-*) arguments='$(COMPACT_KEEP) $(COMPACT_VARS)' ;; \
 			four-lanes-cases|four-lanes-bench|four-lanes-floorplan) arguments='$(FOUR_KEEP)' ;; \
-			four-lanes-power-*|four-lanes-ir-*|four-lanes-capture-timing) arguments='$(FOUR_KEEP) $(FOUR_VARS) -j 3' ;; \
+			four-lanes-power-*|four-lanes-ir-*|four-lanes-capture-timing|four-lanes-reset-arrival) arguments='$(FOUR_KEEP) $(FOUR_VARS) -j 3' ;; \
 			four-lanes-*) arguments='$(FOUR_KEEP) $(FOUR_VARS)' ;; \
 			133mhz-cases|133mhz-bench|133mhz-floorplan) arguments='$(GRADE_KEEP)' ;; \
-			133mhz-power-*|133mhz-ir-*|133mhz-capture-timing) arguments='$(GRADE_KEEP) $(GRADE_VARS) -j 3' ;; \
+			133mhz-power-*|133mhz-ir-*|133mhz-capture-timing|133mhz-reset-arrival) arguments='$(GRADE_KEEP) $(GRADE_VARS) -j 3' ;; \
 			133mhz-*) arguments='$(GRADE_KEEP) $(GRADE_VARS)' ;; \
 			eco-*) arguments='$(ECO_KEEP) $(ECO_STEP_VARS)' ;; \
+			queue-reset-bench|queue-reset-grid|queue-reset-kalman-fault) arguments='$(QUEUE_RESET_KEEP)' ;; \
+			queue-reset-power-*|queue-reset-ir-*|queue-reset-capture-timing|queue-reset-reset-arrival) \
+				arguments='$(QUEUE_RESET_KEEP) $(QUEUE_RESET_STEP_VARS) -j 3' ;; \
+			queue-reset-*) arguments='$(QUEUE_RESET_KEEP) $(QUEUE_RESET_STEP_VARS)' ;; \
 			power-*|ir-*|capture-timing) arguments='$(ECO_KEEP) -j 3' ;; \
 			views|abstract-*) arguments='$(ECO_KEEP)' ;; \
 			*) arguments='$(SIGNOFF_KEEP)' ;; \

@@ -279,6 +279,13 @@ foreach net $tree_nets {
 foreach net $tree_parts {
   $net setDoNotTouch 1
 }
+
+# The OR of the shot queue's reset copy keeps its kit cell too, once the core reset's tree has reached it.
+set joins [get_cells -quiet *.u_join]
+if {[llength $joins]} {
+  set_dont_touch $joins
+}
+
 set routability_options {}
 if {$routability_target ne ""} {
   set routability_options [list -routability_target_rc_metric $routability_target]

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Each asynchronous reset pin of the netlist must be driven, through buffers only, by one reset
-synchronizer's bypass multiplexer, by a reset port (the synchronizer's own flops) or by a tie cell."""
+synchronizer's bypass multiplexer, by the bypass multiplexer of the shot queue's reset copy, by a reset
+port (the synchronizer's own flops) or by a tie cell."""
 
 import re
 import sys
@@ -13,6 +14,8 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "GCLK"}
 BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 FLOP = re.compile(r"^sg13g2_s?dfrbpq?_\d+$")
 MUX = re.compile(r"^sg13g2_mux2_\d+$")
+OR = re.compile(r"^sg13g2_or2_\d+$")
+INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*;\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[\w\[\]]+)?\s*\)")
 
@@ -75,6 +78,23 @@ def main():
             return net, None
         fail(f"net {net} has no driver")
 
+    # a source seen through buffers and pairs of inverters
+    def even_source(net):
+        inverted = False
+        for _ in range(64):
+            if net not in drivers:
+                break
+            name, pin = drivers[net]
+            master, pins = instances[name]
+            if INVERTER.match(master):
+                inverted = not inverted
+            elif not BUFFER.match(master):
+                return name, pin, inverted
+            net = pins.get("A")
+        if net in inputs:
+            return net, None, inverted
+        fail(f"net {net} has no driver")
+
     # the bypass multiplexers and their inputs
     bypasses = {}
     for synchronizer, port in SYNCHRONIZERS.items():
@@ -91,6 +111,40 @@ def main():
         stage, pin = source(pins.get("A0"))
         if not (stage.startswith(f"{synchronizer}.second_stage") and pin == "Q"):
             fail(f"{name} input A0 comes from {stage} and not from the synchronizer's second stage")
+        bypasses[name] = 0
+
+    # The queue's reset copy: two flops without reset that sample rst_n, an OR with the core's bypass, and
+    # a bypass multiplexer of its own. Release 1.2 and release 1.3 have none.
+    copies = []
+    for name, (master, pins) in instances.items():
+        if MUX.match(master) and name not in bypasses and source(pins.get("A1")) == ("rst_n", None):
+            copies.append(name)
+    if len(copies) > 1:
+        fail(f"{len(copies)} multiplexers take rst_n, where the queue's reset copy has one: {', '.join(copies)}")
+    for name in copies:
+        master, pins = instances[name]
+        if even_source(pins.get("S")) != ("test_mode", None, False):
+            fail(f"{name} select is not the port test_mode")
+        join, pin = source(pins.get("A0"))
+        if pin != "X" or not OR.match(instances[join][0]):
+            fail(f"{name} input A0 comes from {join}/{pin} and not from an OR")
+        inputs_of_join = sorted(source(instances[join][1].get(input_pin)) for input_pin in ("A", "B"))
+        core = ("u_core_reset_sync.u_bypass", "X")
+        if core not in inputs_of_join:
+            fail(f"{join} does not take the core's synchronized reset")
+        stage, pin = next(entry for entry in inputs_of_join if entry != core)
+        chain = [stage]
+        for _ in range(2):
+            stage_master, stage_pins = instances[stage]
+            if not FLOP.match(stage_master) or pin != "Q":
+                fail(f"{join} takes {stage}/{pin}, not a stage of the copy")
+            tie, tie_pin = source(stage_pins.get("RESET_B"))
+            if tie_pin != "L_HI":
+                fail(f"the copy's stage {stage} has a reset")
+            stage, pin = source(stage_pins.get("D"))
+            chain.append(stage)
+        if (stage, pin) != ("rst_n", None):
+            fail(f"the copy's first stage {chain[1]} does not sample rst_n")
         bypasses[name] = 0
 
     # every asynchronous reset pin

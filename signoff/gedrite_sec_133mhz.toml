@@ -41,10 +41,10 @@ name = "slow_background_chain"
 build = "make 133mhz-copy && patch -s -d build/133mhz -p1 <tests/faults/slow_background_chain.patch"
 fails = "bench"
 
-# the checks of STATUS bit 4 fail on the RTL of release 1.2 and on a clear that wins over a late shot
+# the checks of STATUS bit 4 fail on release 1.2's front end and on a clear that wins over a late shot
 [[fault]]
 name = "release_1_2_rtl"
-build = "make 133mhz-copy && cp rtl/gs_front_end.sv build/133mhz/rtl/gs_front_end.sv"
+build = "make 133mhz-copy && patch -s -d build/133mhz -p1 <eco/queue_reset/faults/release_1_2_front_end.patch"
 fails = "bench"
 
 [[fault]]

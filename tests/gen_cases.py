@@ -1586,6 +1586,75 @@ def case_wrap():
     return case
 
 
+def case_lost_sample():
+    case = Case("lost_sample", "lost samples, measurements that wait for a prediction-only step's chain", 5300, 23)
+    case.start(14)
+    stage = Stage(case.rng, origin_ps=case.clk_ps(20))
+    subfields = list(range(6))
+    zero = case.epochs[0].zero_cycle
+    setup_grid(case, zero + 2, subfields)
+    first_edge = case.edge_after_cycle(zero + 4) + 4
+
+    # Where a sample is lost, the sample before it takes the axis's first word on the last edge that it may
+    # take (3, with its partner on 4) and the sample after it takes the axis's words on the first two edges.
+    # The new measurement then pairs as early as the source allows after the prediction-only step and waits
+    # for the step's chain (C10). Samples 11 and 62 lie where the first edge two samples on comes the fewest
+    # periods later at both clock periods (26 at 8.333 ns, 23 at 7.5 ns), and 35 where the first edge three
+    # samples on does at 7.5 ns (35).
+    orders = {}
+    lost = {}
+    orders[11] = (3, 0, 4, 2)
+    lost[12] = (0, 2)
+    orders[13] = (0, 2, 1, 3)
+
+    # the Y words of one sample, both axes of one sample, in the usual order
+    lost[20] = (1, 3)
+    lost[28] = (0, 1, 2, 3)
+
+    # Two X samples lost, so the measurement waits for the chain of the step at 100. The Y words of the
+    # second go too, because its Y measurement would be replaced before the held shots leave and never be
+    # seen in a correction.
+    orders[35] = (3, 0, 4, 2)
+    lost[36] = (0, 2)
+    lost[37] = (0, 1, 2, 3)
+    orders[38] = (0, 2, 1, 3)
+
+    orders[62] = (0, 3, 2, 4)
+    lost[63] = (1, 3)
+    orders[64] = (2, 0, 3, 1)
+    orders[65] = (1, 0, 3, 2)
+
+    count = 72
+    for k in range(count):
+        base = case.sample_edge(first_edge, k)
+        values = stage.words(case.edge_ps(base))
+        order = orders.get(k, (0, 1, 2, 3))
+        for tag in range(4):
+            if tag not in lost.get(k, ()):
+                case.word(base + order[tag], tag, values[tag])
+
+    # shots below the full rate from the end of warm-up, so that those held while a state is stale catch up
+    def sample_port(k):
+        return case.port_cycle(case.sample_edge(first_edge, k))
+
+    first_due = case.T(sample_port(10))
+    last_due = case.T(sample_port(count - 2))
+    times = [time for time in full_rate(last_due - first_due, LANES - 1) if time <= last_due - first_due]
+    checks = [sample_port(k) for k in (18, 26, 33, 44)]
+
+    def counters(k, cycle):
+        while checks and cycle >= checks[0]:
+            case.read(cycle, "MISS_COUNT", ("counter", "MISS_COUNT"))
+            case.read(cycle, "HOLD_COUNT", ("counter", "HOLD_COUNT"))
+            checks.pop(0)
+
+    shots = shot_train(case, first_due, times, subfields, writes=counters)
+    cycle = final_reads(case, case.cycle_of(last_due) + 40, status=False)
+    case.finalize(cycle + 60)
+    case.kalman = (shots[0]["release_cycle"] + 40, shots[-1]["release_cycle"] - 60)
+    return case
+
+
 def saturation_report(builders):
     # every sat and clamp of the model, by call site, and which ends the runs reach
     hits = {}
@@ -1659,7 +1728,7 @@ def main():
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
     builders = [case_workload, case_reset_core, case_reset_sensor, case_reset_min, case_collisions, case_saturation,
-                case_backpressure, case_extremes, case_review, case_sample_timing, case_wrap]
+                case_backpressure, case_extremes, case_review, case_sample_timing, case_wrap, case_lost_sample]
     if args.runs:
         builders = [builder for builder in builders if builder.__name__[len("case_"):] in args.runs]
     if args.saturation:

@@ -19,6 +19,7 @@
     "build/133mhz/rtl/gs_recip_seed.sv",
     "build/133mhz/rtl/gs_release.sv",
     "build/133mhz/rtl/gs_reset_sync.sv",
+    "build/133mhz/rtl/gs_reset_edge.sv",
     "build/133mhz/rtl/gs_sensor_link.sv",
     "build/133mhz/rtl/gs_settle.sv",
     "build/133mhz/rtl/gs_shot_datapath.sv",

@@ -19,6 +19,7 @@
     "build/four_lanes/rtl/gs_recip_seed.sv",
     "build/four_lanes/rtl/gs_release.sv",
     "build/four_lanes/rtl/gs_reset_sync.sv",
+    "build/four_lanes/rtl/gs_reset_edge.sv",
     "build/four_lanes/rtl/gs_sensor_link.sv",
     "build/four_lanes/rtl/gs_settle.sv",
     "build/four_lanes/rtl/gs_shot_datapath.sv",

@@ -1,4 +1,4 @@
-# 133 MHz speed grade: release 1.3's function with its core clock at 7.5 ns, synthesized anew and laid out
+# 133 MHz speed grade: metal revision 3's function with its core clock at 7.5 ns, synthesized anew and laid out
 # on release 1.2's outline in a folder of its own. Any layout target or check runs for it as
 # 133mhz-TARGET, such as 133mhz-place, 133mhz-check-floorplan or 133mhz-scan-shift.
 GRADE_DIR := build/133mhz
@@ -8,7 +8,7 @@ GRADE_DESIGN := eco/133mhz/design.json
 GRADE_SIGNOFF_DIR := build/signoff/$(TOP)_133mhz
 GRADE_POWER := signoff/gedrite_sec_133mhz.power.toml
 GRADE_VARIANT ?= 133mhz
-GRADE_PATCHES := $(ECO_PATCHES) $(CASE_PATCHES) eco/133mhz/bench.patch
+GRADE_PATCHES := $(ECO_PATCHES) eco/queue_reset/rtl.patch $(CASE_PATCHES) eco/133mhz/bench.patch
 GRADE_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(GRADE_DESIGN)'))['files']))")
 
 # the grade's clock period, in the constraints of both modes

@@ -1,4 +1,4 @@
-# Compact derivative: release 1.3's sources, synthesized anew as the change's copy is, and laid out on the
+# Compact derivative: metal revision 3's sources, synthesized anew as the revision's copy is, and laid out on the
 # outline of flow/compact/settings.tcl in a folder of its own. Any layout target or check runs for it as
 # compact-TARGET, such as compact-place, compact-check-floorplan or compact-scan-shift.
 COMPACT_DIR := build/compact
@@ -7,8 +7,8 @@ COMPACT_CONFIG := signoff/gedrite_sec_compact.toml
 COMPACT_SIGNOFF_DIR := build/signoff/$(TOP)_compact
 COMPACT_POWER := signoff/gedrite_sec_compact.power.toml
 COMPACT_VARIANT ?= compact
-COMPACT_VARS = FLOW_VARIANT=$(COMPACT_VARIANT) LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) SYNTH_DIR=$(ECO_DIR)/synth \
-	RTL_FILES="$(ECO_RTL)" SIGNOFF_CONFIG=$(COMPACT_CONFIG) CHECK_START_UTILIZATION=$(COMPACT_START_UTILIZATION) \
+COMPACT_VARS = FLOW_VARIANT=$(COMPACT_VARIANT) LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) SYNTH_DIR=$(QUEUE_RESET_DIR)/synth \
+	RTL_FILES="$(QUEUE_RESET_RTL)" SIGNOFF_CONFIG=$(COMPACT_CONFIG) CHECK_START_UTILIZATION=$(COMPACT_START_UTILIZATION) \
 	$(COMPACT_RESULT_VARS)
 
 # the starting utilization of the derivative's outline, from the specification's area budget
@@ -26,7 +26,7 @@ COMPACT_RESULT_VARS = SCAN_DIR=$(COMPACT_DIR)/scan RESET_X_DIR=$(COMPACT_DIR)/re
 	SIGNOFF_REPORT=$(COMPACT_SIGNOFF_DIR)/report.json VIEW_SIGNOFF_TIMING=$(COMPACT_SIGNOFF_DIR)/timing \
 	TRIAL_DIR=$(COMPACT_DIR)/trial
 
-compact-%: eco-copy
+compact-%: queue-reset-copy
 	$(MAKE) --no-print-directory $(COMPACT_VARS) $*
 
 # IR feed points where the chip's straps cross the derivative's TopMetal1 straps
@@ -39,7 +39,7 @@ $(COMPACT_POWER): $(COMPACT_POWER_DEF) scripts/power_sources.py
 # written from the placed DEF until a routed one has written them. Routing leaves the grid as it is, so
 # both give the same points.
 .PHONY: compact-early
-compact-early: eco-copy
+compact-early: queue-reset-copy
 	$(MAKE) --no-print-directory $(COMPACT_VARS) $(COMPACT_LAYOUT_DIR)/5_place.odb
 	$(MAKE) --no-print-directory COMPACT_POWER_DEF=$(COMPACT_LAYOUT_DIR)/5_place.def $(COMPACT_POWER)
 	signoff run $(COMPACT_CONFIG) --early $(COMPACT_LAYOUT_DIR)/5_place.def

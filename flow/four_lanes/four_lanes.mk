@@ -1,5 +1,5 @@
-# Four-lane derivative: release 1.3's sources with LANES set to 4, synthesized anew and laid out on release
-# 1.2's outline in a folder of its own. Any layout target or check runs for it as four-lanes-TARGET, such
+# Four-lane derivative: metal revision 3's sources with LANES set to 4, synthesized anew and laid out on
+# release 1.2's outline in a folder of its own. Any layout target or check runs for it as four-lanes-TARGET, such
 # as four-lanes-place, four-lanes-check-floorplan or four-lanes-scan-shift.
 FOUR_DIR := build/four_lanes
 FOUR_LAYOUT_DIR := $(FOUR_DIR)/layout
@@ -8,7 +8,7 @@ FOUR_DESIGN := eco/four_lanes/design.json
 FOUR_SIGNOFF_DIR := build/signoff/$(TOP)_four_lanes
 FOUR_POWER := signoff/gedrite_sec_four_lanes.power.toml
 FOUR_VARIANT ?= four_lanes
-FOUR_PATCHES := $(ECO_PATCHES) $(CASE_PATCHES) eco/four_lanes/lanes.patch
+FOUR_PATCHES := $(ECO_PATCHES) eco/queue_reset/rtl.patch $(CASE_PATCHES) eco/four_lanes/lanes.patch
 FOUR_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(FOUR_DESIGN)'))['files']))")
 
 # the starting utilization on release 1.2's outline, from the specification's area budget

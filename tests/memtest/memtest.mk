@@ -13,7 +13,7 @@ MEMTEST_JSON = $(shell $(MEMTEST_PYTHON) -c \
 	"import json; print(' '.join(json.load(open('$(MEMTEST_DESIGN)'))$(1)))")
 MEMTEST_RTL = $(call MEMTEST_JSON,['files'])
 MEMTEST_BENCH = $(call MEMTEST_JSON,['bench']['files']) $(MEMTEST_SOURCE)/tb/sg13g2_slgcp_1.sv \
-	$(MEMTEST_SOURCE)/tb/sg13g2_mux2_1.sv
+	$(MEMTEST_SOURCE)/tb/sg13g2_mux2_1.sv $(MEMTEST_SOURCE)/tb/sg13g2_or2_1.sv
 
 # The patched testbench reads its runs from build/eco/late_status/tests/cases below its working folder, so
 # the runs are written below MEMTEST_DIR at that path and every simulation starts in MEMTEST_DIR. The
