@@ -521,6 +521,17 @@ spare_c03r2    buf_4_0 (the BUILD decode)
 
 The other 1,037 spares are as before, and the spare check of the release run checks them and reports the reach that they leave. Beside the read port's registers the nearest free or2_1, mux2_1 and and2_1 now stand 330 to 370 um away, so a later read-back leg at the front end takes a buffer or is built from the nand2_1 and nor2_1 left in ``spare_c00r1``. The buffers of ``spare_c03r1`` and ``spare_c01r2`` are free but their input pins could not be reached without moving neighbouring wires.
 
+Metal revision 3
+----------------
+
+Metal revision 3 is the third set of metal masks for the base layers of release 1.2: the same cells in the same places as releases 1.2 and 1.3, with the wiring of release 1.3 and 73 nets routed again. A chip that holds the base layers of release 1.2 takes the metal masks of metal revision 3 and nothing else, and should do so in place of release 1.3's.
+
+It mends the core reset at the macros (specification, Resets and Metal revision 3). Before it, a core reset that fell while a grid write was at the grid access point, or while an old grid write waited in the prefetch buffer, could write a grid word that no packet sent, so the grid's retention through ``rst_n`` did not hold. With it, a grid write that is at the access point in the cycle in which ``rst_n`` falls or in the next cycle is written as sent, one in the cycle after may or may not be, later ones are lost, and no other grid word changes. The software may therefore keep the grid through a core reset, as the interface promises. Grid writes still in the queue when ``rst_n`` falls are lost, so it sends again every grid write that it sent after it last saw the queue empty (STATUS bit 3) before the reset. Every register, port, timing budget and latency is as in release 1.3, and BUILD still reads 0x4753_02nn, so the software cannot tell the two revisions apart by a register.
+
+For test, the two stages of the queue's reset copy are the spare flops ``spare_c05r2_sdfrbpq_1_0`` and ``spare_c05r3_sdfrbpq_1_0``, which stood in chain 4 since release 1.2, so the chains, their lengths and the pattern sequence are unchanged. In test mode the queue's registers take ``rst_n`` directly through the copy's own bypass multiplexer, so an ``rst_n`` pulse in capture resets them with the rest of the core domain. Capture responses change at the two flops and at the ten macro enables, so scan patterns are generated from the netlist of metal revision 3.
+
+The change took 28 spares from 17 groups, listed in the specification (Metal revision 3), so 41 of the 1,050 spares are taken and 1,009 are free. The free spares reach every point of the rows within 340.1 um for sdfrbpq_1, 381.9 um for mux2_1, 375.4 um for and2_1, 394.6 um for or2_1 and 477.1 um for buf_4, which a later change must allow for. The buffer of ``spare_c06r2``, both and2_1 of ``spare_c03r4`` and the second and2_1 of ``spare_c06r4`` are free, but their input pins could not be reached without moving neighbouring wires.
+
 Hand-off views
 --------------
 

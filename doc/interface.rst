@@ -145,7 +145,7 @@ Word  Fields (bits)
 3     c3 (15:0), d1 (31:16), d2 (47:32), d3 (63:48)
 ====  ===========================================================================================
 
-The coefficients a, b, c and d belong to main-field X, main-field Y, shape X and shape Y, and multiply u, v and the product uv in that order. The grid keeps its contents through either reset. A grid write that has not reached the grid access point when ``rst_n`` falls is lost. One at the access point in that cycle may or may not be written, and no other grid word changes. A record that was never written gives an undefined word, so the pattern source writes every subfield before it is used.
+The coefficients a, b, c and d belong to main-field X, main-field Y, shape X and shape Y, and multiply u, v and the product uv in that order. The grid keeps its contents through either reset. A grid write that is at the grid access point in the cycle in which ``rst_n`` falls or in the next cycle is written as sent, one in the cycle after that may or may not be, later ones are lost, and no other grid word changes. This holds from metal revision 3 on and in the parts built with it; before it a core reset could write a grid word that no packet sent. A record that was never written gives an undefined word, so the pattern source writes every subfield before it is used.
 
 Sensor link
 -----------
@@ -193,6 +193,8 @@ Changes from release 1.2
 ------------------------
 
 Release 1.3 (metal revision 2) changes two registers and nothing else of the function. STATUS bit 4 is new, and STATUS is read as 5 bits, where releases 1.0 to 1.2 read bit 4 as 0. BUILD reads version 2 (0x4753_02nn) instead of version 1 (0x4753_01nn). Collision C14 is new. Every port, timing budget, latency and the other registers are as in release 1.2.
+
+Metal revision 3 changes no register, port, packet, timing budget or latency. A core reset keeps the grid as Field grid record states, where earlier releases could write a grid word that no packet sent, and the queue's own reset copy lets the queue run for two or three cycles after ``rst_n`` falls, as the specification's Resets describes. BUILD still reads 0x4753_02nn. The compact and four-lane derivatives and the 133 MHz speed grade carry the same mend.
 
 133 MHz speed grade
 -------------------

@@ -130,7 +130,7 @@ innovation, gain products, state update, snapshot  7
 total for the state                                30
 =================================================  ======
 
-The background chain needs 13 products, of which the four Newton products depend on each other and the others follow the gains, and ends within 30 cycles of its start, so it ends before the axis's next measurement, which comes 40 cycles after the previous one. An assertion in the engine checks both bounds in every simulation: a measurement that finds its axis free has its state written no later than 40 cycles after its first word was read from the crossing, and a measurement that arrives 32 or more cycles after the previous one of its axis, with no prediction-only step between them and the earlier one did not wait for a chain, never finds the chain running. A measurement that waits for the chain of a prediction-only step after a lost sample is in use at most 36 cycles after its first word at the port (39 at 7.5 ns).
+The background chain needs 13 products, of which the four Newton products depend on each other and the others follow the gains, and ends within 30 cycles of its start, so it ends before the axis's next measurement, which comes 40 cycles after the previous one. Assertions in the engine check these bounds in every simulation. From metal revision 3 on, a measurement that finds its axis free, and every measurement of a source that keeps its instants, one that waited for a chain included, has its state written no later than 30 cycles after its first word was read from the crossing, so it is in use within 40 cycles of its first word at the port, since the crossing reads a word at most 9 cycles after its port cycle. The engine takes a source to keep its instants when the axis's sample times lie within 15 cycles of a multiple of 40 apart, since an axis's first word of a sample is read 7 to 21 cycles after the instant at 8.333 ns and 8 to 22 at 7.5 ns, or when the measurement starts an idle axis. Before metal revision 3 the bound was 40 cycles from the read, for a measurement that found its axis free alone. A measurement that waits for a chain after the source restarts at another instant within 160 cycles, which the interface rules out, is not bounded, and takes up to 33 cycles from its read (42 from the port) in the testbench's runs that do so. A measurement that arrives 32 or more cycles after the previous one of its axis, with no prediction-only step between them and the earlier one did not wait for a chain, never finds the chain running. A measurement that waits for the chain of a prediction-only step after a lost sample is in use at most 36 cycles after its first word at the port (39 at 7.5 ns).
 
 Arithmetic
 ----------
@@ -283,6 +283,8 @@ Resets
 ~~~~~~
 
 Each reset asserts asynchronously and is released through a two-stage synchronizer in its own domain.
+
+The shot queue and the front end's queue write register take a copy of ``rst_n`` that also asserts at a clock edge, from metal revision 3 on and in the parts built with it. Two stages without reset sample ``rst_n``, and the copy is low from the second or third rising edge of clk after ``rst_n`` falls until the core's synchronized reset is released, or one cycle before it. These registers drive the seven macros' enables, addresses and data through logic, so in the functional mode the macros' inputs change only after rising edges of clk, through timed paths, up to the edge at which the copy asserts. The clear runs through the copy's buffer tree and the queue's logic and can reach the macro inputs more than a cycle after the edge that launches it, so every macro enable (A_MEN of the grid macros, A_MEN and B_MEN of the queue macros) also takes ``queue_run``, the copy before its bypass multiplexer, which falls at that edge through a timed path of a few gates. From the next edge on the macros stay idle while their other inputs settle, and their Liberty checks address and data only while the enable is high. The queue goes on for those two or three cycles while the rest of the core is already in reset. A grid write that is at the grid access point in the cycle in which ``rst_n`` falls or in the next cycle is written as sent, one in the cycle after that may or may not be, later ones are lost, and no other grid word changes. In test mode the copy follows ``rst_n`` through its own bypass multiplexer, as the core's reset does, and so does ``queue_run``, so a reset pulse in test mode moves the macro inputs between edges and the grid keeps nothing through scan. The copy needs a rising edge of clk while ``rst_n`` is low: a pulse shorter than the minimum length with no edge in it resets the rest of the core but not the queue. At power-up the two stages start from an unknown value, so until the second edge with ``rst_n`` low the queue may run from its start state and access the macros, whose contents are then undefined anyway, and the queue's assertions are held off while the core's reset is asserted.
 
 ``rst_n`` alone resets the whole core domain: queue and staging empty, lanes, settle and output idle (``dfl_valid`` low, ``dfl_word`` 0), read port idle, registers to their reset values, counters to 0, both axes idle, timebase to 0, and the crossing FIFO's read side. ``pkt_ready`` is low from the assertion until after the release. Through its copy in the ``sns_clk`` domain it also empties the write side. The grid and queue macros keep their contents, but no queue record survives.
 
@@ -612,10 +614,65 @@ Proofs of the change
 
 The patched RTL is synthesized as release 1.2's was, and the change's configuration proves the ECO netlist against that netlist (equiv) and against the patched RTL (rtl). The project's own proof of a layout netlist keeps the taken spares, gives the taken flop the name of the register that it holds (``u_front_end.late_seen``) and ties the spare ties that they read to their constants. The spare check is given the list of taken spares, checks the rest as before, and reports the reach that the free spares leave for each kind.
 
+Metal revision 3
+----------------
+
+Metal revision 3 mends the core reset at the macros on the base layers of release 1.2, on top of metal revision 2, and is the current part of those base layers. Its RTL is a patch to the copy of release 1.3's sources (``eco/queue_reset/rtl.patch``), whose logic Resets describes: the two stages of the queue's reset copy, the OR with the core's synchronized reset and the copy's bypass multiplexer, the copy on the reset pins of the queue's 73 registers with a reset and of the front end's ``queue_write_valid``, and ``queue_run`` on the ten macro enables. The patch also holds the Kalman engine's new bound (Kalman engine, Budget), which synthesis leaves out. The ECO stage ``eco/queue_reset/eco.tcl`` takes spare cells on the routed database of release 1.3 and rewires them in the metal layers alone, and the revision is judged by its own configuration with a ``[frozen]`` table against release 1.3's routed DEF. The compact and four-lane derivatives and the 133 MHz speed grade take the same patch and are laid out anew.
+
+Logic of the change
+~~~~~~~~~~~~~~~~~~~
+
+Nine branches of the core reset tree carry queue registers alone and move whole, at the input of their top buffer. Of the 14 queue registers on leaves shared with other registers, 8 join a moved branch within 300 um that has a load to spare, and 6 move to a buffer of the new tree. The two stages are spare flops whose D moves from the group's tie, and whose reset, clock and scan connections stay, so the chains and their lengths are unchanged.
+
+=========================  ==================================================================================
+Signal                     Source
+=========================  ==================================================================================
+first stage D              ``rst_n`` (the net at the core bypass) through spare_c07r1_buf_4_0
+second stage D             the first stage's Q
+OR                         the second stage's Q and the core reset tree
+bypass select              the ``test_mode`` tree, two inversions from the port
+macro enables              each old enable and ``queue_run`` through a spare and2_1
+=========================  ==================================================================================
+
+Spares taken
+~~~~~~~~~~~~
+
+The second stage, the OR and the bypass stand in the group nearest the centre of the queue's registers (spare_c05r3), and the first stage in the group within 300 um of it that is nearest the tree of ``rst_n`` (spare_c05r2). Each enable takes the and2_1 nearest its pin. The change takes 28 spares from 17 groups, so 41 of the 1,050 are taken in all.
+
+==============================================================================  ==============================================
+Spares                                                                          Use
+==============================================================================  ==============================================
+spare_c05r2_sdfrbpq_1_0                                                         ``u_queue_reset.first_stage`` (chain 4)
+spare_c05r3_sdfrbpq_1_0                                                         ``u_queue_reset.second_stage`` (chain 4)
+spare_c05r3_or2_1_0                                                             ``queue_run``, the OR
+spare_c05r3_mux2_1_0                                                            ``queue_rst_n``, the bypass
+spare_c07r1_buf_4_0                                                             ``rst_n`` to the first stage and the bypass
+buf_4 of c05r3, c06r3, c06r1, c08r3, c02r3, c01r4, c02r1                        tree of ``queue_rst_n``, three levels
+buf_4 of c05r4, c06r4, c04r4, c04r0, c01r1, c01r3                               tree of ``queue_run``, five levels
+and2_1 of c01r4 (two), c04r4 (two), c06r4, c06r3, c01r0, c01r1, c04r0, c04r1    the ten macro enables
+==============================================================================  ==============================================
+
+Four more spares are set aside, because the router reached them only by moving a neighbouring net's wire: the buffer of spare_c06r2, both and2_1 of spare_c03r4 and the second and2_1 of spare_c06r4. The free spares then reach every point of the rows within 340.1 um for sdfrbpq_1, 381.9 um for mux2_1, 375.4 um for and2_1, 394.6 um for or2_1 and 477.1 um for buf_4, beyond the 300 um that the spare plan aims at. The base layers cannot gain spares in a metal revision.
+
+Routing
+~~~~~~~
+
+73 nets are routed again: 26 new nets, 30 nets of the function whose pins change, and the tie nets of the 17 groups. The stage fails if the router changes any other net's routing text in the DEF, leaves a violation or an open.
+
+Timing of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The queue's reset pins now take their release from a register, so recovery and removal are timed from the copy's second stage and, through the OR, from the core synchronizer. ``queue_run`` reaches the enables from the same registers through a few gates and a buffer tree, as an ordinary path. The copy's clear through the cleared registers to the macros is not timed by the sign-off, which disables clear arcs. It must keep hold at the edge at which the copy asserts, and it may arrive after the next edge, at which the enables already hold the macros idle. ``make reset-arrival`` times both with OpenSTA's clear arcs enabled on each part's sign-off netlist and parasitics, and fails if ``queue_run`` misses setup or hold at an enable or the clear misses hold. On metal revision 3's layout the clear reached the macro inputs up to 1.3 ns after the next edge (grid macro 1's A_MEN through its old enable), with ``queue_run`` at the enables 4.1 ns earlier.
+
+Proofs of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The mended RTL is synthesized as release 1.2's was, and the revision's configuration proves the ECO netlist against that netlist (equiv) and against the mended RTL (rtl), with the taken flops named after the copy's stages in the project's own proof. The reset bypass check knows the copy's multiplexer: its select must come from ``test_mode`` through buffers and pairs of inverters, its A1 from ``rst_n``, its A0 from an OR of the core's bypass and a flop that samples a flop that samples ``rst_n``, both without reset.
+
 Compact derivative
 ------------------
 
-The compact derivative is a second layout of release 1.3 for a smaller slot in the next controller ASIC. Its RTL is release 1.3's, the frozen sources with the metal revision 2 patch applied, and it is judged by release 1.3's testbench, model and cases. It is synthesized anew from that RTL, as the change's proofs synthesize it, and placed and routed on a die of at most 3,000,000 um2, against release 1.2's 3,562,825 um2. The clocks, modes, port budgets, latencies, clock gates, reset bypass, bit-slice bands, pin sides and order, routing layers and supply layers are those of release 1.3. Its scan chains and spare groups are built by release 1.3's rules on its own layout, so their lengths and places differ: 45 spare groups, eight ``clk`` chains of 1,123 and 1,124 flops and the ``sns_clk`` chain of 328, and the capture simulation's mask list by position (integration notes). Its flow settings stand in a variant of their own (``FLOW_VARIANT=compact``), over the releases' settings, so that releases 1.2 and 1.3 build unchanged beside it.
+The compact derivative is a second layout of release 1.3 for a smaller slot in the next controller ASIC. Its RTL is metal revision 3's, the frozen sources with the patches of metal revisions 2 and 3 applied, and it is judged by release 1.3's testbench, model and cases. It is synthesized anew from that RTL, as the revision's proofs synthesize it, and placed and routed on a die of at most 3,000,000 um2, against release 1.2's 3,562,825 um2. The clocks, modes, port budgets, latencies, clock gates, reset bypass, bit-slice bands, pin sides and order, routing layers and supply layers are those of release 1.3. Its scan chains and spare groups are built by release 1.3's rules on its own layout, so their lengths and places differ: 45 spare groups, eight ``clk`` chains of 1,123 and 1,124 flops and the ``sns_clk`` chain of 328, and the capture simulation's mask list by position (integration notes). Its flow settings stand in a variant of their own (``FLOW_VARIANT=compact``), over the releases' settings, so that releases 1.2 and 1.3 build unchanged beside it.
 
 Area budget
 ~~~~~~~~~~~
@@ -699,7 +756,7 @@ Not every wire of the derivative is shorter than the release's. The queue's read
 Four-lane derivative
 --------------------
 
-The four-lane derivative is release 1.3's function with ``LANES`` = 4, for the next mask writer, which needs 40 Mshot/s at 120 MHz on average. Its RTL, model, testbench and cases are release 1.3's (the frozen sources with the metal revision 2 patch), with one more patch (``eco/four_lanes/lanes.patch``) that sets ``LANES`` to 4 in the package, points the testbench at the four-lane cases in ``tests/cases/four_lanes`` and adds the model's check of the four-lane release rule. BUILD reads 0x4753_0204. Every register, the clocks, modes, port budgets and latencies are release 1.3's. The model writes the cases at four lanes from the committed generator, every run of release 1.3's set among them, and ``make four-lanes-check-cases`` fails when it no longer writes exactly the committed files. The patched RTL is synthesized anew and laid out on release 1.2's outline, with every pin and every TopMetal1 strap where release 1.2 has them, so that the chip can take either part in the same slot. Its flow settings stand in their own variant (``FLOW_VARIANT=four_lanes``), over the releases' settings.
+The four-lane derivative is release 1.3's function with ``LANES`` = 4, for the next mask writer, which needs 40 Mshot/s at 120 MHz on average. Its RTL, model, testbench and cases are release 1.3's (the frozen sources with the metal revision 2 patch) with the core reset mend of metal revision 3 (``eco/queue_reset/rtl.patch``), and one more patch (``eco/four_lanes/lanes.patch``) that sets ``LANES`` to 4 in the package, points the testbench at the four-lane cases in ``tests/cases/four_lanes`` and adds the model's check of the four-lane release rule. BUILD reads 0x4753_0204. Every register, the clocks, modes, port budgets and latencies are release 1.3's. The model writes the cases at four lanes from the committed generator, every run of release 1.3's set among them, and ``make four-lanes-check-cases`` fails when it no longer writes exactly the committed files. The patched RTL is synthesized anew and laid out on release 1.2's outline, with every pin and every TopMetal1 strap where release 1.2 has them, so that the chip can take either part in the same slot. Its flow settings stand in their own variant (``FLOW_VARIANT=four_lanes``), over the releases' settings.
 
 Four-lane schedule
 ~~~~~~~~~~~~~~~~~~
@@ -1042,7 +1099,7 @@ total for the state                                   30        32
 first release that uses the state                     31        33
 ====================================================  ========  ======
 
-The second word is taken 100 ns after the first, so it is read in the cycle that begins at edge ``floor((t + 125 ns) / T) + 5``, with t less than T in the first word's port cycle. That is at most 15 + 5 = 20 at 8.333 ns and 17 + 5 = 22 at 7.5 ns. Release 1.3's rows for the second word at the port (12 cycles) and its crossing (8 cycles) become 13 or 14 and 8 or 9 at 7.5 ns, but the two larger values do not occur together. At 8.333 ns a write on a clk edge can add one cycle, which gives 21 and a state in cycle 31. Both periods keep within the requirement of 40 cycles. The engine's assertion counts 40 cycles from the first word's read, and the state is written at most 16 + 10 = 26 cycles after it at either period.
+The second word is taken 100 ns after the first, so it is read in the cycle that begins at edge ``floor((t + 125 ns) / T) + 5``, with t less than T in the first word's port cycle. That is at most 15 + 5 = 20 at 8.333 ns and 17 + 5 = 22 at 7.5 ns. Release 1.3's rows for the second word at the port (12 cycles) and its crossing (8 cycles) become 13 or 14 and 8 or 9 at 7.5 ns, but the two larger values do not occur together. At 8.333 ns a write on a clk edge can add one cycle, which gives 21 and a state in cycle 31. Both periods keep within the requirement of 40 cycles. A measurement that finds its axis free has its state written at most 16 + 10 = 26 cycles after its first word's read at either period, within the engine's bound of 30 (Budget). One that waits for a step's chain after a lost sample takes 30 cycles at 7.5 ns, exactly the bound, and is in use 39 cycles after its first word at the port (the lost_sample run).
 
 Resets
 ^^^^^^
@@ -1266,7 +1323,7 @@ The core reset copy into the ``sns_clk`` domain keeps +5.766 ns, the sensor rese
 RTL
 ~~~
 
-The grade's RTL is release 1.3's patched RTL, unchanged. Every class that fails on release 1.3's layout at 7.5 ns is inside the arithmetic of one unit and lacks at most 0.199 ns, and the synthesis at 7.5 ns gains more than that on each (Timing at 7.5 ns). The grade's layout closed with no path that placement, sizing and synthesis could not close (Timing of the grade's layout), so no RTL change was needed and no patch of the RTL exists. The grade's copy of the sources differs from release 1.3's only in the testbench's case folder (``tests/cases/133mhz``) and in the case generator, which takes the clock period as an argument (Testbench at 7.5 ns).
+The grade's RTL is release 1.3's patched RTL with the core reset mend of metal revision 3 (``eco/queue_reset/rtl.patch``), and nothing else. Every class that fails on release 1.3's layout at 7.5 ns is inside the arithmetic of one unit and lacks at most 0.199 ns, and the synthesis at 7.5 ns gains more than that on each (Timing at 7.5 ns). The grade's layout closed with no path that placement, sizing and synthesis could not close (Timing of the grade's layout), so no RTL change was needed for the period, and no patch of the RTL is the grade's own. The grade's copy of the sources differs from metal revision 3's only in the testbench's case folder (``tests/cases/133mhz``) and in the case generator, which takes the clock period as an argument (Testbench at 7.5 ns).
 
 Size
 ~~~~
