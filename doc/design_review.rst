@@ -441,3 +441,45 @@ M7    The power estimate of 49.33 mW left out the buffers that the  minor     Th
       repair adds at 7.5 ns. The sign-off measured 49.995 mW on               figure by class beside the estimate and the cause of the
       trial g5.                                                               difference. The limit of 53.3 mW keeps its margin.
 ====  ============================================================  ========  ============================================================  ======================  ========
+
+Core reset review
+-----------------
+
+The mend of the core reset at the macros and the Kalman bound (specification, Resets, Kalman engine and Metal revision 3) were reviewed by one reviewer with no part in them, given the requirements, the specification, the interface, the patch, the patched sources and the new tests, with metal revision 3's routed database to time. The reviewer worked every path from a reset to a macro pin in both modes, the copy's assertion and release against the core's at the minimum length and at release edges, the cycles in which the queue runs while the rest of the core is in reset, the macros' Liberty and models with the enable low, scan, the engine's window against the source's rules at both periods, the tests with mutants of the mend, and the changed sentences. These held: the copy is released with the core or one edge earlier; pulses of 11 and 12 cycles clear the queue and leave QUEUE_LEVEL at 0 and STATUS bit 3 set; in the cycles before the copy asserts, queue_write_valid writes only a record decided before the reset and head_pop pops only a path write into registers held in reset; the Liberty and the kit's models check address and data only with the enable high; the copy's stages are scan flops in the middle of chain 4; and lost_sample drives the specification's waiting worst case at both periods. Seven findings were shown.
+
+====  ============================================================  ========  ============================================================  ======================  ========
+#     Failing case                                                  Severity  Fix                                                           Covered by              Status
+====  ============================================================  ========  ============================================================  ======================  ========
+Q1    The reset bypass check knew only the two synchronizers'       moderate  The check finds the copy's multiplexer and checks its select  reset bypass step of    passes
+      multiplexers, so it failed on every mended netlist (the                 (test_mode through buffers and pairs of inverters), A1        each part, q5
+      queue's 74 reset pins behind the copy's multiplexer).                   (rst_n), and A0 (a kit OR of the core's bypass and two
+                                                                              stages without reset that sample rst_n). It failed once on a
+                                                                              copy with A0 rewired.
+Q2    The copy's stages have no reset, so from a random start       moderate  The queue's assertions are held off while the core's reset    make bench of each      passes
+      state the queue ran for two edges in the power-up reset, and            is asserted, and the specification states what the queue may  part, q6
+      reset_min with random-start seed 3 failed on the queue's                do at power-up. reset_min with seed 3 runs in make bench
+      assertion that the front end sends only shot-path records.              beside wrap and lost_sample.
+Q3    Nothing in make timed the copy at the macros: a mutant        moderate  make reset-arrival times queue_run to the ten enables (setup  reset-arrival step of   passes
+      without queue_run on the enables passed every simulation,               and hold) and the clear through the cleared registers (hold   each part, q7
+      and the sign-off disables clear arcs.                                   at its own edge) with OpenSTA's clear arcs on each part's
+                                                                              sign-off netlist, and fails with the period cut to 3 ns.
+Q4    In test mode rst_n reaches the enables and the queue's        minor     The specification (Resets) states the test-mode behaviour     none                    open
+      registers directly, and in the functional mode rst_n reaches            (the grid keeps nothing through scan), the edge that the
+      queue_write_valid and the staging registers through one                 copy needs and the minimum length. The one-register paths
+      register each (queue_push, head_pop), which can go                      stay as they are; no grid write lies on them.
+      metastable. A pulse with no clk edge resets the core but not
+      the queue.
+Q5    The core reset run passes on a mutant without the enable      minor     The gate is judged by reset-arrival (Q3). A copy one edge     reset-arrival (gate)    open
+      gate and on one whose copy asserts an edge later, and                   late stays unchecked by a run, and a wrong grid word needs a
+      release 1.3 fails it only on pin timing, never on a wrong               simulation with delays.
+      grid word.
+Q6    The engine's window let measurements off the source's grid    minor     Every measurement that finds its axis free is bounded at 30   lost_sample, kalman-    passes
+      go with no bound at all, where the old assertion bounded                cycles from its read, as is every measurement on the grid. A  bound-fault
+      every measurement that found its axis free.                             waiting measurement of a source that restarts within 160
+                                                                              cycles stays unbounded; reset_min, wrap and sample_timing do
+                                                                              so and reach 33 cycles from the read (42 from the port).
+Q7    Sentences of the specification, the interface and the tests'  minor     Each sentence now says what the RTL and the runs show.        specification,          done
+      notes claimed more than the assertion checks, kept the old                                                                            interface,
+      bound at 7.5 ns, said the macro inputs never move in a setup                                                                          tests/README.rst
+      window, and left out metal revision 3.
+====  ============================================================  ========  ============================================================  ======================  ========
