@@ -114,7 +114,7 @@ queue-reset-synth: queue-reset-copy
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(QUEUE_RESET_DIR)/synth RTL_FILES="$(QUEUE_RESET_RTL)"
 
 # every testbench run on the mended copy
-queue-reset-bench: queue-reset-copy
+queue-reset-bench: queue-reset-copy eco-copy
 	$(MAKE) --no-print-directory bench BENCH_DESIGN=$(QUEUE_RESET_DESIGN) BENCH_DIR=$(QUEUE_RESET_DIR)/bench
 
 # the revision's lock, design and bench groups, on its mended copy
@@ -229,6 +229,10 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py $(POWER_BREAKDOWN_ARGS) $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/layout/final.v
 
+# any layout target or check of metal revision 3, such as queue-reset-capture
+queue-reset-%:
+	$(MAKE) --no-print-directory $(QUEUE_RESET_KEEP) $(QUEUE_RESET_STEP_VARS) $*
+
 # hand-off views and routing trials of metal revision 3, then of the derivatives and the speed grade
 .PHONY: views abstract-trial abstract-trial-bad queue-reset-views queue-reset-abstract-trial queue-reset-abstract-trial-bad
 queue-reset-views:
@@ -321,7 +325,8 @@ QUEUE_RESET_STEP_VARS = LAYOUT_DIR=$(QUEUE_RESET_LAYOUT_DIR) SIGNOFF_CONFIG=sign
 	POWER_LAYOUT_DIR=$(QUEUE_RESET_LAYOUT_DIR) VIEWS_DIR=$(QUEUE_RESET_DIR)/views \
 	VIEW_LAYOUT=$(QUEUE_RESET_LAYOUT_DIR)/$(TOP).odb SIGNOFF_REPORT=$(QUEUE_RESET_SIGNOFF_DIR)/report.json \
 	VIEW_SIGNOFF_TIMING=$(QUEUE_RESET_SIGNOFF_DIR)/timing TRIAL_DIR=$(QUEUE_RESET_DIR)/trial \
-	ARRIVAL_REGISTERS=$(QUEUE_RESET_LAYOUT_DIR)/registers.txt
+	ARRIVAL_REGISTERS=$(QUEUE_RESET_LAYOUT_DIR)/registers.txt \
+	MEMTEST_CASES=$(QUEUE_RESET_DIR)/memtest/$(ECO_DIR)/tests/cases
 QUEUE_RESET_KEEP = -o $(QUEUE_RESET_LAYOUT_DIR)/9_eco.odb -o $(QUEUE_RESET_LAYOUT_DIR)/$(TOP).def \
 	-o $(QUEUE_RESET_LAYOUT_DIR)/$(TOP).gds -o $(QUEUE_RESET_DIR)/synth/$(TOP).v -o $(QUEUE_RESET_DIR)/patched
 

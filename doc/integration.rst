@@ -243,6 +243,8 @@ Capture event                     What happens with both clocks stopped and ``sc
 ``sns_rst_n`` alone               an ``sns_rst_n`` pulse                                           8
 ``clk`` in ``sns_rst_n``          ``sns_rst_n`` held low across one ``clk`` pulse                  8
 ``sns_clk`` in ``rst_n``          ``rst_n`` held low across one ``sns_clk`` pulse                  8
+``clk`` in ``rst_n``              ``rst_n`` held low across one ``clk`` pulse (from metal          8
+                                  revision 3 on)
 ================================  ===============================================================  ========
 
 The counts are those of release 1.3 in run r22, with seed 1 (release 1.2's base has one targeted ``clk`` pattern more). Loads are random, from a seed for each pattern that the log records. Twelve of the ``clk`` and ``sns_clk`` patterns have targeted loads, found ahead by evaluating the reference's logic, where random loads left a gate closed, a flop short of a value or the taken spare flop short of a value.

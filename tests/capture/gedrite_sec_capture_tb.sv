@@ -11,11 +11,11 @@ module gedrite_sec_capture_tb;
   localparam int MAX_GATES = 80;
 
   typedef enum int {CLK_CAPTURE, SNS_CAPTURE, RESET_CLK_CAPTURE, SNS_RESET_SNS_CAPTURE, RESET_ALONE,
-                    SNS_RESET_ALONE, CLK_IN_SNS_RESET, SNS_CLK_IN_RESET} kind_t;
-  localparam int KINDS = 8;
+                    SNS_RESET_ALONE, CLK_IN_SNS_RESET, SNS_CLK_IN_RESET, CLK_IN_RESET} kind_t;
+  localparam int KINDS = 9;
   localparam string KIND_NAME [KINDS] = '{"clk", "sns_clk", "rst_n then clk", "sns_rst_n then sns_clk",
                                           "rst_n alone", "sns_rst_n alone", "clk in sns_rst_n",
-                                          "sns_clk in rst_n"};
+                                          "sns_clk in rst_n", "clk in rst_n"};
 
   logic clk = 1'b0;
   logic sns_clk = 1'b0;
@@ -220,6 +220,16 @@ module gedrite_sec_capture_tb;
       rst_n = 1'b1;
       sns_rst_n = 1'b1;
     end
+
+    // clk pulses while rst_n is held, so the stages of the queue's reset copy take the asserted level
+    if (kind == CLK_IN_RESET) begin
+      #(SHIFT_PERIOD / 2);
+      rst_n = 1'b0;
+      pulsed[0] = 1'b1;
+      pulse(1'b1, 1'b0);
+      #(SHIFT_PERIOD / 2);
+      rst_n = 1'b1;
+    end
     #(SHIFT_PERIOD / 2);
   endtask
 
@@ -251,7 +261,7 @@ module gedrite_sec_capture_tb;
     end else if (unload_pulsed[CHAIN_CLOCK[c]]) begin
       if (gate >= 0 && unload_clock_only && unload_enable[gate] === 1'b1)
         seen_open[value][c][position] = 1'b1;
-      if (taken[c][position] && unload_clock_only)
+      if (taken[c][position] && (unload_clock_only || unload_kind == CLK_IN_RESET))
         seen_value[value][c][position] = 1'b1;
     end
 
@@ -434,13 +444,13 @@ module gedrite_sec_capture_tb;
     #(SHIFT_PERIOD);
 
     // random patterns
-    for (int k = 0; k < 2 * random_per_clock + 6 * reset_per_kind; k++) begin
+    for (int k = 0; k < 2 * random_per_clock + 7 * reset_per_kind; k++) begin
       kind_t kind;
       int draw_seed = pattern_seed(pattern_count);
       if (k < 2 * random_per_clock)
         kind = kind_t'(k % 2);
       else
-        kind = kind_t'(2 + (k - 2 * random_per_clock) % 6);
+        kind = kind_t'(2 + (k - 2 * random_per_clock) % 7);
       draw_pattern(draw_seed, 4);
 
       // the reset copy starts at 1, so that its capture of 0 is seen
@@ -571,10 +581,10 @@ module gedrite_sec_capture_tb;
       report("after test: pkt_ready never rose");
     end
 
-    $display("capture: patterns %0d %s, %0d %s, %0d %s, %0d %s, %0d %s, %0d %s, %0d %s, %0d %s, %0d of them targeted",
+    $display("capture: patterns %0d %s, %0d %s, %0d %s, %0d %s, %0d %s, %0d %s, %0d %s, %0d %s, %0d %s, %0d of them targeted",
              kind_count[0], KIND_NAME[0], kind_count[1], KIND_NAME[1], kind_count[2], KIND_NAME[2], kind_count[3],
              KIND_NAME[3], kind_count[4], KIND_NAME[4], kind_count[5], KIND_NAME[5], kind_count[6], KIND_NAME[6],
-             kind_count[7], KIND_NAME[7], targeted_count);
+             kind_count[7], KIND_NAME[7], kind_count[8], KIND_NAME[8], targeted_count);
     $display("capture: %0d bits compared, %0d mismatches, %0d unknown bits outside the mask list", bits_compared,
              mismatches, unknowns);
     $display("capture: %0d flops captured an unknown, %0d of the %0d masked", x_flops, x_masked, MASKED);
