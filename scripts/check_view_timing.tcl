@@ -138,9 +138,16 @@ if {[catch {
 
   # worst slack against the sign-off run of the same layout
   if {$part eq "flat"} {
+    # A metal revision's report also names its start DEF, so the layout's own entry is taken by its path.
     set text [read_text $report]
-    if {![regexp {"[^"]*\.def": "([0-9a-f]{64})"} $text -> signed]} {
-      error "the sign-off report names no DEF"
+    set signed ""
+    foreach {match path hash} [regexp -all -inline {"([^"]*\.def)": "([0-9a-f]{64})"} $text] {
+      if {[file normalize $path] eq [file normalize $layout_def]} {
+        set signed $hash
+      }
+    }
+    if {$signed eq ""} {
+      error "the sign-off report names no DEF at [file normalize $layout_def]"
     }
     set actual [lindex [exec sha256sum $layout_def] 0]
     if {$actual ne $signed} {
