@@ -72,7 +72,8 @@ if {[catch {
     }
     close $file
   }
-  set stages [get_cells -quiet $stage_names]
+  # the flops alone, since a stage's reset tie takes its name
+  set stages [get_cells -quiet -filter "ref_name =~ sg13g2_*df*" $stage_names]
   if {[llength $stages] != 2} {
     error "found [llength $stages] stages of the queue's reset copy, expected two"
   }
