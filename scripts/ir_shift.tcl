@@ -46,11 +46,12 @@ proc read_instance_power {path} {
   while {[gets $file line] >= 0} {
     incr number
     set fields [split $line \t]
-    if {[llength $fields] != 2 || ![string is double -strict [lindex $fields 1]] || [lindex $fields 1] < 0} {
+    if {[llength $fields] != 2 || ![string is double -strict [lindex $fields 1]] || [lindex $fields 1] < -1e-9} {
       close $file
       error "$path:$number: cannot parse: [string range $line 0 80]"
     }
-    dict set found [lindex $fields 0] [lindex $fields 1]
+    # The kit's antenna diode reports a leakage of a few tenths of a picowatt below zero, which counts as none.
+    dict set found [lindex $fields 0] [expr {max(0.0, [lindex $fields 1])}]
   }
   close $file
   if {![dict size $found]} {
