@@ -191,7 +191,7 @@ ci:
 
 # landing checks: sources, then the flow through placement and its checks, for release 1.2 and for the
 # derivatives
-check: signoff-function eco-function queue-reset-function bench memtest queue-reset-bench kalman-bound-fault reset-grid-check model-test reset-x place check-placed check-reset-bypass-placed equivalence-placed early \
+check: signoff-function eco-function queue-reset-function bench memtest queue-reset-bench kalman-bound-fault reset-grid-check reset-grid-mutants model-test reset-x place check-placed check-reset-bypass-placed equivalence-placed early \
 	layout-checks capture-placed eco-synth compact-place compact-check-floorplan compact-early \
 	four-lanes-check-cases four-lanes-model-test four-lanes-bench four-lanes-function four-lanes-mutant-induction-check \
 	four-lanes-synth four-lanes-place four-lanes-check-floorplan four-lanes-early \

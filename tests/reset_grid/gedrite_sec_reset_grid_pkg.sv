@@ -5,6 +5,7 @@ package gedrite_sec_reset_grid_pkg;
 
   typedef enum int {
     FAULT_PIN,
+    FAULT_ACCESS,
     FAULT_WRITE,
     FAULT_APPLIED,
     FAULT_FINAL,
@@ -28,8 +29,12 @@ package gedrite_sec_reset_grid_pkg;
   longint changes_by_pin[string];
   longint between_by_pin[string];
 
+  // macro accesses
+  longint accesses_checked;
+  longint accesses_by_kind[string];
+
   // faults
-  int     faults[5];
+  int     faults[6];
   int     fault_total;
   string  first_fault;
 
@@ -55,15 +60,19 @@ package gedrite_sec_reset_grid_pkg;
     return $sformatf("subfield %0d word %0d", key / 4, key % 4);
   endfunction
 
+  function automatic string macro_group(string macro);
+    for (int i = 0; i + 6 <= macro.len(); i++)
+      if (macro.substr(i, i + 5) == "u_grid")
+        return "grid";
+    return "queue";
+  endfunction
+
   // pins
   function automatic void pin_change(string macro, string pin, realtime now, bit at_edge);
     string group;
     if (!armed || in_test_mode)
       return;
-    group = {"queue ", pin};
-    for (int i = 0; i + 6 <= macro.len(); i++)
-      if (macro.substr(i, i + 5) == "u_grid")
-        group = {"grid ", pin};
+    group = {macro_group(macro), " ", pin};
     pin_changes++;
     changes_by_pin[group]++;
     if (at_edge)
@@ -72,6 +81,37 @@ package gedrite_sec_reset_grid_pkg;
       between_by_pin[group]++;
       fault(FAULT_PIN, $sformatf("%s %s changed at %0.3f ns, between rising edges of clk", macro, pin, now));
     end
+  endfunction
+
+  // A grid macro's one port reads or writes at each enabled edge. The queue macros write on port A and
+  // read on port B only. A write-through and an enabled edge without an operation both break these rules.
+  function automatic void macro_access(string macro, string port, bit write, bit read, realtime now);
+    string group;
+    string operation;
+    bit    allowed;
+    if (!armed)
+      return;
+    group = macro_group(macro);
+    if (write && read)
+      operation = "write-through";
+    else if (write)
+      operation = "write";
+    else if (read)
+      operation = "read";
+    else
+      operation = "no operation";
+    accesses_checked++;
+    accesses_by_kind[{group, " ", port, " ", operation}]++;
+
+    if (group == "grid")
+      allowed = write != read;
+    else if (port == "A")
+      allowed = write && !read;
+    else
+      allowed = read && !write;
+    if (!allowed)
+      fault(FAULT_ACCESS, $sformatf("%s port %s enabled at %0.3f ns with WEN %0b and REN %0b, %s", macro, port, now,
+                                    write, read, {"which is ", operation == "no operation" ? "" : "a ", operation}));
   endfunction
 
   // stream

@@ -46,6 +46,8 @@ module gedrite_sec_reset_grid_tb;
     u_watch_a_din (.clk(A_CLK), .pin(A_DIN));
   bind RM_IHPSG13_1P_256x64_c2_bm_bist gedrite_sec_reset_grid_write
     u_write_log (.clk(A_CLK), .memory_enable(A_MEN), .write_enable(A_WEN), .address(A_ADDR), .data(A_DIN));
+  bind RM_IHPSG13_1P_256x64_c2_bm_bist gedrite_sec_reset_grid_access #(.PORT("A"))
+    u_access_a (.clk(A_CLK), .memory_enable(A_MEN), .write_enable(A_WEN), .read_enable(A_REN));
 
   bind RM_IHPSG13_2P_512x32_c2_bm_bist gedrite_sec_reset_grid_pin #(.NAME("A_MEN"))
     u_watch_a_men (.clk(A_CLK), .pin(A_MEN));
@@ -61,6 +63,10 @@ module gedrite_sec_reset_grid_tb;
     u_watch_b_ren (.clk(B_CLK), .pin(B_REN));
   bind RM_IHPSG13_2P_512x32_c2_bm_bist gedrite_sec_reset_grid_pin #(.WIDTH(9), .NAME("B_ADDR"))
     u_watch_b_addr (.clk(B_CLK), .pin(B_ADDR));
+  bind RM_IHPSG13_2P_512x32_c2_bm_bist gedrite_sec_reset_grid_access #(.PORT("A"))
+    u_access_a (.clk(A_CLK), .memory_enable(A_MEN), .write_enable(A_WEN), .read_enable(A_REN));
+  bind RM_IHPSG13_2P_512x32_c2_bm_bist gedrite_sec_reset_grid_access #(.PORT("B"))
+    u_access_b (.clk(B_CLK), .memory_enable(B_MEN), .write_enable(B_WEN), .read_enable(B_REN));
 
   always @(test_mode) begin
     in_test_mode = test_mode;
@@ -402,18 +408,23 @@ module gedrite_sec_reset_grid_tb;
       result = {result, $sformatf(" %s %0d/%0d", group, changes_by_pin[group],
                                   between_by_pin.exists(group) ? between_by_pin[group] : 0)};
     $display("RESET GRID pin changes, all and between edges:%s", result);
+    result = "";
+    foreach (accesses_by_kind[kind])
+      result = {result, $sformatf(" %s %0d", kind, accesses_by_kind[kind])};
+    $display("RESET GRID macro accesses checked %0d, by port and operation:%s", accesses_checked, result);
     for (int scenario = 0; scenario < 2; scenario++) begin
       result = "";
       for (int offset = 0; offset < OFFSETS; offset++)
         result = {result, $sformatf(" %0.3f:%0d", offset_ns[offset], hits[scenario][offset])};
       $display("RESET GRID resets with %s, by ns after the edge:%s", scenario_name[scenario], result);
     end
+    result = $sformatf("pin %0d, access %0d, write %0d, applied %0d, final %0d, run %0d", faults[FAULT_PIN],
+                       faults[FAULT_ACCESS], faults[FAULT_WRITE], faults[FAULT_APPLIED], faults[FAULT_FINAL],
+                       faults[FAULT_RUN]);
     if (fault_total == 0)
       $display("RESET GRID PASS");
     else
-      $display("RESET GRID FAIL %0d faults (pin %0d, write %0d, applied %0d, final %0d, run %0d), first: %s",
-               fault_total, faults[FAULT_PIN], faults[FAULT_WRITE], faults[FAULT_APPLIED], faults[FAULT_FINAL],
-               faults[FAULT_RUN], first_fault);
+      $display("RESET GRID FAIL %0d faults (%s), first: %s", fault_total, result, first_fault);
     $finish;
   endtask
 

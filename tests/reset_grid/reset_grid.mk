@@ -9,7 +9,7 @@ RESET_GRID_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 RESET_GRID_MODELS := $(addprefix $(RESET_GRID_KIT)/RM_IHPSG13_,1P_256x64_c2_bm_bist.v 2P_512x32_c2_bm_bist.v \
 	1P_core_behavioral_bm_bist.v 2P_core_behavioral_bm_bist_ideal.v)
 RESET_GRID_BENCH := tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_1.sv tb/sg13g2_or2_1.sv \
-	$(addprefix tests/reset_grid/gedrite_sec_reset_grid_,pkg.sv pin.sv write.sv tb.sv)
+	$(addprefix tests/reset_grid/gedrite_sec_reset_grid_,pkg.sv pin.sv write.sv access.sv tb.sv)
 RESET_GRID_RTL = $(shell $(RESET_GRID_PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
 RESET_GRID_BINARY := Vgedrite_sec_reset_grid_tb
 RESET_GRID_PLUSARGS ?= +resets=256 +seed=1
@@ -35,7 +35,7 @@ define RESET_GRID_VERDICT
 	[ $$status = 0 ] && grep -q '^RESET GRID PASS' $$log || { grep -m 5 '%Error' $$log; exit 1; }
 endef
 
-.PHONY: reset-grid reset-grid-release reset-grid-check reset-grid-inject
+.PHONY: reset-grid reset-grid-release reset-grid-check reset-grid-inject reset-grid-mutants
 
 $(RESET_GRID_DIR)/mended/$(RESET_GRID_BINARY): $(RESET_GRID_MENDED_SOURCE)/patched $(RESET_GRID_MENDED_DESIGN) \
 		$(RESET_GRID_BENCH)
@@ -87,3 +87,38 @@ reset-grid-inject: $(RESET_GRID_DIR)/mended/$(RESET_GRID_BINARY)
 		else echo "$$kind: not caught, exit status $$status: $${line:-no result}"; failed=1; fi; \
 	done; \
 	if [ $$failed = 0 ]; then echo "RESET GRID INJECT PASS"; else echo "RESET GRID INJECT FAIL"; exit 1; fi
+
+# mutants of the mended copy, each with the check that must catch it
+RESET_GRID_MUTANTS := 16:pin 94:access 95:access
+RESET_GRID_MUTANT_NUMBERS := $(foreach case,$(RESET_GRID_MUTANTS),$(firstword $(subst :, ,$(case))))
+RESET_GRID_MUTANT_DESIGNS := $(patsubst %,$(RESET_GRID_DIR)/mutant_%_source/design.json,$(RESET_GRID_MUTANT_NUMBERS))
+RESET_GRID_MUTANT_BINARIES := $(patsubst %,$(RESET_GRID_DIR)/mutant_%/$(RESET_GRID_BINARY),$(RESET_GRID_MUTANT_NUMBERS))
+
+$(RESET_GRID_MUTANT_DESIGNS): $(RESET_GRID_DIR)/mutant_%_source/design.json: tests/reset_grid/mutants/mutant_%.patch \
+		$(RESET_GRID_MENDED_SOURCE)/patched $(RESET_GRID_MENDED_DESIGN)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(RESET_GRID_MENDED_SOURCE)/rtl $(@D)/
+	patch -s -d $(@D) -p1 --no-backup-if-mismatch <$<
+	sed 's#$(RESET_GRID_MENDED_SOURCE)/#$(@D)/#g' $(RESET_GRID_MENDED_DESIGN) >$@
+
+$(RESET_GRID_MUTANT_BINARIES): $(RESET_GRID_DIR)/mutant_%/$(RESET_GRID_BINARY): \
+		$(RESET_GRID_DIR)/mutant_%_source/design.json $(RESET_GRID_BENCH)
+	$(call RESET_GRID_BUILD,$<)
+
+# Each mutant must run to its end and fail with at least one fault of its own check. A build error stops
+# the target, and a crash or the time limit leaves no result line, so neither counts as caught.
+reset-grid-mutants: $(RESET_GRID_MUTANT_BINARIES)
+	@failed=0; \
+	for case in $(RESET_GRID_MUTANTS); do \
+		mutant=$${case%%:*}; check=$${case#*:}; \
+		$(call RESET_GRID_RUN,mutant_$$mutant,,mutant_$$mutant); status=$$?; \
+		line=$$(grep '^RESET GRID \(PASS\|FAIL\)' $(RESET_GRID_DIR)/run_mutant_$$mutant.log); \
+		counts=$$(echo "$$line" | sed -n 's/^RESET GRID FAIL [0-9]* faults (\([^)]*\)).*/\1/p'); \
+		count=$$(echo "$$counts" | tr ',' '\n' | sed -n "s/^ *$$check //p"); \
+		if [ $$status = 0 ] && [ "$${count:-0}" -gt 0 ]; then \
+			echo "mutant $$mutant: caught by the $$check check ($$counts)"; \
+		else echo "mutant $$mutant: not caught by the $$check check, exit status $$status: $${line:-no result}"; \
+			failed=1; fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "RESET GRID MUTANTS PASS"; else echo "RESET GRID MUTANTS FAIL"; exit 1; fi
