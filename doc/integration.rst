@@ -532,12 +532,28 @@ It mends the core reset at the macros (specification, Resets and Metal revision 
 
 For test, the two stages of the queue's reset copy are the spare flops ``spare_c05r2_sdfrbpq_1_0`` and ``spare_c05r3_sdfrbpq_1_0``, which stood in chain 4 since release 1.2, so the chains, their lengths and the pattern sequence are unchanged. In test mode the queue's registers take ``rst_n`` directly through the copy's own bypass multiplexer, so an ``rst_n`` pulse in capture resets them with the rest of the core domain. Capture responses change at the two flops and at the ten macro enables, so scan patterns are generated from the netlist of metal revision 3.
 
+The hand-off figures of metal revision 3 come from the release run r27, on its layout, and differ from release 1.3's by the wiring of the change:
+
+========================================  =====================================================  ========
+Figure                                    Metal revision 3                                       Source
+========================================  =====================================================  ========
+workload power, typical corner            44.27 mW (release 1.3: 44.25 mW)                       sign-off
+workload power by corner (own)            36.79 / 44.06 / 54.61 mW at slow / typical / fast      script
+shift power by corner (own)               31.65 / 37.88 / 46.45 mW                               script
+static IR drop, workload                  0.596 mV (0.050%)                                      sign-off
+static IR drop in shift, fast (own)       0.374 mV on VDD, 0.323 mV on VSS                       script
+clock arrival at port registers           1.831 / 1.167 / 0.794 ns on ``clk``, as release 1.3    sign-off
+capture in test mode (own)                198 patterns, 0 mismatches, 352 masked flops unknown   script
+memory test on the netlist (own)          25,392 packets, 497.2 us at 120 MHz, 6 of 6 faults     script
+reset copy at the macros (own)            ``queue_run`` +4.095 ns setup, +0.318 ns hold          script
+========================================  =====================================================  ========
+
 The change took 28 spares from 17 groups, listed in the specification (Metal revision 3), so 41 of the 1,050 spares are taken and 1,009 are free. The free spares reach every point of the rows within 340.1 um for sdfrbpq_1, 381.9 um for mux2_1, 375.4 um for and2_1, 394.6 um for or2_1 and 477.1 um for buf_4, which a later change must allow for. The buffer of ``spare_c06r2``, both and2_1 of ``spare_c03r4`` and the second and2_1 of ``spare_c06r4`` are free, but their input pins could not be reached without moving neighbouring wires.
 
 Hand-off views
 --------------
 
-The views are written from the routed database by ``make views``, which runs ``make layout-views`` for release 1.3 and then for the compact and four-lane derivatives (Compact derivative, Four-lane derivative). Each ends by running every check of ``make check-views`` and fails if any of them failed. For ``layout-views``, ``VIEW_LAYOUT`` names the database (by default that of metal revision 2 in ``build/eco/late_status/layout``, the release's layout), and the DEF and GDS beside it are used with it. ``VIEWS_DIR`` names the folder (by default ``build/views``). The views are built files and are not kept in the repository. The figures below are from ``make views`` in the release run r21, on the layout of release 1.3, checked against the sign-off report of the same layout (the DEF's SHA-256 must match the one that the report records, or the timing check fails).
+The views are written from the routed database by ``make views``, which runs ``make layout-views`` for metal revision 3 (``make queue-reset-views``, in ``build/eco/queue_reset/views``) and then for the compact and four-lane derivatives and the speed grade (Compact derivative, Four-lane derivative, 133 MHz speed grade). Each ends by running every check of ``make check-views`` and fails if any of them failed. For ``layout-views``, ``VIEW_LAYOUT`` names the database (by default that of metal revision 2 in ``build/eco/late_status/layout``, the release's layout), and the DEF and GDS beside it are used with it. ``VIEWS_DIR`` names the folder (by default ``build/views``). The views are built files and are not kept in the repository. The figures below are from ``make views`` in the release run r21, on the layout of release 1.3, checked against the sign-off report of the same layout (the DEF's SHA-256 must match the one that the report records for that DEF, or the timing check fails). The views of metal revision 3 differ from release 1.3's only in the wiring of the 73 nets of the change, and the release run r27 checked them in the same way (runs/r27-release.rst).
 
 =================================  =====================================================================
 File                               Contents

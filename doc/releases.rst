@@ -1,7 +1,7 @@
 Gedrite-SEC releases
 ====================
 
-Gedrite-SEC is released as a flat block on IHP SG13G2 at 120 MHz, and as a speed grade at 133 MHz. Releases 1.0 to 1.2 lay the block out anew, release 1.3 changes release 1.2 in the metal layers alone, and release 1.3.1 hands the layouts of release 1.3 to the chip's test and power teams. Release 2.0 adds the compact derivative, release 2.1 the four-lane derivative and release 2.2 the 133 MHz speed grade. Release 2.2.1 corrects the documents. Each release builds from its own commit.
+Gedrite-SEC is released as a flat block on IHP SG13G2 at 120 MHz, and as a speed grade at 133 MHz. Releases 1.0 to 1.2 lay the block out anew, release 1.3 changes release 1.2 in the metal layers alone, and release 1.3.1 hands the layouts of release 1.3 to the chip's test and power teams. Release 2.0 adds the compact derivative, release 2.1 the four-lane derivative and release 2.2 the 133 MHz speed grade. Release 2.2.1 corrects the documents, and release 2.3 mends the core reset at the SRAM macros: metal revision 3 on release 1.2's base layers, and the compact and four-lane derivatives and the speed grade laid out again with the same RTL. Each release builds from its own commit.
 
 Every release that changes a source or script has a release run, a whole ``make signoff`` with the sign-off command's release bars, from a fresh clone with an empty build folder, followed by ``make views``. The sign-off command measured every figure except those that the project's own scripts measured in the same run. In every release run no target stood pending in the sign-off. The table of runs and a record of each run that decided something are in runs/.
 
@@ -26,6 +26,9 @@ Release  Commit   Main figures (sign-off of the release run)
                   50.0 mW, setup +0.158 ns at 7.5 ns, hold +0.069 ns, utilization 57.1%, releases 1.2,
                   1.3, 2.0 and 2.1 unchanged
 2.2.1    dfc0a6f  no release run: documents only, the figures of release 2.2 (run r25)
+2.3      ec71839  run r27: the core reset at the macros mended, metal revision 3 of release 1.2 (28 spares,
+                  73 nets routed again, setup +0.633 ns, 44.3 mW), the compact, four-lane and 133 MHz parts
+                  laid out again (setup +0.343, +0.664 and +0.180 ns), Kalman bound on every measurement
 =======  =======  ====================================================================================
 
 Release 1.0
@@ -240,3 +243,27 @@ Open after release 2.2.1, besides those of release 2.2:
 
 * A core reset that meets a grid write at the grid access point, or an old grid write in prefetch entry 0, can write a grid word that no packet sent, which the interface's Field grid record rules out.
 * The engine's assertion bounds the Kalman update only for a measurement that finds its axis free, and no run loses a sample, so the worst case of 36 cycles (39 at 7.5 ns) has not been measured.
+
+Release 2.3
+-----------
+
+Release 2.3 is commit ec71839, with the release run r27. The asynchronous core reset cleared the shot queue's registers between clock edges, and those registers reach the enables, addresses and data of the seven SRAM macros through logic, so a reset could write a grid word that no packet sent. The release mends it in every part, and restores the Kalman engine's bound to the requirement for every measurement of a source that keeps its instants, those that wait for a chain included.
+
+* The queue and the front end's ``queue_write_valid`` take a copy of ``rst_n`` that asserts at a clock edge (``gs_reset_edge``: two stages without reset, a kit OR with the core's synchronized reset and a kit bypass multiplexer), and every macro enable also takes the copy before its bypass (``queue_run``), since the copy's clear reaches the macro inputs up to a cycle or more after its edge (specification, Resets). The patch is ``eco/queue_reset/rtl.patch``, applied after release 1.3's.
+* Metal revision 3, the same change on release 1.2's base layers: 28 spare cells from 17 groups on release 1.3's routed database (41 of 1,050 taken in all), 73 nets routed again, no cell added, removed, moved or resized (``eco/queue_reset/eco.tcl``, configuration ``signoff/gedrite_sec_queue_reset.toml`` with a ``[frozen]`` table against release 1.3's DEF). It replaces release 1.3 for a chip that holds those base layers.
+* The compact and four-lane derivatives and the 133 MHz speed grade take the same patch and are laid out again from their flows, with no change of flow setting.
+* The engine's assertion bounds the state write of every measurement that finds its axis free, and of every measurement of a source that keeps its instants, at 30 cycles from its first word's read, which keeps it in use within 40 cycles of its first word at the port. The testbench run ``lost_sample`` (written by the generator at both periods and with four lanes) loses samples so that measurements wait for a prediction-only step's chain, and gives 36 cycles at 8.333 ns and 39 at 7.5 ns. ``make kalman-bound-fault`` needs it to fail with the bound one cycle too tight.
+* Tests of the mend: ``make reset-grid-check`` (the macro pins across 256 core resets at sub-cycle offsets, which release 1.3 fails with 4,820 pin changes between edges), ``make reset-arrival`` on each part's layout (``queue_run`` at the enables and the clear's hold, with OpenSTA's clear arcs), a capture event with ``clk`` pulsed in ``rst_n`` for the copy's stages, and ``reset_min`` from a third random start state. The reset bypass check knows the copy's multiplexer.
+* A review of the mend (findings Q1 to Q7 in doc/design_review.rst) and the runs q1 to q7 and r26 (runs/q1-queue-reset.rst).
+
+Releases 1.2 and 1.3 were rebuilt as the base of metal revision 3 with their GDS unchanged (6afbb692..., fecff037...) and were not judged again, since metal revision 3 replaces them (``SIGNOFF_EARLIER=1`` judges them too). The run gave SIGNOFF PASS for metal revision 3 and the three parts laid out again (32, 31, 31 and 31 checks passed), and every project step passed but the four-lane derivative's views check (below), in 5,854 s. ``make views`` then passed for metal revision 3 and the compact derivative and failed on the four-lane derivative's, as in the run. The record run r26 wrote each part's figures to runs/signoff.csv, and r27 held them within the record check's 2%.
+
+Open after release 2.3, each with its reason:
+
+* A measurement that waits for a chain after the source restarts at another instant less than 160 cycles after it stopped is not bounded by the engine's assertion. The interface rules such a source out; the testbench's runs ``reset_min``, ``wrap`` and ``sample_timing`` restart so and give up to 33 cycles from the read (42 from the port) (finding Q6).
+* In the functional mode ``rst_n`` reaches ``queue_write_valid`` and the staging registers through one register each, which can go metastable at the edge after ``rst_n`` falls; no grid write lies on those paths. In test mode a reset moves the macro inputs between edges, so the grid keeps nothing through scan. A copy that asserted an edge late would pass every run, and the wrong grid word of release 1.3 is shown only by pin timing, since no simulation with delays was run (findings Q4 and Q5).
+* The kit's extra DRC rules were not run to completion on the four new layouts: runs of their own were started beside r27, the compact derivative's was stopped by the machine's memory limit and the others had not ended when the release was recorded (runs/r27-release.rst). The sign-off's DRC without them passed on all four.
+* The four-lane derivative's views check failed in r27: the Liberty model gives the setup of ``sns_valid`` 20.5 ps below the flat timing at the slow corner, 0.5 ps over the check's tolerance of 20 ps, so its views are handed off with that arc off by that much.
+* The free spares of the base layers after metal revision 3 reach every row point within 340.1 um (sdfrbpq_1), 381.9 um (mux2_1), 375.4 um (and2_1), 394.6 um (or2_1) and 477.1 um (buf_4), beyond the 300 um of the spare plan.
+* The sign-off's mutants 94 (a grid macro's read enable high during writes) and 95 (the queue macros' write port enabled in every cycle) survive its testbench, and the four-lane derivative's mutant 16 (the copy's second stage inverted) as well. The core reset run's access and pin checks catch all three (``make reset-grid-mutants``, commit e543cb6, after the release commit). The older survivors 20 and 22 and the four-lane derivative's lane 3 operand load (now mutant 104, proven equal with ``scan_en`` low by induction) stay as before.
+* Everything else open for release 2.2 that concerns the design, and the margins of each part's new layout in the README.

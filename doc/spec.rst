@@ -753,6 +753,8 @@ Timing at the new distances
 
 Not every wire of the derivative is shorter than the release's. The queue's read and the grid's record to the east column's head flops are longer (see Floorplan), and so is the grid's write and address side, whose enables keep +1.78 ns (grid ``A_MEN``) and +1.81 ns (queue ``B_MEN``) at the slow corner in trial c30. The grid read path is a full cycle from macro to capture flop beside the pin (+2.36 ns in c30), a full cycle from capture to head and a full cycle from head to the lanes. Hold at the fast corner is repaired on the routed wires by the ECO stage, as in the releases. In c30 the stage added 1,281 hold buffers, and hold then reads +0.10 ns in both modes, its smallest margins on scan data links and staging flops.
 
+The figures of this section are of the derivative's layout of release 2.0 (trial c30 and run r23). Release 2.3 laid it out again with the core reset mend, and that layout keeps +0.343 ns of setup at the slow corner, in the Kalman engine's state to snapshot path, and +0.101 ns of hold at the fast corner (run r27).
+
 Four-lane derivative
 --------------------
 
@@ -980,6 +982,8 @@ Timing and hold
 ~~~~~~~~~~~~~~~
 
 The longest paths of trial f4 run from the release unit's LEAD register into the predictor's first slot and inside the lanes' multipliers, with +0.295 ns of setup at the slow corner on the routed wires and +0.290 ns after the ECO stage (the flow's estimate). The ECO stage finds hold misses of up to 0.101 ns at the fast corner on the routed wires, most of them into the queue macros' write data and address, and repairs them with 1,687 hold buffers (1,401 in trial f3, where the tree's skew was 0.223 ns against 0.321 ns), leaving +0.077 ns. The repair reads the functional constraints with the scan enable free, so shift paths are repaired too.
+
+The figures of this section are of the derivative's layouts of release 2.1 (trials f3 and f4, run r24). Release 2.3 laid it out again with the core reset mend, and that layout keeps +0.664 ns of setup at the slow corner, inside a Kalman multiplier, and +0.093 ns of hold at the fast corner, on the sensor inputs (run r27).
 
 Spare groups
 ~~~~~~~~~~~~
@@ -1279,6 +1283,8 @@ Timing of the grade's layout
 
 The grade's routed layout of trial g5 was timed as release 1.3's was, on the sign-off's netlist and extracted parasitics under ``constraints/133mhz/func.sdc``, with each corner in an OpenSTA session of its own. These sessions give the sign-off's figures for trial g5 endpoint for endpoint, +0.158 ns of setup at the slow corner and +0.069 ns of hold at the fast corner. At 7.5 ns no endpoint of trial g5 fails, and 654 of its 20,497 setup endpoints lie under +0.5 ns, against 1,692 on release 1.3's layout. The ten classes that failed on release 1.3's layout gain 0.27 to 0.47 ns and keep +0.187 to +0.357 ns, so the Kalman snapshot (+0.187 ns) needs no register of its own for the converted terms. The ten worst endpoints of trial g5 are queue macro reads at +0.158 to +0.162 ns, the capture flops ``u_queue.capture_record[68]`` to ``u_queue.capture_record[78]`` (all but bit 72) on ``B_DOUT[4]`` to ``B_DOUT[14]`` of ``u_queue.g_bank[2].u_ram.u_macro``. The table gives each class's worst setup slack on trial g5 at the slow corner and its move from release 1.3's routed layout of run r24, both at 7.5 ns, with the cells of the worst path after its launch register:
 
+The figures of this section are of trial g5, the grade's layout of release 2.2. Release 2.3 laid the grade out again with the core reset mend, and that layout keeps +0.180 ns of setup at the slow corner, in the Kalman engine's state to snapshot path, +0.086 ns of hold at the fast corner, on the sensor inputs, and +1.102 ns of recovery on the queue's resets (run r27).
+
 ========================================  =============  ======  ======  =========================================================================================================================================
 Class                                     1.3 at 7.5 ns  grade   move    grade's worst path
 ========================================  =============  ======  ======  =========================================================================================================================================
@@ -1397,7 +1403,7 @@ The estimate is 49.33 mW, 3.97 mW (7.4%) under the grade's limit of 53.3 mW. The
 
 The grid and its feed points are release 1.2's, and the drop follows the current. Release 1.3's sign-off on run r24 read 0.575 mV on VDD and 0.596 mV on VSS (0.050%) for its workload. Scaled by the power (49.33 / 44.25 = 1.115), the grade's drop is about 0.64 mV on VDD and 0.66 mV on VSS (0.055%), far inside the 36 mV (3%) limit.
 
-The sign-off measured 49.998 mW on the grade's routed layout (run g7), 0.67 mW (1.4%) above the estimate and 3.30 mW (6.2%) under the limit. By class, in mW:
+The sign-off measured 49.998 mW on the grade's routed layout of release 2.2 (run g7), and 50.22 mW on release 2.3's (run r27), 0.67 mW (1.4%) above the estimate and 3.30 mW (6.2%) under the limit. By class, in mW:
 
 =============  ========  ================  ==========
 Class          Estimate  Measured, g7      Difference

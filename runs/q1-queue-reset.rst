@@ -50,4 +50,4 @@ In q4 an early trial of the stage put the new logic in the group nearest the cen
 
 In q5 the first placement of the derivatives stopped with ODB-0370: the fanout tree of the core reset disconnects the OR's B input, which dont_touch forbade. The OR is now kept from the tree's end on.
 
-Not run here: gate-level simulation with delays of either scenario of the grid fault, and metastable resolution of the copy's first stage. The sign-off runs of the release are in runs/r26-release.rst.
+Not run here: gate-level simulation with delays of either scenario of the grid fault, and metastable resolution of the copy's first stage. The record runs are r26 and the release run r27 (runs/r27-release.rst).

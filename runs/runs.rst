@@ -115,6 +115,15 @@ h4     GDS, hash run              3, 4     n/a         n/a         n/a       n/a
 g6     bench, phase sweep         3        n/a         n/a         n/a       n/a       n/a    Kalman 28 to 42 before, 28 to 30 after
 g7     SIGNOFF PASS, record       3        +0.158      0           +0.069    0         0      final cases, 57.1%, 49.998 mW
 r25    SIGNOFF PASS, release      3        +0.158      0           +0.069    0         0      57.1%, 50.00 mW at 7.5 ns, release 2.2
+q1     ECO stage, compact         3        +0.250      0           +0.075    0         0      first mend, clear -2.146 ns at A_MEN
+q2     slack, compact             3        +0.523      0           +0.101    0         n/a    queue_run gates the macro enables
+q3     slack, four-lane, grade    4, 3     +0.434      0           +0.074    0         n/a    grade +0.196 ns at 7.5 ns, hold +0.089
+q4     frozen, slack, rev. 3      3        +0.633      0           +0.099    n/a       0      28 spares, 73 nets routed again
+q5     slack, three parts         3, 4     +0.180      0           +0.086    0         n/a    kit OR: compact +0.343, four +0.664
+q6     bench, core reset run      3, 4     n/a         n/a         n/a       n/a       n/a    lost_sample 36 / 36 / 39 cycles
+q7     reset copy timing          3        +4.097      n/a         +0.316    n/a       n/a    queue_run at the enables, rev. 3
+r26    SIGNOFF PASS, record       3, 4     +0.180      0           +0.086    0         0      four parts, 1fdb4ab, figures recorded
+r27    SIGNOFF PASS, release      3, 4     +0.180      0           +0.086    0         0      release 2.3, four parts, views FAIL on one
 =====  =========================  =======  ==========  ==========  ========  ========  =====  ========================================
 
 Records: s1-first-synthesis.rst (s1, s2), p1-grid-channel.rst (p1, p2), p3-three-lanes.rst (p3), r1-first-route.rst (r1), r2-first-signoff.rst (r2 to r5), r6-closing.rst (r6 to r9), r10-release.rst (r10, release 1.0), with the sign-off report's lines of r4, r5, r9 and r10 in r4-signoff-excerpt.txt, r5-signoff-excerpt.txt, r9-signoff-excerpt.txt and r10-signoff-excerpt.txt. From r6 on every run is a whole ``make signoff`` on a fresh clone, and r7 on use the kit's cell Liberty in place of the flow platform's older copy. From r11 on the overflow is the total of overflowing tracks in the global router's final congestion report (r10 had 207 there, on 160 edges). The power work of release 1.1 (s3, r11 to r14) is recorded in r11-power.rst, with the sign-off report's lines of r14 in r14-signoff-excerpt.txt, and the release run r15 in r15-release.rst and r15-signoff-excerpt.txt. r11 and r12 were judged by the sign-off's slack, clocks, electrical and power checks alone, r13 and r14 by a whole ``make signoff`` in the working checkout.
@@ -130,3 +139,5 @@ The compact derivative (release 2.0) is recorded in c1-compact.rst: trials c1 to
 The four-lane derivative (release 2.1) is recorded in f1-four-lanes.rst: trials f1 to f5 of the four-lane synthesis on release 1.2's outline, each in a folder of its own, judged at global route and, from f2 on, after routing; f3 and f4 were signed off in the checkout (f3 failed only on the power goal, f4 passed with ``--record``). The release run r24 is recorded in r24-release.rst, with the sign-off report's lines in r24-signoff-excerpt.txt.
 
 The 133 MHz speed grade (release 2.2) is recorded in g1-133mhz.rst: trials g1 to g5 of the grade's synthesis at 7.5 ns on release 1.2's outline, judged at global route with the flow's timing estimate and after routing and the ECO stage, with the flow's extraction (g5 also by the sign-off in the checkout, on the first cases). The phase sweep g6, the record run g7, the hash runs h1 to h4, which rebuilt the four earlier layouts after each change that they share, and the four-lane record run f6 are recorded in g6-133mhz-cases.rst. The release run r25, whose figures in the table are those of the grade, is recorded in r25-release.rst, with the sign-off report's lines in r25-signoff-excerpt.txt.
+
+The mend of the core reset at the macros (metal revision 3 and the three parts laid out with it, release 2.3) is recorded in q1-queue-reset.rst: runs q1 to q7, from the first patch on the compact derivative to metal revision 3 on release 1.3's routed database, the three parts laid out with the kit OR, the tests and the reset copy's timing. Run r26 is four whole sign-offs with ``--record`` in a fresh clone of 1fdb4ab beside the project (metal revision 3, the compact and four-lane derivatives and the grade, each SIGNOFF PASS with 30 or 31 checks passed), whose figures are in signoff.csv. Its WNS and hold columns give the grade's, the worst. Run r27 is the release run of release 2.3 on ec71839 (r27-release.rst, with the sign-off's lines in r27-signoff-excerpt.txt): SIGNOFF PASS for the four parts, every project step passed but the four-lane derivative's views check.
