@@ -51,6 +51,41 @@ foreach port_name {clk sns_clk} {
     puts "cts: $port_name, [llength $gate_pins] clock gates moved behind ${port_name}_gate_buffer"
   }
 }
+
+# one root buffer on a clock port
+# A clock pin of the block drives one buffer. Where the tree builder hangs several buffers on a port's net,
+# the chip's driver sees a wire of some hundred um with loads along it, which the Liberty view can give
+# only as one pin capacitance and arcs from an ideal edge at the pin: with seven buffers on 540 um of
+# sns_clk, the four-lane derivative's model gave the sensor inputs' setup up to 20.5 ps short of the flat
+# timing (run r27). A buffer at the pin then drives them, so the port's net is a short wire to one gate. A
+# port net with one load is left as it is.
+foreach port_name {clk sns_clk} {
+  set block [ord::get_db_block]
+  set port_net [$block findNet $port_name]
+  set loads [$port_net getITerms]
+  if {[llength $loads] <= 1} {
+    continue
+  }
+  set root_master [[ord::get_db] findMaster $port_root_buffer]
+  set root [odb::dbInst_create $block $root_master ${port_name}_port_root]
+  set root_net [odb::dbNet_create $block ${port_name}_root_clock]
+  $root_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$root findITerm A] connect $port_net
+  [$root findITerm X] connect $root_net
+  # the nearest point of the core to the pin, legalized by the next detailed placement
+  set pin_box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xCenter] - [$root_master getWidth] / 2, [$core xMin]),
+    [$core xMax] - [$root_master getWidth])}]
+  set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - [$root_master getHeight])}]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  puts "cts: $port_name, [llength $loads] buffers moved behind ${port_name}_port_root at the pin"
+}
 global_connect
 
 set ::clock_tree_built 1

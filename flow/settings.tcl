@@ -146,6 +146,8 @@ set macro_clock_share 150.0
 set macro_clock_buffer sg13g2_buf_16
 set macro_pin_buffer sg13g2_buf_8
 set macro_source_buffer sg13g2_buf_4
+# the buffer at a clock pin where the tree builder leaves several loads on the port's net
+set port_root_buffer sg13g2_buf_16
 set macro_hold_uncertainty 0.15
 set hold_margin 0.05
 
