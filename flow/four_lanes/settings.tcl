@@ -22,3 +22,9 @@ set tree_leaf_slew 0.11
 
 # checks of the routed design
 set final_utilization 0.611
+
+# routing
+# Metal3 keeps 45% of its tracks from the global route, not 50%, as in the compact derivative. With 50% a
+# single track overflowed at the north-west corner of grid word 3, at the mouth of the gap between the grid
+# block's columns, where the detailed route then had no violation (trial v3).
+set layer_adjustments {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.15}
