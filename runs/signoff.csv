@@ -57,20 +57,20 @@ gedrite_sec_four_lanes,bench_kalman_update_cycles,28
 gedrite_sec_four_lanes,bench_lanes,4
 gedrite_sec_four_lanes,bench_shot_latency_cycles,18
 gedrite_sec_four_lanes,bench_shot_rate_mshot_s,40.002
-gedrite_sec_four_lanes,cell_area_um2,1.22675e+06
+gedrite_sec_four_lanes,cell_area_um2,1.22639e+06
 gedrite_sec_four_lanes,core_area_um2,3.49717e+06
 gedrite_sec_four_lanes,die_area_um2,3.56282e+06
 gedrite_sec_four_lanes,excepted_endpoints,188
 gedrite_sec_four_lanes,exceptions,12
-gedrite_sec_four_lanes,hold_slack_ns,0.08367
+gedrite_sec_four_lanes,hold_slack_ns,0.083411
 gedrite_sec_four_lanes,max_delays_ns,8.333
 gedrite_sec_four_lanes,period_ns,8.333
-gedrite_sec_four_lanes,power_mw,54.7164
-gedrite_sec_four_lanes,setup_slack_ns,0.643111
+gedrite_sec_four_lanes,power_mw,54.6899
+gedrite_sec_four_lanes,setup_slack_ns,0.72402
 gedrite_sec_four_lanes,shot_rate_per_lane_mshot_s,10.0005
 gedrite_sec_four_lanes,synth_cells,55626
 gedrite_sec_four_lanes,timed_endpoints,42343
-gedrite_sec_four_lanes,wire_length_um,4.83405e+06
+gedrite_sec_four_lanes,wire_length_um,4.83305e+06
 gedrite_sec_late_status,bench_kalman_update_cycles,28
 gedrite_sec_late_status,bench_lanes,3
 gedrite_sec_late_status,bench_shot_latency_cycles,18
