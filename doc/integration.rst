@@ -694,7 +694,7 @@ Hold arcs at the inputs, the arcs of the scan and reset pins, power data and a t
 Compact derivative
 ------------------
 
-The compact derivative (release 2.0) is release 1.3's function in a smaller block for the next controller ASIC: the same registers, BUILD value (0x4753_02nn), ports, clocks, resets, modes, port budgets and latencies, laid out anew on a die of 2449.44 x 1224.72 um (2,999,878 um2, 16% less than release 1.3). It is a block of its own, with its own GDS, abstract, views and sign-off (``signoff/gedrite_sec_compact.toml``), and not a metal revision of release 1.2. Everything in the sections above holds for it except what this section gives.
+The compact derivative (release 2.0) is release 1.3's function in a smaller block for the next controller ASIC: the same registers, BUILD value (0x4753_02nn), ports, clocks, resets, modes, port budgets and latencies, laid out anew on a die of 2449.44 x 1224.72 um (2,999,878 um2, 16% less than release 1.3). It is a block of its own, with its own GDS, abstract, views and sign-off (``signoff/gedrite_sec_compact.toml``), and not a metal revision of release 1.2. Everything in the sections above holds for it except what this section gives. The layout handed off is that of release 2.3, with the core reset mend of metal revision 3 (GDS 1236a57a..., runs r27 and r30). Its chains, masked flop positions and capture figures below are of that layout; the other figures are of the release 2.0 layout (run r23), and the README gives the present layout's sign-off figures.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -746,24 +746,23 @@ The clock arrives earlier than in release 1.3 (1.831 ns for ``clk`` at the slow 
 Test
 ~~~~
 
-The chains follow the same rules on the derivative's own placement: eight ``clk`` chains of 1,123 flops (chains 0, 2 and 5) and 1,124 flops (chains 1, 3, 4, 6 and 7) and the ``sns_clk`` chain of 328 flops, 9,317 flops in all with the 45 spare flops. A load takes 1,124 shift cycles. The pattern sequence, the capture timing rules and the masked flops are those of release 1.3, and the masked flops stand at these positions (run r23):
+The chains follow the same rules on the derivative's own placement: eight ``clk`` chains of 1,123 flops (chain 0) and 1,124 flops (chains 1 to 7) and the ``sns_clk`` chain of 328 flops, 9,319 flops in all with the 45 spare flops. A load takes 1,124 shift cycles. The pattern sequence, the capture timing rules and the masked flops are those of release 1.3, and the masked flops stand at these positions (run r30):
 
 =====  =======  ================================================================================
 Chain  Masked   Positions
 =====  =======  ================================================================================
-2      26       1097-1122
-3      53       0-16, 18-34, 563-565, 1108-1123
-4      112      0-16, 18-34, 505-509, 515-516, 518-535, 537-560, 563-573, 1097-1105, 1114-1118,
-                1120-1123
-5      52       0-4, 13-17, 544-547, 549-552, 568, 571-573, 578-580, 583, 585-586, 1098-1109,
-                1111-1122
-6      52       0-19, 556-564, 566-568, 574, 579, 1105-1113, 1115-1123
-7      57       0-25, 547, 1092-1106, 1109-1123
+2      26       1098-1123
+3      50       0-16, 18-33, 1107-1123
+4      117      0-16, 18-34, 493-494, 501-504, 507-510, 512-530, 534-558, 563-572, 574, 1098-1106,
+                1114-1118, 1120-1123
+5      47       0-4, 14-18, 557-560, 574-580, 583-584, 586, 588, 1101-1111, 1113-1123
+6      53       0-21, 556-566, 569-570, 572, 1106-1113, 1115-1123
+7      59       0-22, 542, 548, 1088-1104, 1107-1123
 0, 1,  0
 8
 =====  =======  ================================================================================
 
-The capture simulation of the derivative's routed netlist (188 patterns, 1,901,808 bits) had no mismatch, with exactly the 352 masked flops unknown, and it fails on the two bad copies (run r23). Capture timing in test mode, with the constraints of the Capture timing section, reads setup +18.766 and +19.330 ns, hold +0.334 and +0.100 ns, recovery +15.872 and +18.346 ns and removal +18.619 and +19.311 ns at the slow and fast corners (run r23).
+The capture simulation of the derivative's routed netlist (200 patterns, 2,023,200 bits) had no mismatch, with exactly the 352 masked flops unknown, and it fails on the two bad copies, with 1,008 and 186 mismatches (run r30). Capture timing in test mode, with the constraints of the Capture timing section, reads setup +16.495 and +18.585 ns, hold +0.310 and +0.101 ns, recovery +16.647 and +18.646 ns and removal +18.681 and +19.361 ns at the slow and fast corners (run r30).
 
 Memory test
 ~~~~~~~~~~~
@@ -812,17 +811,17 @@ mask positions         Mask list section                         Test section ab
 Four-lane derivative
 --------------------
 
-The four-lane derivative (release 2.1) is release 1.3's function with four corrector lanes instead of three, for the next mask writer, which needs 40 Mshot/s at 120 MHz. The registers, ports, clocks, resets, modes, port budgets and latencies are release 1.3's, and BUILD reads 0x4753_0204 (the lane count in bits 7:0). The patched RTL is synthesized anew and laid out on release 1.2's outline. The derivative is a block of its own, with its own GDS, abstract, views and sign-off (``signoff/gedrite_sec_four_lanes.toml``), and not a metal revision of release 1.2. Everything in the sections above holds for it except what this section gives.
+The four-lane derivative (release 2.1) is release 1.3's function with four corrector lanes instead of three, for the next mask writer, which needs 40 Mshot/s at 120 MHz. The registers, ports, clocks, resets, modes, port budgets and latencies are release 1.3's, and BUILD reads 0x4753_0204 (the lane count in bits 7:0). The patched RTL is synthesized anew and laid out on release 1.2's outline. The derivative is a block of its own, with its own GDS, abstract, views and sign-off (``signoff/gedrite_sec_four_lanes.toml``), and not a metal revision of release 1.2. Everything in the sections above holds for it except what this section gives. The layout handed off is that of release 2.3.1 (GDS aae58a07..., run r30), which carries the core reset mend of metal revision 3 and a root buffer at the ``sns_clk`` pin (Clocks and timing below); the figures below are of that layout.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The die is 2662.56 x 1338.12 um with release 1.2's core. Every pin stands at the same place, on the same layer and in the same order as in releases 1.2 and 1.3 (Interfaces), and the TopMetal1 supply straps stand where those releases have them (Supply grid), so the chip can take either part in the same slot. The floorplan check compared all 304 pins and all 70 TopMetal1 straps of the derivative's routed layout with release 1.2's routed DEF and found them equal (run r24). The seven SRAMs stand at release 1.2's places (see Memory test below). The keep-out, the band of 20 um around the die, the chip's 13 TopMetal2 straps of each net and the 455 feed points of each net are as before.
+The die is 2662.56 x 1338.12 um with release 1.2's core. Every pin stands at the same place, on the same layer and in the same order as in releases 1.2 and 1.3 (Interfaces), and the TopMetal1 supply straps stand where those releases have them (Supply grid), so the chip can take either part in the same slot. The floorplan check compared all 304 pins and all 70 TopMetal1 straps of the derivative's routed layout with release 1.2's routed DEF and found them equal (run r30). The seven SRAMs stand at release 1.2's places (see Memory test below). The keep-out, the band of 20 um around the die, the chip's 13 TopMetal2 straps of each net and the 455 feed points of each net are as before.
 
 Throughput
 ~~~~~~~~~~
 
-Each lane takes a new shot at the earliest 12 cycles after its last, and two releases are at least two cycles apart (specification, Four-lane schedule). The deflection port therefore carries bursts of up to four words two cycles apart and sustains one word every three cycles. A word still leaves 18 cycles after its release, and a sensor word's update still completes in 28 cycles. On the testbench's sustained workload the derivative delivered 40.002 Mshot/s, 10.0 Mshot/s per lane (run r24). The workload carries 1,651 packets in its 3,257 cycles, against 1,342 for release 1.3, so the pattern data path must deliver about a quarter more packets to keep the queue filled.
+Each lane takes a new shot at the earliest 12 cycles after its last, and two releases are at least two cycles apart (specification, Four-lane schedule). The deflection port therefore carries bursts of up to four words two cycles apart and sustains one word every three cycles. A word still leaves 18 cycles after its release, and a sensor word's update still completes in 28 cycles. On the testbench's sustained workload the derivative delivered 40.002 Mshot/s, 10.0 Mshot/s per lane (run r30). The workload carries 1,651 packets in its 3,257 cycles, against 1,342 for release 1.3, so the pattern data path must deliver about a quarter more packets to keep the queue filled.
 
 Supply and power
 ~~~~~~~~~~~~~~~~
@@ -833,16 +832,16 @@ The supply pins, the chip's straps and the feed points are those of the Supply g
 Power (mW)             Slow, 1.08 V,       Typical, 1.20 V,     Fast, 1.32 V,       Run
                        125 C               25 C                 -40 C
 =====================  ==================  ===================  ==================  ========
-workload, 120 MHz      45.13               54.19 (*)            66.96               r24
-scan shift, 25 MHz     32.50               38.87                47.63               r24
-``clk`` capture        31.92               39.26                48.20               r24
-``sns_clk`` capture    3.04                3.63                 4.49                r24
-leakage, any mode      0.081 to 0.082      0.018                0.039               r24
+workload, 120 MHz      45.56               54.69 (*)            67.54               r30
+scan shift, 25 MHz     33.00               39.46                48.34               r30
+``clk`` capture        32.98               40.57                49.92               r30
+``sns_clk`` capture    3.82                4.59                 5.71                r30
+leakage, any mode      0.082 to 0.083      0.018                0.039               r30
 =====================  ==================  ===================  ==================  ========
 
-(*) The sign-off's figure, the signed-off one, under the derivative's limit of 56 mW (the project's script gives 53.95 mW, 0.46% less, for the reason given under Power by corner and mode). Of the workload power, the SRAM macros take 10.81 mW (release 1.3: 7.25 mW), the sequential cells 21.30 mW (17.53 mW), the combinational cells 13.11 mW (10.40 mW) and the clock tree and gates 8.98 mW (9.07 mW). The clock network draws no more than release 1.3's, since the derivative's tree aims its leaves at slower edges (specification, Four-lane derivative). The supply current on the workload is 45.2 mA at the typical corner and 50.7 mA at the fast corner, and in shift at the fast corner 36.1 mA.
+(*) The sign-off's figure, the signed-off one, under the derivative's limit of 56 mW (the project's script gives 54.44 mW, 0.46% less, for the reason given under Power by corner and mode). Of the workload power, the SRAM macros take 10.81 mW (release 1.3: 7.25 mW), the sequential cells 21.27 mW (17.53 mW), the combinational cells 13.34 mW (10.40 mW) and the clock tree and gates 9.27 mW (9.07 mW). The clock network draws little more than release 1.3's, since the derivative's tree aims its leaves at slower edges (specification, Four-lane derivative). The supply current on the workload is 45.6 mA at the typical corner and 51.2 mA at the fast corner, and in shift at the fast corner 36.6 mA.
 
-The sign-off's static IR drop on the workload is 0.752 mV on VDD (0.063%) and 0.628 mV on VSS (0.052%). The project's analysis reads 0.709 mV on VDD and 0.752 mV on VSS for the workload at the typical corner, and 0.330 mV (0.025%) on VDD and 0.400 mV (0.030%) on VSS in shift at the fast corner (run r24). The chip's own drop down to its TopMetal2 straps must therefore stay within 36 mV less 0.752 mV.
+The sign-off's static IR drop on the workload is 0.634 mV on VDD (0.053%) and 0.704 mV on VSS (0.059%). The project's analysis reads 0.853 mV on VDD and 0.897 mV on VSS for the workload at the typical corner, and 0.378 mV (0.029%) on VDD and 0.377 mV (0.029%) on VSS in shift at the fast corner (run r30). The chip's own drop down to its TopMetal2 straps must therefore stay within 36 mV less 0.704 mV.
 
 Clocks and timing
 ~~~~~~~~~~~~~~~~~
@@ -851,38 +850,40 @@ Clocks and timing
 Clock      Mean arrival at port registers    Largest offset from the mean      Run
            (slow / typical / fast)           (slow corner)
 =========  ================================  ================================  ========
-clk        1.773 / 1.143 / 0.783 ns          0.212 ns (258 port registers)     r24
-sns_clk    0.847 / 0.534 / 0.356 ns          0.050 ns (35 port registers)      r24
+clk        1.593 / 1.043 / 0.726 ns          0.132 ns (258 port registers)     r30
+sns_clk    0.801 / 0.511 / 0.348 ns          0.036 ns (35 port registers)      r30
 =========  ================================  ================================  ========
 
-At the slow corner ``clk`` arrives 0.058 ns earlier than in release 1.3 and ``sns_clk`` 0.010 ns later, so a chip that balanced its clocks to release 1.3 must take the derivative's Liberty views. The skew of ``clk`` over all its registers is 0.344 ns at the slow corner (release 1.3: 0.256 ns). The port budgets are those of the Port timing section, counted from the mean arrival above.
+At the slow corner ``clk`` arrives 0.238 ns earlier than in release 1.3 and ``sns_clk`` 0.036 ns earlier, so a chip that balanced its clocks to release 1.3 must take the derivative's Liberty views. The skew of ``clk`` over all its registers is 0.249 ns at the slow corner (release 1.3: 0.256 ns). The port budgets are those of the Port timing section, counted from the mean arrival above.
 
-At the slow corner the functional setup slack is +0.340 ns (release 1.3: +0.634 ns), on the path from the release unit's LEAD register (``path_lead``) into the predictor's first slot (``tau_y_a``), and the shift setup slack is +6.745 ns. The hold slack at the fast corner is +0.080 ns in both modes (release 1.3: +0.099 ns), its smallest margins on the ``sns_data`` inputs into the sensor link's capture registers. The layout's ECO stage repaired hold on the routed wires with 1,687 buffers (run r24).
+The ``sns_clk`` pin drives one sg13g2_buf_16 (``sns_clk_port_root``) beside it over 14 um of wire, and that buffer drives the tree, whose first buffers stand about 320 um away at the sensor link. The pin's load is therefore one gate, 0.0187 pF in the slow Liberty view, and the views' arcs of the sensor inputs keep within 2 ps of the flat timing (run r30). In release 1.3 the pin drives the tree's root buffer over 401 um of wire (0.0495 pF in the slow view of metal revision 3, which keeps that wiring, run r27). The ``clk`` pin drives the tree's root buffer, as in the releases.
+
+At the slow corner the functional setup slack is +0.724 ns (release 1.3: +0.634 ns), on a path of the Kalman engine's x axis from the state's acceleration into its position, and the shift setup slack is +6.812 ns. The hold slack at the fast corner is +0.083 ns in both modes (release 1.3: +0.099 ns), its smallest margins on the ``sns_data`` inputs into the sensor link's capture registers. The layout's ECO stage repaired hold on the routed wires with 1,199 buffers (run r30).
 
 Test
 ~~~~
 
-The chains follow the same rules on the derivative's own placement: eight ``clk`` chains of 1,201 flops (chains 0, 1, 3, 4 and 6) and 1,202 flops (chains 2, 5 and 7) and the ``sns_clk`` chain of 328 flops, 9,939 flops in all with the 50 spare flops. A load takes 1,202 shift cycles, or 48.1 us at 25 MHz. The scan-shift simulation of the routed netlist shifted through all nine chains and lost no bit. The derivative has 70 clock gates whose test pin takes ``scan_en`` (release 1.3: 65). The pattern sequence, the capture timing rules and the masked flops (the 352 of the Mask list section) are those of release 1.3, and the masked flops stand at these positions (run r24):
+The chains follow the same rules on the derivative's own placement: eight ``clk`` chains of 1,201 flops (chains 0, 2 and 5) and 1,202 flops (chains 1, 3, 4, 6 and 7) and the ``sns_clk`` chain of 328 flops, 9,941 flops in all with the 50 spare flops. A load takes 1,202 shift cycles, or 48.1 us at 25 MHz. The scan-shift simulation of the routed netlist shifted through all nine chains and lost no bit. The derivative has 70 clock gates whose test pin takes ``scan_en`` (release 1.3: 65). The pattern sequence, the capture timing rules and the masked flops (the 352 of the Mask list section) are those of release 1.3, and the masked flops stand at these positions (run r30):
 
 =====  =======  ================================================================================
 Chain  Masked   Positions
 =====  =======  ================================================================================
 0      80       0-14, 16-30, 588-603, 1166-1182, 1184-1200
-1      71       0-13, 16-29, 588-606, 1176-1187, 1189-1200
-2      63       0-11, 593-605, 1163-1181, 1183-1201
-3      65       0-11, 13-24, 593-609, 1177-1200
-4      57       0-10, 20-30, 593-607, 1173-1182, 1191-1200
-5      7        599, 601-606
-6      9        593-599, 602-603
+1      66       0-27, 589-606, 1181-1190, 1192-1201
+2      56       0-15, 591-604, 1174-1186, 1188-1200
+3      67       0-14, 16-30, 596-610, 1180-1201
+4      67       0-14, 16-30, 592-608, 1169-1178, 1192-1201
+5      7        599-605
+6      9        593-600, 609
 7, 8   0
 =====  =======  ================================================================================
 
-The capture simulation of the derivative's routed netlist (192 patterns, 2,077,056 bits) had no mismatch, with exactly the 352 masked flops unknown. Each of the 70 gates on ``scan_en`` was seen open and closed, and the 2,795 flops behind them captured both values. The simulation fails on the two bad copies, with 963 mismatches for the gate on ``test_mode`` and 123 for the exchanged chain neighbours (run r24). Capture timing in test mode, with the constraints of the Capture timing section, reads setup +18.478 and +19.220 ns, hold +0.278 and +0.080 ns, recovery +16.197 and +18.447 ns and removal +18.525 and +19.277 ns at the slow and fast corners (run r24).
+The capture simulation of the derivative's routed netlist (196 patterns, 2,120,328 bits) had no mismatch, with exactly the 352 masked flops unknown. Each of the 70 gates on ``scan_en`` was seen open and closed, and the 2,795 flops behind them captured both values. The simulation fails on the two bad copies, with 973 mismatches for the gate on ``test_mode`` and 118 for the exchanged chain neighbours (run r30). Capture timing in test mode, with the constraints of the Capture timing section, reads setup +16.544 and +18.628 ns, hold +0.286 and +0.083 ns, recovery +14.393 and +17.768 ns and removal +18.930 and +19.462 ns at the slow and fast corners (run r30).
 
 Memory test
 ~~~~~~~~~~~
 
-The memory test of the Memory test section applies unchanged: the macros hold the same words and the packets are the same. It passed on the derivative's routed netlist with the kit's SRAM models (25,392 packets in 497.2 us at 120 MHz), and each of the six faulty macro models failed it (run r24). The macros stand at release 1.2's places and orientations:
+The memory test of the Memory test section applies unchanged: the macros hold the same words and the packets are the same. It passed on the derivative's routed netlist with the kit's SRAM models (25,392 packets in 497.2 us at 120 MHz), and each of the six faulty macro models failed it (run r30). The macros stand at release 1.2's places and orientations:
 
 ===========================================  ==================  ======================  ===========
 Instance                                     Holds               Lower-left corner (um)  Orientation
@@ -899,7 +900,7 @@ Instance                                     Holds               Lower-left corn
 Spare cells
 ~~~~~~~~~~~
 
-The base layers hold release 1.2's 50 groups of the same 19 cells and two ties (1,050 cells), named and connected as in the Spare cells section and centred on the same pitch over the same core. No spare is taken, because the derivative's RTL already holds release 1.3's late bit. Every point of the standard-cell rows lies within 275.6 um (x plus y) of a spare of every kind (run r24). The spare flop of ``spare_c08r0`` hangs on the ``sns_clk`` tree, as in the releases. A metal-only change of the derivative takes its spares as described in that section, on the derivative's own routed database, and a register of the shot path then needs a copy in each of the four lanes.
+The base layers hold release 1.2's 50 groups of the same 19 cells and two ties (1,050 cells), named and connected as in the Spare cells section and centred on the same pitch over the same core. No spare is taken, because the derivative's RTL already holds release 1.3's late bit. Every point of the standard-cell rows lies within 275.6 um (x plus y) of a spare of every kind (run r30). The spare flop of ``spare_c08r0`` hangs on the ``sns_clk`` tree, as in the releases. A metal-only change of the derivative takes its spares as described in that section, on the derivative's own routed database, and a register of the shot path then needs a copy in each of the four lanes.
 
 Views
 ~~~~~
@@ -916,14 +917,15 @@ die, pins, supply straps   2662.56 x 1338.12 um, Interfaces and      the same
                            Supply grid sections
 BUILD                      0x4753_0203                               0x4753_0204
 shot rate on the workload  30.001 Mshot/s                            40.002 Mshot/s
-workload power             44.25 mW                                  54.19 mW
-workload, fast corner      54.59 mW                                  66.96 mW
-static IR drop             0.596 mV (VSS)                            0.752 mV (VDD)
-``clk`` arrival            1.831 ns at the slow corner               1.773 ns at the slow corner
-``clk`` port registers     0.147 ns from the mean                    0.212 ns from the mean
-setup slack, func          +0.634 ns                                 +0.340 ns
-hold slack                 +0.099 ns                                 +0.080 ns
-scan chains                1,124 and 1,125 flops, 9,321 in all       1,201 and 1,202 flops, 9,939 in all
+workload power             44.25 mW                                  54.69 mW
+workload, fast corner      54.59 mW                                  67.54 mW
+static IR drop             0.596 mV (VSS)                            0.704 mV (VSS)
+``clk`` arrival            1.831 ns at the slow corner               1.593 ns at the slow corner
+``clk`` port registers     0.147 ns from the mean                    0.132 ns from the mean
+``sns_clk`` pin load       0.0495 pF (root buffer on 401 um)         0.0187 pF (buffer at the pin)
+setup slack, func          +0.634 ns                                 +0.724 ns
+hold slack                 +0.099 ns                                 +0.083 ns
+scan chains                1,124 and 1,125 flops, 9,321 in all       1,201 and 1,202 flops, 9,941 in all
 gates on ``scan_en``       65                                        70
 spare groups               50, 13 cells taken                        50, none taken
 mask positions             Mask list section                         Test section above
@@ -932,7 +934,7 @@ mask positions             Mask list section                         Test sectio
 133 MHz speed grade
 -------------------
 
-The 133 MHz speed grade (release 2.2) is release 1.3's function closed at a core clock period of 7.5 ns (133.33 MHz) for a faster controller ASIC. Its RTL, registers, ports, resets, modes and BUILD value (0x4753_0203) are release 1.3's, and every register takes the same value in every cycle. The sources are synthesized anew at 7.5 ns and laid out on release 1.2's outline. The grade is a block of its own, with its own GDS, abstract, views and sign-off (``signoff/gedrite_sec_133mhz.toml``). Everything in the sections above holds for it except what this section gives.
+The 133 MHz speed grade (release 2.2) is release 1.3's function closed at a core clock period of 7.5 ns (133.33 MHz) for a faster controller ASIC. Its RTL, registers, ports, resets, modes and BUILD value (0x4753_0203) are release 1.3's, and every register takes the same value in every cycle. The sources are synthesized anew at 7.5 ns and laid out on release 1.2's outline. The grade is a block of its own, with its own GDS, abstract, views and sign-off (``signoff/gedrite_sec_133mhz.toml``). Everything in the sections above holds for it except what this section gives. The layout handed off is that of release 2.3, with the core reset mend of metal revision 3 (GDS 66704aad..., runs r27 and r30). Its chains, masked flop positions and capture figures below are of that layout; the other figures are of the release 2.2 layout (runs g7 and r25), and the README gives the present layout's sign-off figures.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1002,22 +1004,22 @@ At the slow corner ``clk`` arrives 0.021 ns later than in release 1.3, so a chip
 Test
 ~~~~
 
-The chains follow the same rules on the grade's own placement: eight ``clk`` chains of 1,124 flops (chains 0, 1, 2, 4, 5 and 6) and 1,125 flops (chains 3 and 7) and the ``sns_clk`` chain of 328 flops, 9,322 flops in all with the 50 spare flops. A load takes 1,125 shift cycles, or 45.0 us at 25 MHz. The scan-shift simulation of the routed netlist shifted through all nine chains and lost no bit. The grade has 65 clock gates whose test pin takes ``scan_en``, as release 1.3. The pattern sequence, the capture timing rules and the masked flops (the 352 of the Mask list section) are those of release 1.3, and the masked flops stand at these positions (run g7):
+The chains follow the same rules on the grade's own placement: eight ``clk`` chains of 1,124 flops (chains 0, 2, 4 and 6) and 1,125 flops (chains 1, 3, 5 and 7) and the ``sns_clk`` chain of 328 flops, 9,324 flops in all with the 50 spare flops. A load takes 1,125 shift cycles, or 45.0 us at 25 MHz. The scan-shift simulation of the routed netlist shifted through all nine chains and lost no bit. The grade has 65 clock gates whose test pin takes ``scan_en``, as release 1.3. The pattern sequence, the capture timing rules and the masked flops (the 352 of the Mask list section) are those of release 1.3, and the masked flops stand at these positions (run r30):
 
 =====  =======  ================================================================================
 Chain  Masked   Positions
 =====  =======  ================================================================================
-0      80       0-14, 16-30, 550-565, 1089-1105, 1107-1123
-1      68       0-9, 11-20, 553-570, 1093-1107, 1109-1123
-2      54       0-13, 554-567, 1096-1108, 1111-1123
-3      49       0-13, 15-28, 558-568, 1115-1124
-4      68       0-15, 17-32, 553-568, 1091-1100, 1114-1123
-5      20       1-6, 22-27, 557-564
-6      13       557-569
+0      78       0-14, 16-30, 550-565, 1091-1106, 1108-1123
+1      68       0-10, 13-21, 552-560, 562-570, 1094-1108, 1110-1124
+2      56       0-15, 554-567, 1096-1108, 1111-1123
+3      48       0-10, 12-22, 559-568, 1108-1115, 1117-1124
+4      69       0-12, 14-26, 553-569, 1098-1123
+5      22       1-6, 30-35, 556-560, 562-566
+6      11       557-567
 7, 8   0
 =====  =======  ================================================================================
 
-The capture simulation of the grade's routed netlist (187 patterns, 1,893,375 bits) had no mismatch, with exactly the 352 masked flops unknown. Each of the 65 gates on ``scan_en`` was seen open and closed, and the 2,682 flops behind them captured both values. The simulation fails on the two bad copies, with 763 mismatches for the gate on ``test_mode`` and 183 for the exchanged chain neighbours (run g7). Capture timing in test mode, with the constraints of the Capture timing section, reads setup +18.248 and +19.148 ns, hold +0.259 and +0.069 ns, recovery +15.165 and +18.036 ns and removal +18.913 and +19.440 ns at the slow and fast corners (run g7).
+The capture simulation of the grade's routed netlist (194 patterns, 1,964,250 bits) had no mismatch, with exactly the 352 masked flops unknown. Each of the 65 gates on ``scan_en`` was seen open and closed, and the 2,682 flops behind them captured both values. The simulation fails on the two bad copies, with 964 mismatches for the gate on ``test_mode`` and 153 for the exchanged chain neighbours (run r30). Capture timing in test mode, with the constraints of the Capture timing section, reads setup +16.285 and +18.496 ns, hold +0.284 and +0.086 ns, recovery +16.103 and +18.389 ns and removal +18.902 and +19.445 ns at the slow and fast corners (run r30).
 
 Memory test
 ~~~~~~~~~~~

@@ -29,6 +29,9 @@ Release  Commit   Main figures (sign-off of the release run)
 2.3      ec71839  run r27: the core reset at the macros mended, metal revision 3 of release 1.2 (28 spares,
                   73 nets routed again, setup +0.633 ns, 44.3 mW), the compact, four-lane and 133 MHz parts
                   laid out again (setup +0.343, +0.664 and +0.180 ns), Kalman bound on every measurement
+2.3.1    3969423  run r30: the four-lane derivative laid out again with one buffer at its sns_clk pin (views'
+                  arcs within 2 ps of the flat timing, setup +0.724 ns, hold +0.083 ns, 54.7 mW), the
+                  other parts' GDS unchanged
 =======  =======  ====================================================================================
 
 Release 1.0
@@ -267,3 +270,22 @@ Open after release 2.3, each with its reason:
 * The free spares of the base layers after metal revision 3 reach every row point within 340.1 um (sdfrbpq_1), 381.9 um (mux2_1), 375.4 um (and2_1), 394.6 um (or2_1) and 477.1 um (buf_4), beyond the 300 um of the spare plan.
 * The sign-off's mutants 94 (a grid macro's read enable high during writes) and 95 (the queue macros' write port enabled in every cycle) survive its testbench, and the four-lane derivative's mutant 16 (the copy's second stage inverted) as well. The core reset run's access and pin checks catch all three (``make reset-grid-mutants``, commit e543cb6, after the release commit). The older survivors 20 and 22 and the four-lane derivative's lane 3 operand load (now mutant 104, proven equal with ``scan_en`` low by induction) stay as before.
 * Everything else open for release 2.2 that concerns the design, and the margins of each part's new layout in the README.
+
+Release 2.3.1
+-------------
+
+Release 2.3.1 is commit 3969423, with the release run r30. It lays the four-lane derivative out again so that its hand-off views give its timing. In release 2.3 the tree builder hung seven buffers of the ``sns_clk`` tree on the port's net itself, 540 um of wire to the sensor link about 320 um from the pin. A Liberty view gives such a net only as one pin load (0.0999 pF) with arcs counted from an ideal edge at the pin, and the view's setup of ``sns_valid`` came out 20.5 ps under the flat timing at the slow corner, beyond the views check's 20 ps (run r27). The model's tables themselves equal the flat timing at ideal edges (run v1).
+
+* The clock tree stage puts an sg13g2_buf_16 at any clock pin that the tree builder leaves with several loads, and that buffer drives them (``flow/cts.tcl``). Only the four-lane derivative's ``sns_clk`` has several; the other parts' layouts keep their GDS. The port's net is now 14 um to one gate (0.0187 pF in the slow view), and the sensor inputs' arcs keep within 1.6 ps of the flat timing at both corners.
+* The four-lane global route keeps 45% of Metal3's tracks for the detailed router, as the compact derivative does: with 50% the new layout left one track of Metal3 overflow at grid word 3's north-west corner (trial v3), with 45% none (trial v4).
+* The integration notes give the four-lane layout's hand-off figures of run r30, and the chains, masked flop positions and capture figures of the present compact and 133 MHz layouts, which release 2.3 had laid out again without updating them there.
+* The README defines a part as signed off as the requirements do: one ``make signoff`` run with SIGNOFF PASS at every level and every project script passing. Until the four-lane views passed, their miss stood in signoff/pending.
+* Runs v1 to v4, r28 and r29 (runs/v1-four-lanes-views.rst), with the record of the four-lane figures (r29).
+
+From a fresh clone with an empty build folder and an empty HOME, ``make signoff SIGNOFF_ARGS="--release -j 8"`` rebuilt every layout and gave SIGNOFF PASS for metal revision 3, the compact and four-lane derivatives and the 133 MHz speed grade (5,894 s), and every project step passed, the four-lane views among them; ``make views`` passed for all four parts (380 s). Releases 1.2 and 1.3 (6afbb692..., fecff037...), metal revision 3 (fe3d7056...), the compact derivative (1236a57a...) and the speed grade (66704aad...) kept their GDS; the four-lane derivative's is aae58a07....
+
+Open after release 2.3.1, each with its reason:
+
+* The four-lane derivative's hold slack is +0.083 ns on the sensor inputs (release 2.3: +0.093 ns); its power keeps 1.31 mW (2.3%) to its limit.
+* The kit's extra DRC rules, which the release bars leave out, passed on the four-lane derivative's new GDS (aae58a07...) in a run of the sign-off's drc check alone, and on the GDS of metal revision 3 and the grade in the runs started beside r27, which ended after release 2.3 was recorded. The compact derivative's run was stopped by the machine's memory limit then and has not been repeated to completion (runs/r30-release.rst).
+* Everything else open for release 2.3, but the four-lane views check, which passes.

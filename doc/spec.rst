@@ -354,7 +354,7 @@ The clock tree roots a subtree at each gate, and the gate is one sink of the tre
 Clock tree
 ~~~~~~~~~~
 
-The tree builder builds one tree for each clock, with clusters of at most eight sinks because the kit's fanout limit of 8 holds on clock nets too, a skew aim of 150 ps and an edge of at most 150 ps at every sink. It roots a subtree at each clock gate, and the gate is a sink of the tree above it. The macros' clock pins are taken off before the tree is built and hung on it afterwards, aimed 0.35 ns ahead of the registers' mean arrival (see Memories). Each group of nearby macros takes its clock from the tree net whose arrival suits the aim, through a pair of buffers: an sg13g2_buf_16 at that net's pin nearest the macros, which drives the long wire, and an sg13g2_buf_8 at the macro pins. With the first buffer alone, a south-row grid macro fed from 596 um away, round the north row into the channel, saw an edge of 152 ps. Each clock pin drives one buffer: where the tree builder hangs several buffers on a port's net, an sg13g2_buf_16 placed at the pin drives them, so the chip sees a short wire to one gate, which the Liberty views give exactly (Four-lane derivative).
+The tree builder builds one tree for each clock, with clusters of at most eight sinks because the kit's fanout limit of 8 holds on clock nets too, a skew aim of 150 ps and an edge of at most 150 ps at every sink. It roots a subtree at each clock gate, and the gate is a sink of the tree above it. The macros' clock pins are taken off before the tree is built and hung on it afterwards, aimed 0.35 ns ahead of the registers' mean arrival (see Memories). Each group of nearby macros takes its clock from the tree net whose arrival suits the aim, through a pair of buffers: an sg13g2_buf_16 at that net's pin nearest the macros, which drives the long wire, and an sg13g2_buf_8 at the macro pins. With the first buffer alone, a south-row grid macro fed from 596 um away, round the north row into the channel, saw an edge of 152 ps. Each clock pin drives one buffer: where the tree builder hangs several buffers on a port's net, an sg13g2_buf_16 placed at the pin drives them, so the chip sees a short wire to one gate. A block's Liberty view gives the port's net only as one pin load, with arcs counted from an ideal edge at the pin, so a long port net with loads along it would make the views differ from the block's timing (Four-lane derivative).
 
 Clock wires are estimated at 1.24 ohm and 0.148 fF per micron, the mean of the layers that the router gave the release 1.0 tree (52 mm on Metal2, 52 mm on Metal3, 92 mm on Metal4 and 70 mm on Metal5). The flow platform's wire figure has twice that resistance, and with it the tree stage read 0.35 ns more insertion than the routed tree and balanced long branches against short ones wrongly. The tree is built of sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16. With sg13g2_buf_2 leaves, the branches into the grid channel, whose wires run round the macros, came out 0.3 to 0.4 ns later than estimated, and the port skew and the macros' lead failed. The leaves aim at an edge of 80 ps, because routed edges came out up to 1.68 times the tree stage's estimate. A clock gate whose estimated input edge is over 128 ps (85% of the limit) gets a larger driver on its input net, since the tree builder aims its edges at the registers alone.
 
@@ -976,7 +976,7 @@ The estimate was 54.8 mW. The measurement on trial f3 read 56.16 mW, 1.3 mW more
 
 The derivative's clock tree therefore aims its leaves at an edge of 110 ps, not the releases' 80 ps. The releases' aim allowed for routed edges of up to 1.68 times the aim, measured with release 1.0's wire figures, but with the present figures the routed edges come out about 1.05 times the aim (84 ps at the registers for an aim of 80 ps in trial f3). With the higher aim the tree has 1,802 buffers against 1,932, the clock network takes 8.98 mW, and the workload power is 54.19 mW (trial f4), 3.2% under the limit. The registers' clock slew is then 117 ps against the limit of 150 ps, the skew 0.321 ns and the port registers' spread 0.181 ns against 0.300 ns. A power recovery that resized the logic after the global route saved only 0.10 mW (trial f5) and is not used.
 
-The tree builder hangs the first buffers of the ``sns_clk`` tree on the port itself when the sensor link's clock gates and flops lie together some 320 um from the pin, as in the derivative's layout of release 2.3: seven buffers on 540 um of the port's net. A block's Liberty view gives such a net only as one pin load, with arcs counted from an ideal edge at the pin, so the chip's driver would see 0.0999 pF and the views' setup arcs of the sensor inputs came out up to 20.5 ps short of the flat timing (run r27, beyond the views check's 20 ps). The flow therefore puts an sg13g2_buf_16 at any clock pin that the tree builder leaves with several loads, and that buffer drives them: the port's net is 14 um to one gate (0.0187 pF in the view), and the arcs keep within 1.6 ps (trial v3). The other parts' trees already have one buffer on each port's net.
+The derivative's ``sns_clk`` pin is the one clock pin of the parts where the tree builder leaves several loads: the sensor link's clock gates and flops lie together about 320 um from the pin, and the tree's first seven buffers stand there. The buffer at the pin (Clock tree) drives them over 523 um, and the pin's own net is 14 um to that one gate, 0.0187 pF in the slow Liberty view. Without it the seven buffers hung on 540 um of the port's net, which the view gives only as one pin load of 0.0999 pF with arcs from an ideal edge at the pin, and the views' setup arcs of the sensor inputs were up to 20.5 ps short of the flat timing (run r27); with it they keep within 1.6 ps (runs v3 and r30).
 
 The grid and its feed points are release 1.2's, so the drop scales with the current: release 1.3's 0.60 mV (0.050%, sign-off) becomes about 0.74 mV at 54 mW, and the project's own 0.71 and 0.74 mV on VDD and VSS become about 0.87 and 0.91 mV, far inside the 36 mV (3%) limit. On trial f3 the sign-off read 0.553 mV on VDD and 0.725 mV on VSS.
 
@@ -985,7 +985,7 @@ Timing and hold
 
 The longest paths of trial f4 run from the release unit's LEAD register into the predictor's first slot and inside the lanes' multipliers, with +0.295 ns of setup at the slow corner on the routed wires and +0.290 ns after the ECO stage (the flow's estimate). The ECO stage finds hold misses of up to 0.101 ns at the fast corner on the routed wires, most of them into the queue macros' write data and address, and repairs them with 1,687 hold buffers (1,401 in trial f3, where the tree's skew was 0.223 ns against 0.321 ns), leaving +0.077 ns. The repair reads the functional constraints with the scan enable free, so shift paths are repaired too.
 
-The figures of this section are of the derivative's layouts of release 2.1 (trials f3 and f4, run r24). Release 2.3 laid it out again with the core reset mend, and that layout keeps +0.664 ns of setup at the slow corner, inside a Kalman multiplier, and +0.093 ns of hold at the fast corner, on the sensor inputs (run r27).
+The figures of this section are of the derivative's layouts of release 2.1 (trials f3 and f4, run r24). The layout of release 2.3.1 carries the core reset mend and the buffer at the ``sns_clk`` pin, and keeps +0.724 ns of setup at the slow corner, in the Kalman engine's x axis, and +0.083 ns of hold at the fast corner, on the sensor inputs, with a workload power of 54.69 mW (run r30).
 
 Spare groups
 ~~~~~~~~~~~~

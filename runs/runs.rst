@@ -124,6 +124,13 @@ q6     bench, core reset run      3, 4     n/a         n/a         n/a       n/a
 q7     reset copy timing          3        +4.097      n/a         +0.316    n/a       n/a    queue_run at the enables, rev. 3
 r26    SIGNOFF PASS, record       3, 4     +0.180      0           +0.086    0         0      four parts, 1fdb4ab, figures recorded
 r27    SIGNOFF PASS, release      3, 4     +0.180      0           +0.086    0         0      release 2.3, four parts, views FAIL on one
+v1     views, read apart          4        n/a         n/a         n/a       n/a       n/a    r27's model = flat at ideal edges, 540 um
+v2     ECO stage, views           4        +0.596      0           +0.088    1         0      root buffer, net named like it: views FAIL
+v3     SIGNOFF PASS, views        4        +0.643      0           +0.084    1         0      sensor arcs within 1.6 ps, 58.6%
+r28    SIGNOFF PASS, record       4        +0.643      0           +0.084    1         0      v3's layout, figures recorded
+v4     ECO stage                  4        +0.665      0           +0.089    0         0      Metal3 keeps 45%, tightest area 95%
+r29    SIGNOFF PASS, record       4        +0.724      0           +0.083    0         0      v4's layout, 54.69 mW, figures recorded
+r30    SIGNOFF PASS, release      3, 4     +0.180      0           +0.083    0         0      release 2.3.1, four parts, every step PASS
 =====  =========================  =======  ==========  ==========  ========  ========  =====  ========================================
 
 Records: s1-first-synthesis.rst (s1, s2), p1-grid-channel.rst (p1, p2), p3-three-lanes.rst (p3), r1-first-route.rst (r1), r2-first-signoff.rst (r2 to r5), r6-closing.rst (r6 to r9), r10-release.rst (r10, release 1.0), with the sign-off report's lines of r4, r5, r9 and r10 in r4-signoff-excerpt.txt, r5-signoff-excerpt.txt, r9-signoff-excerpt.txt and r10-signoff-excerpt.txt. From r6 on every run is a whole ``make signoff`` on a fresh clone, and r7 on use the kit's cell Liberty in place of the flow platform's older copy. From r11 on the overflow is the total of overflowing tracks in the global router's final congestion report (r10 had 207 there, on 160 edges). The power work of release 1.1 (s3, r11 to r14) is recorded in r11-power.rst, with the sign-off report's lines of r14 in r14-signoff-excerpt.txt, and the release run r15 in r15-release.rst and r15-signoff-excerpt.txt. r11 and r12 were judged by the sign-off's slack, clocks, electrical and power checks alone, r13 and r14 by a whole ``make signoff`` in the working checkout.
@@ -141,3 +148,5 @@ The four-lane derivative (release 2.1) is recorded in f1-four-lanes.rst: trials 
 The 133 MHz speed grade (release 2.2) is recorded in g1-133mhz.rst: trials g1 to g5 of the grade's synthesis at 7.5 ns on release 1.2's outline, judged at global route with the flow's timing estimate and after routing and the ECO stage, with the flow's extraction (g5 also by the sign-off in the checkout, on the first cases). The phase sweep g6, the record run g7, the hash runs h1 to h4, which rebuilt the four earlier layouts after each change that they share, and the four-lane record run f6 are recorded in g6-133mhz-cases.rst. The release run r25, whose figures in the table are those of the grade, is recorded in r25-release.rst, with the sign-off report's lines in r25-signoff-excerpt.txt.
 
 The mend of the core reset at the macros (metal revision 3 and the three parts laid out with it, release 2.3) is recorded in q1-queue-reset.rst: runs q1 to q7, from the first patch on the compact derivative to metal revision 3 on release 1.3's routed database, the three parts laid out with the kit OR, the tests and the reset copy's timing. Run r26 is four whole sign-offs with ``--record`` in a fresh clone of 1fdb4ab beside the project (metal revision 3, the compact and four-lane derivatives and the grade, each SIGNOFF PASS with 30 or 31 checks passed), whose figures are in signoff.csv. Its WNS and hold columns give the grade's, the worst. Run r27 is the release run of release 2.3 on ec71839 (r27-release.rst, with the sign-off's lines in r27-signoff-excerpt.txt): SIGNOFF PASS for the four parts, every project step passed but the four-lane derivative's views check.
+
+The four-lane derivative's views (release 2.3.1) are recorded in v1-four-lanes-views.rst: the reading of r27's views (v1), the layouts with a buffer at the ``sns_clk`` pin (v2, v3) and with Metal3's 45% reserve (v4), and the record runs r28 and r29 in the checkout. The release run r30, a whole ``make signoff`` with the release bars in a fresh clone of 3969423 beside the project, is recorded in r30-release.rst with an excerpt in r30-signoff-excerpt.txt. Its WNS and hold columns give the worst part (the grade's setup at 7.5 ns, the four-lane derivative's hold).

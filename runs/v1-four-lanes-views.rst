@@ -14,8 +14,9 @@ v1     r27's four-lane views, read apart with OpenSTA       The model's table eq
        database; release 2.1's layout rebuilt from          buffers about 320 um from the pin (0.095 pF): it takes 124 ps to the pin
        b3832e8 up to the tree                               and the first buffer 199 ps more. The model gives that net as one pin
                                                             load of 0.0999 pF (115 ps) and its arcs count from an ideal edge at the
-                                                            pin, on which the wire and the first buffer take 230 ps. The flat figure
-                                                            is therefore -0.104 ns and the model's -0.125 ns. Release 2.1's tree had
+                                                            pin, from which (at 174 ps) the wire and the first buffer take 230 ps.
+                                                            The flat figure is therefore -0.104 ns and the model's -0.125 ns.
+                                                            Release 2.1's tree had
                                                             one root buffer (``clkbuf_0_sns_clk``, sg13g2_buf_16) on the port's net
                                                             with the seven buffers behind it, as do the compact derivative's and the
                                                             grade's trees (one load on 330 to 360 um, pin load 0.048 pF in the
