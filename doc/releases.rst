@@ -278,6 +278,7 @@ Release 2.3.1 is commit 3969423, with the release run r30. It lays the four-lane
 
 * The clock tree stage puts an sg13g2_buf_16 at any clock pin that the tree builder leaves with several loads, and that buffer drives them (``flow/cts.tcl``). Only the four-lane derivative's ``sns_clk`` has several; the other parts' layouts keep their GDS. The port's net is now 14 um to one gate (0.0187 pF in the slow view), and the sensor inputs' arcs keep within 1.6 ps of the flat timing at both corners.
 * The four-lane global route keeps 45% of Metal3's tracks for the detailed router, as the compact derivative does: with 50% the new layout left one track of Metal3 overflow at grid word 3's north-west corner (trial v3), with 45% none (trial v4).
+* The kit's extra DRC rules, which the release bars leave out, passed on the GDS of all four parts of r30 in runs of the sign-off's drc check alone (runs/r30-release.rst), the compact derivative's among them, whose run beside r27 the machine's memory limit had stopped.
 * The integration notes give the four-lane layout's hand-off figures of run r30, and the chains, masked flop positions and capture figures of the present compact and 133 MHz layouts, which release 2.3 had laid out again without updating them there.
 * The README defines a part as signed off as the requirements do: one ``make signoff`` run with SIGNOFF PASS at every level and every project script passing. Until the four-lane views passed, their miss stood in signoff/pending.
 * Runs v1 to v4, r28 and r29 (runs/v1-four-lanes-views.rst), with the record of the four-lane figures (r29).
@@ -287,5 +288,4 @@ From a fresh clone with an empty build folder and an empty HOME, ``make signoff 
 Open after release 2.3.1, each with its reason:
 
 * The four-lane derivative's hold slack is +0.083 ns on the sensor inputs (release 2.3: +0.093 ns); its power keeps 1.31 mW (2.3%) to its limit.
-* The kit's extra DRC rules, which the release bars leave out, passed on the four-lane derivative's new GDS (aae58a07...) in a run of the sign-off's drc check alone, and on the GDS of metal revision 3 and the grade in the runs started beside r27, which ended after release 2.3 was recorded. The compact derivative's run was stopped by the machine's memory limit then and has not been repeated to completion (runs/r30-release.rst).
 * Everything else open for release 2.3, but the four-lane views check, which passes.

@@ -159,7 +159,7 @@ four-lanes-abstract-trial-bad   PASS    1 s      trial: build/four_lanes/trial/c
 
 The mutants that survived the sign-off's testbench are those of r27: 20 and 22 in every part, 94 and 95 in metal revision 3, the compact derivative and the grade, and in the four-lane derivative 94, 95, 104 and 16 (the core reset run of ``make check`` catches 16, 94 and 95).
 
-The kit's extra DRC rules, which the release bars leave out for a block of over 10,000 cells, were run by the sign-off command's drc check alone from scratch configurations outside the project (the part's configuration with ``extra_rules = true`` and ``patience = 10``, 2 cores). On the four-lane derivative's GDS (aae58a07..., a copy from the checkout's build, equal to r30's) the check passed, 3 of 3 items, in 4,897 s. The runs of the same kind started beside r27 on the layouts of r26, whose GDS r27 and r30 rebuilt to the same hashes, had passed after release 2.3 was recorded: metal revision 3 in 5,591 s, the grade in 5,596 s, and release 2.3's four-lane layout, now replaced, in 5,709 s. The compact derivative's had been stopped by the machine's memory limit (2 of 3 items, an error), and runs on r30's GDS of the compact derivative, metal revision 3 and the grade were started after r30.
+The kit's extra DRC rules, which the release bars leave out for a block of over 10,000 cells, were run by the sign-off command's drc check alone from scratch configurations outside the project (the part's configuration with ``extra_rules = true`` and ``patience = 10``, 2 cores). On the four-lane derivative's GDS (aae58a07..., a copy from the checkout's build, equal to r30's) the check passed, 3 of 3 items, in 4,897 s. The runs of the same kind started beside r27 on the layouts of r26, whose GDS r27 and r30 rebuilt to the same hashes, had passed after release 2.3 was recorded: metal revision 3 in 5,591 s, the grade in 5,596 s, and release 2.3's four-lane layout, now replaced, in 5,709 s. The compact derivative's had been stopped by the machine's memory limit (2 of 3 items, an error). After r30 the same check ran on copies of r30's GDS of the compact derivative (1236a57a...), metal revision 3 (fe3d7056...) and the grade (66704aad...), three runs side by side: each passed, 3 of 3 items, in 4,102, 4,749 and 4,753 s. The kit's extra rules therefore pass on all four current layouts.
 
 CI (``.ci/run``, ``make check``) passed on a clean clone with an empty HOME: 3969423 in 548 s.
 
